@@ -1,0 +1,670 @@
+Thyone-JPE interface
+====================
+
+This note defines what is seen at the ports and registers of ``jpe_top`` and
+of the channel partition ``jpe_channel``. It is written so that a testbench
+can be built from it alone. The processing itself (formats, interpolation,
+guard) is defined in the plan (``doc/plan.rst``, sections Number formats and
+Edge processing).
+
+Top ports
+---------
+
+Every port is a scalar or a packed vector. Times are against ``clk_core``
+unless the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - timing
+     - function
+   * - ``clk_core``
+     - in
+     - 1
+     - west
+     - 8.695 ns (115 MHz), 40 ns in scan shift
+     - core clock
+   * - ``rst_core_n``
+     - in
+     - 1
+     - west
+     - asynchronous
+     - core domain reset, active low
+   * - ``pat_in``
+     - in
+     - 80
+     - west
+     - input delay 3.5 ns
+     - pattern vector, channel c on bits ``20c+19:20c``
+   * - ``edge_out``
+     - out
+     - 176
+     - east
+     - output delay 3.9 ns
+     - output edges, channel c on bits ``44c+43:44c`` (vernier order)
+   * - ``ring_clk``
+     - in
+     - 1
+     - north
+     - 40 ns (25 MHz), asynchronous to ``clk_core``
+     - ring clock
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - north
+     - asynchronous
+     - ring domain reset, active low
+   * - ``ring_in``
+     - in
+     - 10
+     - north
+     - ``ring_clk``, input delay 20 ns
+     - ring words into the top stop
+   * - ``ring_out``
+     - out
+     - 10
+     - north
+     - ``ring_clk``, output delay 20 ns
+     - ring words from the last channel stop
+   * - ``test_mode``
+     - in
+     - 1
+     - south
+     - static
+     - bypasses the reset synchronizers for scan
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - static in each mode
+     - scan shift enable, also the clock gates' test enable
+   * - ``mbist_en``
+     - in
+     - 1
+     - south
+     - asynchronous, synchronized inside
+     - starts the memory BIST run while high
+   * - ``scan_in``
+     - in
+     - 23
+     - south
+     - shift mode only
+     - chain inputs (see Scan chains)
+   * - ``scan_out``
+     - out
+     - 23
+     - south
+     - shift mode only
+     - chain outputs
+   * - ``mbist_done``
+     - out
+     - 1
+     - south
+     - status, registered on ``clk_core``
+     - memory BIST finished
+   * - ``mbist_fail``
+     - out
+     - 1
+     - south
+     - status, registered on ``clk_core``
+     - at least one macro failed
+
+Scan chains
+~~~~~~~~~~~
+
+Bit ``5c+k`` of ``scan_in`` and ``scan_out`` (c = 0 to 3, k = 0 to 4) is
+chain k of channel c. Chains 0 to 3 of a channel hold its ``clk_core`` flops
+and chain 4 its ``ring_clk`` flops. Bits 20 and 21 are the top's two
+``clk_core`` chains and bit 22 its ``ring_clk`` chain. In the RTL the
+``scan_out`` bits are driven low and ``scan_in`` is not read. The chains are
+stitched in the layout flow.
+
+Channel ports
+-------------
+
+``jpe_channel`` is placed four times as ``u_ch0`` to ``u_ch3``. Every port
+other than the clocks, the resets, ``test_mode`` and ``scan_en`` is
+registered next to its pin. The port budget gives 55% of the period to the
+logic outside the channel and 45% to the logic inside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - clock
+     - function
+   * - ``clk_core``, ``rst_core_n``
+     - in
+     - 1, 1
+     - west
+     -
+     - core clock and its raw reset
+   * - ``ring_clk``, ``ring_rst_n``
+     - in
+     - 1, 1
+     - west
+     -
+     - ring clock and its raw reset
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1, 1
+     - west
+     - static
+     - as at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 5, 5
+     - west
+     - shift only
+     - chains 0 to 3 on ``clk_core``, chain 4 on ``ring_clk``
+   * - ``pat_in``
+     - in
+     - 20
+     - west
+     - ``clk_core``
+     - the channel's pattern vector
+   * - ``deskew``
+     - in
+     - 16
+     - west
+     - ``clk_core``
+     - signed deskew, LSB = T/4096
+   * - ``ld_req``
+     - in
+     - 1
+     - west
+     - ``clk_core``
+     - load request, one cycle per access
+   * - ``ld_we``
+     - in
+     - 1
+     - west
+     - ``clk_core``
+     - 1 for a write, 0 for a read-back
+   * - ``ld_sel``
+     - in
+     - 2
+     - west
+     - ``clk_core``
+     - 0 records, 1 coefficient table A, 2 coefficient table B
+   * - ``ld_addr``
+     - in
+     - 10
+     - west
+     - ``clk_core``
+     - record word address, or {row[5:0], half} for coefficients
+   * - ``ld_wdata``
+     - in
+     - 32
+     - west
+     - ``clk_core``
+     - write data
+   * - ``ld_rdata``
+     - out
+     - 32
+     - west
+     - ``clk_core``
+     - read-back data
+   * - ``arm``
+     - in
+     - 1
+     - west
+     - ``clk_core``
+     - level, high while the channel is armed or playing
+   * - ``start``
+     - in
+     - 1
+     - west
+     - ``clk_core``
+     - one-cycle start pulse
+   * - ``ready``
+     - out
+     - 1
+     - west
+     - ``clk_core``
+     - armed and the first offsets are ready
+   * - ``playing``
+     - out
+     - 1
+     - west
+     - ``clk_core``
+     - playback running
+   * - ``ring_in``, ``ring_out``
+     - in, out
+     - 10, 10
+     - west
+     - ``ring_clk``
+     - the channel's ring stop
+   * - ``edge_out``
+     - out
+     - 44
+     - east
+     - ``clk_core``
+     - guarded edges, edge A in bits 21:0
+   * - ``bist_en``
+     - in
+     - 1
+     - east
+     - ``clk_core``
+     - drives ``A_BIST_EN`` of all four macros
+   * - ``bist_men``
+     - in
+     - 4
+     - east
+     - ``clk_core``
+     - per-macro BIST memory enable (bank 0, bank 1, table A, table B)
+   * - ``bist_we``, ``bist_re``, ``bist_cmp``
+     - in
+     - 1 each
+     - east
+     - ``clk_core``
+     - write, read, and compare of that read
+   * - ``bist_addr``
+     - in
+     - 9
+     - east
+     - ``clk_core``
+     - row address (tables use bits 5:0)
+   * - ``bist_bg``
+     - in
+     - 2
+     - east
+     - ``clk_core``
+     - data background (bit 0 value, bit 1 checkerboard)
+   * - ``bist_clr``
+     - in
+     - 1
+     - east
+     - ``clk_core``
+     - clears the fail flags
+   * - ``bist_fail``
+     - out
+     - 4
+     - east
+     - ``clk_core``
+     - sticky fail flag per macro
+
+Clocks and resets
+-----------------
+
+``clk_core`` and ``ring_clk`` are asynchronous. Both run while their resets
+are asserted. A cycle is the time between two rising edges of ``clk_core``.
+An input "in cycle n" is sampled by the rising edge that ends cycle n, and an
+output "in cycle n" changes just after the rising edge that starts it.
+
+Each reset pin passes a two-flop synchronizer in each level, on both of its
+edges, so that a domain enters and leaves reset on its own clock edge. The
+core domain is in reset from the second rising edge of ``clk_core`` at which
+``rst_core_n`` is sampled low until the second rising edge at which it is
+sampled high. The ring domain follows ``ring_rst_n`` in the same way. With
+``test_mode`` high the pins act directly.
+
+A reset of the core domain alone:
+
+* clears every core register to its reset value, stops every channel and
+  clears the MBIST result,
+* drives ``edge_out``, ``mbist_done`` and ``mbist_fail`` low while the domain
+  is in reset,
+* keeps the contents of all 16 SRAMs, because the SRAM input registers are
+  cleared on a clock edge like every other core register,
+* leaves the ring running: every stop still forwards frames, and answers an
+  access to a core register with ``NOT_READY``.
+
+A reset of the ring domain alone:
+
+* clears the ring stops and drives ``ring_out`` idle (zero); a frame in
+  flight is lost,
+* leaves the core domain running with all its settings; playback goes on,
+* never tears a register write: a write whose handshake has begun is
+  performed whole or not at all.
+
+Each domain learns of the other's reset through a synchronizer, and the
+handshake flops on both sides are cleared synchronously while either domain
+is in reset, so a reset neither replays nor invents a transfer.
+
+Ring protocol
+-------------
+
+The ring carries 10-bit words on ``ring_clk``. It enters the top stop (node
+0), passes channel 0 to 3 (nodes 1 to 4) and leaves on ``ring_out``. The top
+stop and each channel stop take two ring cycles, and the top adds one output
+register, so a word appears on ``ring_out`` 11 ring cycles after it entered
+``ring_in``.
+
+.. list-table:: Ring word
+   :header-rows: 1
+
+   * - bits 9:8
+     - kind
+     - bits 7:0
+   * - 0
+     - idle
+     - zero
+   * - 1
+     - header
+     - node (7:5), write (4), zero (3:0)
+   * - 2
+     - payload
+     - one byte
+   * - 3
+     - status
+     - status byte
+
+A frame is 13 words in consecutive ring cycles: the header, the register
+address as a payload byte, six wait words (payload 0), four data bytes with
+the most significant byte first, and a status word. The host sends the data
+bytes of a read and the status word as zero. Frames may follow each other
+directly or with idle words between them.
+
+Every stop passes every word on unchanged, except in a frame whose header
+names its own node. There it replaces the status byte, and for a read that
+it performs it replaces the four data bytes with the register value. A
+frame for a node that does not exist returns with status 0.
+
+.. list-table:: Status byte
+   :header-rows: 1
+
+   * - bit
+     - name
+     - meaning
+   * - 0
+     - ``ACK``
+     - the frame reached its node
+   * - 1
+     - ``NOT_READY``
+     - a core register while the core domain is in reset; no access was made
+   * - 2
+     - ``LATE``
+     - read data was not ready in time, or the last write was still in its
+       handshake; no access was made and the data bytes are unchanged
+   * - 3
+     - ``NO_REG``
+     - no register at that address; a read returns 0, a write is ignored
+
+A write is performed in the core domain after its status word has passed
+the node. Accesses to one node take effect in the order of their frames.
+The value of a read is sampled between the header and the first data byte.
+Registers ``ID`` and ``RING_STATUS`` live in the ring domain and answer
+while the core domain is in reset.
+
+Registers
+---------
+
+Every register is 32 bits wide. Unlisted bits read 0 and are ignored on a
+write. RO registers ignore writes, WO registers read 0, and W1C bits clear
+where a 1 is written.
+
+Every node
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - domain
+     - fields
+     - reset
+   * - 0x00
+     - ``ID``
+     - RO
+     - ring
+     - 31:16 0x4A50, 15:8 version 0x01, 2:0 node number
+     - constant
+   * - 0x01
+     - ``RING_STATUS``
+     - RO
+     - ring
+     - 0 the core domain is out of reset (as seen by the ring)
+     - 0
+
+Top, node 0
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - fields
+     - reset
+   * - 0x10
+     - ``SEQ_ARM``
+     - WO
+     - 3:0 arm channel c where 1
+     -
+   * - 0x11
+     - ``SEQ_STOP``
+     - WO
+     - 3:0 stop channel c where 1
+     -
+   * - 0x12
+     - ``SEQ_START``
+     - RW
+     - 31:0 start count
+     - 0
+   * - 0x13
+     - ``SEQ_COUNT``
+     - RO
+     - 31:0 free-running cycle count
+     - 0
+   * - 0x14
+     - ``SEQ_STATUS``
+     - RO
+     - 3:0 armed, 7:4 ready, 11:8 playing, 12 MBIST mode
+     - 0
+   * - 0x15
+     - ``SEQ_FLAGS``
+     - W1C
+     - 3:0 start missed, 7:4 arm refused
+     - 0
+   * - 0x20 to 0x23
+     - ``DESKEW0`` to ``DESKEW3``
+     - RW
+     - 15:0 signed deskew of channel c, LSB = T/4096
+     - 0
+   * - 0x30
+     - ``LD_ADDR``
+     - RW
+     - 9:0 address, 13:12 select, 17:16 channel, 20 all channels (writes only)
+     - 0
+   * - 0x31
+     - ``LD_WDATA``
+     - RW
+     - 31:0 write data; a write to it issues a write access at ``LD_ADDR``
+       and then adds 1 to the address field (modulo 1024)
+     - 0
+   * - 0x32
+     - ``LD_CMD``
+     - WO
+     - any write issues a read-back access at ``LD_ADDR`` of the channel in
+       bits 17:16
+     -
+   * - 0x33
+     - ``LD_RDATA``
+     - RO
+     - 31:0 data of the last read-back
+     - 0
+   * - 0x34
+     - ``LD_STATUS``
+     - RO, W1C
+     - 0 busy (RO), 8 refused (W1C)
+     - 0
+   * - 0x40
+     - ``MBIST_STATUS``
+     - RO
+     - 0 running, 1 done, 2 fail
+     - 0
+   * - 0x41
+     - ``MBIST_FAIL``
+     - RO
+     - 15:0 fail flag of macro m of channel c at bit 4c+m
+     - 0
+
+Macro m is 0 for bank 0, 1 for bank 1, 2 for table A and 3 for table B.
+
+Channel c, node c+1
+~~~~~~~~~~~~~~~~~~~
+
+The settings take effect when the channel is armed. They may be written at
+any time, and a write while the channel is armed or playing is kept for the
+next arming.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - fields
+     - reset
+   * - 0x10
+     - ``RATE``
+     - RW
+     - 31:0 phase step minus one
+     - 0xFFFFFFFF
+   * - 0x11
+     - ``LOOP``
+     - RW
+     - 10:0 first record, 26:16 last record
+     - 0x07FF0000
+   * - 0x12
+     - ``BASE_A``
+     - RW
+     - 19:0 base time of edge A, LSB = T/4096
+     - 0
+   * - 0x13
+     - ``BASE_B``
+     - RW
+     - 19:0 base time of edge B
+     - 0
+   * - 0x14
+     - ``MIN_PULSE``
+     - RW
+     - 11:0 minimum spacing of enabled edges, LSB = T/4096
+     - 0
+   * - 0x18
+     - ``CH_STATUS``
+     - RO
+     - 0 armed, 1 ready, 2 playing
+     - 0
+   * - 0x19
+     - ``CH_FLAGS``
+     - W1C
+     - 0 guard delayed an edge, 1 guard dropped an edge, 2 loop refused
+     - 0
+
+Playback
+--------
+
+Records and coefficients are loaded through the top's loader while the
+channel is stopped. ``LD_ADDR`` selects the channel, the target (select 0
+for records, 1 for table A, 2 for table B) and the address. A record word
+address is 10 bits. A coefficient address is {row[5:0], half}, where half 0
+is bits 31:0 of the 64-bit row and half 1 is bits 63:32. A coefficient write
+with select 1 or 2 writes that half of the row in both tables. A read-back
+reads the selected table. Select 3 makes no access and reads back 0.
+A write with bit 20 of ``LD_ADDR`` set goes to all four channels, and is
+refused if any of them is armed or playing. ``LD_STATUS.busy`` is high from
+the register write until the access has finished, at most 16 cycles later,
+and after a read-back ``LD_RDATA`` then holds the word.
+
+A write of 1 to bit c of ``SEQ_ARM`` arms channel c. Arming copies the
+settings into the channel, checks the loop and starts the record prefetch.
+The channel reports ready once its first offsets can be produced, at most 64
+cycles after it was armed.
+
+Playback starts in every ready channel with the ``pat_in`` vector of the
+cycle in which ``SEQ_COUNT`` equals ``SEQ_START``. ``SEQ_COUNT`` is 0 in the
+first cycle after the core domain leaves reset and counts every cycle,
+wrapping at 2^32. A channel that is armed but not ready 16 cycles before
+that cycle does not start: it is disarmed and its ``SEQ_FLAGS`` start-missed
+bit is set. A channel armed 64 or more cycles ahead of the start always
+starts.
+
+A write of 1 to bit c of ``SEQ_STOP`` stops channel c and disarms it. Every
+channel named in one write stops on the same vector. The vector on which the
+stop takes effect lies within 20 cycles of the write reaching the core
+domain, and from it on the channel's ``edge_out`` bits are all zero.
+
+The processed vector of cycle n appears at ``edge_out`` in cycle n+9 on every
+channel. While a channel is not playing, and while the core domain is in
+reset or in MBIST mode, its 44 ``edge_out`` bits are zero. An edge that is
+disabled, by its pattern bit, by the guard or because its vector is not
+played, is output as 22 zero bits.
+
+Memory BIST
+-----------
+
+While ``mbist_en`` is high the engine is in MBIST mode. ``mbist_en`` passes a
+two-flop synchronizer. On its rise every channel is stopped and disarmed,
+the loader is blocked, and the controller tests all 16 macros: first the
+eight banks together, then the eight tables together, each with March C-
+(10N) on solid data and MATS+ (5N) on a checkerboard. When the run ends,
+``mbist_done`` rises and ``mbist_fail`` shows whether any macro failed. The
+run takes under 8,750 cycles from the rise of ``mbist_en`` to the rise of
+``mbist_done``. ``MBIST_FAIL`` gives the flag of each macro. Both pins and the
+registers hold the result until the next run starts or the core domain is
+reset. A fall of ``mbist_en`` during a run aborts it, with ``done`` low.
+
+When ``mbist_en`` falls, the channels stay stopped until armed again.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - load to a channel that is armed or playing
+     - refused, no access, ``LD_STATUS.refused`` set
+   * - ``SEQ_ARM`` of a channel with a load in flight
+     - arming refused, the arm-refused bit of ``SEQ_FLAGS`` set
+   * - a load, then an arm of the same channel in the next frame
+     - the load completes first, and playback reads the loaded word
+   * - an arm, then a load to the same channel in the next frame
+     - the load is refused
+   * - ``SEQ_ARM`` of an armed or playing channel
+     - no effect
+   * - ``SEQ_ARM`` while in MBIST mode
+     - refused, arm-refused bit set
+   * - load or read-back while in MBIST mode
+     - refused, ``LD_STATUS.refused`` set
+   * - ``LD_WDATA`` or ``LD_CMD`` while ``LD_STATUS.busy``
+     - refused, ``LD_STATUS.refused`` set
+   * - ``mbist_en`` rises during playback
+     - every channel stops on one vector and is disarmed
+   * - ``mbist_en`` rises during a load
+     - the load completes before any macro is enabled for test
+   * - ``mbist_en`` falls
+     - channels stay stopped; the next arming plays normally
+   * - settings written while armed or playing
+     - kept, applied at the next arming
+   * - ``DESKEW`` written while playing
+     - applied from one vector on, never torn; which vector is free
+   * - ``SEQ_START`` written while a channel is armed
+     - the comparison uses either the old or the new value (free)
+   * - loop shorter than 8 records, or last before first
+     - arming sets ``CH_FLAGS.loop_refused``; the channel never gets ready,
+       so it misses its start
+   * - access to a core register while the core domain is in reset
+     - ``NOT_READY``, no access
+   * - first frame after the ring domain leaves reset
+     - handled normally
+   * - first frame after the core domain leaves reset
+     - ``NOT_READY`` or a normal access (free) for up to 8 ring cycles,
+       normal after that
+   * - ring reset during a write handshake
+     - the write is performed whole or not at all
+   * - core reset during playback
+     - playback stops, SRAM contents survive, settings return to reset values
