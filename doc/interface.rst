@@ -4,8 +4,8 @@ Thyone-JPE interface
 This note defines what is seen at the ports and registers of ``jpe_top`` and
 of the channel partition ``jpe_channel``. It is written so that a testbench
 can be built from it alone. The processing itself (formats, interpolation,
-guard) is defined in the plan (``doc/plan.rst``, sections Number formats and
-Edge processing).
+guard) is defined in the Thyone-JPE plan, sections Number formats and Edge
+processing.
 
 Top ports
 ---------
@@ -480,13 +480,13 @@ Top, node 0
    * - 0x31
      - ``LD_WDATA``
      - RW
-     - 31:0 write data; a write to it issues a write access at ``LD_ADDR``
+     - 31:0 write data; a write to it starts a write access at ``LD_ADDR``
        and then adds 1 to the address field (modulo 1024)
      - 0
    * - 0x32
      - ``LD_CMD``
      - WO
-     - any write issues a read-back access at ``LD_ADDR`` of the channel in
+     - any write starts a read-back access at ``LD_ADDR`` of the channel in
        bits 17:16
      -
    * - 0x33
@@ -580,7 +580,7 @@ and after a read-back ``LD_RDATA`` then holds the word.
 
 A write of 1 to bit c of ``SEQ_ARM`` arms channel c. Arming copies the
 settings into the channel, checks the loop and starts the record prefetch.
-The channel reports ready once its first offsets can be produced, at most 64
+The channel reports ready once its first offsets can be produced, at most 48
 cycles after it was armed.
 
 Playback starts in every ready channel with the ``pat_in`` vector of the

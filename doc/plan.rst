@@ -5,13 +5,24 @@ Thyone-JPE is the digital core of a four-pin timing chip in a bench pattern
 generator. Every core cycle it takes one pattern vector from the chip's
 vector memory, adds a played-back timing-error waveform to each nominal
 edge, and sends two edge times per pin to the delay verniers in the
-neighbouring analog block. It is built in IHP SG13G2 for 115 MHz at the
+neighboring analog block. It is built in IHP SG13G2 for 115 MHz at the
 slow corner (1.08 V, 125 C).
 
 The design has two levels. ``jpe_channel`` is the channel partition,
 hardened once and placed four times as ``u_ch0`` to ``u_ch3``. ``jpe_top``
-holds the four channels and the shared logic. Ports and registers are
-defined in the interface note (``doc/interface.rst``).
+holds the four channels and the logic that serves them all. The two module
+names are also the names of the sign-off levels.
+
+A channel reads 16-bit timing-error records from two SRAM banks, aligns them
+into a window, and interpolates an offset for each of its two edges with a
+polyphase filter whose coefficients sit in two SRAM tables. It adds each
+offset to the nominal edge time, keeps the edges in order and apart by the
+programmed minimum pulse width, and drives two 22-bit edges every cycle. The
+top receives the pattern vectors on its west edge, sends the edges out on its
+east edge in vernier order, and holds the register ring, the SRAM loader, the
+playback sequencer, the deskew registers and the memory BIST controller.
+
+Ports and registers are defined in the Thyone-JPE interface note.
 
 Number formats
 --------------
@@ -87,7 +98,8 @@ and then edge B. For an enabled edge with time t:
 
 A disabled edge leaves R as it is. So enabled edges leave in order, at least
 MIN_PULSE apart, and the reference survives any number of empty cycles.
-Because R never passes 1,048,575 + 4,095, 22 signed bits hold it.
+R stays between -4,096 and 1,048,575, and the candidate g stays below
+1,048,575 + 4,096, so 22 signed bits hold both.
 
 **Output.** An emitted edge is {1, level, g}. A disabled or dropped edge is
 22 zero bits.
@@ -135,6 +147,677 @@ limit of 14 cycles.
 A vector on the channel's ``pat_in`` pin in cycle p is on its ``edge_out``
 pin in cycle p+6. The offset path runs ahead of the pattern path. The
 channel's ``start`` pulse at its pin in cycle s makes the vector on its
-``pat_in`` pin in cycle s+8 the first played vector. The sequencer issues the
+``pat_in`` pin in cycle s+8 the first played vector. The sequencer sends the
 pulse so that this is the top's ``pat_in`` vector of the cycle in which
 ``SEQ_COUNT`` equals ``SEQ_START``.
+
+Clocks, resets and modes
+------------------------
+
+The design has two clocks, which are asynchronous to each other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period in func and mbist
+     - period in shift
+   * - ``clk_core``
+     - ``clk_core``
+     - 8.695 ns (115 MHz)
+     - 40 ns (25 MHz)
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 40 ns (25 MHz)
+     - 40 ns (25 MHz)
+
+Every clock has a setup uncertainty of 0.26 ns and a hold uncertainty of
+50 ps in every mode. Timing uses a derate of 5%, early and late, on cells and
+nets.
+
+Every signal that crosses between the clocks passes a two-flop synchronizer
+behind the ``jpe_sync`` wrapper. Ring accesses to core registers use a
+four-phase handshake with held data. The held data is bounded by a maximum
+delay of one core period without clock latency and has no hold check. No
+other exception is used between the two clocks.
+
+**Resets.** Each domain has its own reset pin, ``rst_core_n`` and
+``ring_rst_n``, active low. In each level, each pin passes a two-flop reset
+synchronizer (``jpe_reset_sync``) on both of its edges, so a domain enters
+and leaves reset on its own clock edge. A register is therefore never cleared
+between clock edges. This matters most for the SRAM input registers, because
+an asynchronous clear could move an SRAM input inside its hold window and
+corrupt the contents. With ``test_mode`` high the synchronizers are bypassed
+and the pins act directly, so that scan controls every reset.
+
+What a reset of one domain alone does at the ports is defined in the
+Thyone-JPE interface note, section Clocks and resets. We build it as
+follows:
+
+* each reset is brought into the other domain through a synchronizer and is
+  used there as a synchronous clear of the handshake flops,
+* the held data of a handshake has no reset,
+* the core side acts only on a complete request, so a ring reset during a
+  handshake either lets the write finish whole or leaves it out,
+* while the core domain is in reset, each ring stop still forwards frames and
+  answers an access to a core register with ``NOT_READY``.
+
+**Modes.** The design is timed in three modes. The values below are set by
+case analysis on the top's pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``mbist_en``
+     - purpose
+   * - ``func``
+     - 0
+     - 0
+     - 0
+     - playback, loads and ring access
+   * - ``mbist``
+     - 0
+     - 0
+     - 1
+     - march of all 16 SRAMs at 115 MHz
+   * - ``shift``
+     - 1
+     - 1
+     - free
+     - scan shift at 25 MHz
+
+``mbist_en`` is asynchronous at its pin. One two-flop synchronizer in the top
+takes it, and every user (sequencer, loader, output formatter and MBIST
+controller) takes the synchronizer's output. The pin has a delay bound of one
+core period. Its case analysis is set at the pin only, so the constant stops
+at the synchronizer's first flop and every path behind it is timed in both
+``func`` and ``mbist``. The channel has no ``mbist_en`` port, so its
+``mbist`` mode sets only ``test_mode`` and ``scan_en`` to 0.
+
+Memories
+--------
+
+Each channel has four single-port macros from the kit's SRAM library, 16 in
+all. Each macro has a BIST port of its own, selected by ``A_BIST_EN``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - size
+     - contents
+     - row address
+   * - bank 0
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 512 x 32
+     - even record words
+     - word address bits 9:1
+   * - bank 1
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 512 x 32
+     - odd record words
+     - word address bits 9:1
+   * - table A
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 64 x 64
+     - coefficients for edge A
+     - phase of edge A
+   * - table B
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 64 x 64
+     - copy of table A, for edge B
+     - phase of edge B
+
+A record load writes a whole bank word. A coefficient load writes one 32-bit
+half of a row into both tables, with ``A_BM`` selecting the half, so the two
+tables always hold the same coefficients.
+
+The macro pins are connected by these rules:
+
+* ``A_DLY`` is tied high, as the kit's datasheet recommends.
+* ``A_BIST_CLK`` is on the net of ``A_CLK``, so test and function use one
+  clock tree. The datasheet gives the same timing for both ports.
+* Every functional input (``A_ADDR``, ``A_DIN``, ``A_BM``, ``A_MEN``,
+  ``A_WEN``, ``A_REN``) is driven directly by a register. The load
+  multiplexer sits ahead of the address and data registers.
+* Every ``A_DOUT`` bit feeds a plain capture register. These registers are
+  kept off the scan chains, and the prefetch, the interpolator and the BIST
+  compare all read their outputs.
+* No BIST or scan logic sits on a functional pin path. The choice between the
+  functional and the BIST inputs is made inside the macro.
+* Each macro is instantiated behind a wrapper module.
+
+The functional pin paths, into the macro and from ``A_DOUT`` to the capture
+registers, must keep 0.2 ns of setup slack in ``func`` mode at the slow
+corner. The Clock plan section derives the margins.
+
+Channel partition
+-----------------
+
+The units follow the data flow.
+
+* ``jpe_prefetch`` generates word addresses and reads at most one word from
+  each bank per cycle. Within a loop, words w and w+1 sit in different banks
+  and are read together. At the loop end it continues at the loop start,
+  which can be any record, so the last and first words may share a bank and
+  take two cycles. The shortest loop of 8 records still delivers 8 records in
+  3 fetch cycles against the 2 records a cycle that playback takes, so
+  playback never stalls. A shorter loop is refused with ``CH_FLAGS`` bit 2.
+* ``jpe_reorder`` packs the fetched records into a queue at record
+  granularity and presents a window of TAPS+1 consecutive records anchored at
+  edge A's record, which is the pointer plus edge A's carry. The pointer
+  advances by 0, 1 or 2 records a cycle. The pointer update and the window
+  select close one loop within a cycle.
+* ``jpe_interp`` holds the 32-bit phase accumulator, addresses each table
+  with its edge's phase, and forms for each edge the sum of TAPS products of
+  a record and a coefficient, rounded and saturated to a 16-bit offset. It has
+  2*TAPS multipliers of 16 by 12 bits.
+* ``jpe_edge_acc`` adds the edge's base, the deskew, the position shifted left
+  by four and the offset, and saturates to 20 bits. Deskew is added here,
+  ahead of the guard, so that saturation can never undo the guard's spacing.
+* ``jpe_edge_guard`` applies the rule of section Edge processing. Its
+  reference update closes one loop within a cycle.
+* ``jpe_ring_node`` is the channel's ring stop. It holds ``ID`` and
+  ``RING_STATUS`` in the ring domain and the four-phase handshake that turns
+  a ring access into a transfer on the core register bus.
+* ``jpe_channel_regs`` holds the channel's core registers (``RATE`` to
+  ``CH_FLAGS``) on that bus, and copies the settings into their active copies
+  when the channel is armed.
+* ``jpe_bist_port`` registers the BIST inputs twice, at the partition edge and
+  beside the macro row, drives the macros' ``A_BIST_*`` pins, and compares the
+  capture registers' outputs with the expected data. It keeps a sticky fail
+  flag per macro.
+
+Every channel port other than the clocks, the resets, ``test_mode`` and
+``scan_en`` is registered next to its pin.
+
+**Offset path.** An SRAM read takes three cycles from the address decision
+to the captured word. The address is decided in cycle n and loaded into the
+SRAM input register at the end of it. The macro samples it at the end of
+cycle n+1, and the word is in the capture register at the end of cycle n+2,
+ready for use in cycle n+3. Bank reads and table reads both follow this map.
+
+* The record queue runs ahead of the window by the read latency. At the full
+  rate playback takes two records a cycle, so the three cycles of latency and
+  one fetch bubble need eight records beyond the window (13 at TAPS = 4,
+  computed).
+* The phase accumulator does not depend on the pointer, so each edge's phase
+  and carry are known a cycle ahead. The phases address the tables three
+  cycles before their coefficients meet the window at the multipliers.
+* After the multipliers come the adder tree, the rounding and the offset
+  register, which feeds the edge accumulator.
+
+The start pulse fixes where the offset path must be. The pulse is in the
+start port register in cycle s+1, and the first played vector reaches the
+edge accumulator's input in cycle s+10 (section Latency), so nine clock edges
+lie between the start port register and the offset register. The table read
+uses three of them and the accumulator step one, which leaves five for the
+multipliers, the adder tree, the rounding and the offset register itself
+(computed from the Latency table). The records of the first window are in the
+queue before the channel reports ready.
+
+A channel reports ready within 48 cycles of being armed. Its queue fill
+takes far less, and the bound makes a channel armed 64 or more cycles ahead
+of the start ready 16 cycles before it, as the sequencer requires.
+
+Top
+---
+
+* Pattern input registers beside the west pins, one group per channel, with
+  the same register depth to every channel.
+* ``jpe_ring_master`` receives the ring on the north edge and holds the
+  top's stop (node 0) and the ring output register. The ring visits the top,
+  then channels 0 to 3, and leaves on ``ring_out``.
+* ``jpe_loader`` writes and reads back record and coefficient words through
+  each channel's load port. It refuses a request to a channel that is armed
+  or playing and every request in MBIST mode, and a channel cannot be armed
+  while one of its loads is in flight.
+* ``jpe_sequencer`` keeps the free-running 32-bit cycle count and drives each
+  channel's ``arm`` level and ``start`` pulse. Only a channel that is ready 16
+  cycles before the start cycle starts. One that is not ready then is
+  disarmed and gets its start-missed flag.
+* ``jpe_deskew`` holds the signed deskew register of each channel and drives
+  the value to the channel's ``deskew`` port. It changes no latency.
+* ``jpe_out_format`` orders the 176 output bits in vernier order, forces a
+  channel's bits to zero while it is stopped, in reset or in MBIST mode, and
+  holds the output registers beside the east pins.
+* ``jpe_mbist`` is the memory BIST controller (section Memory BIST).
+
+The top also holds its own reset synchronizers and the ``mbist_en``
+synchronizer.
+
+Floorplan
+---------
+
+The data flows from west to east. The four channels are stacked in one
+column, each taking its pattern at its west edge and sending its edges out at
+its east edge. All four are placed R0 with channel 0 at the south, so the
+edge outputs leave in vernier order without crossing.
+
+**Partition.** The four macros sit in one row flush with the north edge, in
+orientation R0 so that their pins face south into the logic. From west to
+east they are bank 0, bank 1, table A and table B, 15 um apart and 10 um from
+the side edges. The sizes below are read from the kit's LEF files or computed
+from them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - source
+   * - bank, 512 x 32
+     - 416.64 x 191.34 um, 79,720 um2
+     - LEF
+   * - table, 64 x 64
+     - 784.48 x 64.36 um, 50,489 um2
+     - LEF
+   * - macro row, 2 banks + 2 tables + 3 gaps of 15 + 2 margins of 10
+     - 2,467.2 um
+     - computed
+   * - partition outline
+     - 2,470 x 420 um, 1.037 mm2
+     - planned
+   * - macro area, four macros
+     - 0.260 mm2
+     - computed
+   * - cell area at 56% utilization, 0.56 x 1.037 - 0.260
+     - 0.321 mm2
+     - computed
+   * - cell area per cell, at 18,000 cells
+     - 17.8 um2
+     - computed, an estimate
+
+The utilization counts macros and cells over the partition's area. The cell
+area is an estimate until the first synthesis. After it, the width stays at
+2,470 um and the height is set so that the placed cells give 56%.
+
+Below the banks the logic is about 220 um high (420 - 191.34, less a keep-out
+of about 10 um) and below the tables about 345 um (420 - 64.36, less the
+keep-out). Prefetch and reorder sit under the banks. The macros' signal pins
+are on Metal2 along their south edges, with the clock, address and control
+pins in the middle of each macro and the data bits in order on either side.
+Each multiplier sits under its tap's ``A_DOUT`` bits. Tap k uses table bits
+12k+11:12k, which lie within these distances from the table's west edge (read
+from the LEF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - tap
+     - table bits
+     - ``A_DOUT`` pins, um from the west edge
+   * - 0
+     - 11:0
+     - 10.6 to 134.3
+   * - 1
+     - 23:12
+     - 145.5 to 269.1
+   * - 2
+     - 35:24
+     - 280.4 to 458.9, around the control pins
+   * - 3
+     - 47:36
+     - 470.1 to 593.8
+   * - 4, only at TAPS = 5
+     - 59:48
+     - 605.0 to 728.6
+
+At TAPS = 4 the east 180 um of each table's south edge feeds no multiplier.
+The edge accumulator and the guard sit at the east end.
+
+The partition's pins are on its west and east edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - placed
+   * - west
+     - clocks, resets, ``test_mode``, ``scan_en``, scan, ``pat_in``,
+       ``deskew``, load port, ``arm``, ``start``, ``ready``, ``playing``,
+       ring
+     - 154
+     - below bank 0, in about 220 um
+   * - east
+     - ``edge_out`` in bit order with bit 0 southmost, BIST port
+     - 68
+     - below table B
+
+The clock pins sit at the same place on every partition, so that one trunk
+in the top reaches all four.
+
+**Top.** The four partitions are stacked with plain channels of 20 um
+between them, against the limit of 30 um. Strips around the stack hold the
+top's own logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - strip
+     - width
+     - contents
+   * - west
+     - 60 um
+     - pattern input registers, the loader's fan-out, the ring's hops between
+       channels, the ``clk_core`` trunk
+   * - east
+     - 120 um
+     - output formatter and output registers, the BIST bus running north
+   * - north
+     - 135 um
+     - ring master, top registers (deskew among them), sequencer
+   * - south
+     - 135 um
+     - MBIST controller, test and BIST status pins
+
+The die is then 60 + 2,470 + 120 = 2,650 um wide and
+135 + 4 x 420 + 3 x 20 + 135 = 2,010 um high, which is 1.32:1 (computed).
+The strips cover 1.18 mm2 (computed), several times the area of the top's
+estimated 11,000 cells, so their widths follow from the aspect ratio and the
+wiring rather than from the cell area.
+
+The top's pins are placed by edge. ``pat_in`` bits of channel c face that
+channel on the west edge, and ``clk_core`` enters at the middle of the west
+edge. ``edge_out`` is in bit order on the east edge with bit 0 southmost, so
+each channel's 44 bits face it at a pitch of about 9.5 um. The ring ports are
+on the north edge, and the test ports, the scan ports and the BIST status
+pins on the south edge.
+
+Power grid
+----------
+
+The partition has Metal1 rails along the rows and TopMetal1 vertical straps
+across the whole partition, which are its supply pins. Metal5 horizontal
+straps run across the macros and meet their Metal4 ``VDD!``, ``VDDARRAY!``
+and ``VSS!`` pins. The macros use metal up to Metal4 only. ``VDDARRAY!`` is
+on VDD. Partition signals route on Metal1 to Metal5.
+
+The top adds TopMetal2 horizontal straps over the whole die, joined to the
+partitions' TopMetal1 pins. Its own strips get Metal1 rails and TopMetal1
+straps. Top signals route up to TopMetal1, in the strips and channels.
+
+The static IR-drop limit is 3% per rail. A cell in a partition sees the top
+grid's drop at the partition's pins plus the partition's own drop, because
+the drops add. We therefore share the limit as 2.0% inside the partition and
+1.0% in the top grid. The partition gets the larger share because its current
+reaches the cells through Metal5 and the thin lower layers.
+
+The kit's datasheets give 47.6 uW/MHz for a bank and 56.8 uW/MHz for a table
+at the typical corner. At 115 MHz, with every macro accessed every cycle, a
+channel's four macros draw at most about 24 mW (computed, an estimate). The
+logic's share comes from the workload run.
+
+Clock plan
+----------
+
+``clk_core`` enters at the middle of the west edge and runs as a balanced
+trunk in the west strip to the four partition clock pins, which sit at the
+same place on each partition's west edge. Inside the partition the tree spans
+2.47 mm, because the port registers sit at both ends.
+
+The SRAM clock pins are fed from an early branch, about 0.9 ns ahead of the
+mean register arrival at the slow corner and about 0.4 ns at the fast corner.
+The advance serves both SRAM hold and SRAM read. It lets the macro sample its
+inputs well before the registers that drive them change, and it gives the
+read access a full period plus the advance. The SRAM clock pins are at these
+places in a partition of the planned 420 um height, computed from the LEF and
+the macro placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - ``A_CLK`` x
+     - ``A_CLK`` y
+   * - bank 0
+     - 212.6 um
+     - 228.7 um
+   * - bank 1
+     - 644.3 um
+     - 228.7 um
+   * - table A
+     - 1,259.8 um
+     - 355.6 um
+   * - table B
+     - 2,059.3 um
+     - 355.6 um
+
+**SRAM figures.** We read the macros' timing from the kit's slow
+(1.08 V, 125 C) and fast (1.32 V, -55 C) Liberty views. Each figure is at the
+table's first entry (8 ps on both slews), and the figure in parentheses is at
+a clock slew of 0.107 ns, nearer to a built tree. Hold is the largest of rise
+and fall at the fastest data slew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bank, slow
+     - table, slow
+     - bank, fast
+     - table, fast
+   * - hold, ``A_ADDR``
+     - 0.85 (0.94) ns
+     - 0.85 (0.94) ns
+     - 0.34 (0.39) ns
+     - 0.34 (0.39) ns
+   * - hold, ``A_DIN`` and ``A_BM``
+     - 0.91 (0.94) ns
+     - 1.05 (1.08) ns
+     - 0.36 (0.37) ns
+     - 0.41 (0.42) ns
+   * - hold, ``A_MEN``, ``A_WEN``, ``A_REN``
+     - 0.38 to 0.42 ns
+     - 0.38 to 0.42 ns
+     - 0.18 to 0.19 ns
+     - 0.18 to 0.19 ns
+   * - setup, worst input (``A_MEN``)
+     - 0.46 ns
+     - 0.46 ns
+     - 0.21 ns
+     - 0.21 ns
+   * - read access, ``A_CLK`` to ``A_DOUT``, whole table
+     - 6.27 to 6.69 ns
+     - 5.04 to 5.46 ns
+     - 2.30 to 2.46 ns
+     - 1.85 to 2.01 ns
+   * - read access at 0.107 ns and 10 fF, rise
+     - 6.45 ns
+     - 5.22 ns
+     - 2.36 ns
+     - 1.91 ns
+
+The SRAM input registers are scan flops. From the cell Liberty, the
+clock-to-output of ``sg13g2_sdfrbpq_1`` at a clock slew of 0.1 ns and 23 fF
+is 0.43 ns at the slow corner and 0.20 ns at the fast corner. Note that the
+kit characterizes the SRAMs' fast corner at -55 C and the cells' at -40 C. We
+pair the two as the fast corner.
+
+**Margins.** The figures below are computed from those tables, before
+on-chip variation.
+
+* SRAM input hold, slow corner. The data arrives 0.9 + 0.43 = 1.33 ns after
+  the SRAM clock edge, and 1.28 ns remain after the hold uncertainty. The
+  banks keep 0.37 to 0.43 ns (0.34 ns at 0.107 ns clock slew) and the tables'
+  ``A_DIN`` and ``A_BM`` keep 0.23 ns (0.20 ns). The enables keep more than
+  0.75 ns.
+* SRAM input hold, fast corner. 0.4 + 0.20 - 0.05 = 0.55 ns are available.
+  The banks keep 0.19 to 0.21 ns (0.16 ns) and the tables 0.14 ns (0.13 ns).
+* SRAM input setup, slow corner. With 0.2 ns of wire after the register, the
+  slack is 8.695 - 0.9 - 0.26 - 0.43 - 0.2 - 0.46 = 6.4 ns.
+* SRAM read, slow corner. With the worst bank access of 6.69 ns, 0.1 ns of
+  wire and 0.2 ns of capture register setup, the slack is
+  8.695 + 0.9 - 0.26 - 6.69 - 0.1 - 0.2 = 2.3 ns for the banks and 3.6 ns for
+  the tables. The 5% derate on the access takes about 0.33 ns of it. Without
+  any advance the banks would still keep about 1.1 ns against the 0.2 ns
+  required.
+
+On-chip variation takes 5% of the clock path that the register and the SRAM
+do not share, plus 5% of the clock-to-output. For a register insertion delay
+of about 1.5 ns at the slow corner (an estimate until the first tree run)
+this is about 0.13 ns, so the tables' data inputs keep about 0.1 ns of hold.
+Hold repair covers whatever the advance leaves. Its cell count is recorded at
+the first tree run and counted in the placed size.
+
+**Top and ports.** The top's own registers are balanced to the channel's
+internal insertion delay, as the channel's timing view gives it. Registers on
+port paths, at both ends of each partition, stay within the port skew window
+that sign-off sets for a level with macros (3% of the period or 500 ps of the
+mean arrival). The channel's port budgets give 55% of the period to the logic
+outside and 45% inside, which is 4.78 ns and 3.91 ns of the core period and
+22 ns and 18 ns of the ring period (computed).
+
+``ring_clk`` has its own small trees, one for the ring master in the north
+strip and one for each channel's ring stop and handshake flops near its west
+pins. The ring runs from the top's stop down the west strip to channel 0 and
+then north through channels 1 to 3. Its longest hop, about 1.9 mm from the
+top's stop to channel 0, is short against the 40 ns ring period.
+
+Scan
+----
+
+The design has full scan with mux-D scan flops. The chains are split by
+clock domain, and each chain holds at most 1,000 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``clk_core`` chains
+     - ``ring_clk`` chains
+     - ``scan_in`` and ``scan_out`` bits
+   * - channel c
+     - 4 (chains 0 to 3)
+     - 1 (chain 4)
+     - 5c to 5c+4
+   * - top
+     - 2
+     - 1
+     - 20 and 21, then 22 for the ring
+
+The full map is in the Thyone-JPE interface note, section Scan chains. Four
+core chains give a channel room for 4,000 core flops. The rules are:
+
+* no chain crosses a partition boundary, so each partition's chains start and
+  end at its own ports,
+* no chain ends on a synchronizer's first stage, to avoid a long wire from a
+  flop that may be settling,
+* chains are stitched by placement after global placement, and the chains of
+  one domain are balanced,
+* the clock gates are ``sg13g2_slgcp_1`` cells behind a wrapper, with their
+  test enable on ``scan_en``, so every gated flop shifts,
+* ``test_mode`` bypasses the reset synchronizers during scan.
+
+The SRAM capture registers are the only flops off the chains, 192 per
+channel and 768 in all (computed). A scan multiplexer on their inputs would
+sit on the SRAM read path, which must carry no scan logic. They are still
+tested, because the BIST compare reads their outputs, so every bit passes
+through them with both values in each march.
+
+Memory BIST
+-----------
+
+One controller, ``jpe_mbist``, sits in the top's south-east corner and runs on
+``clk_core`` at 115 MHz. It drives one common bus up the east strip to every
+channel's BIST port. The bus carries ``bist_en``, ``bist_we``, ``bist_re``,
+``bist_cmp``, ``bist_addr[8:0]``, ``bist_bg[1:0]`` and ``bist_clr``, and each
+channel also gets its own ``bist_men[3:0]`` and returns ``bist_fail[3:0]``.
+
+The controller first runs all eight banks together and then all eight tables
+together, so at most eight macros are active at once. Each group runs March
+C- (10N) on solid data and then MATS+ (5N) on a checkerboard.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - words
+     - cycles
+   * - banks, 8 at once
+     - 512
+     - 15 x 512 = 7,680
+   * - tables, 8 at once
+     - 64
+     - 15 x 64 = 960
+   * - synchronizer, stop, port switching and pipeline
+     -
+     - under 100
+   * - total
+     -
+     - under 8,740, against the limit of 12,000
+
+**Entry and exit.** The kit's datasheet allows no read or write for one cycle
+before and after a change of ``A_BIST_EN``, with ``A_MEN`` and
+``A_BIST_MEN`` low. We meet it in this order:
+
+#. The synchronized ``mbist_en`` stops and disarms every channel and blocks
+   the loader. A load in flight completes first.
+#. After a wait that covers the longest load (16 cycles) and the stop of
+   every prefetch, so that every functional ``A_MEN`` is low, the controller
+   raises ``bist_en`` with every ``bist_men`` low and waits at least one cycle
+   at the macro.
+#. The march runs.
+#. The controller drops every ``bist_men``, waits a cycle, drops ``bist_en``
+   and waits a cycle more before it reports done.
+
+``bist_en`` and ``bist_men`` pass the same two register stages in the BIST
+port, so their spacing at the macro is the spacing at the controller. After
+MBIST the channels stay stopped until they are armed again. The result is
+readable in ``MBIST_STATUS`` and ``MBIST_FAIL`` over the ring and on the
+``mbist_done`` and ``mbist_fail`` pins.
+
+Size
+----
+
+TAPS is the sizing parameter. It is planned at 4 and accepted from 3 to 5.
+It sets the number of multipliers (2*TAPS), the window (TAPS+1 records) and
+the table bits in use (12*TAPS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells, estimate
+     - SRAMs
+   * - channel
+     - about 18,000
+     - 4
+   * - top, own cells
+     - about 11,000
+     - 0
+   * - whole, as placed
+     - about 83,000
+     - 16
+
+Cells are counted at the first synthesis and again at the first placement,
+which adds the clock tree, hold and repair buffers. TAPS is then set so that
+the placed count comes nearest to 83,000. The partition height then follows
+from 56% utilization, and the top's north and south strips from the 1.3:1
+aspect ratio.
+
+Risks
+-----
+
+* Utilization of 56% around four macros whose pins all face one edge,
+  feeding eight multipliers. We judge it at global placement with the
+  congestion map.
+* The reorder buffer's pointer and window select, and the guard's reference
+  update, each close a loop within one cycle. Both are written for timing
+  first and judged at placement.
+* The fixed latency uses nine of the 14 allowed stages, so at most five spare
+  stages can be added, equally on all channels.
+* The BIST bus shares the east strip with the 176-bit output bus.
+* The port registers at both ends of a partition are 2.4 mm apart, and the
+  tree must bring both into the port skew window.
+* The hold margin of the tables' ``A_DIN`` and ``A_BM`` is about 0.1 ns after
+  on-chip variation at the slow corner (an estimate). If the early branch
+  falls short of 0.9 ns, hold repair on 128 data and mask bits per table will
+  grow the placed count.

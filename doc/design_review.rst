@@ -1,0 +1,170 @@
+Thyone-JPE design review
+========================
+
+The plan was reviewed from the requirements and the plan alone, before any
+design work. Each finding below comes with a concrete case that fails in the
+plan as it stood. The fix is the one that the specification now carries, and
+the last column names the testbench run or the layout run that covers it.
+Rows R1 to R11 come from the first review and rows R12 to R17 from a second
+one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The ring-to-core handshake was a toggle with its two ends in different
+       reset domains. A ring reset alone made the core see a request and
+       write zeros to register 0. A core reset alone replayed the last ring
+       write, and the ring stop went on accepting writes while the core was
+       in reset.
+     - high
+     - Four-phase handshake cleared on both sides while either domain is in
+       reset, each reset synchronized into the other domain, and
+       ``NOT_READY`` for core registers while the core is in reset.
+     - ``core_reset``, ``ring_reset``
+   * - R2
+     - The window was one record short at full rate. At a step of 2^32 and
+       pointer 10, edge A needs records 11 to 14 and edge B 12 to 15, while a
+       window of TAPS+1 records at the pointer holds 10 to 14.
+     - medium
+     - Window anchored at edge A's record, the pointer plus edge A's carry,
+       which is known a cycle ahead.
+     - ``rates``
+   * - R3
+     - An early SRAM clock of 0.5 ns did not cover SRAM input hold. The
+       tables' ``A_DIN`` and ``A_BM`` need 1.00 to 1.05 ns at the slow corner,
+       which left -0.17 ns (tables) and -0.03 ns (banks) before on-chip
+       variation, and about 830 hold cells a channel.
+     - medium
+     - Early SRAM branch of about 0.9 ns at the slow corner. Hold repair
+       covers the rest, and its cells are counted in the placed size.
+     - first clock tree run in runs/, with hold on every SRAM input at both
+       corners and the hold cell count
+   * - R4
+     - A load accepted just before the start cycle reached the bank two or
+       three cycles later, in the same cycle as the first prefetch read.
+     - medium
+     - Loads to an armed or playing channel are refused with a sticky flag,
+       and a channel with a load in flight cannot be armed.
+     - ``loads``
+   * - R5
+     - Nothing held the functional ``A_MEN`` low while ``A_BIST_EN``
+       changed. A channel playing at full rate read in the cycle in which
+       ``mbist_en`` reached the macro, and ring loads during MBIST were lost
+       without a flag.
+     - medium
+     - MBIST stops every channel and blocks the loader, and ``A_BIST_EN``
+       changes only with both enables low for a cycle on each side.
+     - ``mbist_play``, ``mbist``
+   * - R6
+     - Deskew saturated after the guard and undid its spacing. Edges at 100
+       and 250 with a deskew of -300 both came out at 0.
+     - medium
+     - Deskew added in the edge accumulator, ahead of the guard, with the
+       deskew registers in the top.
+     - ``guard``
+   * - R7
+     - The guard looked back only one cycle and kept an unsigned reference.
+       With both edges disabled in one cycle, an edge in the next came
+       1,808 LSB before the last edge of the cycle before and was not
+       corrected. A reference of 3,000 - 4,096 wrapped or clamped to 0 and
+       moved a legal edge.
+     - medium
+     - Signed reference of the last enabled edge, moved back 4,096 LSB every
+       cycle and clamped at -4,096, with a minimum pulse width of at most
+       4,095.
+     - ``guard``
+   * - R8
+     - The ``edge_rate`` limit equalled the ceiling of 2.0. Counting stopped
+       cycles, the pipeline fill or the load time gives 1.996 or less on a
+       correct design.
+     - medium
+     - Edges counted from the first to the last output cycle of a playback in
+       which every pattern edge is enabled, so that a bubble inside counts as
+       a missing edge.
+     - ``workload``
+   * - R9
+     - The cell count was sized at synthesis while the target is as placed.
+       18,000 synthesized cells a channel place at about 21,000 with tree,
+       hold and repair buffers, about 96,500 in all.
+     - medium
+     - Cells counted again at the first placement and TAPS set for the placed
+       count. The partition height follows from 56% and the top strips from
+       1.3:1.
+     - first placement run in runs/, with cell counts per level
+   * - R10
+     - A 33-bit step accepted rates above one record per edge, and a rate
+       written in two halves passed through such values.
+     - low
+     - Rate register holds the step minus one in 32 bits, with the one as the
+       adder's carry-in. Settings change only while stopped and take effect at
+       arming.
+     - ``rates``
+   * - R11
+     - The interleave text was wrong. The bank row address is word bits 9:1,
+       not 10:1, and at a loop splice the last and first words can share a
+       bank.
+     - low
+     - Text corrected. The shortest loop of 8 records still fetches 8 records
+       in 3 cycles, and the queue covers the window, the read latency and one
+       bubble.
+     - ``loops``
+   * - R12
+     - The edge guard had no rule for a time past 20 bits, so a long run of
+       close edges pushed the guarded time over 1,048,575 and the output
+       wrapped.
+     - medium
+     - Such an edge is dropped and ``CH_FLAGS`` bit 1 is set, as the
+       Thyone-JPE plan defines in section Edge processing.
+     - ``guard``
+   * - R13
+     - An asynchronous assertion of the core reset could change SRAM inputs
+       inside their hold window and corrupt the contents.
+     - medium
+     - The core reset is synchronized on both edges, so the SRAM input
+       registers clear on a clock edge and the contents survive.
+     - ``core_reset``
+   * - R14
+     - A reset of one domain asynchronously cleared live handshake flops in
+       the other and could tear a register write.
+     - high
+     - Each reset is brought into the other domain through a synchronizer
+       and used as a synchronous clear, the held data has no reset, and the
+       core acts only on a complete request.
+     - ``core_reset``, ``ring_reset``
+   * - R15
+     - ``mbist_en`` had no synchronizer, and case analysis hid the paths
+       behind it.
+     - medium
+     - One two-flop synchronizer in the top, whose output every user takes,
+       and case analysis at the pin only.
+     - ``mbist_play``
+   * - R16
+     - Edges suppressed while a channel was stopped still moved the guard's
+       reference.
+     - medium
+     - The enables of vectors that are not played are cleared ahead of the
+       guard, and the reference starts at -4,096 at each playback.
+     - ``start``
+   * - R17
+     - A channel armed just before the start count played before its offsets
+       were ready.
+     - medium
+     - Only a ready channel starts. A channel that is not ready 16 cycles
+       before the start is disarmed with its start-missed flag set.
+     - ``start``
+
+The first review also recomputed these budgets and found them sound: the
+partition outline with its macro row of 2,467 um and 56% utilization, the top
+outline of about 2,650 by 2,010 um (1.32:1) with 20 um channels, the west and
+east pin counts against their edges, the SRAM read slack against the 0.2 ns
+rule, SRAM input setup, the port budgets, the latency of nine cycles against
+14, the MBIST count of about 8,740 cycles against 12,000 with at most eight
+macros active, the scan chain lengths, the IR-drop split and the routing
+layers.
