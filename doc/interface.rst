@@ -363,10 +363,15 @@ the most significant byte first, and a status word. The host sends the data
 bytes of a read and the status word as zero. Frames may follow each other
 directly or with idle words between them.
 
-Every stop passes every word on unchanged, except in a frame whose header
-names its own node. There it replaces the status byte, and for a read that
-it performs it replaces the four data bytes with the register value. A
-frame for a node that does not exist returns with status 0.
+The host writes the number of the target node into the header. Every stop
+subtracts 1 from the header's node field (modulo 8) as it passes the header
+on, and takes the frame whose node field is 0 when it arrives. So the
+channel partition needs no number of its own, and a frame returns with its
+node field 5 below the one sent. A stop passes every other word on
+unchanged, except in the frame that it takes. There it replaces the status
+byte, and for a read that it performs it replaces the four data bytes with
+the register value. A frame for a node that does not exist returns with
+status 0.
 
 .. list-table:: Status byte
    :header-rows: 1
@@ -389,7 +394,10 @@ frame for a node that does not exist returns with status 0.
      - no register at that address; a read returns 0, a write is ignored
 
 A write is performed in the core domain after its status word has passed
-the node. Accesses to one node take effect in the order of their frames.
+the node, and a status of ``ACK`` alone means that it will be. Accesses to
+one node take effect in the order of their frames. A read that follows a
+write to the same node directly, with no idle word between the frames, may
+be answered ``LATE``. One idle word between them is always enough.
 The value of a read is sampled between the header and the first data byte.
 Registers ``ID`` and ``RING_STATUS`` live in the ring domain and answer
 while the core domain is in reset.
@@ -417,7 +425,7 @@ Every node
      - ``ID``
      - RO
      - ring
-     - 31:16 0x4A50, 15:8 version 0x01, 2:0 node number
+     - 31:16 0x4A50, 15:8 version 0x01, 2:0 kind (0 top, 1 channel)
      - constant
    * - 0x01
      - ``RING_STATUS``
@@ -586,10 +594,13 @@ cycles after it was armed.
 Playback starts in every ready channel with the ``pat_in`` vector of the
 cycle in which ``SEQ_COUNT`` equals ``SEQ_START``. ``SEQ_COUNT`` is 0 in the
 first cycle after the core domain leaves reset and counts every cycle,
-wrapping at 2^32. A channel that is armed but not ready 16 cycles before
-that cycle does not start: it is disarmed and its ``SEQ_FLAGS`` start-missed
-bit is set. A channel armed 64 or more cycles ahead of the start always
-starts.
+wrapping at 2^32. The decision is taken 15 cycles before that cycle, from
+the channel's ready signal of the cycle before. A channel that is armed but
+not ready then does not start: it is disarmed and its ``SEQ_FLAGS``
+start-missed bit is set. A channel whose ``SEQ_ARM`` write reaches the core
+domain 80 or more cycles ahead of the start always starts. A channel armed
+after the decision waits for the next time the count equals ``SEQ_START``,
+and a channel that is already playing is neither restarted nor flagged.
 
 A write of 1 to bit c of ``SEQ_STOP`` stops channel c and disarms it. Every
 channel named in one write stops on the same vector. The vector on which the

@@ -1,0 +1,132 @@
+// Record queue that presents the sample window at edge A's record.
+module jpe_reorder #(
+  parameter int TAPS = 4,
+  // Depth holds the window, one record for edge A's carry, the 8 records that
+  // rate 1 drains in the 4 cycles from a fetch decision to the queue, and the
+  // record missing after a single-word fetch at a loop end.
+  localparam int DEPTH = TAPS + 11
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+  input  logic                   restart,
+
+  input  logic [2:0]             fill_count,
+  input  logic [3:0][15:0]       fill_record,
+
+  input  logic                   carry_a,        // edge A's record after the pointer
+  input  logic [1:0]             carry_b,        // pointer advance of the vector
+  input  logic                   step,           // the vector is played
+
+  output logic [1:0]             consume,
+  output logic                   filled,
+  output logic [TAPS:0][15:0]    window,
+  output logic                   shift_b         // edge B's taps start one record later
+);
+
+  // CARRY ALIGNMENT
+  // The carries leave the accumulator with the table addresses and are used here
+  // one cycle later, in the cycle the tables read.
+  logic       carry_a_queue;
+  logic [1:0] carry_b_queue;
+  logic       step_queue;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carry_a_queue <= 1'b0;
+      carry_b_queue <= '0;
+      step_queue <= 1'b0;
+    end else begin
+      carry_a_queue <= carry_a;
+      carry_b_queue <= carry_b;
+      step_queue <= step;
+    end
+  end
+
+  assign consume = step_queue ? carry_b_queue : 2'd0;
+
+  // QUEUE
+  // Entry 0 is the record at the pointer. Each cycle the queue shifts by the
+  // consumed records and the fetched records are written behind the survivors.
+  // Occupancy is kept as a thermometer code, so that every select in the loop is
+  // a few gates from a register instead of a subtract and compare.
+  logic [DEPTH-1:0] occupied;
+  logic [DEPTH-1:0] kept;                // entry keeps a shifted record
+  logic [DEPTH-1:0] first_free;
+  logic [DEPTH-1:0] occupied_next;
+  logic [15:0]      entry      [DEPTH];
+  logic [15:0]      entry_next [DEPTH];
+  logic             queue_clk;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic [15:0] shifted;
+    logic [15:0] filling;
+    logic        filled_here;
+
+    if (i + 2 < DEPTH) begin : g_two
+      assign shifted = consume[1] ? entry[i + 2] : (consume[0] ? entry[i + 1] : entry[i]);
+      assign kept[i] = consume[1] ? occupied[i + 2] : (consume[0] ? occupied[i + 1] : occupied[i]);
+    end else if (i + 1 < DEPTH) begin : g_one
+      assign shifted = consume[0] ? entry[i + 1] : entry[i];
+      assign kept[i] = consume[0] ? occupied[i + 1] : (!consume[1] && occupied[i]);
+    end else begin : g_none
+      assign shifted = entry[i];
+      assign kept[i] = consume == 2'd0 && occupied[i];
+    end
+
+    if (i == 0) begin : g_head
+      assign first_free[i] = !kept[i];
+    end else begin : g_body
+      assign first_free[i] = kept[i - 1] && !kept[i];
+    end
+
+    // fill record j lands j entries behind the first free entry
+    always_comb begin
+      filling = fill_record[0];
+      filled_here = 1'b0;
+      for (int j = 0; j < 4; j++) begin
+        if (j <= i && first_free[i - j]) begin
+          filling = fill_record[j];
+          filled_here = j < fill_count;
+        end
+      end
+    end
+
+    assign entry_next[i] = kept[i] ? shifted : filling;
+    assign occupied_next[i] = kept[i] || filled_here;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      occupied <= '0;
+    end else if (restart) begin
+      occupied <= '0;
+    end else begin
+      occupied <= occupied_next;
+    end
+  end
+
+  jpe_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (consume != 2'd0 || fill_count != 3'd0),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      entry[i] <= entry_next[i];
+    end
+  end
+
+  assign filled = occupied[TAPS + 1];
+
+  // WINDOW
+  always_ff @(posedge clk) begin
+    for (int k = 0; k <= TAPS; k++) begin
+      window[k] <= carry_a_queue ? entry[k + 1] : entry[k];
+    end
+    shift_b <= carry_b_queue != {1'b0, carry_a_queue};
+  end
+
+endmodule
