@@ -401,8 +401,8 @@ module jpe_channel #(
   logic                   carry_a;
   logic [1:0]             carry_b;
   logic                   step;
-  logic [TAPS:0][15:0]    window;
-  logic                   shift_b;
+  logic [TAPS-1:0][15:0]  window_a;
+  logic [TAPS-1:0][15:0]  window_b;
   logic [15:0]            offset_a;
   logic [15:0]            offset_b;
 
@@ -420,8 +420,8 @@ module jpe_channel #(
     .step        (step),
     .consume     (consume),
     .filled      (filled),
-    .window      (window),
-    .shift_b     (shift_b)
+    .window_a    (window_a),
+    .window_b    (window_b)
   );
 
   jpe_interp #(
@@ -449,8 +449,8 @@ module jpe_channel #(
     .carry_a          (carry_a),
     .carry_b          (carry_b),
     .step             (step),
-    .window           (window),
-    .shift_b          (shift_b),
+    .window_a         (window_a),
+    .window_b         (window_b),
     .offset_a         (offset_a),
     .offset_b         (offset_b)
   );

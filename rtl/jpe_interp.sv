@@ -27,8 +27,8 @@ module jpe_interp #(
   output logic                   carry_a,
   output logic [1:0]             carry_b,
   output logic                   step,
-  input  logic [TAPS:0][15:0]    window,
-  input  logic                   shift_b,
+  input  logic [TAPS-1:0][15:0]  window_a,
+  input  logic [TAPS-1:0][15:0]  window_b,
 
   output logic [15:0]            offset_a,
   output logic [15:0]            offset_b
@@ -96,10 +96,10 @@ module jpe_interp #(
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < TAPS; k++) begin
-      upper_a[k] <= $signed(window[k]) * $signed(table_a_q[12*k+6 +: 6]);
-      lower_a[k] <= $signed(window[k]) * $signed({1'b0, table_a_q[12*k +: 6]});
-      upper_b[k] <= $signed(shift_b ? window[k + 1] : window[k]) * $signed(table_b_q[12*k+6 +: 6]);
-      lower_b[k] <= $signed(shift_b ? window[k + 1] : window[k]) * $signed({1'b0, table_b_q[12*k +: 6]});
+      upper_a[k] <= $signed(window_a[k]) * $signed(table_a_q[12*k+6 +: 6]);
+      lower_a[k] <= $signed(window_a[k]) * $signed({1'b0, table_a_q[12*k +: 6]});
+      upper_b[k] <= $signed(window_b[k]) * $signed(table_b_q[12*k+6 +: 6]);
+      lower_b[k] <= $signed(window_b[k]) * $signed({1'b0, table_b_q[12*k +: 6]});
     end
   end
 

@@ -20,8 +20,8 @@ module jpe_reorder #(
 
   output logic [1:0]             consume,
   output logic                   filled,
-  output logic [TAPS:0][15:0]    window,
-  output logic                   shift_b         // edge B's taps start one record later
+  output logic [TAPS-1:0][15:0]  window_a,       // taps of edge A
+  output logic [TAPS-1:0][15:0]  window_b        // taps of edge B
 );
 
   // CARRY ALIGNMENT
@@ -122,11 +122,14 @@ module jpe_reorder #(
   assign filled = occupied[TAPS + 1];
 
   // WINDOW
+  // The TAPS+1 records from edge A's record are registered as the two edges'
+  // tap sets, so that no select sits ahead of edge B's multipliers. Edge B's
+  // first record is the pointer plus the vector's whole advance.
   always_ff @(posedge clk) begin
-    for (int k = 0; k <= TAPS; k++) begin
-      window[k] <= carry_a_queue ? entry[k + 1] : entry[k];
+    for (int k = 0; k < TAPS; k++) begin
+      window_a[k] <= carry_a_queue ? entry[k + 1] : entry[k];
+      window_b[k] <= carry_b_queue[1] ? entry[k + 2] : (carry_b_queue[0] ? entry[k + 1] : entry[k]);
     end
-    shift_b <= carry_b_queue != {1'b0, carry_a_queue};
   end
 
 endmodule
