@@ -1,0 +1,18 @@
+# Layout constraints. test_mode, scan_en and mbist_en have no case analysis, so
+# that test paths are repaired together with the functional ones.
+set core_period 8.695
+set ring_period 40.0
+set pattern_delay 3.5
+set edge_delay 3.9
+source [file join [file dirname [info script]] .. clocks.sdc]
+source [file join [file dirname [info script]] interface.sdc]
+
+# STATIC TEST CONTROLS
+# test_mode and scan_en are static in every mode, where case analysis holds
+# them. Here they arrive with the clock, so that their trees are built and
+# repaired, and get four core periods, because no mode times them.
+set_input_delay 0.0 -clock clk_core [get_ports {test_mode scan_en}]
+# Static pins, given four periods for setup.
+set_multicycle_path 4 -setup -from [get_ports {test_mode scan_en}]
+# Hold stays at the launching edge.
+set_multicycle_path 3 -hold -from [get_ports {test_mode scan_en}]

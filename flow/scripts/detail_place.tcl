@@ -1,0 +1,49 @@
+set jpe_input 8_stitch
+source $::env(JPE_ROOT)/flow/scripts/open.tcl
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+if {$::env(JPE_LEVEL) eq "jpe_channel"} {
+  set_routing_layers -signal Metal2-Metal5
+} else {
+  set_routing_layers -signal Metal2-TopMetal1
+}
+estimate_parasitics -placement
+
+# ELECTRICAL REPAIR
+# Port buffers isolate the pins, and repair_design then splits the scan enable
+# and reset fanout that stitching and the netlist leave.
+buffer_ports
+repair_design
+
+# LEGALIZATION
+# Legalizing moves cells away from the SRAM pins, so repair runs again on the
+# legal placement and the new buffers are legalized in turn. At the top, repair
+# buffers that land over a partition must travel to the nearest strip, which
+# can lie half a partition's width away.
+if {$::env(JPE_LEVEL) eq "jpe_channel"} {
+  set displacement {500 100}
+} else {
+  set displacement {1300 250}
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement -max_displacement $displacement
+improve_placement
+optimize_mirroring
+estimate_parasitics -placement
+repair_design
+detailed_placement -max_displacement $displacement
+check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
+estimate_parasitics -placement
+
+# REPORTS
+# Only now is every scan pin connected, so unconstrained endpoints are real.
+check_setup -verbose
+report_design_area
+report_tns -digits 3
+report_wns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -format end -corner slow
+
+write_db $::env(JPE_BUILD)/9_place.odb

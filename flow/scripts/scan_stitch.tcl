@@ -1,0 +1,181 @@
+set jpe_input 7_global_place
+source $::env(JPE_ROOT)/flow/scripts/open.tcl
+
+# CHAIN PLAN
+# Scan port bits by clock domain, as fixed in the interface
+if {$::env(JPE_LEVEL) eq "jpe_channel"} {
+  set chain_bits {clk_core {0 1 2 3} ring_clk {4}}
+} else {
+  set chain_bits {clk_core {20 21} ring_clk {22}}
+}
+set max_length 1000
+set asynchronous_ports {rst_core_n ring_rst_n mbist_en}
+
+# The instance pin or port that drives a net, looking through buffers and inverters
+proc driver_of {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} { set driver $iterm }
+    }
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|inv|clkbuf|clkinv)_} [[$inst getMaster] getName]]} {
+      return [list pin $driver]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return {none {}}
+}
+
+# The clock port behind a flop's clock pin, through clock gates
+proc clock_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {1} {
+    lassign [driver_of $net] kind object
+    if {$kind eq "port"} { return $object }
+    if {$kind ne "pin"} { return "" }
+    set clock_pin [[$object getInst] findITerm CLK]
+    if {$clock_pin eq "NULL"} { return "" }
+    set net [$clock_pin getNet]
+  }
+}
+
+# A synchronizer's first stage takes its D from another clock domain, from an
+# asynchronous input, or from a tie cell (reset synchronizers).
+proc first_stage {inst domain} {
+  lassign [driver_of [[$inst findITerm D] getNet]] kind object
+  if {$kind eq "port"} { return [expr {$object in $::asynchronous_ports}] }
+  if {$kind ne "pin"} { return 0 }
+  set source [$object getInst]
+  set master [[$source getMaster] getName]
+  if {[string match sg13g2_tie* $master]} { return 1 }
+  if {[$source findITerm CLK] eq "NULL" || [$source findITerm D] eq "NULL"} { return 0 }
+  return [expr {[clock_domain $source] ne $domain}]
+}
+
+proc location {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# SCAN FLOPS BY DOMAIN
+# Plain flops (the SRAM read capture registers) have no scan pin and stay off.
+set flops [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+  set domain [clock_domain $inst]
+  if {![dict exists $chain_bits $domain]} {
+    error "scan flop [$inst getName] has no known clock ($domain)"
+  }
+  lassign [location $inst] x y
+  dict lappend flops $domain [list $inst $x $y]
+}
+
+# ORDER BY PLACEMENT
+# In the partition each chain sweeps one horizontal band, east along its upper
+# half and back west along its lower half, so that it starts and ends at the
+# west pins. At the top the flops sit in strips around the partitions, and each
+# chain takes one arc of them, counted around the die centre from the south pins.
+set die [$block getDieArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0}]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0}]
+set pi [expr {acos(-1)}]
+set chains {}
+dict for {domain bits} $chain_bits {
+  set members [dict get $flops $domain]
+  set count [llength $bits]
+  set per_chain [expr {int(ceil(double([llength $members]) / $count))}]
+  if {$per_chain > $max_length} {
+    error "$domain needs chains of $per_chain flops, over $max_length"
+  }
+  if {$::env(JPE_LEVEL) eq "jpe_channel"} {
+    set sorted [lsort -real -index 2 $members]
+  } else {
+    set keyed {}
+    foreach member $members {
+      lassign $member inst x y
+      set angle [expr {fmod(atan2($y - $centre_y, $x - $centre_x) + 2.5 * $pi, 2 * $pi)}]
+      lappend keyed [linsert $member end $angle]
+    }
+    set sorted [lsort -real -index 3 $keyed]
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    set group [lrange $sorted [expr {$index * $per_chain}] [expr {($index + 1) * $per_chain - 1}]]
+    if {$::env(JPE_LEVEL) eq "jpe_channel"} {
+      set half [expr {[llength $group] / 2}]
+      set lower [lsort -real -decreasing -index 1 [lrange $group 0 [expr {$half - 1}]]]
+      set upper [lsort -real -index 1 [lrange $group $half end]]
+      set group [concat $upper $lower]
+    }
+    set order {}
+    foreach member $group {
+      lappend order [lindex $member 0]
+    }
+
+    # No chain ends on a synchronizer's first stage. The nearest earlier flop
+    # that is not one takes the last place.
+    set last [expr {[llength $order] - 1}]
+    set swap $last
+    while {$swap > 0 && [first_stage [lindex $order $swap] $domain]} {
+      incr swap -1
+    }
+    if {$swap != $last} {
+      set moved [lindex $order $swap]
+      set order [linsert [lreplace $order $swap $swap] end $moved]
+    }
+    lappend chains [list [lindex $bits $index] $domain $order]
+  }
+}
+
+# STITCHING
+set scan_enable [[$block findBTerm scan_en] getNet]
+set report [open $::env(JPE_BUILD)/reports/scan_chains.txt w]
+foreach chain $chains {
+  lassign $chain bit domain order
+  set scan_in [$block findBTerm "scan_in\[$bit\]"]
+  set scan_out [$block findBTerm "scan_out\[$bit\]"]
+  set previous [$scan_in getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in_net_$bit"]
+    $scan_in connect $previous
+  }
+  foreach inst $order {
+    [$inst findITerm SCE] connect $scan_enable
+    [$inst findITerm SCD] connect $previous
+    set q [$inst findITerm Q]
+    set previous [$q getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_q_[$inst getName]"]
+      $q connect $previous
+    }
+  }
+
+  # The RTL ties every scan output low. The tie goes, and the port joins the
+  # chain's last flop.
+  set tied [$scan_out getNet]
+  $scan_out disconnect
+  if {$tied ne "NULL"} {
+    foreach iterm [$tied getITerms] {
+      if {[string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
+    if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
+      odb::dbNet_destroy $tied
+    }
+  }
+  $scan_out connect $previous
+
+  puts $report "chain $bit $domain [llength $order] flops"
+  foreach inst $order {
+    puts $report "  [$inst getName]"
+  }
+  puts "Scan chain $bit on $domain: [llength $order] flops, ends at [[lindex $order end] getName]"
+}
+close $report
+
+write_db $::env(JPE_BUILD)/8_stitch.odb

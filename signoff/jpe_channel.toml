@@ -1,0 +1,53 @@
+include = "signoff/jpe_channel.limits.toml"
+design = "designs/jpe_channel.json"
+
+# The layout stages after placement write final.odb and final.gds.
+[files]
+synth = "build/jpe_channel/1_synth.v"
+odb = "build/jpe_channel/final.odb"
+gds = "build/jpe_channel/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/jpe_channel/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/jpe_channel/mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/jpe_channel/shift.sdc"]
+
+# Port budgets of the partition: 55% of the period outside, 45% inside
+[[timing.port]]
+name = "*"
+input_pct = [0, 55]
+output_pct = [0, 55]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# Scan ports stand in the RTL with their outputs tied low, and the layout
+# stitches the chains.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "ring_rst_n"]
+modes = ["func", "mbist"]
+reason = "raw resets, released through a two-flop reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the raw resets reach every flop while scan runs"

@@ -1,0 +1,63 @@
+include = "signoff/jpe_top.limits.toml"
+design = "design.json"
+
+# The layout stages after placement write final.odb and final.gds.
+[files]
+synth = "build/jpe_top/1_synth.v"
+odb = "build/jpe_top/final.odb"
+gds = "build/jpe_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/jpe_top/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/jpe_top/mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/jpe_top/shift.sdc"]
+
+# Status and scan pins get half the period outside. Every input is driven by a
+# sg13g2_buf_4 and every output sees 20 fF.
+[[timing.port]]
+name = "*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[macro]]
+name = "jpe_channel"
+lef = "build/jpe_channel/jpe_channel.lef"
+gds = "build/jpe_channel/final.gds"
+lib = { slow = "build/jpe_channel/jpe_channel_slow.lib", typical = "build/jpe_channel/jpe_channel_typ.lib", fast = "build/jpe_channel/jpe_channel_fast.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "ring_rst_n"]
+modes = ["func", "mbist"]
+reason = "raw resets, released through a two-flop reset synchronizer in each domain at both levels"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the raw resets reach every flop while scan runs"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_en"]
+reason = "an outside pin, synchronized into clk_core before the MBIST controller reads it"
