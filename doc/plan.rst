@@ -123,10 +123,10 @@ limit of 14 cycles.
      - channel input
      - channel
    * - 3
-     - channel transport
+     - channel transport, with the nominal time base + deskew + (position << 4)
      - channel
    * - 4
-     - edge accumulator
+     - edge accumulator, which adds the offset and saturates
      - channel
    * - 5
      - guard precompute
@@ -145,7 +145,10 @@ limit of 14 cycles.
      - top
 
 A vector on the channel's ``pat_in`` pin in cycle p is on its ``edge_out``
-pin in cycle p+6. The offset path runs ahead of the pattern path. The
+pin in cycle p+6. The transport stage carries the pattern from the west pins
+to the east end, where the offsets arrive and the guard sits, so its adder
+takes the inputs that are already at the west and leaves only the offset and
+the saturation for stage 4. The offset path runs ahead of the pattern path. The
 channel's ``start`` pulse at its pin in cycle s makes the vector on its
 ``pat_in`` pin in cycle s+8 the first played vector. The sequencer sends the
 pulse so that this is the top's ``pat_in`` vector of the cycle in which
@@ -342,10 +345,14 @@ SRAM input register at the end of it. The macro samples it at the end of
 cycle n+1, and the word is in the capture register at the end of cycle n+2,
 ready for use in cycle n+3. Bank reads and table reads both follow this map.
 
-* The record queue runs ahead of the window by the read latency. At the full
-  rate playback takes two records a cycle, so the three cycles of latency and
-  one fetch bubble need eight records beyond the window (13 at TAPS = 4,
-  computed).
+* The record queue holds TAPS + 11 records (14 at TAPS = 3): the window of
+  TAPS + 1, one record for edge A's carry, the eight records that the full
+  rate drains in the four cycles from a fetch decision to the queue, and the
+  record that a single-word fetch at a loop end leaves short. During design
+  a cycle-level model of the queue (not kept in the repository) over loop
+  starts 0 to 31, lengths 8 to 39 and 13 rates needed exactly this depth at
+  TAPS 3, 4 and 5, and one record less failed on the 8-record loop that
+  starts at record 1.
 * The phase accumulator does not depend on the pointer, so each edge's phase
   and carry are known a cycle ahead. The phases address the tables three
   cycles before their coefficients meet the window at the multipliers.
@@ -461,14 +468,14 @@ from the LEF).
    * - 2
      - 35:24
      - 280.4 to 458.9, around the control pins
-   * - 3
+   * - 3, only at TAPS of 4 or more
      - 47:36
      - 470.1 to 593.8
    * - 4, only at TAPS = 5
      - 59:48
      - 605.0 to 728.6
 
-At TAPS = 4 the east 180 um of each table's south edge feeds no multiplier.
+At TAPS = 3 the east 325 um of each table's south edge feeds no multiplier.
 The edge accumulator and the guard sit at the east end.
 
 The partition's pins are on its west and east edges.
@@ -803,11 +810,40 @@ the placed count comes nearest to 83,000. The partition height then follows
 from 56% utilization, and the top's north and south strips from the 1.3:1
 aspect ratio.
 
+We set TAPS to 3 from the first placements (runs record "TAPS from the first
+placement"). The counts are instances in the placed databases, before the
+clock tree, with the SRAMs and tie cells included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - TAPS
+     - channel, synthesis
+     - channel, placed
+     - top own, placed
+     - whole, placed
+   * - 4
+     - 22,088
+     - 24,615
+     - 4,313
+     - 102,773
+   * - 3
+     - 18,839
+     - 21,072
+     - 4,210
+     - 88,498
+
+At TAPS = 5 the count would only grow. About 1,470 of a channel's placed cells
+are tie cells, one for the reset pin of each flop that has no reset, because
+every flop of the kit has a reset pin. The top's own logic came out far below
+its estimate of 11,000, because its registers are few and its logic is
+mostly multiplexers.
+
 Risks
 -----
 
 * Utilization of 56% around four macros whose pins all face one edge,
-  feeding eight multipliers. We judge it at global placement with the
+  feeding 2*TAPS multipliers (six at TAPS = 3). We judge it at global placement with the
   congestion map.
 * The reorder buffer's pointer and window select, and the guard's reference
   update, each close a loop within one cycle. Both are written for timing

@@ -1,6 +1,6 @@
 // Channel partition that plays a timing-error waveform onto one pin's edges.
 module jpe_channel #(
-  parameter int TAPS = 4
+  parameter int TAPS = 3
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,
@@ -62,8 +62,7 @@ module jpe_channel #(
   assign scan_out = '0;
 
   // INPUT REGISTERS
-  logic [19:0] pattern_input;        // stage 2
-  logic [19:0] pattern_transport;    // stage 3
+  logic [19:0] pattern_input;        // stage 2, stage 3 is in the edge accumulator
   logic [15:0] deskew_input;
   logic        ld_req_input;
   logic        ld_we_input;
@@ -75,7 +74,6 @@ module jpe_channel #(
 
   always_ff @(posedge clk_core) begin
     pattern_input <= pat_in;
-    pattern_transport <= pattern_input;
     deskew_input <= deskew;
     ld_we_input <= ld_we;
     ld_sel_input <= ld_sel;
@@ -469,13 +467,13 @@ module jpe_channel #(
   jpe_edge_acc u_edge_acc (
     .clk_core   (clk_core),
     .core_rst_n (core_rst_n),
-    .code_a     (pattern_transport[9:0]),
-    .code_b     (pattern_transport[19:10]),
-    .played     (played),
-    .first      (first),
+    .code_a     (pattern_input[9:0]),
+    .code_b     (pattern_input[19:10]),
     .base_a     (base_a),
     .base_b     (base_b),
     .deskew     (deskew_input),
+    .played     (played),
+    .first      (first),
     .offset_a   (offset_a),
     .offset_b   (offset_b),
     .en_a       (en_a),

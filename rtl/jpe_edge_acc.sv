@@ -2,13 +2,13 @@
 module jpe_edge_acc (
   input  logic        clk_core,
   input  logic        core_rst_n,
-  input  logic [9:0]  code_a,
+  input  logic [9:0]  code_a,        // stage 2, from the channel input register
   input  logic [9:0]  code_b,
-  input  logic        played,
-  input  logic        first,
   input  logic [19:0] base_a,
   input  logic [19:0] base_b,
   input  logic [15:0] deskew,
+  input  logic        played,        // stage 3 timing from here on
+  input  logic        first,
   input  logic [15:0] offset_a,
   input  logic [15:0] offset_b,
   output logic        en_a,
@@ -20,15 +20,33 @@ module jpe_edge_acc (
   output logic        first_q
 );
 
-  // base + deskew + (position << 4) + offset, clamped to 0..1,048,575
+  // TRANSPORT STAGE
+  // The pattern enters at the west pins and the offsets and guard sit at the
+  // east end, so the nominal time base + deskew + (position << 4) is formed in
+  // the transport stage and only the offset is added in the next one.
+  logic               enable_a;
+  logic               enable_b;
+  logic               level_transport_a;
+  logic               level_transport_b;
+  logic signed [21:0] nominal_a;
+  logic signed [21:0] nominal_b;
+
+  always_ff @(posedge clk_core) begin
+    enable_a <= code_a[9];
+    level_transport_a <= code_a[8];
+    nominal_a <= $signed({2'b00, base_a}) + $signed({{6{deskew[15]}}, deskew}) + $signed({10'd0, code_a[7:0], 4'd0});
+    enable_b <= code_b[9];
+    level_transport_b <= code_b[8];
+    nominal_b <= $signed({2'b00, base_b}) + $signed({{6{deskew[15]}}, deskew}) + $signed({10'd0, code_b[7:0], 4'd0});
+  end
+
+  // nominal + offset, clamped to 0..1,048,575
   function automatic logic [19:0] edge_time(
-    input logic [19:0] base,
-    input logic [15:0] skew,
-    input logic [7:0]  position,
-    input logic [15:0] offset
+    input logic signed [21:0] nominal,
+    input logic [15:0]        offset
   );
-    logic [21:0] sum;
-    sum = {2'b00, base} + {{6{skew[15]}}, skew} + {10'd0, position, 4'd0} + {{6{offset[15]}}, offset};
+    logic signed [21:0] sum;
+    sum = nominal + $signed({{6{offset[15]}}, offset});
     if (sum[21]) begin
       edge_time = 20'd0;
     end else if (sum[20]) begin
@@ -38,6 +56,7 @@ module jpe_edge_acc (
     end
   endfunction
 
+  // ACCUMULATOR STAGE
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       en_a <= 1'b0;
@@ -48,12 +67,12 @@ module jpe_edge_acc (
       time_b <= '0;
       first_q <= 1'b0;
     end else begin
-      en_a <= code_a[9] && played;
-      level_a <= code_a[8];
-      time_a <= edge_time(base_a, deskew, code_a[7:0], offset_a);
-      en_b <= code_b[9] && played;
-      level_b <= code_b[8];
-      time_b <= edge_time(base_b, deskew, code_b[7:0], offset_b);
+      en_a <= enable_a && played;
+      level_a <= level_transport_a;
+      time_a <= edge_time(nominal_a, offset_a);
+      en_b <= enable_b && played;
+      level_b <= level_transport_b;
+      time_b <= edge_time(nominal_b, offset_b);
       first_q <= first;
     end
   end

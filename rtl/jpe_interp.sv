@@ -1,6 +1,6 @@
 // Phase accumulator and polyphase interpolator for the two edges of a channel.
 module jpe_interp #(
-  parameter int TAPS = 4,
+  parameter int TAPS = 3,
   localparam int SUM_WIDTH = 28 + $clog2(TAPS)
 ) (
   input  logic                   clk,

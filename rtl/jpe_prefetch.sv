@@ -1,6 +1,6 @@
 // Record prefetch and load port of the two record banks and the coefficient tables.
 module jpe_prefetch #(
-  parameter int TAPS = 4,
+  parameter int TAPS = 3,
   localparam int DEPTH = TAPS + 11,       // record queue depth
   localparam int COUNT_WIDTH = $clog2(DEPTH + 1)
 ) (

@@ -1,6 +1,6 @@
 // Record queue that presents the sample window at edge A's record.
 module jpe_reorder #(
-  parameter int TAPS = 4,
+  parameter int TAPS = 3,
   // Depth holds the window, one record for edge A's carry, the 8 records that
   // rate 1 drains in the 4 cycles from a fetch decision to the queue, and the
   // record missing after a single-word fetch at a loop end.

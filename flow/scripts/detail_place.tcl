@@ -32,6 +32,14 @@ optimize_mirroring
 estimate_parasitics -placement
 repair_design
 detailed_placement -max_displacement $displacement
+
+# SETUP REPAIR
+# The pattern crosses the partition from its west pins to the edge accumulator
+# at the east end, and its long wires need buffers and larger drivers before
+# the tree is built.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+detailed_placement -max_displacement $displacement
 check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS
