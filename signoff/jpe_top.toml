@@ -36,9 +36,11 @@ lib = { slow = "build/jpe_channel/jpe_channel_slow.lib", typical = "build/jpe_ch
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.sv"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,0 +1,90 @@
+module RM_IHPSG13_1P_64x64_c2_bm_bist (
+  input  wire         A_CLK,
+  input  wire         A_MEN,
+  input  wire         A_WEN,
+  input  wire         A_REN,
+  input  wire [5:0]   A_ADDR,
+  input  wire [63:0]  A_DIN,
+  input  wire         A_DLY,
+  output wire [63:0]  A_DOUT,
+  input  wire [63:0]  A_BM,
+  input  wire         A_BIST_CLK,
+  input  wire         A_BIST_EN,
+  input  wire         A_BIST_MEN,
+  input  wire         A_BIST_WEN,
+  input  wire         A_BIST_REN,
+  input  wire [5:0]   A_BIST_ADDR,
+  input  wire [63:0]  A_BIST_DIN,
+  input  wire [63:0]  A_BIST_BM
+);
+
+  localparam int WORDS = 64;
+  localparam int WIDTH = 64;
+
+  reg [WIDTH-1:0] memory [0:WORDS-1];
+  reg [WIDTH-1:0] read_data;
+
+  // STUCK-AT CELL
+  // +sram_fault=TEXT puts one stuck cell into every instance whose path contains TEXT.
+  // +sram_fault_address, +sram_fault_bit and +sram_fault_value place it (default row 5, bit 3, stuck at 1).
+  bit          fault_on;
+  int          fault_address;
+  int          fault_bit;
+  bit          fault_value;
+
+  function automatic bit path_contains(string path, string text);
+    for (int i = 0; i + text.len() <= path.len(); i++)
+      if (path.substr(i, i + text.len() - 1) == text)
+        return 1;
+    return 0;
+  endfunction
+
+  initial begin
+    string text;
+    string path;
+    fault_on      = 0;
+    fault_address = 5;
+    fault_bit     = 3;
+    fault_value   = 1;
+    path = $sformatf("%m");
+    if ($value$plusargs("sram_fault=%s", text) && text.len() > 0 && path_contains(path, text)) begin
+      fault_on = 1;
+      void'($value$plusargs("sram_fault_address=%d", fault_address));
+      void'($value$plusargs("sram_fault_bit=%d", fault_bit));
+      void'($value$plusargs("sram_fault_value=%d", fault_value));
+      fault_address = fault_address % WORDS;
+      fault_bit     = fault_bit % WIDTH;
+      $display("SRAM fault in %s: row %0d bit %0d stuck at %0d", path, fault_address, fault_bit, fault_value);
+    end
+  end
+
+  function automatic [WIDTH-1:0] stuck(input integer address, input [WIDTH-1:0] word);
+    stuck = word;
+    if (fault_on && address == fault_address)
+      stuck[fault_bit] = fault_value;
+  endfunction
+
+  // BIST MULTIPLEXER
+  wire [5:0]  address = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
+  wire [63:0] data    = A_BIST_EN ? A_BIST_DIN  : A_DIN;
+  wire [63:0] mask    = A_BIST_EN ? A_BIST_BM   : A_BM;
+  wire        enable  = A_BIST_EN ? A_BIST_MEN  : A_MEN;
+  wire        write   = A_BIST_EN ? A_BIST_WEN  : A_WEN;
+  wire        read    = A_BIST_EN ? A_BIST_REN  : A_REN;
+  wire        clock   = A_BIST_EN ? A_BIST_CLK  : A_CLK;
+
+  // ACCESS
+  // A write with the read enable also high passes the written word to A_DOUT.
+  always @(posedge clock) begin
+    if (enable && write) begin
+      memory[address] <= stuck(address, (memory[address] & ~mask) | (data & mask));
+      if (read)
+        read_data <= stuck(address, (memory[address] & ~mask) | (data & mask));
+    end else if (enable && read) begin
+      read_data <= stuck(address, memory[address]);
+    end
+  end
+
+  assign A_DOUT = read_data;
+
+endmodule
