@@ -468,7 +468,7 @@ Top, node 0
    * - 0x14
      - ``SEQ_STATUS``
      - RO
-     - 3:0 armed, 7:4 ready, 11:8 playing, 12 MBIST mode
+     - 3:0 armed, 7:4 ready (stays set while playing), 11:8 playing, 12 MBIST mode
      - 0
    * - 0x15
      - ``SEQ_FLAGS``
@@ -483,7 +483,7 @@ Top, node 0
    * - 0x30
      - ``LD_ADDR``
      - RW
-     - 9:0 address, 13:12 select, 17:16 channel, 20 all channels (writes only)
+     - 9:0 address, 13:12 select, 17:16 channel, 20 all channels (read-back ignores it)
      - 0
    * - 0x31
      - ``LD_WDATA``
