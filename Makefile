@@ -93,6 +93,8 @@ $(eval $(call STAGE,jpe_channel,6_pdn,flow/jpe_channel/pdn.tcl,$(BUILD)/jpe_chan
 $(eval $(call STAGE,jpe_channel,7_global_place,flow/scripts/global_place.tcl,$(BUILD)/jpe_channel/6_pdn.odb,global-place))
 $(eval $(call STAGE,jpe_channel,8_stitch,flow/scripts/scan_stitch.tcl,$(BUILD)/jpe_channel/7_global_place.odb,stitch))
 $(eval $(call STAGE,jpe_channel,9_place,flow/scripts/detail_place.tcl,$(BUILD)/jpe_channel/8_stitch.odb,place))
+$(eval $(call STAGE,jpe_channel,10_tree,flow/scripts/clock_tree.tcl,$(BUILD)/jpe_channel/9_place.odb,tree))
+$(eval $(call STAGE,jpe_channel,10_cts,flow/scripts/clock_repair.tcl,$(BUILD)/jpe_channel/10_tree.odb,cts))
 
 $(eval $(call SYNTH,jpe_top))
 $(eval $(call STAGE,jpe_top,2_floorplan,flow/jpe_top/floorplan.tcl,$(BUILD)/jpe_top/1_synth.v,floorplan))
@@ -104,10 +106,53 @@ $(eval $(call STAGE,jpe_top,7_global_place,flow/scripts/global_place.tcl,$(BUILD
 $(eval $(call STAGE,jpe_top,8_stitch,flow/scripts/scan_stitch.tcl,$(BUILD)/jpe_top/7_global_place.odb,stitch))
 $(eval $(call STAGE,jpe_top,9_place,flow/scripts/detail_place.tcl,$(BUILD)/jpe_top/8_stitch.odb,place))
 
+# ROUTING AND FINAL VIEWS
+# final.odb and final.def are written before extraction. The GDS takes every
+# cell from its own GDS, the partitions' from their routed layout.
+LEFS_jpe_channel = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
+LEFS_jpe_top     = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                   $(BUILD)/jpe_channel/jpe_channel.lef
+GDS_jpe_channel  = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_GDS)
+GDS_jpe_top      = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(BUILD)/jpe_channel/final.gds
+
+define FINAL
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/stamps/final
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	@echo "$(1): final"
+	@JPE_LEVEL=$(1) JPE_BUILD=$(abspath $(BUILD))/$(1) \
+	  JPE_SLOW_LIBS="$(SLOW_LIBS_$(1))" JPE_FAST_LIBS="$(FAST_LIBS_$(1))" \
+	  /usr/bin/time -f '%e s elapsed, %M KB peak' \
+	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit flow/scripts/final.tcl > $(BUILD)/$(1)/logs/final.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/logs/final.log; rm -f $$@; exit 1; }
+	@tail -n 1 $(BUILD)/$(1)/logs/final.log
+$(BUILD)/$(1)/stamps/final: $(BUILD)/$(1)/11_route.odb FORCE | $(BUILD)
+	@scripts/stamp.sh $$@ $$< flow/scripts/final.tcl $(COMMON_$(1))
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/scripts/stream.py $(GDS_$(1))
+	@echo "$(1): final.gds"
+	@/usr/bin/time -f '%e s elapsed, %M KB peak' \
+	  klayout -zz -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd lef_files="$(abspath $(LEFS_$(1)))" -rd gds_files="$(abspath $(GDS_$(1)))" \
+	  -rd def_file=$(abspath $(BUILD))/$(1)/final.def -rd design=$(1) -rd out_file=$(abspath $$@) \
+	  -r flow/scripts/stream.py > $(BUILD)/$(1)/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/logs/gds.log; rm -f $$@; exit 1; }
+	@tail -n 1 $(BUILD)/$(1)/logs/gds.log
+.PHONY: $(1)-final $(1)-gds
+$(1)-final: $(BUILD)/$(1)/final.odb
+$(1)-gds: $(BUILD)/$(1)/final.gds
+endef
+
+$(eval $(call STAGE,jpe_channel,11_route,flow/scripts/route.tcl,$(BUILD)/jpe_channel/10_cts.odb,route))
+$(eval $(call FINAL,jpe_channel))
+$(eval $(call STAGE,jpe_top,10_tree,flow/scripts/clock_tree.tcl,$(BUILD)/jpe_top/9_place.odb,tree))
+$(eval $(call STAGE,jpe_top,10_cts,flow/scripts/clock_repair.tcl,$(BUILD)/jpe_top/10_tree.odb,cts))
+$(eval $(call STAGE,jpe_top,11_route,flow/scripts/route.tcl,$(BUILD)/jpe_top/10_cts.odb,route))
+$(eval $(call FINAL,jpe_top))
+
 # PARTITION VIEWS
-# Each corner's Liberty is written in a session of its own. With several corners
-# loaded, the fast view would get the slow clock-to-output and hide hold
-# misses at the top.
+# Built from the routed partition with its extracted wires. Each corner's
+# Liberty is written in a session of its own. With several corners loaded,
+# the fast view would get the slow clock-to-output and hide hold misses at
+# the top.
 $(BUILD)/jpe_channel/jpe_channel.lef: $(BUILD)/jpe_channel/stamps/abstract
 	@mkdir -p $(BUILD)/jpe_channel/logs
 	@for corner in slow typ fast; do \
@@ -122,7 +167,7 @@ $(BUILD)/jpe_channel/jpe_channel.lef: $(BUILD)/jpe_channel/stamps/abstract
 	done
 $(BUILD)/jpe_channel/jpe_channel_slow.lib $(BUILD)/jpe_channel/jpe_channel_typ.lib \
 $(BUILD)/jpe_channel/jpe_channel_fast.lib: $(BUILD)/jpe_channel/jpe_channel.lef
-$(BUILD)/jpe_channel/stamps/abstract: $(BUILD)/jpe_channel/9_place.odb FORCE | $(BUILD)
+$(BUILD)/jpe_channel/stamps/abstract: $(BUILD)/jpe_channel/final.odb FORCE | $(BUILD)
 	@scripts/stamp.sh $@ $< flow/jpe_channel/abstract.tcl $(COMMON_jpe_channel)
 .PHONY: jpe_channel-abstract
 jpe_channel-abstract: $(BUILD)/jpe_channel/jpe_channel.lef
@@ -177,16 +222,201 @@ ci-early: $(BUILD)/jpe_channel/9_place.odb $(BUILD)/jpe_top/1_synth.v
 	signoff run signoff/jpe_top.toml --early $(BUILD)/jpe_top/1_synth.v
 
 # FULL REBUILD
-# Later stages (clock tree, routing, final views and the hand-off files) are
-# appended to LAYOUT_TARGETS as they are written.
-LAYOUT_TARGETS = jpe_channel-place jpe_channel-abstract jpe_top-place
+LAYOUT_TARGETS = jpe_channel-place jpe_channel-cts jpe_channel-route jpe_channel-gds jpe_channel-abstract \
+                 jpe_top-place jpe_top-cts jpe_top-route jpe_top-gds
+
+# Both sign-off runs and the checks below always run, and any failure fails
+# the target at the end.
 signoff:
-	rm -rf $(BUILD)/jpe_channel $(BUILD)/jpe_top
+	rm -rf $(BUILD)/jpe_channel $(BUILD)/jpe_top $(BUILD)/checks
 	$(MAKE) $(LAYOUT_TARGETS) check-floorplan
-	signoff run signoff/jpe_channel.toml
-	signoff run signoff/jpe_top.toml
+	status=0; \
+	signoff run signoff/jpe_channel.toml || status=1; \
+	signoff run signoff/jpe_top.toml || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
+
+# OWN CHECKS
+# Scan shift, four-state reset, flat timing and the targets that sign-off does
+# not measure. Each reads the newest database of a level, final.odb or a
+# numbered stage.
+CHECKS      = $(BUILD)/checks
+CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SIM_MODELS  = $(CHECKS)/cells/sg13g2_stdcell.v $(CELL_MODELS)/sg13g2_udp.v $(sort $(wildcard tb/models/*.sv))
+PRE_TREE    = 2_floorplan 3_macros 4_pins 5_scan 6_pdn 7_global_place 8_stitch 9_place
+latest_db   = $(or $(firstword $(shell ls -t $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/[0-9]*_*.odb 2>/dev/null)),$(BUILD)/$(1)/9_place.odb)
+tree_built  = $(if $(filter $(PRE_TREE),$(basename $(notdir $(call latest_db,$(1))))),0,1)
+routed      = $(and $(filter %/final.odb,$(call latest_db,jpe_channel)),$(filter %/final.odb,$(call latest_db,jpe_top)))
+
+.PHONY: checks checks-bad check-scan check-scan-bad check-xreset check-xreset-bad \
+        check-flat-timing check-flat-timing-bad check-targets check-targets-bad
+checks: check-scan check-xreset check-flat-timing check-targets
+checks-bad: check-scan-bad check-xreset-bad check-flat-timing-bad check-targets-bad
+
+# Icarus rejects the kit models' ifnone conditions on edge-sensitive paths, so
+# those lines are dropped. Flop and latch outputs get 100 ps, because a flop
+# behind the zero-delay buffers of a clock tree would otherwise take its
+# neighbour's new value.
+$(CHECKS)/cells/sg13g2_stdcell.v: $(CELL_MODELS)/sg13g2_stdcell.v
+	@mkdir -p $(@D)
+	sed -e '/^\s*ifnone\s*$$/{N;d}' -e 's/^\(\s*\)buf (Q\(_N\)\?, /\1buf #0.1 (Q\2, /' $< > $@
+
+# $(1) run, $(2) bench module, $(3) sources, $(4) plusargs
+define SIMULATE
+	@mkdir -p $(CHECKS)/sim
+	@iverilog -g2012 -s $(2) -o $(CHECKS)/sim/$(1).vvp $(3) > $(CHECKS)/sim/$(1)_compile.log 2>&1 \
+	  || { tail -n 20 $(CHECKS)/sim/$(1)_compile.log; exit 1; }
+	@vvp -n $(CHECKS)/sim/$(1).vvp $(4) > $(CHECKS)/sim/$(1).log 2>&1 \
+	  || { tail -n 20 $(CHECKS)/sim/$(1).log; exit 1; }
+endef
+
+# NETLISTS FROM THE DATABASES
+define NETLIST
+$(CHECKS)/$(1).v: $(call latest_db,$(1))
+	@mkdir -p $(CHECKS)/logs
+	@echo "$(1): netlist of $$(notdir $$<)"
+	@JPE_CHECK_DB=$$< JPE_NETLIST=$$@ $(OPENROAD) -no_init -no_splash -exit scripts/write_netlist.tcl \
+	  > $(CHECKS)/logs/$(1)_netlist.log 2>&1 || { tail -n 20 $(CHECKS)/logs/$(1)_netlist.log; exit 1; }
+endef
+$(eval $(call NETLIST,jpe_channel))
+$(eval $(call NETLIST,jpe_top))
+
+# SCAN SHIFT
+SCAN_REPORTS = +channel_chains=$(BUILD)/jpe_channel/reports/scan_chains.txt \
+               +top_chains=$(BUILD)/jpe_top/reports/scan_chains.txt
+check-scan: $(CHECKS)/jpe_top.v $(CHECKS)/jpe_channel.v $(SIM_MODELS)
+	$(call SIMULATE,scan,scan_tb,tests/scan/scan_tb.sv $(CHECKS)/jpe_top.v $(CHECKS)/jpe_channel.v $(SIM_MODELS),$(SCAN_REPORTS))
+	@grep "^SCAN" $(CHECKS)/sim/scan.log
+	@grep -q "^SCAN PASS" $(CHECKS)/sim/scan.log
+
+# The case must fail. Its pass would mean that the shift no longer sees a chain
+# one flop shorter than its report.
+check-scan-bad: $(call latest_db,jpe_channel) $(CHECKS)/jpe_top.v $(SIM_MODELS)
+	@mkdir -p $(CHECKS)/logs
+	@JPE_CHECK_DB=$< JPE_CHAIN_REPORT=$(BUILD)/jpe_channel/reports/scan_chains.txt \
+	  JPE_NETLIST=$(CHECKS)/jpe_channel_skipped_flop.v \
+	  $(OPENROAD) -no_init -no_splash -exit tests/cases/scan_skipped_flop.tcl > $(CHECKS)/logs/scan_case.log 2>&1 \
+	  || { tail -n 20 $(CHECKS)/logs/scan_case.log; exit 1; }
+	@tail -n 1 $(CHECKS)/logs/scan_case.log
+	$(call SIMULATE,scan_case,scan_tb,tests/scan/scan_tb.sv $(CHECKS)/jpe_top.v $(CHECKS)/jpe_channel_skipped_flop.v $(SIM_MODELS),$(SCAN_REPORTS))
+	@grep "^SCAN FAIL" $(CHECKS)/sim/scan_case.log
+	@! grep -q "^SCAN PASS" $(CHECKS)/sim/scan_case.log
+
+# FOUR-STATE RESET
+# The bench runs on the RTL, on both levels' synthesized netlists and on the
+# netlists of the latest databases.
+XRESET_SOURCES = tests/xreset/xreset_tb.sv $(SIM_MODELS)
+check-xreset: $(BUILD)/jpe_top/1_synth.v $(BUILD)/jpe_channel/1_synth.v $(CHECKS)/jpe_top.v $(CHECKS)/jpe_channel.v $(SIM_MODELS)
+	$(call SIMULATE,xreset_rtl,xreset_tb,$(XRESET_SOURCES) $(RTL_FILES))
+	$(call SIMULATE,xreset_synth,xreset_tb,$(XRESET_SOURCES) $(BUILD)/jpe_top/1_synth.v $(BUILD)/jpe_channel/1_synth.v)
+	$(call SIMULATE,xreset_layout,xreset_tb,$(XRESET_SOURCES) $(CHECKS)/jpe_top.v $(CHECKS)/jpe_channel.v)
+	@status=0; \
+	for run in rtl synth layout; do \
+	  echo "$$run: $$(grep -v '^XRESET FAIL .*unknown' $(CHECKS)/sim/xreset_$$run.log | grep '^XRESET')"; \
+	  grep '^XRESET FAIL .*unknown' $(CHECKS)/sim/xreset_$$run.log | sort -u -t: -k1,1; \
+	  grep -q '^XRESET PASS' $(CHECKS)/sim/xreset_$$run.log || status=1; \
+	done; \
+	exit $$status
+
+# The case must fail on the patched RTL and on its synthesized netlist. Its pass
+# would mean that an output register without reset goes unseen. Only the top is
+# synthesized again, because the patch touches no channel module.
+XRESET_CASE = $(CHECKS)/xreset_case
+check-xreset-bad: tests/cases/xreset_mbist_done_no_reset.patch $(BUILD)/jpe_channel/1_synth.v $(SIM_MODELS)
+	@rm -rf $(XRESET_CASE)
+	@mkdir -p $(XRESET_CASE)
+	@cp -r $(RTL_DIR) $(XRESET_CASE)/rtl
+	patch -d $(XRESET_CASE) -p1 < $<
+	@$(MAKE) --no-print-directory jpe_top-synth BUILD=$(XRESET_CASE) RTL_DIR=$(XRESET_CASE)/rtl
+	$(call SIMULATE,xreset_case_rtl,xreset_tb,$(XRESET_SOURCES) $(XRESET_CASE)/rtl/*.sv)
+	$(call SIMULATE,xreset_case_synth,xreset_tb,$(XRESET_SOURCES) $(XRESET_CASE)/jpe_top/1_synth.v $(BUILD)/jpe_channel/1_synth.v)
+	@for run in rtl synth; do \
+	  echo "$$run: $$(grep -m 1 '^XRESET FAIL' $(CHECKS)/sim/xreset_case_$$run.log)"; \
+	  ! grep -q '^XRESET PASS' $(CHECKS)/sim/xreset_case_$$run.log || exit 1; \
+	  grep -q '^XRESET FAIL' $(CHECKS)/sim/xreset_case_$$run.log || exit 1; \
+	done
+
+# FLAT TIMING
+# Both levels' netlists are timed as one design with the top's sign-off SDC,
+# one mode and corner per session. Before routing, the parasitics are
+# estimated from the placed databases and the same file serves both corners.
+FLAT_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS)
+FLAT_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_FAST_LIBS)
+FLAT_PARASITICS = $(if $(routed),extracted,estimated)
+flat_spef = $(if $(routed),$(BUILD)/$(1)/$(1)_$(2).spef,$(CHECKS)/$(1)_estimated.spef)
+FLAT_SPEFS = $(foreach corner,slow fast,$(call flat_spef,jpe_channel,$(corner)) $(call flat_spef,jpe_top,$(corner)))
+
+define ESTIMATED_SPEF
+$(CHECKS)/$(1)_estimated.spef: $(call latest_db,$(1)) $(VIEWS_$(1))
+	@mkdir -p $(CHECKS)/logs
+	@echo "$(1): parasitics estimated from $$(notdir $$<)"
+	@JPE_CHECK_DB=$$< JPE_SPEF=$$@ JPE_SLOW_LIBS="$(SLOW_LIBS_$(1))" \
+	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit scripts/estimate_spef.tcl \
+	  > $(CHECKS)/logs/$(1)_estimated_spef.log 2>&1 || { tail -n 20 $(CHECKS)/logs/$(1)_estimated_spef.log; exit 1; }
+endef
+$(eval $(call ESTIMATED_SPEF,jpe_channel))
+$(eval $(call ESTIMATED_SPEF,jpe_top))
+
+# $(1) mode, $(2) corner, $(3) SDC, $(4) run
+FLAT_SESSION = JPE_MODE=$(1) JPE_CORNER=$(2) JPE_LIBS="$(FLAT_LIBS_$(2))" JPE_SDC=$(3) \
+  JPE_CHANNEL_NETLIST=$(CHECKS)/jpe_channel.v JPE_TOP_NETLIST=$(CHECKS)/jpe_top.v \
+  JPE_CHANNEL_SPEF=$(call flat_spef,jpe_channel,$(2)) JPE_TOP_SPEF=$(call flat_spef,jpe_top,$(2)) \
+  JPE_TREE=$(call tree_built,jpe_top) JPE_PARASITICS=$(FLAT_PARASITICS) JPE_RESULT=$(CHECKS)/flat/$(4).txt \
+  sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $(CHECKS)/flat/$(4).log 2>&1
+
+check-flat-timing: $(CHECKS)/jpe_top.v $(CHECKS)/jpe_channel.v $(FLAT_SPEFS)
+	@mkdir -p $(CHECKS)/flat
+	@echo "flat timing on $(notdir $(call latest_db,jpe_channel)) and $(notdir $(call latest_db,jpe_top)), $(FLAT_PARASITICS) parasitics"
+	@status=0; \
+	for mode in $(MODES); do \
+	  rm -f $(CHECKS)/flat/$${mode}_slow.txt $(CHECKS)/flat/$${mode}_fast.txt; \
+	  $(call FLAT_SESSION,$$mode,slow,constraints/jpe_top/$$mode.sdc,$${mode}_slow) || status=1; \
+	  $(call FLAT_SESSION,$$mode,fast,constraints/jpe_top/$$mode.sdc,$${mode}_fast) || status=1; \
+	  for corner in slow fast; do \
+	    cat $(CHECKS)/flat/$${mode}_$$corner.txt 2>/dev/null \
+	      || { echo "$$mode $$corner: no result"; tail -n 5 $(CHECKS)/flat/$${mode}_$$corner.log; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
+
+# The case must fail on setup at the fast corner, where the real period passes.
+# Its pass would mean that the SDC's period no longer reaches the timing.
+check-flat-timing-bad: tests/cases/jpe_top_short_period.sdc $(CHECKS)/jpe_top.v $(CHECKS)/jpe_channel.v $(FLAT_SPEFS)
+	@mkdir -p $(CHECKS)/flat
+	@rm -f $(CHECKS)/flat/short_period.txt
+	@! $(call FLAT_SESSION,func,fast,$<,short_period)
+	@cat $(CHECKS)/flat/short_period.txt
+	@grep -Eq "setup +-" $(CHECKS)/flat/short_period.txt
+
+# TARGETS BEYOND SIGN-OFF
+# The channel's session leaves its counts and clock figures for the top's.
+BENCH_LOGS ?= $(shell grep -rlsI "FIGURE latency_cycles" $(BUILD)/signoff/jpe_top)
+TARGET_SESSION = JPE_LEVEL=$(1) JPE_CHECK_DB=$(call latest_db,$(1)) JPE_CHAINS=$(2) \
+  JPE_FLOORPLAN_DB=$(BUILD)/jpe_channel/2_floorplan.odb JPE_FIGURES=$(CHECKS)/jpe_channel_figures.txt \
+  JPE_SLOW_LIBS="$(SLOW_LIBS_$(1))" JPE_SPEF="$(if $(routed),$(BUILD)/$(1)/$(1)_slow.spef)" JPE_BENCH_LOGS="$(BENCH_LOGS)" \
+  $(OPENROAD) -no_init -no_splash -exit scripts/check_targets.tcl > $(CHECKS)/logs/$(3).log 2>&1
+TARGET_INPUTS = $(call latest_db,jpe_channel) $(call latest_db,jpe_top) $(BUILD)/jpe_channel/2_floorplan.odb
+
+check-targets: $(TARGET_INPUTS)
+	@mkdir -p $(CHECKS)/logs
+	@rm -f $(CHECKS)/jpe_channel_figures.txt
+	@status=0; \
+	$(call TARGET_SESSION,jpe_channel,$(BUILD)/jpe_channel/reports/scan_chains.txt,targets_jpe_channel) || status=1; \
+	grep -E "^(PASS|FAIL)  " $(CHECKS)/logs/targets_jpe_channel.log || tail -n 5 $(CHECKS)/logs/targets_jpe_channel.log; \
+	$(call TARGET_SESSION,jpe_top,$(BUILD)/jpe_top/reports/scan_chains.txt,targets_jpe_top) || status=1; \
+	grep -E "^(PASS|FAIL)  " $(CHECKS)/logs/targets_jpe_top.log || tail -n 5 $(CHECKS)/logs/targets_jpe_top.log; \
+	exit $$status
+
+# The case must fail on the chain length. Its pass would mean that a chain of
+# more than 1,000 flops goes unseen.
+check-targets-bad: tests/cases/jpe_top_long_chain.txt $(TARGET_INPUTS)
+	@mkdir -p $(CHECKS)/logs
+	@rm -f $(CHECKS)/jpe_channel_figures.txt
+	@$(call TARGET_SESSION,jpe_channel,$(BUILD)/jpe_channel/reports/scan_chains.txt,targets_case_channel) || true
+	@! $(call TARGET_SESSION,jpe_top,$<,targets_case)
+	@grep "^FAIL  top scan chains" $(CHECKS)/logs/targets_case.log
 
 clean:
-	rm -rf $(BUILD)/jpe_channel $(BUILD)/jpe_top
+	rm -rf $(BUILD)/jpe_channel $(BUILD)/jpe_top $(BUILD)/checks
 
 FORCE:

@@ -1,0 +1,359 @@
+set level $::env(JPE_LEVEL)
+set failures 0
+
+proc result {ok what} {
+  if {$ok} {
+    puts "PASS  $what"
+  } else {
+    puts "FAIL  $what"
+    incr ::failures
+  }
+}
+
+proc open_block {file} {
+  set db [odb::dbDatabase_create]
+  odb::read_db $db $file
+  return [[$db getChip] getBlock]
+}
+
+proc um {block value} {
+  return [expr {double($value) / [$block getDbUnitsPerMicron]}]
+}
+
+proc area {block box} {
+  return [expr {[um $block [$box dx]] * [um $block [$box dy]]}]
+}
+
+# Fill, decap and tap cells are physical only.
+proc physical_only {master} {
+  return [regexp {^sg13g2_(fill|decap|tap)} [$master getName]]
+}
+
+# Cell and macro area of a block, and its cell count with and without fill
+proc contents {block} {
+  set cell_area 0.0
+  set macro_area 0.0
+  set cells 0
+  set all_cells 0
+  set macros {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set size [expr {[um $block [$master getWidth]] * [um $block [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $size}]
+      lappend macros $inst
+      continue
+    }
+    incr all_cells
+    if {[physical_only $master]} continue
+    incr cells
+    set cell_area [expr {$cell_area + $size}]
+  }
+  return [list $cell_area $macro_area $cells $all_cells $macros]
+}
+
+proc outline {block} {
+  set die [$block getDieAreaPolygon]
+  return [list [$die isRect] [um $block [$die dx]] [um $block [$die dy]]]
+}
+
+proc placed_inside {block inst} {
+  set die [$block getDieArea]
+  set box [$inst getBBox]
+  return [expr {[$inst isPlaced] && [$box xMin] >= [$die xMin] && [$box yMin] >= [$die yMin]
+                && [$box xMax] <= [$die xMax] && [$box yMax] <= [$die yMax]}]
+}
+
+proc chain_lengths {report} {
+  set lengths [dict create]
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^chain (\d+) \S+ (\d+) flops} $line -> bit flops]} {
+      dict set lengths $bit $flops
+    }
+  }
+  close $file
+  return $lengths
+}
+
+# The instance pins and output ports that a net reaches through buffers
+proc port_reach {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} { lappend nets $output }
+      } else {
+        lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} { lappend found [$bterm getName] }
+    }
+  }
+  return $found
+}
+
+# Clock arrival at a pin, midway between early and late
+proc arrival {pin} {
+  return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+}
+
+# Standard-cell registers only, without the SRAMs and partitions
+proc register_arrivals {clock} {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -clock_pins] {
+    if {![string match sg13g2_* [get_property [$pin instance] ref_name]]} continue
+    lappend arrivals [arrival $pin]
+  }
+  return $arrivals
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# The tree builder names its nets clknet_*. Without them the clocks are still
+# ideal, and no skew, insertion delay or SRAM clock advance can be measured.
+proc has_tree {block} {
+  foreach net [$block getNets] {
+    if {[string match clknet_* [$net getName]]} { return 1 }
+  }
+  return 0
+}
+
+proc load_timing {} {
+  foreach lib $::env(JPE_SLOW_LIBS) {
+    read_liberty $lib
+  }
+  read_db $::env(JPE_CHECK_DB)
+  read_sdc $::env(JPE_ROOT)/constraints/$::env(JPE_LEVEL)/func.sdc
+  if {$::env(JPE_SPEF) ne ""} {
+    read_spef $::env(JPE_SPEF)
+    return "extracted parasitics"
+  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+  return "parasitics estimated from placement"
+}
+
+set block [open_block $::env(JPE_CHECK_DB)]
+set figures $::env(JPE_FIGURES)
+set where "[file tail $::env(JPE_CHECK_DB)], slow corner, func mode"
+
+if {$level eq "jpe_channel"} {
+
+  # UTILIZATION
+  # The start is judged on the floorplan with the synthesized cells. Placement
+  # adds scan flops and buffers, so the placed figure must not fall below it.
+  set start_block [open_block $::env(JPE_FLOORPLAN_DB)]
+  lassign [contents $start_block] cell_area macro_area
+  set start [expr {100.0 * ($cell_area + $macro_area) / [area $start_block [$start_block getCoreArea]]}]
+  result [expr {$start >= 55.5 && $start < 56.5}] \
+    [format "channel utilization at floorplan %.1f%%, target 56%%" $start]
+  lassign [contents $block] cell_area macro_area cells all_cells macros
+  set placed [expr {100.0 * ($cell_area + $macro_area) / [area $block [$block getCoreArea]]}]
+  result [expr {$placed >= 55.5}] \
+    [format "channel utilization as placed %.1f%% (no fill), not below 56%%" $placed]
+
+  # OUTLINE
+  lassign [outline $block] rectangle width height
+  result $rectangle [format "channel outline %.2f x %.2f um, a rectangle" $width $height]
+
+  # SRAMS
+  set sram_count 0
+  foreach inst $macros {
+    if {[string match RM_IHPSG13_* [[$inst getMaster] getName]] && [placed_inside $block $inst]} {
+      incr sram_count
+    }
+  }
+  result [expr {$sram_count == 4}] "channel SRAMs placed inside the partition: $sram_count of 4"
+
+  # SCAN CHAINS
+  # Each channel chain runs from the partition's own scan ports, so none can
+  # leave it.
+  set lengths [chain_lengths $::env(JPE_CHAINS)]
+  set longest [tcl::mathfunc::max 0 {*}[dict values $lengths]]
+  result [expr {[dict size $lengths] == 5 && $longest <= 1000}] \
+    "channel scan chains [dict keys $lengths]: [dict values $lengths] flops, at most 1000"
+
+  # SRAM FUNCTIONAL PINS
+  # A_DLY and the tied mask pins of the banks are constant and have no path.
+  set parasitics [load_timing]
+  set inputs {}
+  set outputs {}
+  foreach inst $macros {
+    set name [$inst getName]
+    foreach pattern {A_ADDR* A_DIN* A_BM* A_MEN A_WEN A_REN} {
+      foreach pin [get_pins -quiet $name/$pattern] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "INF"} { lappend inputs [list $slack [get_full_name $pin]] }
+      }
+    }
+    foreach pin [get_pins -quiet $name/A_DOUT*] {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "INF"} { lappend outputs [list $slack [get_full_name $pin]] }
+    }
+  }
+  foreach {kind paths} [list "SRAM functional inputs" $inputs "SRAM A_DOUT capture paths" $outputs] {
+    if {[llength $paths] == 0} {
+      result 0 "$kind: no timed path found ($where)"
+      continue
+    }
+    lassign [lindex [lsort -real -index 0 $paths] 0] slack pin
+    result [expr {$slack >= 0.2}] [format "%s worst setup slack %+.3f ns at %s over %d pins, at least +0.2 ns (%s, %s)" \
+      $kind $slack $pin [llength $paths] $where $parasitics]
+  }
+
+  # CLOCKS
+  set internal 0.0
+  if {![has_tree $block]} {
+    result 0 "channel clock skew: no clock tree in [file tail $::env(JPE_CHECK_DB)] yet"
+    result 0 "channel SRAM clock advance: no clock tree in [file tail $::env(JPE_CHECK_DB)] yet"
+  } else {
+    set_propagated_clock [all_clocks]
+    set arrivals [register_arrivals clk_core]
+    set internal [mean $arrivals]
+    set spread [expr {max([tcl::mathfunc::max {*}$arrivals] - $internal, $internal - [tcl::mathfunc::min {*}$arrivals])}]
+    result [expr {$spread <= 0.5}] [format "channel clk_core insertion delay %.3f ns, every register within %.3f ns of it, at most 0.5 ns (%s)" \
+      $internal $spread $where]
+    set sram_arrivals {}
+    foreach inst $macros {
+      lappend sram_arrivals [arrival [get_pins [$inst getName]/A_CLK]]
+    }
+    set advance [expr {$internal - [mean $sram_arrivals]}]
+    result [expr {abs($advance - 0.9) <= 0.1}] [format "channel SRAM clock %.3f ns ahead of the mean register, target 0.9 +- 0.1 ns (%s)" \
+      $advance $where]
+  }
+
+  # FIGURES FOR THE TOP
+  set file [open $figures w]
+  puts $file [list cells $cells all_cells $all_cells srams $sram_count internal_latency $internal]
+  close $file
+
+} else {
+
+  set file [open $figures]
+  set channel [read $file]
+  close $file
+
+  # OUTLINE
+  lassign [outline $block] rectangle width height
+  result $rectangle [format "top outline %.2f x %.2f um, a rectangle" $width $height]
+  set aspect [expr {$width / $height}]
+  result [expr {abs($aspect - 1.3) <= 0.05}] [format "top aspect %.3f:1, near 1.3:1 (1.25 to 1.35)" $aspect]
+
+  # PARTITION SPACING
+  set partitions {}
+  lassign [contents $block] cell_area macro_area cells all_cells macros
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq "jpe_channel"} {
+      lappend partitions [list $inst [[$inst getBBox] yMin]]
+    }
+  }
+  set spaces {}
+  set previous ""
+  foreach entry [lsort -integer -index 1 $partitions] {
+    set box [[lindex $entry 0] getBBox]
+    if {$previous ne ""} {
+      lappend spaces [format "%.2f" [um $block [expr {[$box yMin] - [$previous yMax]}]]]
+    }
+    set previous $box
+  }
+  set widest [tcl::mathfunc::max 0 {*}$spaces]
+  result [expr {[llength $spaces] == 3 && $widest <= 30.0}] \
+    "channels between partitions $spaces um, at most 30 um"
+
+  # UTILIZATION
+  # The strips are sized by the aspect ratio and the wiring, so the top's own
+  # cells must sit there no denser than the partition's 56%.
+  set strip_area [expr {[area $block [$block getCoreArea]] - $macro_area}]
+  set strips [expr {100.0 * $cell_area / $strip_area}]
+  result [expr {$strips <= 56.0}] [format "top utilization of its strips %.1f%% (no fill), at most 56%%" $strips]
+
+  # SRAMS
+  set placed_partitions 0
+  foreach entry $partitions {
+    if {[placed_inside $block [lindex $entry 0]]} { incr placed_partitions }
+  }
+  set srams [expr {$placed_partitions * [dict get $channel srams]}]
+  result [expr {$srams == 16}] "SRAMs placed: $srams of 16 ($placed_partitions partitions of [dict get $channel srams])"
+
+  # CELL COUNT
+  # Judged without fill, decap and tap cells, which serve no function.
+  set total [expr {4 * [dict get $channel cells] + $cells}]
+  set total_all [expr {4 * [dict get $channel all_cells] + $all_cells}]
+  result [expr {abs($total - 83000) <= 8300}] \
+    "cells as placed $total without fill and tap cells ($total_all with them), about 83000 (within 10%)"
+
+  # SCAN CHAINS
+  set lengths [chain_lengths $::env(JPE_CHAINS)]
+  set longest [tcl::mathfunc::max 0 {*}[dict values $lengths]]
+  result [expr {[dict size $lengths] == 3 && $longest <= 1000}] \
+    "top scan chains [dict keys $lengths]: [dict values $lengths] flops, at most 1000"
+
+  # Each channel chain must join its two top ports with nothing but buffers
+  # between. A top chain that entered a partition would break that.
+  set crossing {}
+  for {set bit 0} {$bit < 20} {incr bit} {
+    set partition "u_ch[expr {$bit / 5}]"
+    set chain [expr {$bit % 5}]
+    set into [port_reach [[$block findBTerm "scan_in\[$bit\]"] getNet]]
+    if {$into ne [list "$partition/scan_in\[$chain\]"]} { lappend crossing "scan_in\[$bit\] reaches $into" }
+    set out [port_reach [[[$block findInst $partition] findITerm "scan_out\[$chain\]"] getNet]]
+    if {$out ne [list "scan_out\[$bit\]"]} { lappend crossing "$partition/scan_out\[$chain\] reaches $out" }
+  }
+  result [expr {[llength $crossing] == 0}] \
+    "no scan chain crosses a partition boundary ([llength $crossing] found) [lrange $crossing 0 3]"
+
+  # LATENCY
+  set latency ""
+  foreach log $::env(JPE_BENCH_LOGS) {
+    set file [open $log]
+    foreach line [split [read $file] "\n"] {
+      if {[regexp {FIGURE latency_cycles (\d+)} $line -> cycles]} {
+        if {$latency eq "" || $cycles > $latency} { set latency $cycles }
+      }
+    }
+    close $file
+  }
+  if {$latency eq ""} {
+    result 0 "latency: no bench log with FIGURE latency_cycles yet"
+  } else {
+    result [expr {$latency <= 14}] "latency $latency core cycles, at most 14"
+  }
+
+  # CLOCKS
+  # A channel register sees the top's trunk to the partition's clock pin plus
+  # the channel's own insertion delay.
+  if {![has_tree $block]} {
+    result 0 "top clock skew and balance: no clock tree in [file tail $::env(JPE_CHECK_DB)] yet"
+  } else {
+    load_timing
+    set_propagated_clock [all_clocks]
+    set arrivals [register_arrivals clk_core]
+    set own [mean $arrivals]
+    set spread [expr {max([tcl::mathfunc::max {*}$arrivals] - $own, $own - [tcl::mathfunc::min {*}$arrivals])}]
+    result [expr {$spread <= 0.5}] [format "top clk_core insertion delay %.3f ns, every own register within %.3f ns of it, at most 0.5 ns (%s)" \
+      $own $spread $where]
+    set channel_arrivals {}
+    foreach partition {u_ch0 u_ch1 u_ch2 u_ch3} {
+      set trunk [arrival [get_pins $partition/clk_core]]
+      lappend channel_arrivals [expr {$trunk + [dict get $channel internal_latency]}]
+    }
+    set offset [expr {[mean $channel_arrivals] - $own}]
+    result [expr {abs($offset) <= 0.5}] [format "top registers balanced to the channels' registers: %+.3f ns apart, at most 0.5 ns (%s)" \
+      $offset $where]
+  }
+}
+
+if {$failures} {
+  puts "TARGETS $level: $failures failed"
+  exit 1
+}
+puts "TARGETS $level: all passed"
