@@ -63,3 +63,18 @@ reason = "test_mode bypasses the reset synchronizers, so the raw resets reach ev
 scheme = "synchroniser"
 from = ["mbist_en"]
 reason = "an outside pin, synchronized into clk_core before the MBIST controller reads it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_master.u_node.request", "u_ring_master.u_node.acknowledge", "u_ring_master.u_node.core_ready", "u_ring_reset_sync.stage2"]
+reason = "the four-phase handshake's request and acknowledge, and each domain's reset state in the other domain, each through a two-flop jpe_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_master.u_node.request_address", "u_ring_master.u_node.request_write", "u_ring_master.u_node.request_wdata"]
+reason = "held in the ring domain while the request is high; the core captures them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_master.u_node.held_rdata", "u_ring_master.u_node.held_hit"]
+reason = "held in the core domain while the acknowledge is high; the ring stop reads them only after the synchronized acknowledge"
