@@ -41,6 +41,7 @@ model = ["tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.sv"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
+reason = "the RTL declares the scan ports with the outputs driven low, and the layout flow replaces the flops with scan flops and stitches the chains; scan_en and test_mode are held low in the compared functional mode"
 
 [[crossing]]
 scheme = "reset"
