@@ -167,8 +167,9 @@ $(BUILD)/jpe_channel/jpe_channel.lef: $(BUILD)/jpe_channel/stamps/abstract
 	done
 $(BUILD)/jpe_channel/jpe_channel_slow.lib $(BUILD)/jpe_channel/jpe_channel_typ.lib \
 $(BUILD)/jpe_channel/jpe_channel_fast.lib: $(BUILD)/jpe_channel/jpe_channel.lef
+CHANNEL_SPEF = $(foreach corner,slow typ fast,$(BUILD)/jpe_channel/jpe_channel_$(corner).spef)
 $(BUILD)/jpe_channel/stamps/abstract: $(BUILD)/jpe_channel/final.odb FORCE | $(BUILD)
-	@scripts/stamp.sh $@ $< flow/jpe_channel/abstract.tcl $(COMMON_jpe_channel)
+	@scripts/stamp.sh $@ $< $(CHANNEL_SPEF) flow/jpe_channel/abstract.tcl $(COMMON_jpe_channel)
 .PHONY: jpe_channel-abstract
 jpe_channel-abstract: $(BUILD)/jpe_channel/jpe_channel.lef
 

@@ -9,9 +9,10 @@ source [file join [file dirname [info script]] interface.sdc]
 
 # STATIC TEST CONTROLS
 # test_mode and scan_en are static in every mode, where case analysis holds
-# them. Here they arrive with the clock, so that their trees are built and
-# repaired, and get four core periods, because no mode times them.
-set_input_delay 0.0 -clock clk_core [get_ports {test_mode scan_en}]
+# them. Here they arrive with the mean register clock, so that their trees are
+# built and repaired without the whole tree latency as false hold, and get four
+# core periods, because no mode times them.
+set_input_delay 0.0 {*}[at_mean_arrival clk_core] [get_ports {test_mode scan_en}]
 # Static pins, given four periods for setup.
 set_multicycle_path 4 -setup -from [get_ports {test_mode scan_en}]
 # Hold stays at the launching edge.

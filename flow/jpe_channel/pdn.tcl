@@ -10,6 +10,11 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# ROWS
+# Rows under the SRAMs and their keep-outs are cut. Otherwise the Metal1 rails
+# follow them straight across the macros and touch the macros' own Metal1.
+cut_rows -halo_width_x 10 -halo_width_y 5
+
 # CORE GRID
 # The TopMetal1 straps are the partition's supply pins, joined from TopMetal2 at the top.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1

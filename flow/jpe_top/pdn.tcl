@@ -7,6 +7,12 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# ROWS
+# Rows are cut over the partitions and the plain channels between them. Rails
+# left in a channel could reach no strap once the partition's routed abstract
+# blocked TopMetal1 to within 1.5 um of its edge, and pdngen stopped (PDN-0179).
+cut_rows -halo_width_x 0 -halo_width_y 10
+
 # CORE GRID
 # Rails and TopMetal1 straps feed the top's own strips. TopMetal2 straps span
 # the whole die and are the top's supply pins.
