@@ -72,12 +72,14 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=mbist_play",
-      "+test=start"
+      "+test=start",
+      "+test=ring_order"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/jpe_model_pkg.sv",
   "macros": [
+    "jpe_channel",
     "RM_IHPSG13_1P_512x32_c2_bm_bist",
     "RM_IHPSG13_1P_64x64_c2_bm_bist"
   ],

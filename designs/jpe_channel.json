@@ -72,7 +72,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=mbist_play",
-      "+test=start"
+      "+test=start",
+      "+test=ring_order"
     ],
     "instance": "dut.u_ch0"
   },

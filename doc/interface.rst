@@ -396,8 +396,10 @@ status 0.
 A write is performed in the core domain after its status word has passed
 the node, and a status of ``ACK`` alone means that it will be. Accesses to
 one node take effect in the order of their frames. A read that follows a
-write to the same node directly, with no idle word between the frames, may
-be answered ``LATE``. One idle word between them is always enough.
+write to the same node with fewer than eight idle words between the frames
+may be answered ``LATE``, because the write's handshake must first return to
+idle (about nine ring cycles after its status word at the worst clock phase).
+Eight idle words between them are always enough.
 The value of a read is sampled between the header and the first data byte.
 Registers ``ID`` and ``RING_STATUS`` live in the ring domain and answer
 while the core domain is in reset.

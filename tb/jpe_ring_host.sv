@@ -11,6 +11,7 @@ module jpe_ring_host (
   localparam int RING_LATENCY = 11;
   localparam int DATA_WORD    = 8;   // first data byte
   localparam int STATUS_WORD  = 12;
+  localparam int STOPS        = 5;
 
   // WORD KINDS
   localparam bit [1:0] KIND_IDLE    = 2'd0;
@@ -69,6 +70,14 @@ module jpe_ring_host (
     return {KIND_PAYLOAD, 8'd0};
   endfunction
 
+  // Every stop counts the node field down by one, so the header returns five below.
+  function automatic bit [9:0] returned_word(ring_frame_t frame, int index);
+    bit [9:0] word = frame_word(frame, index);
+    if (index == 0)
+      word[7:5] = word[7:5] - 3'(STOPS);
+    return word;
+  endfunction
+
   // EXCHANGE
   // One process serves every exchange, which keeps the callers small.
   ring_frame_t request [$];
@@ -99,6 +108,10 @@ module jpe_ring_host (
     outstanding += frames.size();
     foreach (frames[f]) begin
       frames[f].returned = 0;
+      repeat (frames[f].gap) begin
+        @(negedge ring_clk);
+        ring_in = '0;
+      end
       for (int w = 0; w < FRAME_WORDS; w++) begin
         @(negedge ring_clk);
         ring_in = frame_word(frames[f], w);
@@ -123,7 +136,6 @@ module jpe_ring_host (
     foreach (frames[f]) begin
       for (int w = 0; w < FRAME_WORDS; w++) begin
         arrival_t arrival;
-        bit [9:0] sent_word = frame_word(frames[f], w);
         if (arrivals.size() == 0) begin
           if (!loss_allowed) begin
             report($sformatf("frame to node %0d address %h lost after %0d words", frames[f].node, frames[f].address, w));
@@ -148,8 +160,9 @@ module jpe_ring_host (
             report($sformatf("data word %0d of a frame to node %0d is %h", w, frames[f].node, arrival.word));
           end
           frames[f].read_data[8*(STATUS_WORD-1-w) +: 8] = arrival.word[7:0];
-        end else if (arrival.word != sent_word) begin
-          report($sformatf("word %0d of a frame to node %0d changed from %h to %h", w, frames[f].node, sent_word, arrival.word));
+        end else if (arrival.word != returned_word(frames[f], w)) begin
+          report($sformatf("word %0d of a frame to node %0d came back as %h, expected %h", w, frames[f].node, arrival.word,
+                           returned_word(frames[f], w)));
         end
       end
     end

@@ -7,7 +7,8 @@ module jpe_tb;
   localparam real    WATCHDOG_NS     = 3.0e6;
   localparam int     MBIST_LIMIT     = 8750;    // cycles from the rise of mbist_en to mbist_done
   localparam int     MBIST_TIMEOUT   = 12000;
-  localparam int     READY_CYCLES    = 64;
+  localparam int     READY_CYCLES    = 48;
+  localparam int     SURE_START      = 80;     // arm reaching the core domain this far ahead always starts
   localparam int     STOP_CYCLES     = 20;
   localparam int     RESPONSE_CYCLES = 8;      // handshake margin beyond the returned status word
 
@@ -339,10 +340,10 @@ module jpe_tb;
     load(channel, all, SELECT_TABLE_A, 2 * first_row, words);
   endtask
 
-  task automatic read_back(int channel, int select, int address, output bit [31:0] value, output bit refused);
+  task automatic read_back(int channel, int select, int address, output bit [31:0] value, output bit refused, input bit all = 0);
     ring_frame_t frames [$];
     bit [31:0] status;
-    frames.push_back(write_frame(NODE_TOP, REG_LD_ADDR, ld_address(channel, select, address)));
+    frames.push_back(write_frame(NODE_TOP, REG_LD_ADDR, ld_address(channel, select, address) | (all ? LD_ALL_CHANNELS : 32'd0)));
     frames.push_back(write_frame(NODE_TOP, REG_LD_CMD, 32'd0));
     exchange(frames);
     foreach (frames[f])
@@ -355,7 +356,7 @@ module jpe_tb;
     read_register(NODE_TOP, REG_LD_RDATA, value);
   endtask
 
-  task automatic expect_read_back(int channel, int select, int address, string name);
+  task automatic expect_read_back(int channel, int select, int address, string name, bit all = 0);
     bit [31:0] value;
     bit [31:0] expected;
     bit refused;
@@ -365,7 +366,7 @@ module jpe_tb;
       SELECT_TABLE_B: expected = channel_model[channel].read_coefficient(address, 1);
       default:        expected = 32'd0;
     endcase
-    read_back(channel, select, address, value, refused);
+    read_back(channel, select, address, value, refused, all);
     if (refused)
       fail($sformatf("%s: read-back of channel %0d was refused", name, channel));
     else if (value != expected)
@@ -588,16 +589,16 @@ module jpe_tb;
     extra_lead = 300;
     arm_and_start(4'hF, "workload", start);
     extra_lead = 0;
-    wait_cycles(READY_CYCLES + 4);
+    wait_cycles(READY_CYCLES + RESPONSE_CYCLES);
     expect_register(NODE_TOP, REG_SEQ_STATUS, 32'h00FF, "SEQ_STATUS when ready");
     expect_register(4, REG_CH_STATUS, 32'h3, "CH_STATUS of channel 3 when ready");
     if (cycle > start)
       fail("the status reads before the start came too late");
 
-    // Whether ready stays high while playing is left open, so it is not compared.
+    // ready stays set while playing
     wait_until(start + 40);
-    expect_masked(NODE_TOP, REG_SEQ_STATUS, 32'h0F0F, 32'hFF0F, "SEQ_STATUS while playing");
-    expect_masked(2, REG_CH_STATUS, 32'h5, 32'h5, "CH_STATUS of channel 1 while playing");
+    expect_register(NODE_TOP, REG_SEQ_STATUS, 32'h0FFF, "SEQ_STATUS while playing");
+    expect_register(2, REG_CH_STATUS, 32'h7, "CH_STATUS of channel 1 while playing");
     wait_until(start + VECTORS);
     stop_channels(4'hF);
     judge();
@@ -689,6 +690,10 @@ module jpe_tb;
       fail($sformatf("MBIST_FAIL is %h, expected the failing macro in channel %0d", fails, fault_channel));
     if (faulty)
       $display("MBIST_FAIL %h", fails);
+    write_register(NODE_TOP, REG_MBIST_STATUS, 32'hFFFF_FFFF);
+    write_register(NODE_TOP, REG_MBIST_FAIL, 32'hFFFF_FFFF);
+    expect_register(NODE_TOP, REG_MBIST_STATUS, faulty ? 32'h6 : 32'h2, "MBIST_STATUS after a write");
+    expect_register(NODE_TOP, REG_MBIST_FAIL, fails, "MBIST_FAIL after a write");
 
     // result held after the fall
     mbist_en = 1'b0;
@@ -788,7 +793,7 @@ module jpe_tb;
     arm_and_start(4'hF, "refused loops", start);
     wait_until(start + 100);
     for (int c = 0; c < CHANNELS; c++)
-      expect_masked(c + 1, REG_CH_STATUS, c == 1 || c == 2 ? 32'h0 : 32'h5, 32'h5, $sformatf("CH_STATUS of channel %0d", c));
+      expect_register(c + 1, REG_CH_STATUS, c == 1 || c == 2 ? 32'h0 : 32'h7, $sformatf("CH_STATUS of channel %0d", c));
     stop_channels(4'b1001);
     judge();
     for (int c = 0; c < CHANNELS; c++) begin
@@ -833,6 +838,30 @@ module jpe_tb;
 
     arm_and_start(4'hF, "second rates", start);
     wait_until(start + 280);
+    stop_channels(4'hF);
+    judge();
+
+    // offsets beyond 16 bits, both ways
+    load(1, 0, SELECT_RECORDS, 40, '{32'h7FFF_7FFF, 32'h7FFF_7FFF, 32'h7FFF_7FFF, 32'h7FFF_7FFF,
+                                     32'h8000_8000, 32'h8000_8000, 32'h8000_8000, 32'h8000_8000});
+    rows.delete();
+    rows.push_back({28'h0, 12'h7FF, 12'h7FF, 12'h7FF});
+    load_rows(0, 1, 0, rows);
+    configure(1, 32'hFFFF_FFFF, 80, 95, 40000, 42000, 0);
+    arm_and_start(4'b0010, "saturated offsets", start);
+    wait_until(start + 60);
+    stop_channels(4'b0010);
+    judge();
+
+    // Odd loop starts, long enough at slow rates for a full queue to drain. Record 2 has bit 7
+    // low, so that the packing behind the odd start of channel 0 shows in its offsets.
+    load(0, 0, SELECT_RECORDS, 1, '{32'h0A53_0F40});
+    configure(0, 32'hFFFF_FFFF, 1, 10, 6000, 8000, 100);
+    configure(1, 32'h2FFF_FFFF, 3, 36, 6000, 8000, 100);
+    configure(2, 32'h0FFF_FFFF, 5, 52, 6000, 8000, 100);
+    configure(3, 32'h17FF_FFFF, 7, 70, 6000, 8000, 100);
+    arm_and_start(4'hF, "odd loop starts", start);
+    wait_until(start + 500);
     stop_channels(4'hF);
     judge();
     for (int c = 0; c < CHANNELS; c++)
@@ -924,7 +953,7 @@ module jpe_tb;
       judged_until[c] = cycle;
     arm_and_start(4'hF, "guard limits", start);
     for (int i = 0; i < 40; i++)
-      driver.place(2, start + i, '{{code(1, 1, 128), code(1, 0, 0)}});
+      driver.place(2, start + i, '{{code(1, 1, 128), code(1, 0, 64)}});   // edge A above the 20-bit limit
     wait_until(start + 40);
     access(NODE_TOP, 1, REG_DESKEW + 3, 32'h0000_8000, result);
     if (result.status != STATUS_ACK)
@@ -952,7 +981,7 @@ module jpe_tb;
     bit [31:0] value;
     ring_frame_t result;
     for (int node = 0; node <= CHANNELS; node++) begin
-      expect_register(node, REG_ID, ID_VALUE | 32'(node), $sformatf("ID of node %0d", node));
+      expect_register(node, REG_ID, id_of(node), $sformatf("ID of node %0d", node));
       expect_register(node, REG_RING_STATUS, 32'h1, $sformatf("RING_STATUS of node %0d", node));
     end
     for (int node = 5; node <= 7; node++) begin
@@ -978,8 +1007,8 @@ module jpe_tb;
     write_register(NODE_TOP, REG_DESKEW + 2, 32'hFFFF_FFFF);
     expect_register(NODE_TOP, REG_DESKEW + 2, 32'h0000_FFFF, "DESKEW2 with every bit written");
     write_register(NODE_TOP, REG_DESKEW + 2, 32'h0);
-    write_register(NODE_TOP, REG_LD_ADDR, 32'hFFEF_FFFF);
-    expect_register(NODE_TOP, REG_LD_ADDR, 32'h0003_33FF, "LD_ADDR with every bit but 20 written");
+    write_register(NODE_TOP, REG_LD_ADDR, 32'hFFFF_FFFF);
+    expect_register(NODE_TOP, REG_LD_ADDR, 32'h0013_33FF, "LD_ADDR with every bit written");
     write_register(NODE_TOP, REG_ID, 32'h0);
     expect_register(NODE_TOP, REG_ID, ID_VALUE, "ID after a write");
     write_register(3, REG_CH_STATUS, 32'h7);
@@ -994,6 +1023,61 @@ module jpe_tb;
                      result.status_cycle - count_zero, result.return_cycle - count_zero));
     for (int c = 0; c < CHANNELS; c++)
       channel_model[c].reset_registers();
+  endtask
+
+  // RING ORDER
+  // A read directly behind a write to the same node may be LATE, and eight idle words are enough.
+  task automatic read_after_write(int node, bit [7:0] address, bit [31:0] first, bit [31:0] second, int gap);
+    ring_frame_t frames [$];
+    frames.push_back(write_frame(node, address, first));
+    frames.push_back(read_frame(node, address));
+    exchange(frames);
+    expect_value($sformatf("status of a write to node %0d address %h", node, address), frames[0].status, STATUS_ACK);
+    if (frames[1].status == (STATUS_ACK | STATUS_LATE))
+      expect_value("data bytes of a LATE read", frames[1].read_data, 0);
+    else if (frames[1].status != STATUS_ACK)
+      fail($sformatf("read directly behind a write to node %0d address %h has status %h", node, address, frames[1].status));
+    else
+      expect_value("read directly behind a write", frames[1].read_data, first);
+
+    frames.delete();
+    frames.push_back(write_frame(node, address, second));
+    frames.push_back(read_frame(node, address));
+    frames[1].gap = gap;
+    exchange(frames);
+    expect_value($sformatf("status of a write to node %0d address %h", node, address), frames[0].status, STATUS_ACK);
+    if (frames[1].status != STATUS_ACK)
+      fail($sformatf("read %0d idle words behind a write to node %0d address %h has status %h", gap, node, address,
+                     frames[1].status));
+    else
+      expect_value($sformatf("read %0d idle words behind a write", gap), frames[1].read_data, second);
+  endtask
+
+  task automatic test_ring_order();
+    ring_frame_t frames [$];
+    bit [7:0] address;
+
+    // every node, with the clock phases that a few repeats give
+    for (int repeat_index = 0; repeat_index < 3; repeat_index++)
+      for (int node = 0; node <= CHANNELS; node++) begin
+        address = (node == NODE_TOP) ? REG_SEQ_START : REG_MIN_PULSE;
+        read_after_write(node, address, 32'(12 * node + repeat_index + 1), 32'(12 * node + repeat_index + 5), 8);
+        wait_ring(repeat_index);
+      end
+
+    // two writes in order, and a read of another node behind a write
+    frames.push_back(write_frame(2, REG_BASE_A, 32'h0001_1111));
+    frames.push_back(write_frame(2, REG_BASE_A, 32'h0002_2222));
+    frames.push_back(read_frame(3, REG_BASE_A));
+    frames.push_back(write_frame(NODE_TOP, REG_DESKEW + 1, 32'h0000_1234));
+    frames.push_back(read_frame(4, REG_MIN_PULSE));
+    exchange(frames);
+    foreach (frames[f])
+      expect_value($sformatf("status of frame %0d to node %0d", f, frames[f].node), frames[f].status, STATUS_ACK);
+    expect_value("BASE_A of channel 2 read behind a write to channel 1", frames[2].read_data, 0);
+    expect_value("MIN_PULSE of channel 3 read behind a write to the top", frames[4].read_data, 32'(12 * 4 + 2 + 5));
+    expect_register(2, REG_BASE_A, 32'h0002_2222, "BASE_A after two writes");
+    expect_register(NODE_TOP, REG_DESKEW + 1, 32'h0000_1234, "DESKEW1");
   endtask
 
   task automatic test_loads();
@@ -1069,6 +1153,8 @@ module jpe_tb;
     write_register(NODE_TOP, REG_LD_ADDR, ld_address(0, SELECT_RECORDS, 3) | LD_ALL_CHANNELS);
     write_register(NODE_TOP, REG_LD_WDATA, 32'h2222_2222);
     expect_load_status(1, "LD_STATUS after a broadcast with channels armed");
+    expect_read_back(2, SELECT_RECORDS, 5, "read-back with the broadcast bit set", 1);
+    expect_load_status(0, "LD_STATUS after a read-back with the broadcast bit set");
 
     // refused while playing
     wait_until(start + 30);
@@ -1096,6 +1182,18 @@ module jpe_tb;
     wait_until(start + 60);
     stop_channels(4'b0100);
     judge();
+
+    // every macro of every channel after playback
+    for (int c = 0; c < CHANNELS; c++) begin
+      expect_read_back(c, SELECT_RECORDS, 6, "even word after playback");
+      expect_read_back(c, SELECT_RECORDS, 4, "second even word after playback");
+      expect_read_back(c, SELECT_RECORDS, 7, "odd word after playback");
+      expect_read_back(c, SELECT_RECORDS, 5, "second odd word after playback");
+      for (int half = 0; half < 2; half++) begin
+        expect_read_back(c, SELECT_TABLE_A, half, "table A after playback");
+        expect_read_back(c, SELECT_TABLE_B, half, "table B after playback");
+      end
+    end
 
     // refused in MBIST mode
     mbist_en = 1'b1;
@@ -1138,7 +1236,7 @@ module jpe_tb;
       frames.push_back(read_frame(node, REG_ID));
       exchange(frames);
       expect_value($sformatf("ID status of node %0d during core reset traffic", node), frames[1].status, STATUS_ACK);
-      expect_value($sformatf("ID of node %0d during core reset traffic", node), frames[1].read_data, ID_VALUE | 32'(node));
+      expect_value($sformatf("ID of node %0d during core reset traffic", node), frames[1].read_data, id_of(node));
       if (frames[0].sent_time > entered_time + settle && frames[0].return_time < left_time) begin
         if (frames[0].status != (STATUS_ACK | STATUS_NOT_READY))
           fail($sformatf("read of node %0d in core reset has status %h, expected NOT_READY", node, frames[0].status));
@@ -1241,7 +1339,41 @@ module jpe_tb;
       configure(c, 32'h7FFF_FFFF, 2 * c + 1, 2 * c + 24, 6000, 9000, 150);
     arm_and_start(4'hF, "after core reset", start);
     wait_until(start + 100);
-    stop_channels(4'hF);
+
+    // TEST MODE
+    // With test_mode high the reset pin acts at once, so the outputs are zero in the cycle in which
+    // it falls, and the ring refuses core registers from the next frame on.
+    @(negedge clk_core);
+    test_mode = 1'b1;
+    wait_cycles(4);
+    rst_core_n = 1'b0;
+    #1;
+    entered = cycle;
+    cut_playbacks(entered - LATENCY, entered - LATENCY);
+    if (edge_out !== '0 || mbist_done !== 1'b0 || mbist_fail !== 1'b0)
+      fail("edge_out, mbist_done or mbist_fail is not zero just after the reset pin fell in test mode");
+
+    // A pulse between two clock edges must clear as much as a long one.
+    #2;
+    rst_core_n = 1'b1;
+    forget_settings();
+    wait_cycles(20);
+    judge();
+    for (int c = 0; c < CHANNELS; c++)
+      expect_register(c + 1, REG_CH_STATUS, 32'h0, $sformatf("CH_STATUS of channel %0d after a short reset", c));
+    expect_register(NODE_TOP, REG_SEQ_START, 32'h0, "SEQ_START after a short reset");
+
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    #1;
+    access(2, 0, REG_RATE, 0, result);
+    expect_value("status of a read in core reset in test mode", result.status, STATUS_ACK | STATUS_NOT_READY);
+    release_core_reset();
+    forget_settings();
+    wait_ring(20);
+    @(negedge clk_core);
+    test_mode = 1'b0;
+    expect_stopped("core reset in test mode");
     judge();
   endtask
 
@@ -1278,14 +1410,17 @@ module jpe_tb;
           // The status word passes node 3 about eight ring cycles after it was sent.
           wait_ring(12 + 6 + offset);
           ring_rst_n = 1'b0;
+
+          // idle from the second rising edge that samples the pin low
+          repeat (2) @(posedge ring_clk);
+          repeat (6) begin
+            #1;
+            if (ring_out !== 10'd0)
+              fail($sformatf("ring_out is %h in ring reset", ring_out));
+            @(posedge ring_clk);
+          end
         end
       join
-      wait_ring(2);
-      repeat (4) begin
-        @(negedge ring_clk);
-        if (ring_out !== 10'd0)
-          fail($sformatf("ring_out is %h in ring reset", ring_out));
-      end
       host.loss_allowed = 0;
       host.forget();
       ring_rst_n = 1'b1;
@@ -1304,11 +1439,36 @@ module jpe_tb;
         $display("ring reset %0d cycles into the handshake: the write was dropped", offset);
     end
 
+    // A ring reset in test mode acts at once and cuts the frame in flight.
+    @(negedge clk_core);
+    test_mode = 1'b1;
+    frames.delete();
+    frames.push_back(read_frame(2, REG_ID));
+    host.loss_allowed = 1;
+    fork
+      exchange(frames);
+      begin
+        wait_ring(16);
+        if (ring_out === 10'd0)
+          fail("no word on ring_out ahead of the ring reset in test mode");
+        ring_rst_n = 1'b0;
+        #1;
+        if (ring_out !== 10'd0)
+          fail($sformatf("ring_out is %h just after the ring reset pin fell in test mode", ring_out));
+      end
+    join
+    host.loss_allowed = 0;
+    host.forget();
+    ring_rst_n = 1'b1;
+    wait_ring(4);
+    @(negedge clk_core);
+    test_mode = 1'b0;
+
     expect_register(NODE_TOP, REG_RING_STATUS, 32'h1, "RING_STATUS after ring resets");
     for (int c = 0; c < CHANNELS; c++) begin
       expect_register(c + 1, REG_BASE_B, 32'(8000 + 100 * c), $sformatf("BASE_B of channel %0d after ring resets", c));
       expect_register(NODE_TOP, REG_DESKEW + 8'(c), 32'(16'(250 * c)), $sformatf("DESKEW%0d after ring resets", c));
-      expect_masked(c + 1, REG_CH_STATUS, 32'h5, 32'h5, $sformatf("CH_STATUS of channel %0d after ring resets", c));
+      expect_register(c + 1, REG_CH_STATUS, 32'h7, $sformatf("CH_STATUS of channel %0d after ring resets", c));
     end
     wait_until(start + 600);
     stop_channels(4'hF);
@@ -1407,26 +1567,38 @@ module jpe_tb;
     channel_model[0].rate = 32'h7FFF_FFFF;
     write_register(NODE_TOP, REG_SEQ_ARM, 32'h1);
 
-    // Channel 3 is armed so late that it can't be ready 16 cycles before the start. Its status word
-    // is sent about 25 cycles ahead, so the arm lands after start - 16 and before the start.
-    wait_until(start - 25 - int'(12.5 * RING_PERIOD / core_period));
+    // Channel 3 is armed after the decision, which is taken 15 cycles ahead of the start. A write is
+    // performed after its status word has passed the node, so a status word sent from start - 14 on
+    // is late enough. The channel then stays armed for the next match, without a flag.
+    wait_until(start - 8 - int'(12.5 * RING_PERIOD / core_period));
     frames.push_back(write_frame(NODE_TOP, REG_SEQ_ARM, 32'h8));
     exchange(frames);
     expect_value("status of the late arm", frames[0].status, STATUS_ACK);
-    if (frames[0].status_cycle < start - 30 || frames[0].status_cycle > start - 20)
+    if (frames[0].status_cycle < start - 14 || frames[0].status_cycle > start)
       fail($sformatf("the late arm's status word was sent in cycle %0d, %0d cycles before the start", frames[0].status_cycle,
                      start - frames[0].status_cycle));
-    seq_flags[3] = 1;
     wait_until(start + 30);
-    expect_register(4, REG_CH_STATUS, 32'h0, "CH_STATUS of a channel armed too late");
-    expect_masked(NODE_TOP, REG_SEQ_STATUS, 32'h0707, 32'hFF0F, "SEQ_STATUS with three channels playing");
+    expect_masked(4, REG_CH_STATUS, 32'h1, 32'h5, "CH_STATUS of a channel armed after the decision");
     wait_until(start + 80);
-    stop_channels(4'b0111);
-    judge();
+    expect_register(4, REG_CH_STATUS, 32'h3, "CH_STATUS of a channel waiting for the next match");
+    expect_register(NODE_TOP, REG_SEQ_STATUS, 32'h07FF, "SEQ_STATUS with three channels playing and one waiting");
     expect_seq_flags("start");
+    stop_channels(4'b1111);
+    judge();
 
-    // The next arming takes the RATE written while channel 0 was armed.
-    arm_and_start(4'b1001, "after a second arm", start);
+    // The next arming takes the RATE written while channel 0 was armed. The arm is sent as late as
+    // the bench can be sure that it reaches the core domain 80 cycles ahead of the start.
+    start = cycle + 2 * arm_lead();
+    write_start(start);
+    wait_until(start - SURE_START - RESPONSE_CYCLES - int'(25 * RING_PERIOD / core_period));
+    frames.delete();
+    frames.push_back(write_frame(NODE_TOP, REG_SEQ_ARM, 32'h9));
+    exchange(frames);
+    expect_value("status of an arm just in time", frames[0].status, STATUS_ACK);
+    if (frames[0].return_cycle + RESPONSE_CYCLES > start - SURE_START)
+      fail($sformatf("the arm returned in cycle %0d, too late for a sure start in cycle %0d", frames[0].return_cycle, start));
+    begin_playback(0, "after a second arm", start);
+    begin_playback(3, "armed just in time", start);
     wait_until(start + 60);
     stop_channels(4'b1001);
     judge();
@@ -1450,6 +1622,7 @@ module jpe_tb;
       "ring_reset":  test_ring_reset();
       "mbist_play":  test_mbist_play();
       "start":       test_start();
+      "ring_order":  test_ring_order();
       default:       fail($sformatf("no test named %s", test));
     endcase
     judge();

@@ -52,6 +52,12 @@ package jpe_tb_pkg;
   localparam bit [31:0] LD_BUSY         = 32'h0000_0001;
 
   localparam bit [31:0] ID_VALUE = 32'h4A50_0100;
+  localparam bit [31:0] KIND_TOP     = 32'd0;
+  localparam bit [31:0] KIND_CHANNEL = 32'd1;
+
+  function automatic bit [31:0] id_of(int node);
+    return ID_VALUE | (node == NODE_TOP ? KIND_TOP : KIND_CHANNEL);
+  endfunction
 
   typedef struct {
     int        node;
@@ -60,6 +66,7 @@ package jpe_tb_pkg;
     bit [31:0] data;
     bit [7:0]  status;
     bit [31:0] read_data;
+    int        gap;            // idle words sent ahead of the frame
     bit        returned;
     realtime   sent_time;
     realtime   status_time;

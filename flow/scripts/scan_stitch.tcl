@@ -57,6 +57,17 @@ proc first_stage {inst domain} {
   return [expr {[clock_domain $source] ne $domain}]
 }
 
+# A flop without a reset has its RESET_B on a tie cell. Its output is unknown
+# after reset, so it must not drive a scan output.
+proc has_reset {inst} {
+  set reset_pin [$inst findITerm RESET_B]
+  if {$reset_pin eq "NULL"} { return 0 }
+  lassign [driver_of [$reset_pin getNet]] kind object
+  if {$kind eq "port"} { return 1 }
+  if {$kind ne "pin"} { return 0 }
+  return [expr {![string match sg13g2_tie* [[[$object getInst] getMaster] getName]]}]
+}
+
 proc location {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -116,11 +127,11 @@ dict for {domain bits} $chain_bits {
       lappend order [lindex $member 0]
     }
 
-    # No chain ends on a synchronizer's first stage. The nearest earlier flop
-    # that is not one takes the last place.
+    # No chain ends on a synchronizer's first stage or on a flop without a
+    # reset. The nearest earlier flop that is neither takes the last place.
     set last [expr {[llength $order] - 1}]
     set swap $last
-    while {$swap > 0 && [first_stage [lindex $order $swap] $domain]} {
+    while {$swap > 0 && ([first_stage [lindex $order $swap] $domain] || ![has_reset [lindex $order $swap]])} {
       incr swap -1
     }
     if {$swap != $last} {
