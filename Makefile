@@ -210,8 +210,10 @@ check-floorplan-bad: tests/cases/jpe_channel_bad_floorplan.def
 # to the floorplan and scan targets, and each level's constraints before routing
 ci: ci-bench ci-layout ci-early
 
+# Mutants are drawn over both levels, the channel as tested in place.
 ci-bench:
-	signoff run signoff/jpe_top.toml --only lock,design,bench
+	signoff run signoff/jpe_top.toml --only lock,design,bench,mutants --out $(BUILD)/ci/jpe_top
+	signoff run signoff/jpe_channel.toml --only lock,design,bench,mutants --out $(BUILD)/ci/jpe_channel
 
 ci-layout: jpe_channel-place
 	JPE_LEVEL=jpe_channel JPE_CHECK_DB=$(BUILD)/jpe_channel/9_place.odb \
