@@ -399,7 +399,12 @@ one node take effect in the order of their frames. A read that follows a
 write to the same node with fewer than eight idle words between the frames
 may be answered ``LATE``, because the write's handshake must first return to
 idle (about nine ring cycles after its status word at the worst clock phase).
-Eight idle words between them are always enough.
+Eight idle words between them are always enough. These counts hold with the
+core clock at 115 MHz. The outcomes of the protocol (which accesses are
+made, each whole or not at all, and in the order of their frames) hold for
+any core clock period up to that of the ring clock, and the bench checks
+them once with the core clock at a quarter of its rate, where a write can
+still be in its handshake when the next frame's data arrive.
 The value of a read is sampled between the header and the first data byte.
 Registers ``ID`` and ``RING_STATUS`` live in the ring domain and answer
 while the core domain is in reset.

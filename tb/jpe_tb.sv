@@ -1053,9 +1053,31 @@ module jpe_tb;
       expect_value($sformatf("read %0d idle words behind a write", gap), frames[1].read_data, second);
   endtask
 
+  // A write behind a write to the same node may be LATE, and a LATE write must leave the register as it was.
+  task automatic write_after_write(int node, bit [7:0] address, bit [31:0] first, bit [31:0] second, int gap);
+    ring_frame_t frames [$];
+    bit [31:0] value;
+    frames.push_back(write_frame(node, address, first));
+    frames.push_back(write_frame(node, address, second));
+    frames[1].gap = gap;
+    exchange(frames);
+    expect_value($sformatf("status of a write to node %0d address %h", node, address), frames[0].status, STATUS_ACK);
+    wait_ring(8);
+    read_register(node, address, value);
+    if (frames[1].status == STATUS_ACK)
+      expect_value($sformatf("register after a write %0d idle words behind a write", gap), value, second);
+    else if (frames[1].status == (STATUS_ACK | STATUS_LATE))
+      expect_value($sformatf("register after a LATE write %0d idle words behind a write", gap), value, first);
+    else
+      fail($sformatf("write %0d idle words behind a write to node %0d address %h has status %h", gap, node, address,
+                     frames[1].status));
+  endtask
+
   task automatic test_ring_order();
+    localparam real SLOW_FACTOR = 4.0;
     ring_frame_t frames [$];
     bit [7:0] address;
+    real nominal_period;
 
     // every node, with the clock phases that a few repeats give
     for (int repeat_index = 0; repeat_index < 3; repeat_index++)
@@ -1078,6 +1100,23 @@ module jpe_tb;
     expect_value("MIN_PULSE of channel 3 read behind a write to the top", frames[4].read_data, 32'(12 * 4 + 2 + 5));
     expect_register(2, REG_BASE_A, 32'h0002_2222, "BASE_A after two writes");
     expect_register(NODE_TOP, REG_DESKEW + 1, 32'h0000_1234, "DESKEW1");
+
+    // Data bytes that arrive while the last write is still in its handshake must not be written
+    // in part. At its own period the core ends that handshake before the next frame's data arrive,
+    // so the core clock is slowed for this sweep, and the gaps move the data across the end.
+    nominal_period = core_period;
+    @(negedge clk_core);
+    core_period = SLOW_FACTOR * nominal_period;
+    for (int node = 0; node <= CHANNELS; node++) begin
+      address = (node == NODE_TOP) ? REG_SEQ_START : REG_RATE;
+      for (int gap = 0; gap < 8; gap++)
+        write_after_write(node, address, 32'h1020_3040 * (gap + 1) + 32'(node),
+                          32'hA5C3_E1F7 ^ (32'h0101_0101 * 32'(gap + 8 * node)), gap);
+    end
+    @(negedge clk_core);
+    core_period = nominal_period;
+    for (int c = 0; c < CHANNELS; c++)
+      write_register(c + 1, REG_RATE, 32'hFFFF_FFFF);
   endtask
 
   task automatic test_loads();
@@ -1461,6 +1500,26 @@ module jpe_tb;
     host.forget();
     ring_rst_n = 1'b1;
     wait_ring(4);
+
+    // The pin falls while the status word of a write sits in node 1, which takes it two ring cycles
+    // after the top stop. The frame is lost before its status word has passed the node, so the write
+    // must not be performed.
+    old_rate = channel_model[0].rate;
+    frames.delete();
+    frames.push_back(write_frame(1, REG_RATE, ~old_rate));
+    host.loss_allowed = 1;
+    fork
+      exchange(frames);
+      begin
+        wait_ring(12 + 4);
+        ring_rst_n = 1'b0;
+      end
+    join
+    host.loss_allowed = 0;
+    host.forget();
+    ring_rst_n = 1'b1;
+    wait_ring(4);
+    expect_register(1, REG_RATE, old_rate, "RATE of channel 0 after its write frame was cut in test mode");
     @(negedge clk_core);
     test_mode = 1'b0;
 

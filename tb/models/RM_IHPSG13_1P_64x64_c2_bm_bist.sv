@@ -32,11 +32,24 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
   int          fault_bit;
   bit          fault_value;
 
+  // A netlist spells the path of its macros in its own way (u_ch2.u_u_table_b.u_macro), so the
+  // parts of TEXT between dots are found in order instead of as one string.
   function automatic bit path_contains(string path, string text);
-    for (int i = 0; i + text.len() <= path.len(); i++)
-      if (path.substr(i, i + text.len() - 1) == text)
-        return 1;
-    return 0;
+    int from = 0;
+    int first = 0;
+    for (int last = 0; last <= text.len(); last++)
+      if (last == text.len() || text[last] == ".") begin
+        string part = text.substr(first, last - 1);
+        int found = -1;
+        for (int i = from; i + part.len() <= path.len() && found < 0; i++)
+          if (path.substr(i, i + part.len() - 1) == part)
+            found = i;
+        if (found < 0)
+          return 0;
+        from = found + part.len();
+        first = last + 1;
+      end
+    return 1;
   endfunction
 
   initial begin
