@@ -51,8 +51,16 @@ reason = "the RTL declares the scan ports with the outputs driven low, and the l
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "ring_rst_n"]
+to = ["u_core_reset_sync.stage1", "u_ring_reset_sync.stage1"]
 modes = ["func", "mbist"]
-reason = "raw resets, released through a two-flop reset synchronizer in each domain at both levels"
+reason = "raw resets, each passed through the top's own two-flop synchronizer in its domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "ring_rst_n"]
+to = ["u_ch0.rst_core_n", "u_ch0.ring_rst_n", "u_ch1.rst_core_n", "u_ch1.ring_rst_n", "u_ch2.rst_core_n", "u_ch2.ring_rst_n", "u_ch3.rst_core_n", "u_ch3.ring_rst_n"]
+modes = ["func", "mbist"]
+reason = "each channel partition synchronizes both raw resets inside, which its own sign-off checks"
 
 [[crossing]]
 scheme = "other"
@@ -60,10 +68,9 @@ from = ["rst_core_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so the raw resets reach every flop while scan runs"
 
-[[crossing]]
-scheme = "synchroniser"
-from = ["mbist_en"]
-reason = "an outside pin, synchronized into clk_core before the MBIST controller reads it"
+# mbist_en is held by case analysis in every mode, so no mode has a crossing
+# from it. Its two-flop synchronizer (u_mbist_sync) is exercised by the bench
+# run mbist_play, which raises the pin during playback.
 
 [[crossing]]
 scheme = "synchroniser"
