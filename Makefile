@@ -102,7 +102,7 @@ $(eval $(call STAGE,jpe_top,3_macros,flow/jpe_top/macros.tcl,$(BUILD)/jpe_top/2_
 $(eval $(call STAGE,jpe_top,4_pins,flow/jpe_top/pins.tcl,$(BUILD)/jpe_top/3_macros.odb,pins))
 $(eval $(call STAGE,jpe_top,5_scan,flow/scripts/scan_replace.tcl,$(BUILD)/jpe_top/4_pins.odb,scan))
 $(eval $(call STAGE,jpe_top,6_pdn,flow/jpe_top/pdn.tcl,$(BUILD)/jpe_top/5_scan.odb,pdn))
-$(eval $(call STAGE,jpe_top,7_global_place,flow/scripts/global_place.tcl,$(BUILD)/jpe_top/6_pdn.odb,global-place))
+$(eval $(call STAGE,jpe_top,7_global_place,flow/jpe_top/global_place.tcl,$(BUILD)/jpe_top/6_pdn.odb,global-place))
 $(eval $(call STAGE,jpe_top,8_stitch,flow/scripts/scan_stitch.tcl,$(BUILD)/jpe_top/7_global_place.odb,stitch))
 $(eval $(call STAGE,jpe_top,9_place,flow/scripts/detail_place.tcl,$(BUILD)/jpe_top/8_stitch.odb,place))
 
@@ -115,17 +115,18 @@ LEFS_jpe_top     = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g
 GDS_jpe_channel  = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_GDS)
 GDS_jpe_top      = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(BUILD)/jpe_channel/final.gds
 
+# $(1) level, $(2) database read (11_route unless given)
 define FINAL
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/stamps/final
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	@echo "$(1): final"
-	@JPE_LEVEL=$(1) JPE_BUILD=$(abspath $(BUILD))/$(1) \
+	@JPE_LEVEL=$(1) JPE_BUILD=$(abspath $(BUILD))/$(1) JPE_INPUT=$(or $(2),11_route) \
 	  JPE_SLOW_LIBS="$(SLOW_LIBS_$(1))" JPE_FAST_LIBS="$(FAST_LIBS_$(1))" \
 	  /usr/bin/time -f '%e s elapsed, %M KB peak' \
 	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit flow/scripts/final.tcl > $(BUILD)/$(1)/logs/final.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/logs/final.log; rm -f $$@; exit 1; }
 	@tail -n 1 $(BUILD)/$(1)/logs/final.log
-$(BUILD)/$(1)/stamps/final: $(BUILD)/$(1)/11_route.odb FORCE | $(BUILD)
+$(BUILD)/$(1)/stamps/final: $(BUILD)/$(1)/$(or $(2),11_route).odb FORCE | $(BUILD)
 	@scripts/stamp.sh $$@ $$< flow/scripts/final.tcl $(COMMON_$(1))
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/scripts/stream.py $(GDS_$(1))
 	@echo "$(1): final.gds"
@@ -142,11 +143,35 @@ $(1)-gds: $(BUILD)/$(1)/final.gds
 endef
 
 $(eval $(call STAGE,jpe_channel,11_route,flow/scripts/route.tcl,$(BUILD)/jpe_channel/10_cts.odb,route))
-$(eval $(call FINAL,jpe_channel))
-$(eval $(call STAGE,jpe_top,10_tree,flow/scripts/clock_tree.tcl,$(BUILD)/jpe_top/9_place.odb,tree))
+$(eval $(call FINAL,jpe_channel,12_eco))
+$(eval $(call STAGE,jpe_top,10_tree,flow/jpe_top/clock_tree.tcl,$(BUILD)/jpe_top/9_place.odb,tree))
 $(eval $(call STAGE,jpe_top,10_cts,flow/scripts/clock_repair.tcl,$(BUILD)/jpe_top/10_tree.odb,cts))
-$(eval $(call STAGE,jpe_top,11_route,flow/scripts/route.tcl,$(BUILD)/jpe_top/10_cts.odb,route))
+$(eval $(call STAGE,jpe_top,11_route,flow/jpe_top/route.tcl,$(BUILD)/jpe_top/10_cts.odb,route))
 $(eval $(call FINAL,jpe_top))
+
+# ECO ON THE ROUTED PARTITION
+# The routed database is extracted in a session of its own, and the ECO stage
+# repairs on those wires and routes the nets that it changed.
+$(BUILD)/jpe_channel/12_eco.odb: $(BUILD)/jpe_channel/stamps/12_eco
+	@mkdir -p $(BUILD)/jpe_channel/logs $(BUILD)/jpe_channel/reports
+	@echo "jpe_channel: 12_eco"
+	@JPE_LEVEL=jpe_channel JPE_BUILD=$(abspath $(BUILD))/jpe_channel JPE_INPUT=11_route \
+	  JPE_SLOW_LIBS="$(SLOW_LIBS_jpe_channel)" JPE_FAST_LIBS="$(FAST_LIBS_jpe_channel)" \
+	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit flow/scripts/extract.tcl \
+	    > $(BUILD)/jpe_channel/logs/12_extract.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/jpe_channel/logs/12_extract.log; exit 1; }
+	@JPE_LEVEL=jpe_channel JPE_BUILD=$(abspath $(BUILD))/jpe_channel \
+	  JPE_SLOW_LIBS="$(SLOW_LIBS_jpe_channel)" JPE_FAST_LIBS="$(FAST_LIBS_jpe_channel)" \
+	  /usr/bin/time -f '%e s elapsed, %M KB peak' \
+	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit flow/scripts/eco.tcl \
+	    > $(BUILD)/jpe_channel/logs/12_eco.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/jpe_channel/logs/12_eco.log; rm -f $@; exit 1; }
+	@! grep -E "STA-0366|STA-0471|unconstrained endpoint" $(BUILD)/jpe_channel/logs/12_eco.log || { rm -f $@; exit 1; }
+	@tail -n 1 $(BUILD)/jpe_channel/logs/12_eco.log
+$(BUILD)/jpe_channel/stamps/12_eco: $(BUILD)/jpe_channel/11_route.odb FORCE | $(BUILD)
+	@scripts/stamp.sh $@ $< flow/scripts/extract.tcl flow/scripts/eco.tcl $(COMMON_jpe_channel)
+.PHONY: jpe_channel-eco
+jpe_channel-eco: $(BUILD)/jpe_channel/12_eco.odb
 
 # PARTITION VIEWS
 # Built from the routed partition with its extracted wires. Each corner's
@@ -225,7 +250,7 @@ ci-early: $(BUILD)/jpe_channel/9_place.odb $(BUILD)/jpe_top/1_synth.v
 	signoff run signoff/jpe_top.toml --early $(BUILD)/jpe_top/1_synth.v
 
 # FULL REBUILD
-LAYOUT_TARGETS = jpe_channel-place jpe_channel-cts jpe_channel-route jpe_channel-gds jpe_channel-abstract \
+LAYOUT_TARGETS = jpe_channel-place jpe_channel-cts jpe_channel-route jpe_channel-eco jpe_channel-gds jpe_channel-abstract \
                  jpe_top-place jpe_top-cts jpe_top-route jpe_top-gds
 
 # Both sign-off runs and the checks below always run, and any failure fails

@@ -1,5 +1,5 @@
 source $::env(JPE_ROOT)/flow/scripts/libraries.tcl
-read_db $::env(JPE_BUILD)/11_route.odb
+read_db $::env(JPE_BUILD)/$::env(JPE_INPUT).odb
 set ::clock_tree_built 1
 read_sdc $::env(JPE_ROOT)/constraints/$::env(JPE_LEVEL)/flow.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -44,17 +44,37 @@ proc clock_domain {inst} {
   }
 }
 
+# The flops, ports and tie cells that reach a net through a few levels of
+# logic without a clock
+proc sources_of {net depth} {
+  lassign [driver_of $net] kind object
+  if {$kind ne "pin"} { return [list [list $kind $object]] }
+  set inst [$object getInst]
+  if {[$inst findITerm CLK] ne "NULL" || $depth == 0} { return [list [list pin $object]] }
+  set sources {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} continue
+    if {[[$iterm getNet] getSigType] ne "SIGNAL"} continue
+    lappend sources {*}[sources_of [$iterm getNet] [expr {$depth - 1}]]
+  }
+  return $sources
+}
+
 # A synchronizer's first stage takes its D from another clock domain, from an
-# asynchronous input, or from a tie cell (reset synchronizers).
+# asynchronous input, or from a tie cell (reset synchronizers). The search
+# looks through logic, because the test-mode bypass of a reset synchronizer
+# puts a mux between its last stage and the next synchronizer.
 proc first_stage {inst domain} {
-  lassign [driver_of [[$inst findITerm D] getNet]] kind object
-  if {$kind eq "port"} { return [expr {$object in $::asynchronous_ports}] }
-  if {$kind ne "pin"} { return 0 }
-  set source [$object getInst]
-  set master [[$source getMaster] getName]
-  if {[string match sg13g2_tie* $master]} { return 1 }
-  if {[$source findITerm CLK] eq "NULL" || [$source findITerm D] eq "NULL"} { return 0 }
-  return [expr {[clock_domain $source] ne $domain}]
+  foreach source [sources_of [[$inst findITerm D] getNet] 3] {
+    lassign $source kind object
+    if {$kind eq "port" && $object in $::asynchronous_ports} { return 1 }
+    if {$kind ne "pin"} continue
+    set cell [$object getInst]
+    if {[string match sg13g2_tie* [[$cell getMaster] getName]]} { return 1 }
+    if {[$cell findITerm CLK] eq "NULL" || [$cell findITerm D] eq "NULL"} continue
+    if {[clock_domain $cell] ne $domain} { return 1 }
+  }
+  return 0
 }
 
 # A flop without a reset has its RESET_B on a tie cell. Its output is unknown
