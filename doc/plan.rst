@@ -512,24 +512,48 @@ top's own logic.
      - width
      - contents
    * - west
-     - 60 um
-     - pattern input registers, the loader's fan-out, the ring's hops between
-       channels, the ``clk_core`` trunk
+     - 160 um
+     - pattern input and deskew registers beside each channel, the loader
+       and the sequencer, the ring's hops between channels, the ``clk_core``
+       trunk
    * - east
      - 120 um
      - output formatter and output registers, the BIST bus running north
    * - north
-     - 135 um
-     - ring master, top registers (deskew among them), sequencer
+     - 252 um
+     - ring master and the top's register bus at the west end
    * - south
-     - 135 um
-     - MBIST controller, test and BIST status pins
+     - 252 um
+     - MBIST controller at the east end, test and BIST status pins
 
-The die is then 60 + 2,470 + 120 = 2,650 um wide and
-135 + 4 x 420 + 3 x 20 + 135 = 2,010 um high, which is 1.32:1 (computed).
-The strips cover 1.18 mm2 (computed), several times the area of the top's
-estimated 11,000 cells, so their widths follow from the aspect ratio and the
-wiring rather than from the cell area.
+The west strip sets the die width. About 350 of the top's nets run north and
+south in it: the load port's write bus and read-back, the sequencer's
+per-channel controls, the register bus from the ring master, the ring's hop
+from the top's stop to channel 0 and the partitions' scan ports. The 80
+pattern inputs cross it as well. Metal2 and Metal4 give a vertical track every
+0.48 um and TopMetal1 one every 2.28 um, which is 4.6 tracks a micron. At 70%
+of them, 430 nets need 134 um. The global router keeps only a third of
+Metal2 for signals, and at 140 um one gcell still overflowed, so the strip is
+160 um wide. At 60 um the top failed global routing with 45,922 overflows.
+
+The die is then 160 + 2,468.6 + 120 = 2,749.0 um wide (on the site grid). At
+1.315:1 it is 2,090.3 um high, and the column of 4 x 381.8 + 3 x 20 =
+1,587.1 um leaves 251.6 um for each of the north and south strips (computed).
+The strips cover 1.83 mm2, several times the area of the top's cells, so
+their widths follow from the aspect ratio and the wiring rather than from the
+cell area.
+
+Each unit is placed beside the pins that it serves. The flow finds its
+registers by name and puts each gate in the region of the registers that it
+drives, before global placement:
+
+* pattern and deskew registers of channel c in the inner half of the west
+  strip, over that channel's height,
+* the loader and the sequencer in the outer half of the west strip,
+* the ring master and the reset synchronizers in the north-west corner,
+* the output formatter in the east strip,
+* the MBIST controller in the south-east corner, with its bus up the east
+  strip.
 
 The top's pins are placed by edge. ``pat_in`` bits of channel c face that
 channel on the west edge, and ``clk_core`` enters at the middle of the west
@@ -674,11 +698,26 @@ this is about 0.13 ns, so the tables' data inputs keep about 0.1 ns of hold.
 Hold repair covers whatever the advance leaves. Its cell count is recorded at
 the first tree run and counted in the placed size.
 
-**Top and ports.** The top's own registers are balanced to the channel's
-internal insertion delay, as the channel's timing view gives it. Registers on
-port paths, at both ends of each partition, stay within the port skew window
-that sign-off sets for a level with macros (3% of the period or 500 ps of the
-mean arrival). The channel's port budgets give 55% of the period to the logic
+**Top and ports.** ``clk_core`` enters at the middle of the west edge. A
+buffered trunk carries it through the strips around the partition column,
+never over a partition: along the west strip, through the north strip down
+the east strip, and through the south strip to the south-east corner, with a
+buffer every 300 um. Each strip's registers get a tree of their own at the end
+of the trunk. One tree over the whole die would put its branch points over the
+partitions, and legalization would later move those buffers by hundreds of
+microns. Delay cells at the heads of the shorter routes bring every strip to
+the east strip's arrival at the slow corner.
+
+The four partition clock pins have their own branch in the west strip. A
+partition register sees the edge at its clock pin plus the insertion delay of
+the partition's own tree, which each corner's timing view gives. The branch is
+delayed until the top's registers lag the partition pins by that insertion
+delay, judged as the mean of the slow and fast corners. Hold at the fast
+corner and hold at the slow corner are spent on opposite sides of the
+partition ports, so neither corner is preferred. Registers on port paths, at
+both ends of each partition, stay within the port skew window that sign-off
+sets for a level with macros (3% of the period or 500 ps of the mean
+arrival). The channel's port budgets give 55% of the period to the logic
 outside and 45% inside, which is 4.78 ns and 3.91 ns of the core period and
 22 ns and 18 ns of the ring period (computed).
 

@@ -75,7 +75,8 @@ puts "Floorplan check of $level in $source"
 # The flow's signal layer range and the layers of the pins and supply wires
 set signal_top [dict get {jpe_channel Metal5 jpe_top TopMetal1} $level]
 set supply_top [dict get {jpe_channel TopMetal1 jpe_top TopMetal2} $level]
-foreach script {flow/scripts/global_place.tcl flow/scripts/detail_place.tcl} {
+set global_place [dict get {jpe_channel flow/scripts/global_place.tcl jpe_top flow/jpe_top/global_place.tcl} $level]
+foreach script [list $global_place flow/scripts/detail_place.tcl] {
   set file [open $root/$script]
   set text [read $file]
   close $file
@@ -223,8 +224,8 @@ if {$level eq "jpe_channel"} {
 } else {
 
   # TOP OUTLINE
-  result [near $die_width 2650 15] [format "die width %.2f um, about 2650" $die_width]
-  result [near $die_height 2010 15] [format "die height %.2f um, about 2010" $die_height]
+  result [near $die_width 2750 15] [format "die width %.2f um, about 2750" $die_width]
+  result [near $die_height 2090 15] [format "die height %.2f um, about 2090" $die_height]
 
   # PARTITION COLUMN
   set channels {}
@@ -242,7 +243,7 @@ if {$level eq "jpe_channel"} {
     set box [$inst getBBox]
     set name [$inst getName]
     result [expr {[$inst getOrient] eq "R0"}] "$name in R0"
-    result [near [um [$box xMin]] 60 2] [format "$name west strip %.2f um" [um [$box xMin]]]
+    result [near [um [$box xMin]] 160 2] [format "$name west strip %.2f um" [um [$box xMin]]]
     result [near [um [expr {[$die xMax] - [$box xMax]}]] 120 2] \
       [format "$name east strip %.2f um" [um [expr {[$die xMax] - [$box xMax]}]]]
     if {$previous ne ""} {

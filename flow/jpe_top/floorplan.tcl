@@ -22,7 +22,12 @@ set dbu [$block getDbUnitsPerMicron]
 set channel [[ord::get_db] findMaster jpe_channel]
 set channel_width [expr {double([$channel getWidth]) / $dbu}]
 set channel_height [expr {double([$channel getHeight]) / $dbu}]
-set west_strip 60.0
+# About 350 nets run north and south in the west strip, and the 80 pattern
+# inputs cross it. At 70% of the vertical tracks on Metal2, Metal4 and
+# TopMetal1 (3.2 a micron) they need 135 um. The router keeps only a third of
+# Metal2 for signals, and at 140 um one gcell still overflowed on Metal4, so
+# the strip is 160 um.
+set west_strip 160.0
 set east_strip 120.0
 set channel_space 20.0
 set aspect 1.32

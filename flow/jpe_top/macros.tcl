@@ -17,26 +17,13 @@ set die_height [expr {double([$die yMax]) / $dbu}]
 set master [[ord::get_db] findMaster jpe_channel]
 set channel_height [expr {double([$master getHeight]) / $dbu}]
 set channel_space 20.0
-set west_strip 60.0
+set west_strip 160.0
 set column [expr {4 * $channel_height + 3 * $channel_space}]
 set y [expr {($die_height - $column) / 2}]
 foreach name [lsort -dictionary $channels] {
   place_macro -macro_name $name -location [list $west_strip $y] -orientation R0
   [$block findInst $name] setPlacementStatus FIRM
   set y [expr {$y + $channel_height + $channel_space}]
-}
-
-# KEEP-OUTS
-# The channels between partitions carry wires only. Each gap is blocked over
-# the partition's width, so that no cell lands out of reach of the strips.
-set boxes {}
-foreach name [lsort -dictionary $channels] {
-  lappend boxes [[$block findInst $name] getBBox]
-}
-for {set index 0} {$index < 3} {incr index} {
-  set below [lindex $boxes $index]
-  set above [lindex $boxes [expr {$index + 1}]]
-  odb::dbBlockage_create $block [$below xMin] [$below yMax] [$below xMax] [$above yMin]
 }
 
 write_db $::env(JPE_BUILD)/3_macros.odb

@@ -1,0 +1,125 @@
+set jpe_input 10_cts
+set ::clock_tree_built 1
+source $::env(JPE_ROOT)/flow/scripts/open.tcl
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set top_layer TopMetal1
+set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
+set_propagated_clock [all_clocks]
+set_placement_padding -global -left 1 -right 1
+set diode sg13g2_antennanp
+set dbu [$block getDbUnitsPerMicron]
+
+# PARTITION PIN DIODES
+# The partition's abstract carries no antenna figures, so a wire into or out
+# of it can break the antenna rule unseen. A diode is placed beside every
+# partition input and beside every gate that a partition output drives.
+set diode_master [[ord::get_db] findMaster $diode]
+set diodes 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "jpe_channel"} continue
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set places {}
+    if {[$iterm getIoType] eq "INPUT"} {
+      set pin_box [$iterm getBBox]
+      set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      if {[$pin_box xMin] - [$box xMin] < [$box xMax] - [$pin_box xMax]} {
+        set x [expr {[$box xMin] - 6 * $dbu}]
+      } else {
+        set x [expr {[$box xMax] + 2 * $dbu}]
+      }
+      lappend places [list $x $y]
+    } else {
+      foreach load [$net getITerms] {
+        if {[$load getIoType] ne "INPUT" || [$load getInst] eq $inst} continue
+        lappend places [[$load getInst] getLocation]
+      }
+    }
+    foreach place $places {
+      set cell [odb::dbInst_create $block $diode_master "partition_diode_$diodes"]
+      $cell setLocation {*}$place
+      $cell setPlacementStatus PLACED
+      [$cell findITerm A] connect $net
+      incr diodes
+    }
+  }
+}
+if {$diodes > 0} {
+  puts "Partition pin diodes: $diodes"
+  global_connect
+  detailed_placement
+  check_placement -verbose
+}
+
+# GLOBAL ROUTE
+# Metal2 carries most pin access, so it is derated hardest. This halves the
+# detailed routing time against a flat derating.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$top_layer 0.15
+global_route -congestion_iterations 50 -congestion_report_file $::env(JPE_BUILD)/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_tns -digits 3
+report_wns -digits 3
+report_worst_slack -min -digits 3
+
+# REPAIR ON GLOBAL ROUTES
+# Cells that repair moves are routed again incrementally. Extracted wires
+# came out up to 40% heavier than their global-route estimate (SRAM outputs
+# at 89 fF against the 64 fF limit), so slew, capacitance and setup keep a
+# margin here.
+# The ring's hop from the top's stop to channel 0 runs 1.6 mm and was left
+# unbuffered at 0.42 pF against the 0.3 pF limit, so long wires are split too.
+repair_design -slew_margin 40 -cap_margin 50 -max_wire_length 800
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(JPE_BUILD)/reports/congestion_repair.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.05 -allow_setup_violations -verbose
+detailed_placement
+
+# An incremental route after the timing repair ran for over 18 minutes in
+# the maze router without an end, where a whole new route takes half a
+# minute. The design is routed again from the start instead.
+global_route -congestion_iterations 50 -congestion_report_file $::env(JPE_BUILD)/reports/congestion_timing.rpt -verbose
+estimate_parasitics -global_routing
+report_tns -digits 3
+report_wns -digits 3
+report_worst_slack -min -digits 3
+
+# ANTENNAS
+# Two nets on long Metal2 runs in the west strip kept their violations after
+# three rounds with a margin of 10.
+repair_antennas $diode -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $::env(JPE_BUILD)/reports/antennas_global.txt
+
+# FILL
+# Plain fill only. The kit's decap cells break Metal1 spacing (M1.b) against
+# the rails, so they are left out.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+
+# DETAILED ROUTE
+set route_options [list -output_drc $::env(JPE_BUILD)/reports/route_drc.rpt -verbose 1]
+detailed_route {*}$route_options
+
+# Each round of diodes costs another pass of the router, and on routed wires
+# the repair takes one iteration.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  remove_fillers
+  repair_antennas $diode -ratio_margin 30
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  detailed_route {*}$route_options
+}
+check_antennas -report_file $::env(JPE_BUILD)/reports/antennas.txt
+
+# REPORTS
+global_connect
+check_placement -verbose
+report_design_area
+write_db $::env(JPE_BUILD)/11_route.odb
