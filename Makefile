@@ -235,10 +235,11 @@ check-floorplan-bad: tests/cases/jpe_channel_bad_floorplan.def
 # to the floorplan and scan targets, and each level's constraints before routing
 ci: ci-bench ci-layout ci-early
 
-# Mutants are drawn over both levels, the channel as tested in place.
+# Coverage and mutants at both levels, the channel as tested in place.
+# Coverage joined at the RTL freeze.
 ci-bench:
-	signoff run signoff/jpe_top.toml --only lock,design,bench,mutants --out $(BUILD)/ci/jpe_top
-	signoff run signoff/jpe_channel.toml --only lock,design,bench,mutants --out $(BUILD)/ci/jpe_channel
+	signoff run signoff/jpe_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/jpe_top
+	signoff run signoff/jpe_channel.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/jpe_channel
 
 ci-layout: jpe_channel-place
 	JPE_LEVEL=jpe_channel JPE_CHECK_DB=$(BUILD)/jpe_channel/9_place.odb \

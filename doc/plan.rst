@@ -24,6 +24,12 @@ playback sequencer, the deskew registers and the memory BIST controller.
 
 Ports and registers are defined in the Thyone-JPE interface note.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 9feac46 (TAPS = 3). A later RTL change needs a
+reason from a report, a review or a failing test, written in its commit.
+
 Number formats
 --------------
 
