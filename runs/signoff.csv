@@ -1,0 +1,18 @@
+name,figure,value
+jpe_channel,bench_cycles,7094
+jpe_channel,bench_edge_rate,2
+jpe_channel,bench_latency_cycles,9
+jpe_channel,bench_mbist_cycles,8668
+jpe_channel,cell_area_um2,326146
+jpe_channel,core_area_um2,923814
+jpe_channel,die_area_um2,942477
+jpe_channel,excepted_endpoints,2052
+jpe_channel,exceptions,12
+jpe_channel,hold_slack_ns,0.053487
+jpe_channel,max_delays_ns,48.695
+jpe_channel,period_ns,8.695
+jpe_channel,power_mw,21.1849
+jpe_channel,setup_slack_ns,0.374743
+jpe_channel,synth_cells,18835
+jpe_channel,timed_endpoints,16114
+jpe_channel,wire_length_um,1.32125e+06
