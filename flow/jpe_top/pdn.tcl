@@ -11,7 +11,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rows are cut over the partitions and the plain channels between them. Rails
 # left in a channel could reach no strap once the partition's routed abstract
 # blocked TopMetal1 to within 1.5 um of its edge, and pdngen stopped (PDN-0179).
-cut_rows -halo_width_x 0 -halo_width_y 10
+# The strips' rows stop 2.4 um short of the partitions' west and east edges,
+# because cells and rails that abut them broke M1.b and NW.b in the merged GDS.
+cut_rows -halo_width_x 2.4 -halo_width_y 10
 
 # CORE GRID
 # Rails and TopMetal1 straps feed the top's own strips. TopMetal2 straps span
