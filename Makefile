@@ -147,7 +147,7 @@ $(eval $(call FINAL,jpe_channel,12_eco))
 $(eval $(call STAGE,jpe_top,10_tree,flow/jpe_top/clock_tree.tcl,$(BUILD)/jpe_top/9_place.odb,tree))
 $(eval $(call STAGE,jpe_top,10_cts,flow/scripts/clock_repair.tcl,$(BUILD)/jpe_top/10_tree.odb,cts))
 $(eval $(call STAGE,jpe_top,11_route,flow/jpe_top/route.tcl,$(BUILD)/jpe_top/10_cts.odb,route))
-$(eval $(call FINAL,jpe_top))
+$(eval $(call FINAL,jpe_top,12_eco))
 
 # ECO ON THE ROUTED PARTITION
 # The routed database is extracted in a session of its own, and the ECO stage
@@ -172,6 +172,29 @@ $(BUILD)/jpe_channel/stamps/12_eco: $(BUILD)/jpe_channel/11_route.odb FORCE | $(
 	@scripts/stamp.sh $@ $< flow/scripts/extract.tcl flow/scripts/eco.tcl $(COMMON_jpe_channel)
 .PHONY: jpe_channel-eco
 jpe_channel-eco: $(BUILD)/jpe_channel/12_eco.odb
+
+# ECO ON THE ROUTED TOP
+# As for the partition, with the top's own repair script.
+$(BUILD)/jpe_top/12_eco.odb: $(BUILD)/jpe_top/stamps/12_eco
+	@mkdir -p $(BUILD)/jpe_top/logs $(BUILD)/jpe_top/reports
+	@echo "jpe_top: 12_eco"
+	@JPE_LEVEL=jpe_top JPE_BUILD=$(abspath $(BUILD))/jpe_top JPE_INPUT=11_route \
+	  JPE_SLOW_LIBS="$(SLOW_LIBS_jpe_top)" JPE_FAST_LIBS="$(FAST_LIBS_jpe_top)" \
+	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit flow/scripts/extract.tcl \
+	    > $(BUILD)/jpe_top/logs/12_extract.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/jpe_top/logs/12_extract.log; exit 1; }
+	@JPE_LEVEL=jpe_top JPE_BUILD=$(abspath $(BUILD))/jpe_top \
+	  JPE_SLOW_LIBS="$(SLOW_LIBS_jpe_top)" JPE_FAST_LIBS="$(FAST_LIBS_jpe_top)" \
+	  /usr/bin/time -f '%e s elapsed, %M KB peak' \
+	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit flow/jpe_top/eco.tcl \
+	    > $(BUILD)/jpe_top/logs/12_eco.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/jpe_top/logs/12_eco.log; rm -f $@; exit 1; }
+	@! grep -E "STA-0366|STA-0471|unconstrained endpoint" $(BUILD)/jpe_top/logs/12_eco.log || { rm -f $@; exit 1; }
+	@tail -n 1 $(BUILD)/jpe_top/logs/12_eco.log
+$(BUILD)/jpe_top/stamps/12_eco: $(BUILD)/jpe_top/11_route.odb FORCE | $(BUILD)
+	@scripts/stamp.sh $@ $< flow/scripts/extract.tcl flow/jpe_top/eco.tcl $(COMMON_jpe_top)
+.PHONY: jpe_top-eco
+jpe_top-eco: $(BUILD)/jpe_top/12_eco.odb
 
 # PARTITION VIEWS
 # Built from the routed partition with its extracted wires. Each corner's
@@ -252,7 +275,7 @@ ci-early: $(BUILD)/jpe_channel/9_place.odb $(BUILD)/jpe_top/1_synth.v
 
 # FULL REBUILD
 LAYOUT_TARGETS = jpe_channel-place jpe_channel-cts jpe_channel-route jpe_channel-eco jpe_channel-gds jpe_channel-abstract \
-                 jpe_top-place jpe_top-cts jpe_top-route jpe_top-gds
+                 jpe_top-place jpe_top-cts jpe_top-route jpe_top-eco jpe_top-gds
 
 # Both sign-off runs and the checks below always run, and any failure fails
 # the target at the end.

@@ -1,0 +1,120 @@
+set jpe_input 11_route
+set ::clock_tree_built 1
+source $::env(JPE_ROOT)/flow/scripts/open.tcl
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set top_layer TopMetal1
+set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
+set_placement_padding -global -left 1 -right 1
+set diode sg13g2_antennanp
+
+# TEST CONTROLS
+# test_mode and scan_en are held low here, as in the functional and MBIST
+# modes. The layout SDC gives their trees four periods to the partition pins,
+# which they miss by about 2.1 ns, and repair would only load those trees with
+# buffers that no sign-off mode needs.
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+# EXTRACTED WIRES
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(JPE_BUILD)/${jpe_input}_$corner.spef
+}
+set_propagated_clock [all_clocks]
+report_tns -digits 3
+report_wns -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -corner slow -group_path_count 5 -format end
+
+# Cells and pin positions of each signal net, to find the nets that change
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set list {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend list [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+
+remove_fillers
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set pins_before [net_pins $block]
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$top_layer 0.15
+global_route -start_incremental
+
+# REPAIR
+# The placement estimate goes under the extracted wires, so that the resizer
+# estimates each net that it changes. The file is read again on top, which
+# reports the nets that repair has already split pin by pin (STA-1651).
+estimate_parasitics -placement
+suppress_message STA 1651
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(JPE_BUILD)/${jpe_input}_$corner.spef
+}
+unsuppress_message STA 1651
+repair_design -verbose
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.03 -verbose
+report_tns -digits 3
+report_wns -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# PLACEMENT OF NEW AND RESIZED CELLS
+# Cells that kept their master are locked, so that only new and resized cells
+# move and the rest of the routing stays valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ROUTING OF CHANGED NETS
+set pins_after [net_pins $block]
+set changed 0
+dict for {name pins} $pins_after {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr changed
+}
+puts "Nets to route again: $changed"
+global_route -end_incremental -congestion_report_file $::env(JPE_BUILD)/reports/congestion_eco.rpt
+set route_options [list -output_drc $::env(JPE_BUILD)/reports/eco_drc.rpt -verbose 1]
+detailed_route {*}$route_options
+
+# ANTENNAS
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas $diode -ratio_margin 30
+  detailed_route {*}$route_options
+}
+check_antennas -report_file $::env(JPE_BUILD)/reports/antennas_eco.txt
+
+# FILL
+# Plain fill only, as in the route stage.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+report_design_area
+write_db $::env(JPE_BUILD)/12_eco.odb
