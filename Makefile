@@ -273,6 +273,23 @@ ci-early: $(BUILD)/jpe_channel/9_place.odb $(BUILD)/jpe_top/1_synth.v
 	signoff run signoff/jpe_channel.toml --early $(BUILD)/jpe_channel/9_place.odb
 	signoff run signoff/jpe_top.toml --early $(BUILD)/jpe_top/1_synth.v
 
+# HAND-OFF VIEWS
+# The top's GDS with the partitions merged, netlists, SPEF per corner and the
+# SDC by mode of both levels, and the partition's LEF and Liberty.
+HANDOFF = $(BUILD)/handoff
+.PHONY: handoff
+handoff: jpe_top-gds jpe_channel-abstract
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/jpe_top $(HANDOFF)/jpe_channel
+	cp $(BUILD)/jpe_top/final.gds $(HANDOFF)/jpe_top/jpe_top.gds
+	cp $(BUILD)/jpe_top/jpe_top.v $(BUILD)/jpe_top/jpe_top_*.spef $(HANDOFF)/jpe_top/
+	cp constraints/clocks.sdc constraints/jpe_top/func.sdc constraints/jpe_top/mbist.sdc \
+	  constraints/jpe_top/shift.sdc constraints/jpe_top/interface.sdc $(HANDOFF)/jpe_top/
+	cp $(BUILD)/jpe_channel/final.gds $(HANDOFF)/jpe_channel/jpe_channel.gds
+	cp $(BUILD)/jpe_channel/jpe_channel.lef $(BUILD)/jpe_channel/jpe_channel_*.lib \
+	  $(BUILD)/jpe_channel/jpe_channel.v $(BUILD)/jpe_channel/jpe_channel_*.spef \
+	  $(BUILD)/jpe_channel/jpe_channel.sdc $(HANDOFF)/jpe_channel/
+
 # FULL REBUILD
 LAYOUT_TARGETS = jpe_channel-place jpe_channel-cts jpe_channel-route jpe_channel-eco jpe_channel-gds jpe_channel-abstract \
                  jpe_top-place jpe_top-cts jpe_top-route jpe_top-eco jpe_top-gds

@@ -27,11 +27,11 @@ fast corner at -55 C and the cells' at -40 C, and we pair the two.
      - ``jpe_top``
      -
    * - LEF abstract
-     - ``jpe_top``, ``jpe_channel``
+     - ``jpe_channel`` (the top's is not built yet)
      -
    * - Liberty timing view
-     - ``jpe_top``, ``jpe_channel``
-     - corner
+     - ``jpe_channel`` (the top's is not built yet)
+     - corner (slow, typical, fast)
    * - Verilog netlist, after routing
      - ``jpe_top``, ``jpe_channel``
      -
@@ -44,7 +44,9 @@ fast corner at -55 C and the cells' at -40 C, and we pair the two.
 
 Each Liberty corner is written in a session of its own. The channel's views
 are handed over so that the chip team can repeat the flat timing of both
-levels. For chip-level timing ``jpe_top``'s own views are enough.
+levels. The top's own LEF abstract and Liberty views are not built yet, so
+chip-level timing must for now read both netlists with their SPEF, as the
+project's flat timing script does.
 
 Pins
 ----
@@ -186,12 +188,17 @@ comes from the block's workload run.
 Status
 ------
 
-The block is not signed off. Sign-off has not been run yet at either level.
-Figures measured on a layout come from the runs listed under ``runs/``, and
-the views made before sign-off passes are preliminary. In particular:
+The block is not signed off. The channel partition passes its whole
+sign-off run. The top's whole run and the flat timing of both levels are
+described in the README's table of targets, which names the runs that gave
+each figure. In particular:
 
-* flat timing across both levels with extracted parasitics has not been run,
-  and top-level timing against the channel's timing view is an estimate,
-* the SRAM hold and read margins are computed from the kit's Liberty before a
-  clock tree exists,
-* the IR drop and the power wait for the workload run on the final netlist.
+* flat timing across both levels with extracted parasitics misses hold by
+  about 0.3 ns on the paths from the partitions' outputs into the top and from
+  ``pat_in`` into the pattern registers, while the top's own run against the
+  channel's timing view meets hold,
+* the top's LEF abstract and Liberty views are not built,
+* the kit's extra DRC rules found four ``M3.d`` and two ``M4.d`` markers at
+  the partitions' west pins in the top's GDS, in a run that the top's
+  configuration now leaves them out of, as a release run does above 10,000
+  cells.

@@ -85,6 +85,8 @@ proc port_reach {net} {
     foreach iterm [$current getITerms] {
       if {[$iterm getIoType] ne "INPUT"} continue
       set inst [$iterm getInst]
+      # antenna diodes beside the partition pins load the net and pass nothing on
+      if {[string match sg13g2_antennanp* [[$inst getMaster] getName]]} continue
       if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
         set output [[$inst findITerm X] getNet]
         if {$output ne "NULL"} { lappend nets $output }
