@@ -188,17 +188,20 @@ comes from the block's workload run.
 Status
 ------
 
-The block is not signed off. The channel partition passes its whole
-sign-off run. The top's whole run and the flat timing of both levels are
-described in the README's table of targets, which names the runs that gave
-each figure. In particular:
+The block is not signed off. The sign-off command passes at both levels
+(SIGNOFF PASS for ``jpe_channel`` and for ``jpe_top``, each in a run of its
+own), but the project's flat timing of both levels misses hold and the
+placed cell count misses its estimate, and no single clean ``make signoff``
+run has been made yet. The README's table of targets names the runs that
+gave each figure. In particular:
 
 * flat timing across both levels with extracted parasitics misses hold by
   about 0.3 ns on the paths from the partitions' outputs into the top and from
   ``pat_in`` into the pattern registers, while the top's own run against the
   channel's timing view meets hold,
 * the top's LEF abstract and Liberty views are not built,
-* the kit's extra DRC rules found four ``M3.d`` and two ``M4.d`` markers at
-  the partitions' west pins in the top's GDS, in a run that the top's
-  configuration now leaves them out of, as a release run does above 10,000
-  cells.
+* the top's DRC passes, but one report of the kit's extra rules in that run
+  (``extra5``) also lists eight minimum-area markers (``M2.d``, ``M3.d``,
+  ``M4.d``) on small metal pieces 0.9 to 3.4 um inside the partitions' west
+  edges, which the check does not count. We have not found why they are
+  listed.

@@ -89,13 +89,33 @@ router's and the kit deck's markers, and area the standard-cell area.
      - 0
      - not recorded
      - channel_eco
-   * - T4c, top with a 160 um west strip
+   * - T4d, top with a 160 um west strip
      - top
-     - GDS, sign-off stopped in DRC
-     - +0.02 ns (flow)
+     - GDS, whole sign-off
+     - -0.0915 ns (sign-off)
+     - -0.0915 ns
+     - +0.038 ns
      - 0
-     - +0.035 ns
-     - 0
-     - not reached
+     - 49 M1.b, 146 NW.b (kit deck)
      - not recorded
      - top_route
+   * - E2 and T4e, top ECO, rows 2.4 um from the partitions
+     - top
+     - GDS, whole sign-off with --record
+     - +0.113 ns (flow, before the rebuild)
+     - 0
+     - +0.037 ns
+     - 0
+     - see the README
+     - not recorded
+     - top_route
+   * - channel C5 with ECO, --record
+     - channel
+     - SIGNOFF PASS
+     - +0.375 ns (sign-off)
+     - 0
+     - +0.053 ns
+     - 0
+     - 0
+     - 0.326 mm2
+     - channel_eco

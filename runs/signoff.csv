@@ -16,3 +16,20 @@ jpe_channel,setup_slack_ns,0.374743
 jpe_channel,synth_cells,18835
 jpe_channel,timed_endpoints,16114
 jpe_channel,wire_length_um,1.32125e+06
+jpe_top,bench_cycles,7094
+jpe_top,bench_edge_rate,2
+jpe_top,bench_latency_cycles,9
+jpe_top,bench_mbist_cycles,8668
+jpe_top,cell_area_um2,132268
+jpe_top,core_area_um2,5.72548e+06
+jpe_top,die_area_um2,5.74626e+06
+jpe_top,excepted_endpoints,2272
+jpe_top,exceptions,14
+jpe_top,hold_slack_ns,0.010271
+jpe_top,max_delays_ns,48.695
+jpe_top,period_ns,8.695
+jpe_top,power_mw,94.2756
+jpe_top,setup_slack_ns,0.318499
+jpe_top,synth_cells,3183
+jpe_top,timed_endpoints,11021
+jpe_top,wire_length_um,828636

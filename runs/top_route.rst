@@ -78,3 +78,23 @@ antenna, macros, crossings, equivalence, gate simulation, bench, IR drop and
 LVS checks passed. The flow's SDC, which the sign-off modes do not read,
 still shows about -2.1 ns on ``scan_en`` and ``test_mode`` into the
 partitions, because it leaves both pins free so that their trees are built.
+
+ECO and the rows at the partitions' sides
+-----------------------------------------
+
+An ECO stage on the top's extracted wires (``flow/jpe_top/eco.tcl``) resized
+one gate of the register bus decode (``sg13g2_nor3_1`` to ``sg13g2_nor3_2``)
+and rerouted four nets::
+
+  [INFO RSZ-0094] Found 2 endpoints with setup violations.
+  [INFO RSZ-0051] Resized 1 instances: 1 up, 0 up match, 0 down, 0 VT
+  Nets to route again: 4
+
+The whole run on that build passed slack 60 of 60 (worst setup +0.113 ns at
+the slow corner, hold +0.043 ns), but the kit's deck found 49 M1.b and 146
+NW.b markers along the partitions' west and east edges (x = 160 and
+2,628.7 um), where the strips' rows, rails and cells abutted the partitions.
+The rows now stop 2.4 um short of the partitions' sides, and the top was
+rebuilt from its grid on (global route again without overflow, detailed
+route 940 s at 8 threads). The final run on that build is
+``build/signoff_run/jpe_top_final``; its result is in the README.

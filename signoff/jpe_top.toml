@@ -86,8 +86,3 @@ reason = "held in the ring domain while the request is high; the core captures t
 scheme = "qualified"
 from = ["u_ring_master.u_node.held_rdata", "u_ring_master.u_node.held_hit"]
 reason = "held in the core domain while the acknowledge is high; the ring stop reads them only after the synchronized acknowledge"
-
-# The kit's extra rules run on one core and take over an hour on a die this
-# size; a release run leaves them out above 10,000 cells, and so does this.
-[decks]
-extra_rules = false
