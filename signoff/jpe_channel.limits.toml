@@ -26,3 +26,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.26]
+
+# Outline at RTL freeze: 56% starting utilization, 2,468.64 x 381.78 um
+[[goal]]
+figure = "die_area_um2"
+max = 942500

@@ -58,3 +58,8 @@ max = 14
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 12000
+
+# Outline at RTL freeze: 1.315:1, 2,749.0 x 2,090.3 um
+[[goal]]
+figure = "die_area_um2"
+max = 5746300
