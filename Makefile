@@ -19,7 +19,8 @@ all: place
 
 # LIBRARIES BY LEVEL
 CHANNEL_VIEWS = $(BUILD)/jpe_channel/jpe_channel.lef $(BUILD)/jpe_channel/jpe_channel_slow.lib \
-                $(BUILD)/jpe_channel/jpe_channel_typ.lib $(BUILD)/jpe_channel/jpe_channel_fast.lib
+                $(BUILD)/jpe_channel/jpe_channel_typ.lib $(BUILD)/jpe_channel/jpe_channel_fast.lib \
+                $(BUILD)/jpe_channel/jpe_channel_slow.clock $(BUILD)/jpe_channel/jpe_channel_fast.clock
 SLOW_LIBS_jpe_channel  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS)
 TYP_LIBS_jpe_channel   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_TYP_LIBS)
 FAST_LIBS_jpe_channel  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_FAST_LIBS)
@@ -214,7 +215,8 @@ $(BUILD)/jpe_channel/jpe_channel.lef: $(BUILD)/jpe_channel/stamps/abstract
 	  || { tail -n 20 $(BUILD)/jpe_channel/logs/abstract_$$corner.log; exit 1; }; \
 	done
 $(BUILD)/jpe_channel/jpe_channel_slow.lib $(BUILD)/jpe_channel/jpe_channel_typ.lib \
-$(BUILD)/jpe_channel/jpe_channel_fast.lib: $(BUILD)/jpe_channel/jpe_channel.lef
+$(BUILD)/jpe_channel/jpe_channel_fast.lib $(BUILD)/jpe_channel/jpe_channel_slow.clock \
+$(BUILD)/jpe_channel/jpe_channel_fast.clock: $(BUILD)/jpe_channel/jpe_channel.lef
 CHANNEL_SPEF = $(foreach corner,slow typ fast,$(BUILD)/jpe_channel/jpe_channel_$(corner).spef)
 $(BUILD)/jpe_channel/stamps/abstract: $(BUILD)/jpe_channel/final.odb FORCE | $(BUILD)
 	@scripts/stamp.sh $@ $< $(CHANNEL_SPEF) flow/jpe_channel/abstract.tcl $(COMMON_jpe_channel)
@@ -426,21 +428,33 @@ endef
 $(eval $(call ESTIMATED_SPEF,jpe_channel))
 $(eval $(call ESTIMATED_SPEF,jpe_top))
 
+# The top's ports count from the register that the top's own sign-off takes,
+# found in a session that times the partitions through their views. Before
+# routing there are no views, and no reference before the tree.
+flat_reference = $(if $(routed),$(CHECKS)/flat/reference_$(1)_$(2).txt)
+REFERENCE_SESSION = JPE_LIBS="$(FLAT_LIBS_$(2))" JPE_CHANNEL_VIEW=$(BUILD)/jpe_channel/jpe_channel_$(2).lib \
+  JPE_TOP_NETLIST=$(CHECKS)/jpe_top.v JPE_TOP_SPEF=$(call flat_spef,jpe_top,$(2)) JPE_SDC=$(3) \
+  JPE_TREE=$(call tree_built,jpe_top) JPE_RESULT=$(CHECKS)/flat/reference_$(1)_$(2).txt \
+  sta -no_init -no_splash -threads $(THREADS) -exit scripts/port_reference.tcl > $(CHECKS)/flat/reference_$(1)_$(2).log 2>&1
+
 # $(1) mode, $(2) corner, $(3) SDC, $(4) run
 FLAT_SESSION = JPE_MODE=$(1) JPE_CORNER=$(2) JPE_LIBS="$(FLAT_LIBS_$(2))" JPE_SDC=$(3) \
   JPE_CHANNEL_NETLIST=$(CHECKS)/jpe_channel.v JPE_TOP_NETLIST=$(CHECKS)/jpe_top.v \
   JPE_CHANNEL_SPEF=$(call flat_spef,jpe_channel,$(2)) JPE_TOP_SPEF=$(call flat_spef,jpe_top,$(2)) \
   JPE_TREE=$(call tree_built,jpe_top) JPE_PARASITICS=$(FLAT_PARASITICS) JPE_RESULT=$(CHECKS)/flat/$(4).txt \
+  JPE_REFERENCE=$(call flat_reference,$(1),$(2)) \
   sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $(CHECKS)/flat/$(4).log 2>&1
 
-check-flat-timing: $(CHECKS)/jpe_top.v $(CHECKS)/jpe_channel.v $(FLAT_SPEFS)
+check-flat-timing: $(CHECKS)/jpe_top.v $(CHECKS)/jpe_channel.v $(FLAT_SPEFS) $(if $(routed),$(CHANNEL_VIEWS))
 	@mkdir -p $(CHECKS)/flat
 	@echo "flat timing on $(notdir $(call latest_db,jpe_channel)) and $(notdir $(call latest_db,jpe_top)), $(FLAT_PARASITICS) parasitics"
 	@status=0; \
 	for mode in $(MODES); do \
-	  rm -f $(CHECKS)/flat/$${mode}_slow.txt $(CHECKS)/flat/$${mode}_fast.txt; \
-	  $(call FLAT_SESSION,$$mode,slow,constraints/jpe_top/$$mode.sdc,$${mode}_slow) || status=1; \
-	  $(call FLAT_SESSION,$$mode,fast,constraints/jpe_top/$$mode.sdc,$${mode}_fast) || status=1; \
+	  rm -f $(CHECKS)/flat/$${mode}_slow.txt $(CHECKS)/flat/$${mode}_fast.txt $(CHECKS)/flat/reference_$${mode}_*.txt; \
+	  $(foreach corner,slow fast,\
+	    $(if $(routed),$(call REFERENCE_SESSION,$${mode},$(corner),constraints/jpe_top/$${mode}.sdc) \
+	      || { echo "$$mode $(corner): no port reference"; tail -n 5 $(CHECKS)/flat/reference_$${mode}_$(corner).log; status=1; };) \
+	    $(call FLAT_SESSION,$${mode},$(corner),constraints/jpe_top/$${mode}.sdc,$${mode}_$(corner)) || status=1;) \
 	  for corner in slow fast; do \
 	    cat $(CHECKS)/flat/$${mode}_$$corner.txt 2>/dev/null \
 	      || { echo "$$mode $$corner: no result"; tail -n 5 $(CHECKS)/flat/$${mode}_$$corner.log; status=1; }; \
@@ -452,8 +466,9 @@ check-flat-timing: $(CHECKS)/jpe_top.v $(CHECKS)/jpe_channel.v $(FLAT_SPEFS)
 # Its pass would mean that the SDC's period no longer reaches the timing.
 check-flat-timing-bad: tests/cases/jpe_top_short_period.sdc $(CHECKS)/jpe_top.v $(CHECKS)/jpe_channel.v $(FLAT_SPEFS)
 	@mkdir -p $(CHECKS)/flat
-	@rm -f $(CHECKS)/flat/short_period.txt
-	@! $(call FLAT_SESSION,func,fast,$<,short_period)
+	@rm -f $(CHECKS)/flat/short_period.txt $(CHECKS)/flat/reference_short_fast.txt
+	$(if $(routed),@$(call REFERENCE_SESSION,short,fast,$<))
+	@! $(call FLAT_SESSION,short,fast,$<,short_period)
 	@cat $(CHECKS)/flat/short_period.txt
 	@grep -Eq "setup +-" $(CHECKS)/flat/short_period.txt
 

@@ -9,24 +9,35 @@ if {![info exists ::jpe_views]} {
 }
 set_load 0.020 [all_outputs]
 
+# PORT REFERENCE
+# Port delays count from the top's register nearest the mean clock arrival.
+# Flat timing also sees the partitions' registers, which would move the mean,
+# so it names the top's own register in ::jpe_port_reference.
+proc port_reference {clock} {
+  if {[info exists ::jpe_port_reference($clock)]} {
+    return [list -clock $clock -reference_pin [sta::find_pin $::jpe_port_reference($clock)]]
+  }
+  return [at_mean_arrival $clock]
+}
+
 # PATTERN INPUT AND EDGE OUTPUT
-set_input_delay -max $pattern_delay {*}[at_mean_arrival clk_core] [get_ports pat_in*]
-set_input_delay -min 0.0 {*}[at_mean_arrival clk_core] [get_ports pat_in*]
-set_output_delay -max $edge_delay {*}[at_mean_arrival clk_core] [get_ports edge_out*]
-set_output_delay -min 0.0 {*}[at_mean_arrival clk_core] [get_ports edge_out*]
+set_input_delay -max $pattern_delay {*}[port_reference clk_core] [get_ports pat_in*]
+set_input_delay -min 0.0 {*}[port_reference clk_core] [get_ports pat_in*]
+set_output_delay -max $edge_delay {*}[port_reference clk_core] [get_ports edge_out*]
+set_output_delay -min 0.0 {*}[port_reference clk_core] [get_ports edge_out*]
 
 # RING
-set_input_delay -max 20.0 {*}[at_mean_arrival ring_clk] [get_ports ring_in*]
-set_input_delay -min 0.0 {*}[at_mean_arrival ring_clk] [get_ports ring_in*]
-set_output_delay -max 20.0 {*}[at_mean_arrival ring_clk] [get_ports ring_out*]
-set_output_delay -min 0.0 {*}[at_mean_arrival ring_clk] [get_ports ring_out*]
+set_input_delay -max 20.0 {*}[port_reference ring_clk] [get_ports ring_in*]
+set_input_delay -min 0.0 {*}[port_reference ring_clk] [get_ports ring_in*]
+set_output_delay -max 20.0 {*}[port_reference ring_clk] [get_ports ring_out*]
+set_output_delay -min 0.0 {*}[port_reference ring_clk] [get_ports ring_out*]
 
 # STATUS
 # mbist_done and mbist_fail are registered and read by the tester long after the
 # march ends, so half a core period outside is ample.
 set status_outside [expr {0.5 * $core_period}]
-set_output_delay -max $status_outside {*}[at_mean_arrival clk_core] [get_ports {mbist_done mbist_fail}]
-set_output_delay -min 0.0 {*}[at_mean_arrival clk_core] [get_ports {mbist_done mbist_fail}]
+set_output_delay -max $status_outside {*}[port_reference clk_core] [get_ports {mbist_done mbist_fail}]
+set_output_delay -min 0.0 {*}[port_reference clk_core] [get_ports {mbist_done mbist_fail}]
 
 # SCAN PORTS
 # Chains are timed in every mode with half the period outside. Bit 5c+4 of a
@@ -45,18 +56,18 @@ for {set bit 0} {$bit < 23} {incr bit} {
     lappend core_scan_out [get_ports "scan_out\[$bit\]"]
   }
 }
-set_input_delay -max [expr {0.5 * $core_period}] {*}[at_mean_arrival clk_core] $core_scan_in
-set_input_delay -min 0.0 {*}[at_mean_arrival clk_core] $core_scan_in
-set_output_delay -max [expr {0.5 * $core_period}] {*}[at_mean_arrival clk_core] $core_scan_out
-set_output_delay -min 0.0 {*}[at_mean_arrival clk_core] $core_scan_out
-set_input_delay -max [expr {0.5 * $ring_period}] {*}[at_mean_arrival ring_clk] $ring_scan_in
-set_input_delay -min 0.0 {*}[at_mean_arrival ring_clk] $ring_scan_in
-set_output_delay -max [expr {0.5 * $ring_period}] {*}[at_mean_arrival ring_clk] $ring_scan_out
-set_output_delay -min 0.0 {*}[at_mean_arrival ring_clk] $ring_scan_out
+set_input_delay -max [expr {0.5 * $core_period}] {*}[port_reference clk_core] $core_scan_in
+set_input_delay -min 0.0 {*}[port_reference clk_core] $core_scan_in
+set_output_delay -max [expr {0.5 * $core_period}] {*}[port_reference clk_core] $core_scan_out
+set_output_delay -min 0.0 {*}[port_reference clk_core] $core_scan_out
+set_input_delay -max [expr {0.5 * $ring_period}] {*}[port_reference ring_clk] $ring_scan_in
+set_input_delay -min 0.0 {*}[port_reference ring_clk] $ring_scan_in
+set_output_delay -max [expr {0.5 * $ring_period}] {*}[port_reference ring_clk] $ring_scan_out
+set_output_delay -min 0.0 {*}[port_reference ring_clk] $ring_scan_out
 
 # ASYNCHRONOUS INPUTS
-set_input_delay 0.0 {*}[at_mean_arrival clk_core] [get_ports {rst_core_n mbist_en}]
-set_input_delay 0.0 {*}[at_mean_arrival ring_clk] [get_ports ring_rst_n]
+set_input_delay 0.0 {*}[port_reference clk_core] [get_ports {rst_core_n mbist_en}]
+set_input_delay 0.0 {*}[port_reference ring_clk] [get_ports ring_rst_n]
 # Raw resets and mbist_en pass two-flop synchronizers inside, so they get a
 # delay bound instead of a clocked check.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n ring_rst_n mbist_en}]
