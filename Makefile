@@ -65,7 +65,8 @@ $(1)-synth: $(BUILD)/$(1)/1_synth.v
 endef
 
 # LAYOUT STAGES
-# $(1) level, $(2) database written, $(3) script, $(4) database read, $(5) target.
+# $(1) level, $(2) database written, $(3) script, $(4) database read, $(5) target,
+# $(6) further scripts that the stage sources.
 # A stage fails on a constraint that matches nothing and on an unconstrained
 # endpoint, and its database is then removed.
 define STAGE
@@ -80,7 +81,7 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2)
 	@! grep -E "STA-0366|STA-0471|unconstrained endpoint" $(BUILD)/$(1)/logs/$(2).log || { rm -f $$@; exit 1; }
 	@tail -n 1 $(BUILD)/$(1)/logs/$(2).log
 $(BUILD)/$(1)/stamps/$(2): $(4) $(VIEWS_$(1)) FORCE | $(BUILD)
-	@scripts/stamp.sh $$@ $(4) $(3) $(COMMON_$(1))
+	@scripts/stamp.sh $$@ $(4) $(3) $(6) $(COMMON_$(1))
 .PHONY: $(1)-$(5)
 $(1)-$(5): $(BUILD)/$(1)/$(2).odb
 endef
@@ -93,7 +94,7 @@ $(eval $(call STAGE,jpe_channel,5_scan,flow/scripts/scan_replace.tcl,$(BUILD)/jp
 $(eval $(call STAGE,jpe_channel,6_pdn,flow/jpe_channel/pdn.tcl,$(BUILD)/jpe_channel/5_scan.odb,pdn))
 $(eval $(call STAGE,jpe_channel,7_global_place,flow/scripts/global_place.tcl,$(BUILD)/jpe_channel/6_pdn.odb,global-place))
 $(eval $(call STAGE,jpe_channel,8_stitch,flow/scripts/scan_stitch.tcl,$(BUILD)/jpe_channel/7_global_place.odb,stitch))
-$(eval $(call STAGE,jpe_channel,9_place,flow/scripts/detail_place.tcl,$(BUILD)/jpe_channel/8_stitch.odb,place))
+$(eval $(call STAGE,jpe_channel,9_place,flow/scripts/detail_place.tcl,$(BUILD)/jpe_channel/8_stitch.odb,place,flow/scripts/tie_share.tcl))
 $(eval $(call STAGE,jpe_channel,10_tree,flow/scripts/clock_tree.tcl,$(BUILD)/jpe_channel/9_place.odb,tree))
 $(eval $(call STAGE,jpe_channel,10_cts,flow/scripts/clock_repair.tcl,$(BUILD)/jpe_channel/10_tree.odb,cts))
 
@@ -105,7 +106,7 @@ $(eval $(call STAGE,jpe_top,5_scan,flow/scripts/scan_replace.tcl,$(BUILD)/jpe_to
 $(eval $(call STAGE,jpe_top,6_pdn,flow/jpe_top/pdn.tcl,$(BUILD)/jpe_top/5_scan.odb,pdn))
 $(eval $(call STAGE,jpe_top,7_global_place,flow/jpe_top/global_place.tcl,$(BUILD)/jpe_top/6_pdn.odb,global-place))
 $(eval $(call STAGE,jpe_top,8_stitch,flow/scripts/scan_stitch.tcl,$(BUILD)/jpe_top/7_global_place.odb,stitch))
-$(eval $(call STAGE,jpe_top,9_place,flow/scripts/detail_place.tcl,$(BUILD)/jpe_top/8_stitch.odb,place))
+$(eval $(call STAGE,jpe_top,9_place,flow/scripts/detail_place.tcl,$(BUILD)/jpe_top/8_stitch.odb,place,flow/scripts/tie_share.tcl))
 
 # ROUTING AND FINAL VIEWS
 # final.odb and final.def are written before extraction. The GDS takes every

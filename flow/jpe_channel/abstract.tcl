@@ -11,6 +11,16 @@ set ::clock_tree_built 1
 read_sdc $::env(JPE_ROOT)/constraints/jpe_channel/flow.sdc
 read_spef $::env(JPE_BUILD)/jpe_channel_$corner.spef
 
+# CLOCK INSERTION
+# The top balances its own registers against the mean register arrival,
+# which is also the reference of the port budgets. The view's clock tree arcs
+# give only the earliest and the latest sink.
+set file [open $::env(JPE_BUILD)/jpe_channel_$corner.clock w]
+foreach clock {clk_core ring_clk} {
+  puts $file [format "%s %.4f" $clock [mean_clock_arrival $clock]]
+}
+close $file
+
 # TIMING VIEW
 write_timing_model -library_name jpe_channel_$corner $::env(JPE_BUILD)/jpe_channel_$corner.lib
 

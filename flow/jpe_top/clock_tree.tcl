@@ -219,21 +219,19 @@ for {set round 0} {$round < 12} {incr round} {
 
 # PARTITION BALANCE
 # A partition register sees the edge at its clock pin plus the insertion delay
-# of its own tree, which each corner's view gives. The top's trunk and the
-# partition's tree need not slow alike from the fast to the slow corner, so
-# the branch is judged on the mean of the two corners' skews. Hold at the fast
-# corner and hold at the slow corner are spent on opposite sides of the
-# partition ports, so neither corner is preferred.
+# of its own tree, which each corner's view session gives as the mean register
+# arrival. The view's clock tree arcs hold only the earliest and latest sinks.
+# The top's trunk and the partition's tree need not slow alike from the fast
+# to the slow corner, so the branch is judged on the mean of the two corners'
+# skews. Hold at the fast corner and hold at the slow corner are spent on
+# opposite sides of the partition ports, so neither corner is preferred.
 set insertion [dict create]
 foreach corner {slow fast} {
   set view [lsearch -inline [set ::env(JPE_[string toupper $corner]_LIBS)] *jpe_channel_$corner.lib]
-  set channel [open $view]
-  set text [read $channel]
-  close $channel
-  set start [string first "pin(\"clk_core\")" $text]
-  regexp -start $start {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> value
-  dict set insertion $corner $value
-  puts "Partition insertion delay at $corner from $view: $value ns"
+  set figures [open [file rootname $view].clock]
+  dict set insertion $corner [dict get [read $figures] clk_core]
+  close $figures
+  puts "Partition insertion delay at $corner from [file rootname $view].clock: [dict get $insertion $corner] ns"
 }
 
 for {set round 0} {$round < 10} {incr round} {

@@ -29,7 +29,8 @@ proc arrival {name corner} {
 # register mean at the slow corner, which covers the SRAM input hold and gives
 # the read a longer cycle. At the top the partition clock pins lead the top's
 # registers by the partition's own insertion delay, as its slow timing view
-# gives it, so that the partition's registers and the top's are balanced.
+# gives it as its mean register arrival, so that the partition's registers
+# and the top's are balanced.
 set early_pins {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -50,12 +51,10 @@ if {$::env(JPE_LEVEL) eq "jpe_channel"} {
   set target 0.9
 } else {
   set view [lsearch -inline $::env(JPE_SLOW_LIBS) *jpe_channel_slow.lib]
-  set channel [open $view]
-  set text [read $channel]
-  close $channel
-  set start [string first "pin(\"clk_core\")" $text]
-  regexp -start $start {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> target
-  puts "Partition insertion delay from $view: $target ns"
+  set figures [open [file rootname $view].clock]
+  set target [dict get [read $figures] clk_core]
+  close $figures
+  puts "Partition insertion delay from [file rootname $view].clock: $target ns"
 }
 
 if {[llength $early_pins] > 0} {
@@ -129,6 +128,25 @@ if {[llength $early_pins] > 0} {
     }
     estimate_parasitics -placement
   }
+}
+
+# PORT BUFFER
+# The partition's clock pin sits on its west edge and the branch heads near
+# the middle. A buffer at the pin drives that wire, so that the edge at the
+# heads does not hang on the top's driver and its wire, and the insertion in
+# the timing views holds in place.
+if {$::env(JPE_LEVEL) eq "jpe_channel"} {
+  set loads {}
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} { lappend loads [pin_name $iterm] }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set port_box [$clock_port getBBox]
+  insert_buffer -buffer_cell sg13g2_buf_16 -net [$clock_net getName] -load_pins [get_pins $loads] \
+    -location [list 10.0 [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]] \
+    -buffer_name clock_port_buffer -net_name clk_core_buffered
+  estimate_parasitics -placement
+  puts "Clock port buffer drives [llength $loads] branch heads"
 }
 
 # PORT BUDGETS

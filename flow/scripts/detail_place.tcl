@@ -29,6 +29,11 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement -max_displacement $displacement
 improve_placement
 optimize_mirroring
+
+# TIE SHARING
+# Ties are shared only now, because improve_placement pulls a shared tie and
+# its loads far apart.
+source $::env(JPE_ROOT)/flow/scripts/tie_share.tcl
 estimate_parasitics -placement
 repair_design
 detailed_placement -max_displacement $displacement
