@@ -224,6 +224,84 @@ $(BUILD)/jpe_channel/stamps/abstract: $(BUILD)/jpe_channel/final.odb FORCE | $(B
 .PHONY: jpe_channel-abstract
 jpe_channel-abstract: $(BUILD)/jpe_channel/jpe_channel.lef
 
+# TOP VIEWS
+# Built as the partition's are, with the channels timed by their own view of
+# the same corner. A LEF left by a failed corner is removed, so that the next
+# run writes every view again.
+TYP_LIBS_jpe_top = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(BUILD)/jpe_channel/jpe_channel_typ.lib
+TOP_VIEWS = $(BUILD)/jpe_top/jpe_top.lef $(foreach corner,slow typ fast,$(BUILD)/jpe_top/jpe_top_$(corner).lib)
+TOP_SPEF  = $(foreach corner,slow typ fast,$(BUILD)/jpe_top/jpe_top_$(corner).spef)
+$(BUILD)/jpe_top/jpe_top.lef: $(BUILD)/jpe_top/stamps/abstract
+	@mkdir -p $(BUILD)/jpe_top/logs
+	@for corner in slow typ fast; do \
+	  echo "jpe_top: abstract $$corner"; \
+	  JPE_LEVEL=jpe_top JPE_BUILD=$(abspath $(BUILD))/jpe_top JPE_VIEWS=$(abspath $(BUILD))/jpe_top JPE_CORNER=$$corner \
+	  JPE_SLOW_LIBS="$(SLOW_LIBS_jpe_top)" JPE_TYP_LIBS="$(TYP_LIBS_jpe_top)" JPE_FAST_LIBS="$(FAST_LIBS_jpe_top)" \
+	  /usr/bin/time -f '%e s elapsed, %M KB peak' \
+	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit flow/jpe_top/abstract.tcl \
+	    > $(BUILD)/jpe_top/logs/abstract_$$corner.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/jpe_top/logs/abstract_$$corner.log; rm -f $@; exit 1; }; \
+	done
+$(filter %.lib,$(TOP_VIEWS)): $(BUILD)/jpe_top/jpe_top.lef
+$(BUILD)/jpe_top/stamps/abstract: $(BUILD)/jpe_top/final.odb $(VIEWS_jpe_top) FORCE | $(BUILD)
+	@scripts/stamp.sh $@ $< $(TOP_SPEF) flow/jpe_top/abstract.tcl $(COMMON_jpe_top)
+.PHONY: jpe_top-abstract
+jpe_top-abstract: $(BUILD)/jpe_top/jpe_top.lef
+abstract: jpe_top-abstract
+
+# VIEW CHECKS
+# The top's views against its own layout: the LEF against the database and
+# the GDS pins in one session, the Liberty in one session per corner. Every
+# session runs, and any failure fails the target at the end.
+VIEW_CHECKS    = $(CHECKS)/views
+GDS_PINS       = $(VIEW_CHECKS)/jpe_top_gds_pins.txt
+VIEW_LIBS_slow = $(SLOW_LIBS_jpe_top)
+VIEW_LIBS_typ  = $(TYP_LIBS_jpe_top)
+VIEW_LIBS_fast = $(FAST_LIBS_jpe_top)
+
+# $(1) LEF, $(2) run
+VIEW_LAYOUT = JPE_LEVEL=jpe_top JPE_DB=$(BUILD)/jpe_top/final.odb JPE_VIEW_LEF=$(1) JPE_GDS_PINS=$(GDS_PINS) \
+  JPE_RESULT=$(VIEW_CHECKS)/$(2).txt \
+  $(OPENROAD) -no_init -no_splash -exit scripts/check_views.tcl > $(VIEW_CHECKS)/$(2).log 2>&1
+# $(1) corner, $(2) Liberty, $(3) run
+VIEW_TIMING = JPE_LEVEL=jpe_top JPE_CORNER=$(1) JPE_LIBS="$(VIEW_LIBS_$(1))" JPE_DB=$(BUILD)/jpe_top/final.odb \
+  JPE_SPEF=$(BUILD)/jpe_top/jpe_top_$(1).spef JPE_VIEW_LIB=$(2) JPE_RESULT=$(VIEW_CHECKS)/$(3).txt \
+  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit scripts/check_views.tcl > $(VIEW_CHECKS)/$(3).log 2>&1
+
+$(GDS_PINS): $(BUILD)/jpe_top/final.gds scripts/gds_pins.py
+	@mkdir -p $(@D)
+	@klayout -zz -rd gds_file=$(abspath $<) -rd design=jpe_top -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd out_file=$(abspath $@) -r scripts/gds_pins.py > $(VIEW_CHECKS)/gds_pins.log 2>&1 \
+	  || { tail -n 20 $(VIEW_CHECKS)/gds_pins.log; rm -f $@; exit 1; }
+
+.PHONY: check-views check-views-bad
+check-views: $(TOP_VIEWS) $(GDS_PINS)
+	@rm -f $(foreach run,layout slow typ fast,$(VIEW_CHECKS)/$(run).txt)
+	@status=0; \
+	$(call VIEW_LAYOUT,$(filter %.lef,$(TOP_VIEWS)),layout) || status=1; \
+	$(foreach corner,slow typ fast,$(call VIEW_TIMING,$(corner),$(filter %_$(corner).lib,$(TOP_VIEWS)),$(corner)) || status=1;) \
+	for run in layout slow typ fast; do \
+	  grep -E "FAIL|views, " $(VIEW_CHECKS)/$$run.txt 2>/dev/null \
+	    || { echo "$$run: no result"; tail -n 5 $(VIEW_CHECKS)/$$run.log; status=1; }; \
+	done; \
+	exit $$status
+
+# The case must fail on the moved pin and on the slower arc. Its pass would
+# mean that the check no longer sees a pin off its place or an arc that the
+# layout does not time.
+check-views-bad: tests/cases/jpe_top_view_faults.tcl $(TOP_VIEWS) $(GDS_PINS)
+	@mkdir -p $(VIEW_CHECKS)/case
+	@rm -f $(VIEW_CHECKS)/case_layout.txt $(VIEW_CHECKS)/case_slow.txt
+	@JPE_VIEW_LIB=$(filter %_slow.lib,$(TOP_VIEWS)) JPE_VIEW_LEF=$(filter %.lef,$(TOP_VIEWS)) \
+	  JPE_CASE_LIB=$(VIEW_CHECKS)/case/jpe_top_slow.lib JPE_CASE_LEF=$(VIEW_CHECKS)/case/jpe_top.lef \
+	  $(OPENROAD) -no_init -no_splash -exit $< > $(VIEW_CHECKS)/case/faults.log 2>&1 \
+	  || { tail -n 20 $(VIEW_CHECKS)/case/faults.log; exit 1; }
+	@tail -n 1 $(VIEW_CHECKS)/case/faults.log
+	@! $(call VIEW_LAYOUT,$(VIEW_CHECKS)/case/jpe_top.lef,case_layout)
+	@grep -E "^pat_in\[40\] .*FAIL" $(VIEW_CHECKS)/case_layout.txt
+	@! $(call VIEW_TIMING,slow,$(VIEW_CHECKS)/case/jpe_top_slow.lib,case_slow)
+	@grep -E "^edge_out\[100\] .*FAIL" $(VIEW_CHECKS)/case_slow.txt
+
 # SETUP BY MODE
 # Each mode is read in a session of its own, at the slow corner only.
 MODES = func mbist shift
@@ -277,35 +355,47 @@ ci-early: $(BUILD)/jpe_channel/9_place.odb $(BUILD)/jpe_top/1_synth.v
 	signoff run signoff/jpe_top.toml --early $(BUILD)/jpe_top/1_synth.v
 
 # HAND-OFF VIEWS
-# The top's GDS with the partitions merged, netlists, SPEF per corner and the
-# SDC by mode of both levels, and the partition's LEF and Liberty.
-HANDOFF = $(BUILD)/handoff
+# One folder per level with its GDS, LEF, Liberty and SPEF by corner, netlist
+# and SDC by mode.
+HANDOFF        = $(BUILD)/handoff
+HANDOFF_LEVELS = jpe_top jpe_channel
+
+# Mode constraints as read on the routed level, with the port delays resolved
+# to their reference registers, so that they need no sign-off helper.
+define MODE_SDC
+$(BUILD)/$(1)/$(1)_$(2).sdc: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/$(1)_slow.spef constraints/$(1)/$(2).sdc \
+    constraints/$(1)/interface.sdc constraints/clocks.sdc flow/scripts/write_mode_sdc.tcl $(VIEWS_$(1))
+	@JPE_LEVEL=$(1) JPE_MODE=$(2) JPE_BUILD=$(abspath $(BUILD))/$(1) JPE_SLOW_LIBS="$(SLOW_LIBS_$(1))" \
+	  $(OPENROAD) -no_init -no_splash -exit flow/scripts/write_mode_sdc.tcl > $(BUILD)/$(1)/logs/sdc_$(2).log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/logs/sdc_$(2).log; rm -f $$@; exit 1; }
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(MODES),$(eval $(call MODE_SDC,$(level),$(mode)))))
+MODE_SDCS = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(MODES),$(BUILD)/$(level)/$(level)_$(mode).sdc))
+
 .PHONY: handoff
-handoff: jpe_top-gds jpe_channel-abstract
+handoff: jpe_top-gds jpe_top-abstract jpe_channel-gds jpe_channel-abstract $(MODE_SDCS)
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/jpe_top $(HANDOFF)/jpe_channel
-	cp $(BUILD)/jpe_top/final.gds $(HANDOFF)/jpe_top/jpe_top.gds
-	cp $(BUILD)/jpe_top/jpe_top.v $(BUILD)/jpe_top/jpe_top_*.spef $(HANDOFF)/jpe_top/
-	cp constraints/clocks.sdc constraints/jpe_top/func.sdc constraints/jpe_top/mbist.sdc \
-	  constraints/jpe_top/shift.sdc constraints/jpe_top/interface.sdc $(HANDOFF)/jpe_top/
-	cp $(BUILD)/jpe_channel/final.gds $(HANDOFF)/jpe_channel/jpe_channel.gds
-	cp $(BUILD)/jpe_channel/jpe_channel.lef $(BUILD)/jpe_channel/jpe_channel_*.lib \
-	  $(BUILD)/jpe_channel/jpe_channel.v $(BUILD)/jpe_channel/jpe_channel_*.spef \
-	  $(BUILD)/jpe_channel/jpe_channel.sdc $(HANDOFF)/jpe_channel/
+	mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
+	$(foreach level,$(HANDOFF_LEVELS),cp $(BUILD)/$(level)/final.gds $(HANDOFF)/$(level)/$(level).gds && \
+	  cp $(BUILD)/$(level)/$(level).lef $(BUILD)/$(level)/$(level).v \
+	    $(foreach corner,slow typ fast,$(BUILD)/$(level)/$(level)_$(corner).lib $(BUILD)/$(level)/$(level)_$(corner).spef) \
+	    $(foreach mode,$(MODES),$(BUILD)/$(level)/$(level)_$(mode).sdc) $(HANDOFF)/$(level)/ &&) true
+	ls -l $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
 
 # FULL REBUILD
 LAYOUT_TARGETS = jpe_channel-place jpe_channel-cts jpe_channel-route jpe_channel-eco jpe_channel-gds jpe_channel-abstract \
-                 jpe_top-place jpe_top-cts jpe_top-route jpe_top-eco jpe_top-gds
+                 jpe_top-place jpe_top-cts jpe_top-route jpe_top-eco jpe_top-gds jpe_top-abstract
 
 # Both sign-off runs and the checks below always run, and any failure fails
 # the target at the end.
+# The runs apply the release bars and record their figures in runs/.
 signoff:
-	rm -rf $(BUILD)/jpe_channel $(BUILD)/jpe_top $(BUILD)/checks
+	rm -rf $(BUILD)/jpe_channel $(BUILD)/jpe_top $(BUILD)/checks $(BUILD)/handoff
 	$(MAKE) $(LAYOUT_TARGETS) check-floorplan
 	status=0; \
-	signoff run signoff/jpe_channel.toml || status=1; \
-	signoff run signoff/jpe_top.toml || status=1; \
-	$(MAKE) -k checks || status=1; \
+	signoff run signoff/jpe_channel.toml --release --record || status=1; \
+	signoff run signoff/jpe_top.toml --release --record || status=1; \
+	$(MAKE) -k checks handoff || status=1; \
 	exit $$status
 
 # OWN CHECKS
@@ -322,8 +412,8 @@ routed      = $(and $(filter %/final.odb,$(call latest_db,jpe_channel)),$(filter
 
 .PHONY: checks checks-bad check-scan check-scan-bad check-xreset check-xreset-bad \
         check-flat-timing check-flat-timing-bad check-targets check-targets-bad
-checks: check-scan check-xreset check-flat-timing check-targets
-checks-bad: check-scan-bad check-xreset-bad check-flat-timing-bad check-targets-bad
+checks: check-scan check-xreset check-flat-timing check-targets check-views
+checks-bad: check-scan-bad check-xreset-bad check-flat-timing-bad check-targets-bad check-views-bad
 
 # Icarus rejects the kit models' ifnone conditions on edge-sensitive paths, so
 # those lines are dropped. Flop and latch outputs get 100 ps, because a flop
@@ -505,3 +595,11 @@ clean:
 	rm -rf $(BUILD)/jpe_channel $(BUILD)/jpe_top $(BUILD)/checks
 
 FORCE:
+
+# PIN TABLES
+# The pin tables of the integration notes are read from both routed layouts.
+# The target builds no layout, so it fails while either one is missing.
+.PHONY: pin-tables
+pin-tables:
+	JPE_TOP_DB=$(BUILD)/jpe_top/final.odb JPE_CHANNEL_DB=$(BUILD)/jpe_channel/final.odb JPE_DOC=doc \
+	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit scripts/pin_tables.tcl

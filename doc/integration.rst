@@ -1,21 +1,549 @@
 Thyone-JPE integration notes
 ============================
 
-``jpe_top`` is the block that goes to chip integration. It is a hard block of
-about 2,650 by 2,010 um in IHP SG13G2 that contains four placements of the
-channel partition ``jpe_channel`` and 16 SRAM macros. It takes one pattern
-vector a cycle from the chip's vector memory on its west edge and drives two
-edges per pin to the four delay verniers on its east edge, nine core cycles
-later on every channel. Registers are reached over a 10-bit ring on the north
-edge, and test and BIST pins are on the south edge.
+``jpe_top`` is the hard block that goes to chip integration. It is a
+rectangle of 2,748.96 by 2,090.34 um in IHP SG13G2 that contains four
+placements of the channel partition ``jpe_channel`` and, inside them, 16 SRAM
+macros. It takes one pattern vector a cycle from the chip's vector memory on
+its west edge and drives two edges per pin to the four delay verniers on its
+east edge, nine core cycles later on every channel (bench run ``workload``).
+Registers are reached over a 10-bit ring on the north edge, and the test and
+BIST pins are on the south edge.
+
+The block is not signed off (section Known limitations). Every figure below
+names the run or file that gave it. Figures from the sign-off runs come from
+``build/signoff_run/jpe_channel_rec`` and ``build/signoff_run/jpe_top_final``,
+which read the layouts that this note describes, and will be replaced by
+those of the release run.
+
+Outline and placements
+----------------------
+
+The channels are stacked in one column, channel 0 at the south, all in
+orientation R0. The strips around the column hold the top's own logic. The
+positions below are read from ``build/jpe_top/final.odb``, and
+``make check-targets`` gave the aspect ratio and the channel widths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - master
+     - origin (um)
+     - size (um)
+   * - ``u_ch0``
+     - ``jpe_channel``
+     - (160.00, 252.00)
+     - 2,468.64 x 381.78
+   * - ``u_ch1``
+     - ``jpe_channel``
+     - (160.00, 653.52)
+     - 2,468.64 x 381.78
+   * - ``u_ch2``
+     - ``jpe_channel``
+     - (160.00, 1,055.46)
+     - 2,468.64 x 381.78
+   * - ``u_ch3``
+     - ``jpe_channel``
+     - (160.00, 1,456.98)
+     - 2,468.64 x 381.78
+
+* The die is 1.315:1. The west strip is 160.00 um, the east strip 120.32 um,
+  the south strip 252.00 um and the north strip 251.58 um wide (computed from
+  the positions).
+* The plain channels between the partitions are 19.74, 20.16 and 19.74 um.
+* The top has no placement blockage of its own. Its rows are cut over the
+  partitions and stop 2.4 um short of their west and east edges
+  (``flow/jpe_top/pdn.tcl``).
+
+Pins
+----
+
+The tables are generated from the routed layout by
+``scripts/pin_tables.tcl`` (``make pin-tables``) and list every pin. The
+function of each pin and the bit assignment of ``pat_in`` and ``edge_out``
+are given in the Thyone-JPE interface note, section Top ports.
+
+* ``pat_in`` bits of channel c sit on the west edge level with that
+  channel's own ``pat_in`` pins, bit 0 southmost, at 0.84 um.
+* ``edge_out`` is in bit order on the east edge, bit 0 southmost, which is
+  the vernier order. Each channel's 44 bits are spread over its own height
+  on the Metal3 track grid, so the wires to the verniers need no crossing.
+* ``clk_core`` and ``rst_core_n`` enter at the middle of the west edge,
+  between channels 1 and 2.
+
+.. include:: pins_jpe_top.rst
+
+Power grid
+----------
+
+The block has one supply, VDD, and one ground, VSS. The SRAM supplies
+``VDD!`` and ``VDDARRAY!`` are joined to VDD and ``VSS!`` to VSS inside the
+partition. The grids are written by ``flow/jpe_top/pdn.tcl`` and
+``flow/jpe_channel/pdn.tcl``. The pin shapes in the table below are read
+from the two routed databases (the supply tables among the pins), and the
+other shapes are those of the scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layer
+     - shapes
+     - use
+   * - top
+     - TopMetal2
+     - horizontal straps 5.0 um wide over the whole die width, 75.6 um
+       apart per net, VSS and VDD alternating 37.8 um apart
+     - the block's supply pins
+   * - top
+     - TopMetal1
+     - vertical straps 2.2 um wide, 75.6 um apart per net, in the strips only
+     - feed the strips' rails
+   * - top
+     - Metal1
+     - rails 0.44 um wide on the strips' rows
+     - standard cells
+   * - channel
+     - TopMetal1
+     - vertical straps 2.2 um wide over the partition height, 75.6 um apart
+       per net, VSS from x = 13.6 um and VDD from x = 51.4 um
+     - the partition's supply pins, joined to the top's TopMetal2 straps by
+       vias
+   * - channel
+     - Metal5
+     - horizontal straps 2.0 um wide at a 12.0 um pitch over the macros
+     - meet the macros' Metal4 supply pins
+   * - channel
+     - Metal1
+     - rails 0.44 um wide on the rows, cut under the macros
+     - standard cells
+
+TopMetal2 is the kit's top metal, so the chip grid cannot pass over the
+block. Every TopMetal2 strap ends on both the west and the east edge, and
+the chip grid must join them there (27 VDD straps and 28 VSS straps, see
+the supply table above). The layout also lists the ends of the strips' Metal1
+rails on the west and east edges as pin shapes. They are fed through the
+TopMetal1 straps and need no connection.
+
+The static IR-drop limit of 3% per rail is shared as 2.0% for the channel
+grid and 1.0% for the top grid, because a cell in a partition sees both
+drops. It counts from the block's TopMetal2 pins, so the drop of the chip
+grid up to those pins comes on top of it and must be budgeted by the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - limit
+     - VSS
+     - VDD
+     - fed from
+   * - channel
+     - 2.0%
+     - 0.166% (1.99 mV)
+     - 0.158% (1.89 mV)
+     - its 33 VSS and 32 VDD TopMetal1 straps
+   * - top
+     - 1.0%
+     - 0.255% (3.06 mV)
+     - 0.165% (1.98 mV)
+     - its 28 VSS and 27 VDD TopMetal2 straps
+
+The drops are the sign-off ``ir`` check, static with ideal supplies at the
+pins, on the power of the workload run at the typical corner, so they are
+estimates. The worst top drop lies in the west strip at the partition clock
+branch.
+
+The power of the workload run (sign-off ``power`` check, mode ``func``,
+typical corner, 1.20 V and 25 C) is an estimate for the same reason. Its
+activity comes from a simulation without cell delays, so glitch power is left
+out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - total
+     - clock
+     - sequential
+     - combinational
+     - macros
+   * - channel, each
+     - 21.18 mW
+     - 8.60 mW
+     - 7.99 mW
+     - 1.54 mW
+     - 3.05 mW (SRAMs)
+   * - top
+     - 94.28 mW
+     - 5.41 mW
+     - 3.86 mW
+     - 0.27 mW
+     - 84.74 mW (four channels at 21.18 mW each)
+
+The block therefore draws about 79 mA at 1.2 V (computed, an estimate).
+
+Blockages
+---------
+
+The top's own LEF abstract is not built yet (section Known limitations), so
+the chip must treat every layer as blocked over the whole outline of
+``jpe_top``. The top routes signals on Metal2 to TopMetal1 (sign-off
+``routing`` check, no net above TopMetal1) and its supply straps on
+TopMetal2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - ``jpe_top``, signal wire in the routed top
+     - ``jpe_channel`` abstract (``jpe_channel.lef``)
+   * - Metal1
+     - rails only
+     - blocked from (0, 1.115) to (2,468.64, 381.78)
+   * - Metal2
+     - 192,545 um
+     - blocked, same box
+   * - Metal3
+     - 279,395 um
+     - blocked, same box, with the signal pins on the west and east edges
+   * - Metal4
+     - 308,476 um
+     - blocked, same box
+   * - Metal5
+     - 34,011 um
+     - blocked, same box
+   * - TopMetal1
+     - 14,210 um
+     - blocked, same box, with the supply straps as pins
+   * - TopMetal2
+     - supply straps only
+     - free, so the top's straps cross the partition
+
+The wire lengths are those of the sign-off run ``jpe_top_final``. The
+abstract is written with ``write_abstract_lef -bloat_occupied_layers``
+(``flow/jpe_channel/abstract.tcl``), which blocks each used layer over the
+whole partition.
+
+Clocks, resets and modes
+------------------------
+
+The chip must drive the clocks below. The constraints add a setup
+uncertainty of 0.26 ns and a hold uncertainty of 0.05 ns to each clock and a
+derate of 5% on cells and nets (``constraints/clocks.sdc``), so the chip's
+clock jitter must fit in those uncertainties.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - ``func`` and ``mbist``
+     - ``shift``
+     - notes
+   * - ``clk_core``
+     - 8.695 ns (115 MHz)
+     - 40 ns (25 MHz)
+     - core clock
+   * - ``ring_clk``
+     - 40 ns (25 MHz)
+     - 40 ns (25 MHz)
+     - asynchronous to ``clk_core``
+   * - ``rst_core_n``
+     - level, asynchronous
+     - level
+     - core domain reset, active low
+   * - ``ring_rst_n``
+     - level, asynchronous
+     - level
+     - ring domain reset, active low
+
+Both clocks must run while their resets are asserted. Each reset pin passes
+a two-flop synchronizer on both of its edges in the top and in every
+channel, so a domain enters and leaves reset on the second clock edge after
+the pin changes. Each domain may be reset alone, with the outcome given in
+the Thyone-JPE interface note, section Clocks and resets. A core reset keeps
+the SRAM contents, and a ring reset leaves playback running.
+
+The modes are set on three pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``mbist_en``
+   * - ``func``
+     - 0
+     - 0
+     - 0
+   * - ``mbist``
+     - 0
+     - 0
+     - 1
+   * - ``shift``
+     - 1
+     - 1 to shift, 0 to capture
+     - any
+
+``test_mode`` is static in each mode and is held by case analysis, so no
+timing is signed off on it. It bypasses every reset synchronizer, so the
+reset pins act directly during scan. ``scan_en`` is held low in ``func`` and
+``mbist``. In ``shift`` it switches between shift and capture and is timed
+like a data input (section Port budgets of jpe_top). It also enables every
+clock gate for shift. ``mbist_en`` is a level that may
+change at any time, because one two-flop synchronizer in the top takes it.
+
+Port budgets of jpe_top
+-----------------------
+
+The budgets are those of ``constraints/jpe_top/interface.sdc``. The
+specification's figures for ``pat_in``, ``edge_out`` and the ring are also
+bars of the top's sign-off, and every other port is held within half the
+period. Every input is driven by a ``sg13g2_buf_4`` and every output sees
+20 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - clock
+     - delay outside the block, ``func`` and ``mbist``
+     - ``shift``
+   * - ``pat_in``
+     - ``clk_core``
+     - input, 3.5 ns max, 0 min
+     - 20 ns max, 0 min
+   * - ``edge_out``
+     - ``clk_core``
+     - output, 3.9 ns max, 0 min
+     - 20 ns max, 0 min
+   * - ``ring_in``, ``ring_out``
+     - ``ring_clk``
+     - input and output, 20 ns max, 0 min
+     - same
+   * - ``mbist_done``, ``mbist_fail``
+     - ``clk_core``
+     - output, 4.35 ns max (half the period), 0 min
+     - 20 ns max, 0 min
+   * - ``scan_in``, ``scan_out``, all bits but 4, 9, 14, 19 and 22
+     - ``clk_core``
+     - 4.35 ns max, 0 min
+     - 20 ns max, 0 min
+   * - ``scan_in``, ``scan_out``, bits 4, 9, 14, 19 and 22
+     - ``ring_clk``
+     - 20 ns max, 0 min
+     - same
+   * - ``rst_core_n``, ``ring_rst_n``
+     - none
+     - at most one core period (8.695 ns) from the pin to every
+       synchronizer's first flop, without clock latency, and no hold check
+     - 40 ns
+   * - ``mbist_en``
+     - none
+     - held by case analysis (0 in ``func``, 1 in ``mbist``), so not timed
+     - 40 ns, as the resets
+   * - ``test_mode``
+     - none
+     - static, case analysis
+     - static
+   * - ``scan_en``
+     - ``clk_core`` and ``ring_clk`` in ``shift``
+     - static, case analysis
+     - input, 20 ns max, 0 min, on both clocks
+
+Note that the delays count from the clock edge at the top's register that
+lies nearest the mean register clock arrival (``at_mean_arrival``), not from
+the clock pin. The chip must balance its own registers on these paths to
+that arrival, or take the difference out of its budget. The arrivals are
+given in section Clock insertion.
+
+Partition abstract
+------------------
+
+``jpe_channel`` is handed over with its LEF abstract, a Liberty timing view
+for each corner, its netlist and its SPEF. The timing views are written by
+``write_timing_model`` from the routed partition with each corner's
+extracted SPEF, one corner per session, with no driver on the clock ports
+(``flow/jpe_channel/abstract.tcl``). The top is timed, placed and signed off
+against these views.
+
+Every port group of the channel gives 55% of the period to the logic outside
+and 45% to the logic inside. The budgets are set in
+``constraints/jpe_channel/interface.sdc``, and the sign-off holds every port
+to them through ``[[timing.port]]`` in ``signoff/jpe_channel.toml``
+(``input_pct`` and ``output_pct`` 0 to 55). Every input is driven by a
+``sg13g2_buf_4`` and every output sees 10 fF. The delays count from the
+channel's register nearest its mean register clock arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside, max and min
+     - inside
+     - ``shift``, outside max
+   * - ``pat_in``, ``deskew``, ``ld_req``, ``ld_we``, ``ld_sel``,
+       ``ld_addr``, ``ld_wdata``, ``arm``, ``start``, every ``bist_*``
+       input, ``scan_in[3:0]``
+     - ``clk_core``
+     - input, 4.78 ns and 0
+     - 3.91 ns
+     - 22.0 ns
+   * - ``ld_rdata``, ``ready``, ``playing``, ``edge_out``, ``bist_fail``,
+       ``scan_out[3:0]``
+     - ``clk_core``
+     - output, 4.78 ns and 0
+     - 3.91 ns
+     - 22.0 ns
+   * - ``ring_in``, ``scan_in[4]``
+     - ``ring_clk``
+     - input, 22.0 ns and 0
+     - 18.0 ns
+     - 22.0 ns
+   * - ``ring_out``, ``scan_out[4]``
+     - ``ring_clk``
+     - output, 22.0 ns and 0
+     - 18.0 ns
+     - 22.0 ns
+   * - ``rst_core_n``, ``ring_rst_n``
+     - none
+     - at most one core period (8.695 ns) to the synchronizers' first flops,
+       without clock latency, and no hold check
+     -
+     - 40 ns
+   * - ``test_mode``
+     - none
+     - static, case analysis
+     -
+     - static
+   * - ``scan_en``
+     - ``clk_core`` and ``ring_clk`` in ``shift``
+     - static, case analysis
+     -
+     - input, 22.0 ns max, 0 min, on both clocks
+
+The channel's pins, generated from its routed layout like those of the top,
+are these.
+
+.. include:: pins_jpe_channel.rst
+
+Clock insertion
+---------------
+
+A partition register sees the edge at the partition's clock pin plus the
+insertion delay of the partition's own tree. The table gives the arrivals
+from each clock pin. We measured the means with ``mean_clock_arrival`` on
+the routed database of each level, reading the corner's Liberty files and
+extracted SPEF and the level's ``flow.sdc`` with ``::jpe_views`` and
+``::clock_tree_built`` set, as the timing views are written. The top was
+read with the channels as their timing views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - arrival
+     - slow
+     - typical
+     - fast
+     - source
+   * - channel ``clk_core``, mean of every register
+     - 1.938 ns
+     - 1.276 ns
+     - 0.899 ns
+     - measured
+   * - the same with a ``sg13g2_buf_4`` driving the clock pin, as in the
+       channel's own sign-off
+     - 2.332 ns
+     - 1.472 ns
+     - 0.999 ns
+     - sign-off ``clocks`` check, ``jpe_channel_rec`` (slow also measured)
+   * - channel ``clk_core``, earliest and latest sink
+     - 0.945 to 2.348 ns
+     - 0.637 to 1.575 ns
+     - 0.456 to 1.126 ns
+     - ``min_clock_tree_path`` and ``max_clock_tree_path`` of
+       ``jpe_channel_<corner>.lib``
+   * - channel ``ring_clk``, mean of every register
+     - 0.364 ns
+     - 0.236 ns
+     - 0.166 ns
+     - measured
+   * - top ``clk_core``, mean of the top's own registers
+     - 3.132 ns
+     - 1.986 ns
+     - 1.362 ns
+     - measured
+   * - top ``clk_core`` at the four partition clock pins
+     - 0.827 to 0.873 ns
+     - 0.530 to 0.565 ns
+     - 0.355 to 0.385 ns
+     - measured, estimate (the partitions' pin loads come from their views)
+   * - top ``ring_clk``, mean of the top's own registers
+     - 0.960 ns
+     - 0.616 ns
+     - 0.433 ns
+     - measured
+
+Inside the top, a partition's clock pin is driven by the top's own tree, so
+the rows without a driver apply from the pin. In this build the top's clock
+tree stage balanced the partition branch against the latest sink of the
+Liberty view, judged on the mean of the slow and fast skews
+(``flow/jpe_top/clock_tree.tcl``). The top's registers therefore lag the
+partition pins by 2.288 ns at the slow corner and 0.996 ns at the fast
+corner, which is 0.350 ns and 0.097 ns after the channel's mean register
+arrival (computed from the table).
+
+For the chip, the ``jpe_top`` rows are the ones that matter. The port
+budgets of the top count from the register nearest its register mean, about
+3.13 ns after the ``clk_core`` pin at the slow corner and 1.36 ns at the fast
+corner.
+
+Registers
+---------
+
+The ring frame, the status byte and the register map of the top and of each
+channel, with every field's address, width, access, reset value and clock
+domain, are defined in the Thyone-JPE interface note, sections Ring protocol
+and Registers, together with the rules where requests meet. The top is node
+0 and channel c is node c+1. A frame takes 13 ring cycles, which is 520 ns
+at 25 MHz.
+
+Memory BIST
+-----------
+
+The march, its groups and its flags are defined in the Thyone-JPE interface
+note, section Memory BIST. At the pins the run goes as follows:
+
+#. Keep both clocks running, with the core domain out of reset.
+#. Raise ``mbist_en`` and hold it high. Every channel stops and the loader
+   refuses new requests.
+#. Wait for ``mbist_done`` to rise. The bench measured 8,668 core cycles
+   from the rise of ``mbist_en`` (bench run ``mbist``, ``runs/signoff.csv``),
+   which is 75.4 us at 115 MHz, against the specification's limit of 12,000
+   cycles. At most eight macros are active at once.
+#. Read ``mbist_fail``. High means that at least one macro failed.
+#. For the failing macros, read ``MBIST_FAIL`` (node 0, address 0x41) over
+   the ring. Bit 4c+m is macro m of channel c, where m is 0 for bank 0, 1 for
+   bank 1, 2 for table A and 3 for table B. ``MBIST_STATUS`` (address 0x40)
+   gives running, done and fail.
+#. Lower ``mbist_en``. The result stays on the pins and in the registers
+   until the next run starts or the core domain is reset.
+#. Load the records and coefficients again, because the SRAM contents after
+   a run are not defined, and arm the channels.
+
+A fall of ``mbist_en`` before ``mbist_done`` aborts the run with
+``mbist_done`` low.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views and collects them under
-``build/handoff/``, one folder per level. The corners are slow (1.08 V,
-125 C) and fast (1.32 V). The kit characterizes the SRAM macros'
-fast corner at -55 C and the cells' at -40 C, and we pair the two.
+``make handoff`` collects the views under ``build/handoff/``, one folder per
+level. The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+(1.32 V). The kit characterizes the SRAM macros' fast corner at -55 C and the
+cells' at -40 C, and we pair the two.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +552,7 @@ fast corner at -55 C and the cells' at -40 C, and we pair the two.
      - levels
      - per
    * - GDS, with the channels and SRAM macros merged
-     - ``jpe_top``
+     - ``jpe_top``, and ``jpe_channel`` alone
      -
    * - LEF abstract
      - ``jpe_channel`` (the top's is not built yet)
@@ -37,171 +565,49 @@ fast corner at -55 C and the cells' at -40 C, and we pair the two.
      -
    * - SPEF
      - ``jpe_top``, ``jpe_channel``
-     - corner (slow with maximum RC, fast with minimum RC)
+     - corner (typical as extracted, slow with the capacitance 12% up, fast
+       with it 12% down)
    * - SDC
-     - ``jpe_top``, ``jpe_channel``
-     - mode (``func``, ``mbist``, ``shift``)
+     - ``jpe_top`` by mode (``func``, ``mbist``, ``shift``), ``jpe_channel``
+       as written by the abstract stage
+     -
 
-Each Liberty corner is written in a session of its own. The channel's views
-are handed over so that the chip team can repeat the flat timing of both
-levels. The top's own LEF abstract and Liberty views are not built yet, so
-chip-level timing must for now read both netlists with their SPEF, as the
-project's flat timing script does.
+Until the top's own views exist, chip-level timing must read both netlists
+with their SPEF, as the project's flat timing script does
+(``scripts/flat_timing.tcl``).
 
-Pins
-----
-
-.. list-table::
-   :header-rows: 1
-
-   * - edge
-     - pins
-     - count
-     - order
-   * - west
-     - ``clk_core``, ``rst_core_n``, ``pat_in[79:0]``
-     - 82
-     - ``pat_in`` bits of channel c face that channel, bit 0 southmost.
-       ``clk_core`` and ``rst_core_n`` sit at the middle of the edge.
-   * - east
-     - ``edge_out[175:0]``
-     - 176
-     - bit order, bit 0 southmost, which is the vernier order
-   * - north
-     - ``ring_clk``, ``ring_rst_n``, ``ring_in[9:0]``, ``ring_out[9:0]``
-     - 22
-     - set by the layout flow
-   * - south
-     - ``test_mode``, ``scan_en``, ``mbist_en``, ``scan_in[22:0]``,
-       ``scan_out[22:0]``, ``mbist_done``, ``mbist_fail``
-     - 51
-     - set by the layout flow
-
-The LEF abstract of ``jpe_top`` is the reference for every pin position.
-Each channel's 44 edge outputs face it at a pitch of about 9.5 um, so the
-wires to the verniers need no crossing. The function of each pin and the bit
-assignment of ``pat_in`` and ``edge_out`` are given in the Thyone-JPE
-interface note, section Top ports.
-
-The port budgets below are the ones that the block's constraints assume and
-that its timing is closed against.
-
-.. list-table::
-   :header-rows: 1
-
-   * - pins
-     - clock
-     - budget outside the block
-   * - ``pat_in``
-     - ``clk_core``
-     - input delay 3.5 ns
-   * - ``edge_out``
-     - ``clk_core``
-     - output delay 3.9 ns
-   * - ``ring_in``, ``ring_out``
-     - ``ring_clk``
-     - input and output delay 20 ns
-   * - ``mbist_done``, ``mbist_fail``
-     - ``clk_core``
-     - output delay of half the period
-   * - ``scan_in``, ``scan_out``
-     - the chain's clock
-     - half the period
-   * - ``rst_core_n``, ``ring_rst_n``, ``mbist_en``
-     - none
-     - asynchronous, synchronized inside
-
-Every input is assumed to be driven by a ``sg13g2_buf_4`` and every output to
-see 20 fF.
-
-Registers
----------
-
-The ring frame, the status byte and the register map of the top and of each
-channel are defined in the Thyone-JPE interface note, sections Ring protocol
-and Registers. The top is node 0 and channel c is node c+1.
-
-Clocks and resets
+Known limitations
 -----------------
 
-.. list-table::
-   :header-rows: 1
-
-   * - pin
-     - function
-   * - ``clk_core``
-     - core clock, 115 MHz, and 25 MHz during scan shift
-   * - ``ring_clk``
-     - ring clock, 25 MHz, asynchronous to ``clk_core``
-   * - ``rst_core_n``
-     - core domain reset, active low
-   * - ``ring_rst_n``
-     - ring domain reset, active low
-
-Both clocks must run while their resets are asserted. Each reset pin is
-synchronized inside on both of its edges, so a domain enters and leaves reset
-two clock edges after the pin changes. Each domain may be reset alone. A core
-reset keeps the SRAM contents, and a ring reset leaves playback running. The
-full behaviour is in the Thyone-JPE interface note, section Clocks and
-resets.
-
-In normal operation ``test_mode``, ``scan_en`` and ``mbist_en`` must be low.
-``test_mode`` and ``scan_en`` are static in each mode. ``test_mode`` bypasses
-the reset synchronizers, and ``scan_en`` also enables the clock gates for
-shift.
-
-Memory BIST
------------
-
-At the pins the memory BIST runs as follows:
-
-#. Keep both clocks running, with the core domain out of reset.
-#. Raise ``mbist_en`` and hold it high. It may change at any time, because it
-   is synchronized inside. Every channel stops and the loader refuses new
-   requests.
-#. Wait for ``mbist_done`` to rise. It rises less than 8,750 core cycles after
-   ``mbist_en``, which is 76 us at 115 MHz.
-#. Read ``mbist_fail``. High means that at least one macro failed.
-#. For the failing macros, read ``MBIST_FAIL`` over the ring. Bit 4c+m is
-   macro m of channel c, where m is 0 for bank 0, 1 for bank 1, 2 for table A
-   and 3 for table B.
-#. Lower ``mbist_en``. The channels stay stopped until they are armed again.
-
-The result stays on the pins and in the registers until the next run starts
-or the core domain is reset. A fall of ``mbist_en`` before ``mbist_done``
-aborts the run with ``mbist_done`` low.
-
-Power
------
-
-The block has one supply, VDD, and one ground, VSS. The SRAM array supply
-``VDDARRAY!`` is joined to VDD inside. The supply pins are the TopMetal2
-horizontal straps of the top grid, and the block uses every routing layer up
-to TopMetal2, so chip wiring must go around it.
-
-The static IR-drop limit of 3% per rail is spent inside the block, 2.0% in
-the channel grid and 1.0% in the top grid. It counts from the block's
-TopMetal2 pins, so the drop of the chip grid up to those pins comes on top of
-it and must be budgeted by the chip. The power figure for the chip's grid
-comes from the block's workload run.
-
-Status
-------
-
-The block is not signed off. The sign-off command passes at both levels
-(SIGNOFF PASS for ``jpe_channel`` and for ``jpe_top``, each in a run of its
-own), but the project's flat timing of both levels misses hold and the
-placed cell count misses its estimate, and no single clean ``make signoff``
-run has been made yet. The README's table of targets names the runs that
-gave each figure. In particular:
-
-* flat timing across both levels with extracted parasitics misses hold by
-  about 0.3 ns on the paths from the partitions' outputs into the top and from
-  ``pat_in`` into the pattern registers, while the top's own run against the
-  channel's timing view meets hold,
-* the top's LEF abstract and Liberty views are not built,
-* the top's DRC passes, but one report of the kit's extra rules in that run
-  (``extra5``) also lists eight minimum-area markers (``M2.d``, ``M3.d``,
-  ``M4.d``) on small metal pieces 0.9 to 3.4 um inside the partitions' west
+* The block is not signed off. The sign-off command passes at both levels
+  (SIGNOFF PASS in ``jpe_channel_rec`` and ``jpe_top_final``, each a run of
+  its own), but no single clean ``make signoff`` run has been made.
+* Flat timing across both levels with extracted parasitics misses hold by
+  0.302 ns at the slow corner and 0.207 ns at the fast corner, in every mode
+  (``make check-flat-timing``). The paths run from the partitions' output
+  registers into the top's sequencer and from ``pat_in`` into the pattern
+  input registers. The top's own run against the channel's timing view meets
+  hold (+0.010 ns).
+* The top's own LEF abstract and Liberty views are not built, so the chip
+  must use the whole outline as a blockage and time the block flat.
+* The top's SDC files source ``/opt/signoff/sdc.tcl`` for
+  ``at_mean_arrival``, which belongs to the sign-off installation, and the
+  mode files source ``clocks.sdc`` one folder up, while ``make handoff``
+  copies it beside them. Read as collected, they fail. Until that is fixed
+  they must be read from ``constraints/`` on a machine with the sign-off
+  installation. The channel's SDC, written by ``write_sdc``, names its
+  reference registers and has neither dependence. (Read from the Makefile
+  and the files, ``make handoff`` was not run for this note.)
+* Antenna rules on the partitions' inputs were not checked at the top,
+  because the channel's LEF has no gate area, and metal density was checked
+  at neither level.
+* The top's DRC passes, but one report of the kit's extra rules in that run
+  (``extra5``) lists eight minimum-area markers (``M2.d``, ``M3.d``,
+  ``M4.d``) on small metal pieces 0.86 to 3.36 um inside the partitions' west
   edges, which the check does not count. We have not found why they are
   listed.
+* 94,693 cells as placed against the estimate of about 83,000
+  (``make check-targets``).
+* One write-data register drives the data pins of both tables (and one of
+  both banks), 370 um apart, and the channel's ECO buffers 43 SRAM pins for
+  it. The RTL is frozen without a register per macro.

@@ -5,13 +5,13 @@ This note defines what is seen at the ports and registers of ``jpe_top`` and
 of the channel partition ``jpe_channel``. It is written so that a testbench
 can be built from it alone. The processing itself (formats, interpolation,
 guard) is defined in the Thyone-JPE plan, sections Number formats and Edge
-processing.
+processing. Pin positions, port budgets, clock rates and power are in the
+Thyone-JPE integration notes.
 
 Top ports
 ---------
 
-Every port is a scalar or a packed vector. Times are against ``clk_core``
-unless the table says otherwise.
+Every port is a scalar or a packed vector.
 
 .. list-table::
    :header-rows: 1
@@ -20,13 +20,13 @@ unless the table says otherwise.
      - dir
      - width
      - edge
-     - timing
+     - clock
      - function
    * - ``clk_core``
      - in
      - 1
      - west
-     - 8.695 ns (115 MHz), 40 ns in scan shift
+     -
      - core clock
    * - ``rst_core_n``
      - in
@@ -38,20 +38,20 @@ unless the table says otherwise.
      - in
      - 80
      - west
-     - input delay 3.5 ns
+     - ``clk_core``
      - pattern vector, channel c on bits ``20c+19:20c``
    * - ``edge_out``
      - out
      - 176
      - east
-     - output delay 3.9 ns
+     - ``clk_core``
      - output edges, channel c on bits ``44c+43:44c`` (vernier order)
    * - ``ring_clk``
      - in
      - 1
      - north
-     - 40 ns (25 MHz), asynchronous to ``clk_core``
-     - ring clock
+     -
+     - ring clock, asynchronous to ``clk_core``
    * - ``ring_rst_n``
      - in
      - 1
@@ -62,13 +62,13 @@ unless the table says otherwise.
      - in
      - 10
      - north
-     - ``ring_clk``, input delay 20 ns
+     - ``ring_clk``
      - ring words into the top stop
    * - ``ring_out``
      - out
      - 10
      - north
-     - ``ring_clk``, output delay 20 ns
+     - ``ring_clk``
      - ring words from the last channel stop
    * - ``test_mode``
      - in
@@ -80,7 +80,7 @@ unless the table says otherwise.
      - in
      - 1
      - south
-     - static in each mode
+     - static in functional and MBIST use, both clocks in scan
      - scan shift enable, also the clock gates' test enable
    * - ``mbist_en``
      - in
@@ -92,25 +92,25 @@ unless the table says otherwise.
      - in
      - 23
      - south
-     - shift mode only
+     - the chain's clock, shift mode only
      - chain inputs (see Scan chains)
    * - ``scan_out``
      - out
      - 23
      - south
-     - shift mode only
+     - the chain's clock, shift mode only
      - chain outputs
    * - ``mbist_done``
      - out
      - 1
      - south
-     - status, registered on ``clk_core``
+     - ``clk_core``, registered
      - memory BIST finished
    * - ``mbist_fail``
      - out
      - 1
      - south
-     - status, registered on ``clk_core``
+     - ``clk_core``, registered
      - at least one macro failed
 
 Scan chains
@@ -128,8 +128,8 @@ Channel ports
 
 ``jpe_channel`` is placed four times as ``u_ch0`` to ``u_ch3``. Every port
 other than the clocks, the resets, ``test_mode`` and ``scan_en`` is
-registered next to its pin. The port budget gives 55% of the period to the
-logic outside the channel and 45% to the logic inside.
+registered next to its pin. The budget of each port group is given in the
+Thyone-JPE integration notes, section Partition abstract.
 
 .. list-table::
    :header-rows: 1
@@ -156,7 +156,7 @@ logic outside the channel and 45% to the logic inside.
      - in
      - 1, 1
      - west
-     - static
+     - as at the top
      - as at the top
    * - ``scan_in``, ``scan_out``
      - in, out
@@ -314,15 +314,15 @@ A reset of the core domain alone:
   is in reset,
 * keeps the contents of all 16 SRAMs, because the SRAM input registers are
   cleared on a clock edge like every other core register,
-* leaves the ring running: every stop still forwards frames, and answers an
+* leaves the ring running. Every stop still forwards frames and answers an
   access to a core register with ``NOT_READY``.
 
 A reset of the ring domain alone:
 
-* clears the ring stops and drives ``ring_out`` idle (zero); a frame in
+* clears the ring stops and drives ``ring_out`` idle (zero), so a frame in
   flight is lost,
-* leaves the core domain running with all its settings; playback goes on,
-* never tears a register write: a write whose handshake has begun is
+* leaves the core domain running with all its settings, and playback goes on,
+* never tears a register write. A write whose handshake has begun is
   performed whole or not at all.
 
 Each domain learns of the other's reset through a synchronizer, and the
@@ -357,11 +357,11 @@ register, so a word appears on ``ring_out`` 11 ring cycles after it entered
      - status
      - status byte
 
-A frame is 13 words in consecutive ring cycles: the header, the register
-address as a payload byte, six wait words (payload 0), four data bytes with
-the most significant byte first, and a status word. The host sends the data
-bytes of a read and the status word as zero. Frames may follow each other
-directly or with idle words between them.
+A frame is 13 words in consecutive ring cycles. It holds the header, the
+register address as a payload byte, six wait words (payload 0), four data
+bytes with the most significant byte first, and a status word. The host sends
+the data bytes of a read and the status word as zero. Frames may follow each
+other directly or with idle words between them.
 
 The host writes the number of the target node into the header. Every stop
 subtracts 1 from the header's node field (modulo 8) as it passes the header
@@ -381,17 +381,18 @@ status 0.
      - meaning
    * - 0
      - ``ACK``
-     - the frame reached its node
+     - the frame reached its node (set in every status that a node writes)
    * - 1
      - ``NOT_READY``
-     - a core register while the core domain is in reset; no access was made
+     - a core register while the core domain is in reset, and no access was
+       made
    * - 2
      - ``LATE``
      - read data was not ready in time, or the last write was still in its
-       handshake; no access was made and the data bytes are unchanged
+       handshake. No access was made and the data bytes are unchanged.
    * - 3
      - ``NO_REG``
-     - no register at that address; a read returns 0, a write is ignored
+     - no register at that address. A read returns 0 and a write is ignored.
 
 A write is performed in the core domain after its status word has passed
 the node, and a status of ``ACK`` alone means that it will be. Accesses to
@@ -413,8 +414,11 @@ Registers
 ---------
 
 Every register is 32 bits wide. Unlisted bits read 0 and are ignored on a
-write. RO registers ignore writes, WO registers read 0, and W1C bits clear
-where a 1 is written.
+write. RO registers ignore writes (the status is ``ACK``), WO registers read
+0, and W1C bits clear where a 1 is written. The reset value is that of the
+field after a reset of its domain. Registers of the ring domain are ``ID``
+and ``RING_STATUS`` at every node, and every other register is in the core
+domain.
 
 Every node
 ~~~~~~~~~~
@@ -423,23 +427,40 @@ Every node
    :header-rows: 1
 
    * - address
-     - name
+     - register
+     - bits
+     - field
      - access
-     - domain
-     - fields
      - reset
+     - domain
    * - 0x00
      - ``ID``
+     - 31:16
+     - identifier
      - RO
+     - 0x4A50
      - ring
-     - 31:16 0x4A50, 15:8 version 0x01, 2:0 kind (0 top, 1 channel)
-     - constant
+   * -
+     -
+     - 15:8
+     - version
+     - RO
+     - 0x01
+     - ring
+   * -
+     -
+     - 2:0
+     - kind (0 top, 1 channel)
+     - RO
+     - 0 or 1
+     - ring
    * - 0x01
      - ``RING_STATUS``
-     - RO
-     - ring
-     - 0 the core domain is out of reset (as seen by the ring)
      - 0
+     - the core domain is out of reset (as seen by the ring)
+     - RO
+     - 0
+     - ring
 
 Top, node 0
 ~~~~~~~~~~~
@@ -448,81 +469,156 @@ Top, node 0
    :header-rows: 1
 
    * - address
-     - name
+     - register
+     - bits
+     - field
      - access
-     - fields
      - reset
    * - 0x10
      - ``SEQ_ARM``
+     - 3:0
+     - arm channel c where bit c is 1
      - WO
-     - 3:0 arm channel c where 1
      -
    * - 0x11
      - ``SEQ_STOP``
+     - 3:0
+     - stop channel c where bit c is 1
      - WO
-     - 3:0 stop channel c where 1
      -
    * - 0x12
      - ``SEQ_START``
+     - 31:0
+     - start count
      - RW
-     - 31:0 start count
      - 0
    * - 0x13
      - ``SEQ_COUNT``
+     - 31:0
+     - free-running cycle count
      - RO
-     - 31:0 free-running cycle count
      - 0
    * - 0x14
      - ``SEQ_STATUS``
+     - 3:0
+     - armed, one bit per channel
      - RO
-     - 3:0 armed, 7:4 ready (stays set while playing), 11:8 playing, 12 MBIST mode
+     - 0
+   * -
+     -
+     - 7:4
+     - ready (stays set while playing)
+     - RO
+     - 0
+   * -
+     -
+     - 11:8
+     - playing
+     - RO
+     - 0
+   * -
+     -
+     - 12
+     - MBIST mode
+     - RO
      - 0
    * - 0x15
      - ``SEQ_FLAGS``
+     - 3:0
+     - start missed, one bit per channel
      - W1C
-     - 3:0 start missed, 7:4 arm refused
+     - 0
+   * -
+     -
+     - 7:4
+     - arm refused, one bit per channel
+     - W1C
      - 0
    * - 0x20 to 0x23
      - ``DESKEW0`` to ``DESKEW3``
+     - 15:0
+     - signed deskew of channel c, LSB = T/4096
      - RW
-     - 15:0 signed deskew of channel c, LSB = T/4096
      - 0
    * - 0x30
      - ``LD_ADDR``
+     - 9:0
+     - address
      - RW
-     - 9:0 address, 13:12 select, 17:16 channel, 20 all channels (read-back ignores it)
+     - 0
+   * -
+     -
+     - 13:12
+     - select
+     - RW
+     - 0
+   * -
+     -
+     - 17:16
+     - channel
+     - RW
+     - 0
+   * -
+     -
+     - 20
+     - all channels (a read-back ignores it)
+     - RW
      - 0
    * - 0x31
      - ``LD_WDATA``
+     - 31:0
+     - write data. A write to it starts a write access at ``LD_ADDR`` and
+       then adds 1 to the address field (modulo 1024).
      - RW
-     - 31:0 write data; a write to it starts a write access at ``LD_ADDR``
-       and then adds 1 to the address field (modulo 1024)
      - 0
    * - 0x32
      - ``LD_CMD``
-     - WO
+     - none
      - any write starts a read-back access at ``LD_ADDR`` of the channel in
        bits 17:16
+     - WO
      -
    * - 0x33
      - ``LD_RDATA``
+     - 31:0
+     - data of the last read-back
      - RO
-     - 31:0 data of the last read-back
      - 0
    * - 0x34
      - ``LD_STATUS``
-     - RO, W1C
-     - 0 busy (RO), 8 refused (W1C)
+     - 0
+     - busy
+     - RO
+     - 0
+   * -
+     -
+     - 8
+     - refused
+     - W1C
      - 0
    * - 0x40
      - ``MBIST_STATUS``
+     - 0
+     - running
      - RO
-     - 0 running, 1 done, 2 fail
+     - 0
+   * -
+     -
+     - 1
+     - done
+     - RO
+     - 0
+   * -
+     -
+     - 2
+     - fail
+     - RO
      - 0
    * - 0x41
      - ``MBIST_FAIL``
+     - 15:0
+     - fail flag of macro m of channel c at bit 4c+m
      - RO
-     - 15:0 fail flag of macro m of channel c at bit 4c+m
      - 0
 
 Macro m is 0 for bank 0, 1 for bank 1, 2 for table A and 3 for table B.
@@ -532,50 +628,88 @@ Channel c, node c+1
 
 The settings take effect when the channel is armed. They may be written at
 any time, and a write while the channel is armed or playing is kept for the
-next arming.
+next arming. A read returns the value written, not the one in use.
 
 .. list-table::
    :header-rows: 1
 
    * - address
-     - name
+     - register
+     - bits
+     - field
      - access
-     - fields
      - reset
    * - 0x10
      - ``RATE``
+     - 31:0
+     - phase step minus one
      - RW
-     - 31:0 phase step minus one
      - 0xFFFFFFFF
    * - 0x11
      - ``LOOP``
+     - 10:0
+     - first record
      - RW
-     - 10:0 first record, 26:16 last record
-     - 0x07FF0000
+     - 0
+   * -
+     -
+     - 26:16
+     - last record
+     - RW
+     - 0x7FF
    * - 0x12
      - ``BASE_A``
+     - 19:0
+     - base time of edge A, LSB = T/4096
      - RW
-     - 19:0 base time of edge A, LSB = T/4096
      - 0
    * - 0x13
      - ``BASE_B``
+     - 19:0
+     - base time of edge B, LSB = T/4096
      - RW
-     - 19:0 base time of edge B
      - 0
    * - 0x14
      - ``MIN_PULSE``
+     - 11:0
+     - minimum spacing of enabled edges, LSB = T/4096
      - RW
-     - 11:0 minimum spacing of enabled edges, LSB = T/4096
      - 0
    * - 0x18
      - ``CH_STATUS``
+     - 0
+     - armed
      - RO
-     - 0 armed, 1 ready, 2 playing
+     - 0
+   * -
+     -
+     - 1
+     - ready
+     - RO
+     - 0
+   * -
+     -
+     - 2
+     - playing
+     - RO
      - 0
    * - 0x19
      - ``CH_FLAGS``
+     - 0
+     - the guard delayed an edge
      - W1C
-     - 0 guard delayed an edge, 1 guard dropped an edge, 2 loop refused
+     - 0
+   * -
+     -
+     - 1
+     - the guard dropped an edge
+     - W1C
+     - 0
+   * -
+     -
+     - 2
+     - loop refused
+     - W1C
      - 0
 
 Playback
@@ -603,7 +737,7 @@ cycle in which ``SEQ_COUNT`` equals ``SEQ_START``. ``SEQ_COUNT`` is 0 in the
 first cycle after the core domain leaves reset and counts every cycle,
 wrapping at 2^32. The decision is taken 15 cycles before that cycle, from
 the channel's ready signal of the cycle before. A channel that is armed but
-not ready then does not start: it is disarmed and its ``SEQ_FLAGS``
+not ready then does not start. It is disarmed and its ``SEQ_FLAGS``
 start-missed bit is set. A channel whose ``SEQ_ARM`` write reaches the core
 domain 80 or more cycles ahead of the start always starts. A channel armed
 after the decision waits for the next time the count equals ``SEQ_START``,
@@ -624,17 +758,117 @@ Memory BIST
 -----------
 
 While ``mbist_en`` is high the engine is in MBIST mode. ``mbist_en`` passes a
-two-flop synchronizer. On its rise every channel is stopped and disarmed,
-the loader is blocked, and the controller tests all 16 macros: first the
-eight banks together, then the eight tables together, each with March C-
-(10N) on solid data and MATS+ (5N) on a checkerboard. When the run ends,
-``mbist_done`` rises and ``mbist_fail`` shows whether any macro failed. The
-run takes under 8,750 cycles from the rise of ``mbist_en`` to the rise of
-``mbist_done``. ``MBIST_FAIL`` gives the flag of each macro. Both pins and the
-registers hold the result until the next run starts or the core domain is
-reset. A fall of ``mbist_en`` during a run aborts it, with ``done`` low.
+two-flop synchronizer in the top, and the run starts when the synchronized
+level rises. In the first cycle of MBIST mode every channel is stopped on one
+vector and disarmed, the loader refuses every request, ``mbist_done``,
+``mbist_fail``, ``MBIST_FAIL`` and the channels' fail flags are cleared, and
+``MBIST_STATUS.running`` is set. From the next cycle ``edge_out`` is all
+zero. A load that is already in flight completes before any macro is enabled
+for test.
 
-When ``mbist_en`` falls, the channels stay stopped until armed again.
+The controller then waits at least 12 cycles and until no load is busy,
+raises ``bist_en`` to every channel with every ``bist_men`` low, and waits two
+cycles, so that ``A_BIST_EN`` changes only while both memory enables of every
+macro are low. It tests the macros in two groups of eight:
+
+#. the banks, bank 0 and bank 1 of every channel, rows 0 to 511,
+#. the tables, table A and table B of every channel, rows 0 to 63.
+
+Each group runs the nine march elements below, one operation a cycle, so a
+row takes 15 operations. Within an element the rows are visited in the order
+given. Every read is compared with the value that the element expects, and a
+mismatch sets the sticky fail flag of that macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - test
+     - rows
+     - operations
+     - background
+   * - 1
+     - March C-
+     - up
+     - w0
+     - solid
+   * - 2
+     - March C-
+     - up
+     - r0, w1
+     - solid
+   * - 3
+     - March C-
+     - up
+     - r1, w0
+     - solid
+   * - 4
+     - March C-
+     - down
+     - r0, w1
+     - solid
+   * - 5
+     - March C-
+     - down
+     - r1, w0
+     - solid
+   * - 6
+     - March C-
+     - up
+     - r0
+     - solid
+   * - 7
+     - MATS+
+     - up
+     - w0
+     - checkerboard
+   * - 8
+     - MATS+
+     - up
+     - r0, w1
+     - checkerboard
+   * - 9
+     - MATS+
+     - down
+     - r1, w0
+     - checkerboard
+
+On the solid background 0 is a word of zeros and 1 a word of ones. On the
+checkerboard, bit i of the word in row a is the parity of a + i for 0 and its
+inverse for 1, so a 0 is 0xAAAAAAAA in even rows and 0x55555555 in odd rows
+(the tables repeat the pattern over 64 bits). Every bit is written in full,
+with no byte mask.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - banks, 15 x 512
+     - 7,680
+   * - tables, 15 x 64
+     - 960
+   * - from the rise of ``mbist_en`` to the rise of ``mbist_done``
+     - under 8,750
+
+After the last operation the controller drops every ``bist_men``, then
+``bist_en``, waits until the last read has reached its fail flag and raises
+``mbist_done``. At the same edge ``mbist_fail`` shows whether any flag is
+set and ``MBIST_FAIL`` takes the 16 flags. ``MBIST_STATUS`` then reads done,
+with fail where ``mbist_fail`` is high. The engine stays in MBIST mode, and
+both pins and both registers hold the result, until ``mbist_en`` falls. They
+keep it after that until the next run starts or the core domain is reset.
+When ``mbist_en`` falls, the channels stay stopped until they are armed again.
+
+A fall of ``mbist_en`` before ``mbist_done`` rises aborts the run. The
+controller drops every ``bist_men``, then ``bist_en``, and leaves MBIST mode
+within eight cycles of the synchronized fall. ``mbist_done`` and ``mbist_fail``
+stay low and ``MBIST_STATUS`` and ``MBIST_FAIL`` read 0.
+
+The SRAM contents after a run, whole or aborted, are not defined. Records and
+coefficients must be loaded again before the next arming. (As built, a whole
+run leaves the checkerboard 0 of element 9 in every row, but no test checks
+it.)
 
 Where requests meet
 -------------------
@@ -660,21 +894,29 @@ Where requests meet
      - refused, ``LD_STATUS.refused`` set
    * - ``LD_WDATA`` or ``LD_CMD`` while ``LD_STATUS.busy``
      - refused, ``LD_STATUS.refused`` set
+   * - a refused ``LD_WDATA`` write
+     - no access and ``LD_ADDR`` is not advanced, but ``LD_WDATA`` reads
+       back the new value
+   * - a flag set by the logic in the cycle in which a W1C write clears it
+     - the flag stays set (``SEQ_FLAGS``, ``CH_FLAGS``)
    * - ``mbist_en`` rises during playback
      - every channel stops on one vector and is disarmed
    * - ``mbist_en`` rises during a load
      - the load completes before any macro is enabled for test
    * - ``mbist_en`` falls
-     - channels stay stopped; the next arming plays normally
+     - channels stay stopped, and the next arming plays normally
+   * - core reset while ``mbist_en`` is high
+     - the run is cleared, and a new run starts from the beginning once the
+       domain has left reset
    * - settings written while armed or playing
      - kept, applied at the next arming
    * - ``DESKEW`` written while playing
-     - applied from one vector on, never torn; which vector is free
+     - applied from one vector on, never torn. Which vector is free.
    * - ``SEQ_START`` written while a channel is armed
      - the comparison uses either the old or the new value (free)
    * - loop shorter than 8 records, or last before first
-     - arming sets ``CH_FLAGS.loop_refused``; the channel never gets ready,
-       so it misses its start
+     - arming sets ``CH_FLAGS.loop_refused``. The channel never gets ready,
+       so it misses its start.
    * - access to a core register while the core domain is in reset
      - ``NOT_READY``, no access
    * - first frame after the ring domain leaves reset

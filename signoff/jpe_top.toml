@@ -68,9 +68,9 @@ from = ["rst_core_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so the raw resets reach every flop while scan runs"
 
-# mbist_en is held by case analysis in every mode, so no mode has a crossing
-# from it. Its two-flop synchronizer (u_mbist_sync) is exercised by the bench
-# run mbist_play, which raises the pin during playback.
+# mbist_en is held by case analysis in func and mbist. In shift it is an input
+# on clk_core whose only load is its two-flop synchronizer (u_mbist_sync), which
+# the bench run mbist_play exercises by raising the pin during playback.
 
 [[crossing]]
 scheme = "synchroniser"

@@ -11,6 +11,11 @@ set ::clock_tree_built 1
 read_sdc $::env(JPE_ROOT)/constraints/jpe_channel/flow.sdc
 read_spef $::env(JPE_BUILD)/jpe_channel_$corner.spef
 
+# TIMING VIEW
+# The model is written before any timing query. After one in the same
+# session, the clock-to-output arcs came out up to 90 ps late.
+write_timing_model -library_name jpe_channel_$corner $::env(JPE_BUILD)/jpe_channel_$corner.lib
+
 # CLOCK INSERTION
 # The top balances its own registers against the mean register arrival,
 # which is also the reference of the port budgets. The view's clock tree arcs
@@ -20,9 +25,6 @@ foreach clock {clk_core ring_clk} {
   puts $file [format "%s %.4f" $clock [mean_clock_arrival $clock]]
 }
 close $file
-
-# TIMING VIEW
-write_timing_model -library_name jpe_channel_$corner $::env(JPE_BUILD)/jpe_channel_$corner.lib
 
 # LAYOUT VIEW AND CONSTRAINTS
 if {$corner eq "slow"} {

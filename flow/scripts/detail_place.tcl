@@ -30,6 +30,33 @@ detailed_placement -max_displacement $displacement
 improve_placement
 optimize_mirroring
 
+# OUTPUT BUFFERS AT THE PINS
+# improve_placement pulls an output port's buffer toward the logic that drives
+# it, up to 700 um from the pin. The timing views leave out the wire between
+# that buffer and the pin, which made their clock-to-output arcs up to 0.45 ns
+# early, so each buffer goes back beside its pin and the long wire is driven
+# from inside.
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {![string match output* [$inst getName]]} continue
+  set pin [$bterm getBBox]
+  set master [$inst getMaster]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$master getWidth] / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2 - [$master getHeight] / 2}]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $y))}]
+  $inst setLocation $x $y
+  incr moved
+}
+puts "Output buffers moved to their pins: $moved"
+
 # TIE SHARING
 # Ties are shared only now, because improve_placement pulls a shared tie and
 # its loads far apart.

@@ -1,0 +1,50 @@
+# Copies of the top's views with two faults: every clock-to-output value of
+# edge_out[100] in the slow Liberty is 30% larger, and the LEF pin of
+# pat_in[40] sits 10 nm higher, which is two steps of the manufacturing grid.
+proc read_lines {name} {
+  set file [open $name]
+  set lines [split [read $file] \n]
+  close $file
+  return $lines
+}
+
+proc write_lines {name lines} {
+  set file [open $name w]
+  puts -nonewline $file [join $lines \n]
+  close $file
+}
+
+# SLOWER ARC
+set pin ""
+set table ""
+set scaled 0
+set lines {}
+foreach line [read_lines $::env(JPE_VIEW_LIB)] {
+  regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+  regexp {^\s*(\w+)\(\w*\)\s*\{} $line -> table
+  if {$pin eq "edge_out\[100\]" && $table in {cell_rise cell_fall}
+      && [regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head values tail]} {
+    set values [lmap value [split $values ,] {format %.5f [expr {1.3 * [string trim $value]}]}]
+    set line "$head[join $values ,]$tail"
+    incr scaled
+  }
+  lappend lines $line
+}
+if {$scaled != 2} { error "edge_out\[100\]: $scaled tables scaled, expected cell_rise and cell_fall" }
+write_lines $::env(JPE_CASE_LIB) $lines
+
+# MOVED PIN
+set pin ""
+set moved 0
+set lines {}
+foreach line [read_lines $::env(JPE_VIEW_LEF)] {
+  regexp {^\s*PIN (\S+)} $line -> pin
+  if {$pin eq "pat_in\[40\]" && [regexp {^(\s*RECT\s+)(\S+) (\S+) (\S+) (\S+)(\s*;)$} $line -> head x0 y0 x1 y1 tail]} {
+    set line [format "%s%s %.3f %s %.3f%s" $head $x0 [expr {$y0 + 0.01}] $x1 [expr {$y1 + 0.01}] $tail]
+    incr moved
+  }
+  lappend lines $line
+}
+if {$moved != 1} { error "pat_in\[40\]: $moved shapes moved, expected one" }
+write_lines $::env(JPE_CASE_LEF) $lines
+puts "edge_out\[100\] clock-to-output scaled by 1.3, pat_in\[40\] moved up by 0.01 um"
