@@ -7,13 +7,16 @@ set edge_delay 3.9
 source [file join [file dirname [info script]] .. clocks.sdc]
 source [file join [file dirname [info script]] interface.sdc]
 
-# STATIC TEST CONTROLS
-# test_mode and scan_en are static in every mode, where case analysis holds
-# them. Here they arrive with the mean register clock, so that their trees are
-# built and repaired without the whole tree latency as false hold, and get four
-# core periods, because no mode times them.
+# TEST CONTROLS
+# test_mode is static in every mode, and scan_en changes only at the shift
+# rate, where the shift mode times it. Here both arrive with the mean register
+# clock, so that their trees are built and repaired without the whole tree
+# latency as false hold, and get four core periods.
 set_input_delay 0.0 {*}[at_mean_arrival clk_core] [get_ports {test_mode scan_en}]
 # Static pins, given four periods for setup.
 set_multicycle_path 4 -setup -from [get_ports {test_mode scan_en}]
 # Hold stays at the launching edge.
 set_multicycle_path 3 -hold -from [get_ports {test_mode scan_en}]
+# The same four periods into the ring domain, where the crossing bound of one
+# core period would otherwise apply to these pins.
+set_max_delay [expr {4 * $core_period}] -ignore_clock_latency -from [get_ports {test_mode scan_en}] -to [get_clocks ring_clk]
