@@ -29,8 +29,22 @@ proc physical_only {master} {
   return [regexp {^sg13g2_(fill|decap|tap)} [$master getName]]
 }
 
+# Kind of a cell for the size breakdown, by master and by the names that the
+# flow's steps give the cells they add
+proc kind {inst} {
+  set master [[$inst getMaster] getName]
+  set name [$inst getName]
+  if {[string match sg13g2_tie* $master]} { return ties }
+  if {[string match sg13g2_antenna* $master]} { return antenna }
+  if {[regexp {^(clkbuf|clkload|clock_|early_clock|trunk_|strip_delay|partition_clock|partition_delay)} $name]} { return tree }
+  if {[regexp {^hold} $name]} { return hold }
+  if {[regexp {^(rebuffer|split|fanout|input|output|wire|max_length|load_slew|max_cap|buffer)[0-9_]} $name]} { return repair }
+  return synthesis
+}
+
 # Cell and macro area of a block, and its cell count with and without fill
 proc contents {block} {
+  set ::kinds [dict create]
   set cell_area 0.0
   set macro_area 0.0
   set cells 0
@@ -47,9 +61,16 @@ proc contents {block} {
     incr all_cells
     if {[physical_only $master]} continue
     incr cells
+    dict incr ::kinds [kind $inst]
     set cell_area [expr {$cell_area + $size}]
   }
   return [list $cell_area $macro_area $cells $all_cells $macros]
+}
+
+proc breakdown {} {
+  return [join [lmap kind {synthesis ties tree hold repair antenna} {
+    format "%s %d" $kind [expr {[dict exists $::kinds $kind] ? [dict get $::kinds $kind] : 0}]
+  }] ", "]
 }
 
 proc outline {block} {
@@ -159,6 +180,8 @@ if {$level eq "jpe_channel"} {
   result [expr {$start >= 55.5 && $start < 56.5}] \
     [format "channel utilization at floorplan %.1f%%, target 56%%" $start]
   lassign [contents $block] cell_area macro_area cells all_cells macros
+  set channel_kinds $::kinds
+  puts "channel cells by kind: [breakdown]"
   set placed [expr {100.0 * ($cell_area + $macro_area) / [area $block [$block getCoreArea]]}]
   result [expr {$placed >= 55.5}] \
     [format "channel utilization as placed %.1f%% (no fill), not below 56%%" $placed]
@@ -235,7 +258,7 @@ if {$level eq "jpe_channel"} {
 
   # FIGURES FOR THE TOP
   set file [open $figures w]
-  puts $file [list cells $cells all_cells $all_cells srams $sram_count internal_latency $internal]
+  puts $file [list cells $cells all_cells $all_cells srams $sram_count internal_latency $internal kinds $channel_kinds]
   close $file
 
 } else {
@@ -287,11 +310,21 @@ if {$level eq "jpe_channel"} {
   result [expr {$srams == 16}] "SRAMs placed: $srams of 16 ($placed_partitions partitions of [dict get $channel srams])"
 
   # CELL COUNT
-  # Judged without fill, decap and tap cells, which serve no function.
+  # Judged without fill, decap and tap cells, which serve no function. The
+  # count must stay within 10% of the estimate and within 2% of the planned
+  # size, which the plan derives per level (Size section), so that growth
+  # from a later change shows here.
+  set top_kinds $::kinds
+  puts "top cells by kind: [breakdown]"
+  set ::kinds [dict get $channel kinds]
+  puts "channel cells by kind: [breakdown]"
   set total [expr {4 * [dict get $channel cells] + $cells}]
   set total_all [expr {4 * [dict get $channel all_cells] + $all_cells}]
   result [expr {abs($total - 83000) <= 8300}] \
     "cells as placed $total without fill and tap cells ($total_all with them), about 83000 (within 10%)"
+  set planned 89900
+  result [expr {abs($total - $planned) <= 0.02 * $planned}] \
+    "cells as placed $total against the planned $planned (within 2%): channel [dict get $channel cells], top $cells"
 
   # SCAN CHAINS
   set lengths [chain_lengths $::env(JPE_CHAINS)]

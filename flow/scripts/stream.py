@@ -13,6 +13,11 @@ options.lefdef_config.map_file = layer_map
 options.lefdef_config.lef_files = lef_files.split()
 options.lefdef_config.read_lef_with_def = False
 
+# The platform's .lyt tags wires and patches with their net name but leaves the
+# vias bare. Net names are left out, so that a router's min-area patch and the
+# via pads that complete it stay one shape to a tool that merges by property.
+options.lefdef_config.net_property_name = None
+
 layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(design)
