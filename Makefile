@@ -388,14 +388,23 @@ LAYOUT_TARGETS = jpe_channel-place jpe_channel-cts jpe_channel-route jpe_channel
 
 # Both sign-off runs and the checks below always run, and any failure fails
 # the target at the end.
-# The runs apply the release bars and record their figures in runs/.
+# The runs record their figures in runs/signoff.csv, which a release run
+# then compares with, so the release is a run of its own on the same build.
 signoff:
 	rm -rf $(BUILD)/jpe_channel $(BUILD)/jpe_top $(BUILD)/checks $(BUILD)/handoff
 	$(MAKE) $(LAYOUT_TARGETS) check-floorplan
 	status=0; \
-	signoff run signoff/jpe_channel.toml --release --record || status=1; \
-	signoff run signoff/jpe_top.toml --release --record || status=1; \
+	signoff run signoff/jpe_channel.toml --record || status=1; \
+	signoff run signoff/jpe_top.toml --record || status=1; \
 	$(MAKE) -k checks handoff || status=1; \
+	exit $$status
+
+# The partition first, because the top's run reads its verdict.
+.PHONY: release
+release:
+	status=0; \
+	signoff run signoff/jpe_channel.toml --release --out $(BUILD)/release/jpe_channel || status=1; \
+	signoff run signoff/jpe_top.toml --release --out $(BUILD)/release/jpe_top || status=1; \
 	exit $$status
 
 # OWN CHECKS

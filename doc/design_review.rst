@@ -6,7 +6,8 @@ design work. Each finding below comes with a concrete case that fails in the
 plan as it stood. The fix is the one that the specification now carries, and
 the last column names the testbench run or the layout run that covers it.
 Rows R1 to R11 come from the first review and rows R12 to R17 from a second
-one.
+one. Rows R18 to R26 were found later, by the layout runs and the project's
+own checks, and name the run record or check that shows the fix.
 
 .. list-table::
    :header-rows: 1
@@ -159,6 +160,74 @@ one.
      - Only a ready channel starts. A channel that is not ready 16 cycles
        before the start is disarmed with its start-missed flag set.
      - ``start``
+   * - R18
+     - Flat timing read the top's SPEF after the partitions', which replaced
+       every net that crosses a partition pin with the top's part. The
+       partitions' port wires were lost and hold missed by 0.302 ns in a
+       layout that met it.
+     - high
+     - The top's SPEF first, then each partition's, so that port nets join
+       through the pin. Drivers without parasitics must be unconnected.
+     - ``make check-flat-timing``, runs record "Flat timing across the
+       partition boundary"
+   * - R19
+     - In flat timing ``at_mean_arrival`` took the partitions' registers
+       into the top's mean and moved the reference of ``pat_in`` 0.70 ns
+       early at the slow corner.
+     - medium
+     - The top's ports keep the register that the top's own sign-off takes,
+       found in a session with the partition views.
+     - ``make check-flat-timing``
+   * - R20
+     - The top balanced its registers against the partition's latest
+       register (``max_clock_tree_path``) where the port budgets count from
+       the mean register arrival, 0.41 ns earlier at the slow corner.
+     - medium
+     - The view session writes the mean register arrival per corner, and the
+       top balances against it.
+     - runs record "Flat timing across the partition boundary"
+   * - R21
+     - The partition's clock pin fed 1.2 mm of wire to its branch heads, so
+       the edge there took 0.51 ns to rise at the slow corner when the top's
+       branch drove it, against 0.16 ns in the view.
+     - medium
+     - A buffer at the clock pin drives that wire.
+     - ``make check-flat-timing``
+   * - R22
+     - Detailed placement pulled output port buffers up to 700 um from their
+       pins. The timing views leave that wire out, so their clock-to-output
+       arcs were up to 0.45 ns early.
+     - medium
+     - Each output buffer goes back beside its pin after
+       ``improve_placement``.
+     - ``make check-views``
+   * - R23
+     - Every mode held ``scan_en`` by case analysis, so its tree and the
+       change from shift to capture were timed in no mode.
+     - medium
+     - ``scan_en`` is a timed input on both clocks in the shift mode, with a
+       port budget at each level.
+     - sign-off ``slack`` and ``constrained`` in the shift mode
+   * - R24
+     - One tie cell per load gave about 1,470 tie cells a channel and the
+       placed count 94,693 against the estimate of 83,000.
+     - low
+     - Ties are shared by up to six loads within 40 um.
+     - ``make check-targets``
+   * - R25
+     - The streamed GDS tagged wires and min-area patches with their net but
+       left the via pads bare, and the top's extra-rule report showed eight
+       minimum-area markers beside the partitions' west pins.
+     - low
+     - The GDS is streamed without net properties.
+     - sign-off ``drc``, extra-rule reports
+   * - R26
+     - The hand-off constraints sourced the sign-off's helper for their port
+       references, which chip integration does not have.
+     - low
+     - Each mode's constraints are written from the routed level with every
+       reference register resolved.
+     - ``make handoff``
 
 The first review also recomputed these budgets and found them sound: the
 partition outline with its macro row of 2,467 um and 56% utilization, the top
