@@ -253,7 +253,7 @@ abstract: jpe_top-abstract
 # The top's views against its own layout: the LEF against the database and
 # the GDS pins in one session, the Liberty in one session per corner. Every
 # session runs, and any failure fails the target at the end.
-VIEW_CHECKS    = $(CHECKS)/views
+VIEW_CHECKS    = $(BUILD)/checks/views
 GDS_PINS       = $(VIEW_CHECKS)/jpe_top_gds_pins.txt
 VIEW_LIBS_slow = $(SLOW_LIBS_jpe_top)
 VIEW_LIBS_typ  = $(TYP_LIBS_jpe_top)
