@@ -878,11 +878,68 @@ clock tree, with the SRAMs and tie cells included.
      - 4,210
      - 88,498
 
-At TAPS = 5 the count would only grow. About 1,470 of a channel's placed cells
-are tie cells, one for the reset pin of each flop that has no reset, because
-every flop of the kit has a reset pin. The top's own logic came out far below
-its estimate of 11,000, because its registers are few and its logic is
+At TAPS = 5 the count would only grow. The top's own logic came out far
+below its estimate of 11,000, because its registers are few and its logic is
 mostly multiplexers.
+
+Planned size
+~~~~~~~~~~~~
+
+The counts above stop before the clock tree, and the first routed layout
+came to 94,693 cells, 14% over the estimate. Every flop of the kit has a
+reset pin, so a flop without reset takes a tie cell, and the stock repair
+gave each tied pin its own: about 1,470 a channel. Ties are now shared by up
+to six pins within 40 um (runs record "Tie cells shared between nearby
+loads"). The planned size is the routed count of that layout, split by the
+step that adds the cells. Fill, decap and tap cells are left out, the SRAMs
+and partitions are not cells, and antenna diodes are counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synthesis and sizing
+     - ties
+     - clock tree
+     - hold
+     - other repair
+     - antenna diodes
+     - routed
+   * - channel
+     - 17,533
+     - 328
+     - 549
+     - 226
+     - 2,299
+     - 14
+     - 20,949
+   * - top, own cells
+     - 2,970
+     - 44
+     - 364
+     - 418
+     - 1,360
+     - 907
+     - 6,063
+   * - whole
+     -
+     -
+     -
+     -
+     -
+     -
+     - 89,859
+
+The plan is 89,900 cells, 8% over the estimate of 83,000, and
+``make check-targets`` fails when the routed count leaves it by more than 2%.
+Synthesis gave 18,839 cells a channel and 3,187 at the top. The first
+column counts the synthesized cells that remain, resized or swapped for scan
+flops, after the floorplan removes synthesis buffers. In the channel most
+repair cells (1,453) are the buffers that timing repair adds during
+placement, and 33 buffer SRAM pins in the ECO. At the top the repair buffers
+split the long wires across the strips, and most antenna diodes sit beside
+the partitions' pins, because the partition's abstract has no antenna
+values.
 
 Risks
 -----

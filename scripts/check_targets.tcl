@@ -36,9 +36,9 @@ proc kind {inst} {
   set name [$inst getName]
   if {[string match sg13g2_tie* $master]} { return ties }
   if {[string match sg13g2_antenna* $master]} { return antenna }
-  if {[regexp {^(clkbuf|clkload|clock_|early_clock|trunk_|strip_delay|partition_clock|partition_delay)} $name]} { return tree }
+  if {[regexp {^(clkbuf|clkload|clock_|early_clock|trunk_|strip_delay|partition_clock|partition_delay|delaybuf)} $name]} { return tree }
   if {[regexp {^hold} $name]} { return hold }
-  if {[regexp {^(rebuffer|split|fanout|input|output|wire|max_length|load_slew|max_cap|buffer)[0-9_]} $name]} { return repair }
+  if {[regexp {^(rebuffer|split|fanout|input|output|wire|max_length|load_slew|max_cap|buffer|place|sram_pin_buffer)[0-9_]} $name]} { return repair }
   return synthesis
 }
 
