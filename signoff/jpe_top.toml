@@ -68,9 +68,14 @@ from = ["rst_core_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so the raw resets reach every flop while scan runs"
 
-# mbist_en is held by case analysis in func and mbist. In shift it is an input
-# on clk_core whose only load is its two-flop synchronizer (u_mbist_sync), which
-# the bench run mbist_play exercises by raising the pin during playback.
+# mbist_en is held by case analysis in func and mbist. In shift, where scan_en
+# is timed and free, its path into the synchronizer's first stage is seen.
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_en"]
+to = ["u_mbist_sync.stage1"]
+modes = ["shift"]
+reason = "mbist_en is asynchronous to the core clock and passes the two-flop jpe_sync u_mbist_sync, whose output every user takes; the bench run mbist_play raises the pin during playback"
 
 [[crossing]]
 scheme = "synchroniser"
