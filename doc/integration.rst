@@ -434,12 +434,15 @@ Clock insertion
 ---------------
 
 A partition register sees the edge at the partition's clock pin plus the
-insertion delay of the partition's own tree. The table gives the arrivals
-from each clock pin. We measured the means with ``mean_clock_arrival`` on
-the routed database of each level, reading the corner's Liberty files and
-extracted SPEF and the level's ``flow.sdc`` with ``::jpe_views`` and
-``::clock_tree_built`` set, as the timing views are written. The top was
-read with the channels as their timing views.
+insertion delay of the partition's own tree. A ``sg13g2_buf_16`` at the
+partition's clock pin drives the wire to the branch heads in the middle of
+the partition, so the insertion hardly depends on the driver outside. We
+measured the means with ``mean_clock_arrival`` on the routed database of each
+level of the clean build (runs record "One clean run"), reading the corner's
+Liberty files and extracted SPEF and the level's ``flow.sdc`` with
+``::jpe_views`` and ``::clock_tree_built`` set, as the timing views are
+written. The top was read with the channels as their timing views, so its
+rows are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -448,57 +451,48 @@ read with the channels as their timing views.
      - slow
      - typical
      - fast
-     - source
    * - channel ``clk_core``, mean of every register
-     - 1.938 ns
-     - 1.276 ns
-     - 0.899 ns
-     - measured
+     - 2.063 ns
+     - 1.341 ns
+     - 0.937 ns
    * - the same with a ``sg13g2_buf_4`` driving the clock pin, as in the
        channel's own sign-off
-     - 2.332 ns
-     - 1.472 ns
-     - 0.999 ns
-     - sign-off ``clocks`` check, ``jpe_channel_rec`` (slow also measured)
-   * - channel ``clk_core``, earliest and latest sink
-     - 0.945 to 2.348 ns
-     - 0.637 to 1.575 ns
-     - 0.456 to 1.126 ns
-     - ``min_clock_tree_path`` and ``max_clock_tree_path`` of
-       ``jpe_channel_<corner>.lib``
+     - 2.124 ns
+     -
+     -
+   * - channel ``clk_core``, earliest and latest sink (the SRAMs are the
+       earliest)
+     - 1.090 to 2.508 ns
+     - 0.717 to 1.669 ns
+     - 0.504 to 1.186 ns
    * - channel ``ring_clk``, mean of every register
-     - 0.364 ns
-     - 0.236 ns
-     - 0.166 ns
-     - measured
+     - 0.367 ns
+     - 0.239 ns
+     - 0.168 ns
    * - top ``clk_core``, mean of the top's own registers
-     - 3.132 ns
-     - 1.986 ns
-     - 1.362 ns
-     - measured
+     - 3.149 ns
+     - 1.997 ns
+     - 1.370 ns
    * - top ``clk_core`` at the four partition clock pins
-     - 0.827 to 0.873 ns
-     - 0.530 to 0.565 ns
-     - 0.355 to 0.385 ns
-     - measured, estimate (the partitions' pin loads come from their views)
+     - 1.145 to 1.178 ns
+     - 0.727 to 0.758 ns
+     - 0.492 to 0.520 ns
    * - top ``ring_clk``, mean of the top's own registers
      - 0.960 ns
-     - 0.616 ns
-     - 0.433 ns
-     - measured
+     - 0.619 ns
+     - 0.436 ns
 
-Inside the top, a partition's clock pin is driven by the top's own tree, so
-the rows without a driver apply from the pin. In this build the top's clock
-tree stage balanced the partition branch against the latest sink of the
-Liberty view, judged on the mean of the slow and fast skews
-(``flow/jpe_top/clock_tree.tcl``). The top's registers therefore lag the
-partition pins by 2.288 ns at the slow corner and 0.996 ns at the fast
-corner, which is 0.350 ns and 0.097 ns after the channel's mean register
-arrival (computed from the table).
+The channel's view session writes the mean register arrival of each corner
+beside the Liberty file (``jpe_channel_<corner>.clock``), and the top's clock
+tree stage balances its own registers against the partition pins plus that
+mean, judged on the mean of the slow and fast skews
+(``flow/jpe_top/clock_tree.tcl``). In the clean build the top's registers
+lead the channels' mean register by about 0.07 ns at both corners (computed
+from the table).
 
 For the chip, the ``jpe_top`` rows are the ones that matter. The port
 budgets of the top count from the register nearest its register mean, about
-3.13 ns after the ``clk_core`` pin at the slow corner and 1.36 ns at the fast
+3.15 ns after the ``clk_core`` pin at the slow corner and 1.37 ns at the fast
 corner.
 
 Registers
@@ -541,73 +535,64 @@ Hand-off views
 --------------
 
 ``make handoff`` collects the views under ``build/handoff/``, one folder per
-level. The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
-(1.32 V). The kit characterizes the SRAM macros' fast corner at -55 C and the
-cells' at -40 C, and we pair the two.
+level, from one build. The corners are slow (1.08 V, 125 C), typical
+(1.20 V, 25 C) and fast (1.32 V). The kit characterizes the SRAM macros'
+fast corner at -55 C and the cells' at -40 C, and we pair the two. The sizes
+are those of the clean build (runs record "One clean run").
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - levels
-     - per
-   * - GDS, with the channels and SRAM macros merged
-     - ``jpe_top``, and ``jpe_channel`` alone
-     -
+     - ``jpe_top``
+     - ``jpe_channel``
+   * - GDS (the top's with the channels and SRAM macros merged)
+     - 35.5 MB
+     - 20.6 MB
    * - LEF abstract
-     - ``jpe_channel`` (the top's is not built yet)
-     -
-   * - Liberty timing view
-     - ``jpe_channel`` (the top's is not built yet)
-     - corner (slow, typical, fast)
+     - 105 kB, 333 pins
+     - 42 kB
+   * - Liberty timing view, one per corner
+     - 288 kB each
+     - 176 kB each
    * - Verilog netlist, after routing
-     - ``jpe_top``, ``jpe_channel``
-     -
-   * - SPEF
-     - ``jpe_top``, ``jpe_channel``
-     - corner (typical as extracted, slow with the capacitance 12% up, fast
-       with it 12% down)
-   * - SDC
-     - ``jpe_top`` by mode (``func``, ``mbist``, ``shift``), ``jpe_channel``
-       as written by the abstract stage
-     -
+     - 0.73 MB
+     - 2.28 MB
+   * - SPEF, one per corner (typical as extracted, slow with the capacitance
+       12% up, fast with it 12% down)
+     - 8.2 MB each
+     - 19.9 MB each
+   * - SDC, one per mode (``func``, ``mbist``, ``shift``)
+     - 141 kB each
+     - 93 to 94 kB each
 
-Until the top's own views exist, chip-level timing must read both netlists
-with their SPEF, as the project's flat timing script does
-(``scripts/flat_timing.tcl``).
+Each Liberty view was written in a session with only its corner loaded, with
+no driving cell on the clock pins, and the top's with the channels timed by
+their own view of the same corner. The SDC files are written by
+``write_sdc`` from each mode's constraints on the routed level, so every port
+delay names its reference register and the files need nothing else.
+
+``make check-views`` holds the top's views to the top itself. Every pin of
+the LEF lies on the layer and at the position of the database's and the
+GDS's pin, its obstructions cover every drawn layer, and every setup, hold
+and clock-to-output arc of the Liberty is within 10 ps plus 2% of the top's
+own timing. On the clean build no item failed, and the largest difference was
+5.6 ps at the slow corner (runs record "Top views and their check").
 
 Known limitations
 -----------------
 
-* The block is not signed off. The sign-off command passes at both levels
-  (SIGNOFF PASS in ``jpe_channel_rec`` and ``jpe_top_final``, each a run of
-  its own), but no single clean ``make signoff`` run has been made.
-* Flat timing across both levels with extracted parasitics misses hold by
-  0.302 ns at the slow corner and 0.207 ns at the fast corner, in every mode
-  (``make check-flat-timing``). The paths run from the partitions' output
-  registers into the top's sequencer and from ``pat_in`` into the pattern
-  input registers. The top's own run against the channel's timing view meets
-  hold (+0.010 ns).
-* The top's own LEF abstract and Liberty views are not built, so the chip
-  must use the whole outline as a blockage and time the block flat.
-* The top's SDC files source ``/opt/signoff/sdc.tcl`` for
-  ``at_mean_arrival``, which belongs to the sign-off installation, and the
-  mode files source ``clocks.sdc`` one folder up, while ``make handoff``
-  copies it beside them. Read as collected, they fail. Until that is fixed
-  they must be read from ``constraints/`` on a machine with the sign-off
-  installation. The channel's SDC, written by ``write_sdc``, names its
-  reference registers and has neither dependence. (Read from the Makefile
-  and the files, ``make handoff`` was not run for this note.)
+* The timing views hold one clock-to-output arc for each output, the latest,
+  so hold at the chip's level is judged against it. Their supply pins are
+  plain inputs without ``pg_pin`` groups.
+* The channel's own views read up to 0.107 ns early at the slow corner on 48
+  clock-to-output arcs (``ld_rdata``, ``ring_out``, ``scan_out`` and
+  ``playing``), when checked once with the top's view check on the clean
+  build. The top's sign-off times the channels by these views. Flat timing
+  across both levels, which passes, covers those paths.
 * Antenna rules on the partitions' inputs were not checked at the top,
-  because the channel's LEF has no gate area, and metal density was checked
-  at neither level.
-* The top's DRC passes, but one report of the kit's extra rules in that run
-  (``extra5``) lists eight minimum-area markers (``M2.d``, ``M3.d``,
-  ``M4.d``) on small metal pieces 0.86 to 3.36 um inside the partitions' west
-  edges, which the check does not count. We have not found why they are
-  listed.
-* 94,693 cells as placed against the estimate of about 83,000
-  (``make check-targets``).
+  because the channel's LEF has no gate area. The top places a diode beside
+  every partition input instead. Metal density was checked at neither level.
 * One write-data register drives the data pins of both tables (and one of
-  both banks), 370 um apart, and the channel's ECO buffers 43 SRAM pins for
-  it. The RTL is frozen without a register per macro.
+  both banks), 370 um apart, and the channel's ECO buffers SRAM pins for it.
+  The RTL is frozen without a register per macro.
