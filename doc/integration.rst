@@ -10,11 +10,9 @@ east edge, nine core cycles later on every channel (bench run ``workload``).
 Registers are reached over a 10-bit ring on the north edge, and the test and
 BIST pins are on the south edge.
 
-The block is not signed off (section Known limitations). Every figure below
-names the run or file that gave it. Figures from the sign-off runs come from
-``build/signoff_run/jpe_channel_rec`` and ``build/signoff_run/jpe_top_final``,
-which read the layouts that this note describes, and will be replaced by
-those of the release run.
+The block is signed off as release 1.0 (README). Every figure below names
+the run or file that gave it. Figures from the sign-off come from the runs of
+the clean build of release 1.0 (runs record "One clean run").
 
 Outline and placements
 ----------------------
@@ -141,19 +139,20 @@ grid up to those pins comes on top of it and must be budgeted by the chip.
      - fed from
    * - channel
      - 2.0%
-     - 0.166% (1.99 mV)
-     - 0.158% (1.89 mV)
+     - 0.173% (2.08 mV)
+     - 0.135% (1.62 mV)
      - its 33 VSS and 32 VDD TopMetal1 straps
    * - top
      - 1.0%
-     - 0.255% (3.06 mV)
-     - 0.165% (1.98 mV)
+     - 0.124% (1.48 mV)
+     - 0.152% (1.82 mV)
      - its 28 VSS and 27 VDD TopMetal2 straps
 
-The drops are the sign-off ``ir`` check, static with ideal supplies at the
-pins, on the power of the workload run at the typical corner, so they are
-estimates. The worst top drop lies in the west strip at the partition clock
-branch.
+The drops are the sign-off ``ir`` check of the clean build (runs record "One
+clean run"), static with ideal supplies at the pins, on the power of the
+workload run at the typical corner, so they are estimates. The worst top
+drops lie at a repair buffer in the west strip (VSS) and at a diode beside a
+partition pin in the east strip (VDD).
 
 The power of the workload run (sign-off ``power`` check, mode ``func``,
 typical corner, 1.20 V and 25 C) is an estimate for the same reason. Its
@@ -165,66 +164,42 @@ out.
 
    * - level
      - total
-     - clock
-     - sequential
-     - combinational
-     - macros
    * - channel, each
-     - 21.18 mW
-     - 8.60 mW
-     - 7.99 mW
-     - 1.54 mW
-     - 3.05 mW (SRAMs)
-   * - top
-     - 94.28 mW
-     - 5.41 mW
-     - 3.86 mW
-     - 0.27 mW
-     - 84.74 mW (four channels at 21.18 mW each)
+     - 21.28 mW
+   * - top, with the four channels
+     - 94.55 mW
+   * - top's own cells (computed)
+     - 9.43 mW
 
 The block therefore draws about 79 mA at 1.2 V (computed, an estimate).
 
 Blockages
 ---------
 
-The top's own LEF abstract is not built yet (section Known limitations), so
-the chip must treat every layer as blocked over the whole outline of
-``jpe_top``. The top routes signals on Metal2 to TopMetal1 (sign-off
-``routing`` check, no net above TopMetal1) and its supply straps on
-TopMetal2.
+The top's LEF abstract (``jpe_top.lef``) blocks every layer from Metal1 to
+TopMetal2 over the whole outline, with the signal pins on the edges and the
+supply straps as pins on TopMetal2. The view check found the obstructions
+covering the whole outline on each of these layers. The top routes signals on
+Metal2 to TopMetal1 (sign-off ``routing`` check, no net above TopMetal1) and
+its supply straps on TopMetal2. Both abstracts are written with
+``write_abstract_lef -bloat_occupied_layers``, which blocks each used layer
+over the whole block.
 
 .. list-table::
    :header-rows: 1
 
    * - layer
-     - ``jpe_top``, signal wire in the routed top
-     - ``jpe_channel`` abstract (``jpe_channel.lef``)
-   * - Metal1
-     - rails only
-     - blocked from (0, 1.115) to (2,468.64, 381.78)
-   * - Metal2
-     - 192,545 um
-     - blocked, same box
-   * - Metal3
-     - 279,395 um
-     - blocked, same box, with the signal pins on the west and east edges
-   * - Metal4
-     - 308,476 um
-     - blocked, same box
-   * - Metal5
-     - 34,011 um
-     - blocked, same box
+     - ``jpe_top`` abstract
+     - ``jpe_channel`` abstract
+   * - Metal1 to Metal5
+     - blocked, signal pins on Metal2 (north and south) and Metal3 (west and east)
+     - blocked, signal pins on Metal3 on the west and east edges
    * - TopMetal1
-     - 14,210 um
-     - blocked, same box, with the supply straps as pins
+     - blocked
+     - blocked, supply straps as pins
    * - TopMetal2
-     - supply straps only
+     - blocked, supply straps as pins
      - free, so the top's straps cross the partition
-
-The wire lengths are those of the sign-off run ``jpe_top_final``. The
-abstract is written with ``write_abstract_lef -bloat_occupied_layers``
-(``flow/jpe_channel/abstract.tcl``), which blocks each used layer over the
-whole partition.
 
 Clocks, resets and modes
 ------------------------

@@ -119,3 +119,63 @@ router's and the kit deck's markers, and area the standard-cell area.
      - 0
      - 0.326 mm2
      - channel_eco
+   * - F1, flat timing with the fixed script, layout of 02864dd
+     - both, flat
+     - own check
+     - +0.319 ns (flat)
+     - 0
+     - +0.010 ns (was -0.302 ns)
+     - not run
+     - not run
+     - not recorded
+     - flat_timing
+   * - V1, top's views against the top, layout of 02864dd
+     - top
+     - own check
+     - views up to 0.401 ns early on 20 outputs
+     - not run
+     - setup and hold values exact
+     - not run
+     - not run
+     - not recorded
+     - top_views
+   * - D1, GDS without net names, layout of 6b4ef6d
+     - both
+     - sign-off drc and lvs
+     - not run
+     - not run
+     - not run
+     - not run
+     - 8 uncounted M2.d, M3.d, M4.d markers to 0
+     - not recorded
+     - drc_min_area
+   * - X1, exp build of f772a8f, shared ties, clock pin buffer
+     - both
+     - GDS, flat timing
+     - +0.186 ns (flat)
+     - 0
+     - +0.037 ns (flat)
+     - 0
+     - not run
+     - 89,884 cells
+     - tie_sharing, clean_run
+   * - K1, first clean build, 3943318
+     - both
+     - GDS, own checks; sign-off refused the flags
+     - +0.341 ns (flat)
+     - 0
+     - +0.046 ns (flat)
+     - 0
+     - not run
+     - 89,859 cells
+     - clean_run
+   * - K2, clean build of 3a3e0d7, release 1.0 (5092bbc)
+     - channel, top
+     - SIGNOFF PASS, --record and --release
+     - +0.656, +0.341 ns (sign-off)
+     - 0, 0
+     - +0.056, +0.049 ns
+     - 0
+     - 0
+     - 0.318, 0.129 mm2
+     - clean_run
