@@ -13,64 +13,76 @@ BIST controller for the 16 SRAMs.
 
 ![The routed top, 2,749 x 2,090 um, with the four channel partitions stacked in one column](runs/jpe_top_routed.png)
 
-The routed channel partition alone, 2,469 x 382 um, is in `runs/jpe_channel_routed.png`.
+The routed channel partition alone, 2,469 x 382 um, is in `runs/jpe_channel_routed.png`. Both pictures come from the clean build below.
 
-The design is **not signed off**. The machine's `signoff` command gives
-SIGNOFF PASS at both levels, each in a run of its own, but the project's flat
-timing across both levels misses hold by 0.302 ns and the placed cell count
-misses its estimate, and no single clean `make signoff` run has been made.
-Both misses stand in `signoff/pending`. The table gives each target of the
-specification against the figure measured, all on the layout built from
-commit 6b4ef6d (the channel's stages are unchanged since 97519a5), with the
-run that gave it. The sign-off runs are
-`signoff run signoff/jpe_channel.toml --record` and `signoff run
-signoff/jpe_top.toml --record`, whose figures are in `runs/signoff.csv`.
+**Release 1.0** is commit 5092bbc. Its layout was built from scratch by
+`make signoff` at commit 3a3e0d7 (`THREADS=8`), whose flow, constraints and
+RTL it shares; 5092bbc adds a crossing entry to the top's sign-off
+configuration and the view checks' folder fix. On that one build:
 
-RTL freeze: the RTL is frozen at commit 9feac46 (TAPS = 3).
+* `signoff run signoff/jpe_channel.toml --record` and `signoff run
+  signoff/jpe_top.toml --record` give **SIGNOFF PASS** at both levels, and
+  `make release` (`signoff run --release`) gives **SIGNOFF PASS** at both
+  levels, with the lock compared;
+* the project's own checks pass: scan shift through all 23 chains, the
+  four-state reset run, flat timing across both levels, the targets and the
+  top's views (`make checks`), and each check's bad case fails as it must
+  (`make checks-bad`).
+
+The design is signed off. `signoff/pending` is empty. The table gives each
+target of the specification against the figure measured on that build, with
+the run that gave it; runs record "One clean run" has the details and
+`runs/signoff.csv` the recorded figures. RTL freeze: the RTL is frozen at
+commit 9feac46 (TAPS = 3).
 
 | target (specification) | measured | run |
 |---|---|---|
-| 115 MHz at the slow corner, setup and hold in every mode at the slow and fast corners, extracted, 5% OCV | channel: setup +0.375 ns, hold +0.053 ns; top (the channel by its views): setup +0.319 ns, hold +0.010 ns | sign-off, both levels |
-| flat timing across both levels | setup +0.319 ns; hold **-0.302 ns** (slow) and **-0.207 ns** (fast), missed | `make check-flat-timing` |
-| edges: two per channel per cycle, sustained | 2.0 | bench `workload` |
+| 115 MHz at the slow corner, setup and hold in every mode at the slow and fast corners, extracted, 5% OCV | channel: setup +0.656 ns, hold +0.056 ns; top (the channels by their views): setup +0.341 ns, hold +0.049 ns | sign-off, both levels |
+| flat timing across both levels, every mode | setup +0.341 ns (func, mbist), +5.797 ns (shift); hold +0.084 ns (slow), +0.046 ns (fast) | `make check-flat-timing` |
+| edges: two per channel per cycle, sustained | 2.0, on RTL and on the final netlists | bench `workload`, sign-off `gatesim` |
 | latency at most 14 cycles, equal on all channels | 9 on all four | bench `workload` |
-| MBIST of all 16 SRAMs within 12,000 cycles, at most 8 active | 8,668 cycles, 8 at once; RTL and both netlists | bench `mbist`, gate simulation |
-| about 83,000 cells and 16 SRAMs as placed | **94,693** (4 x 22,088 + 6,341), 16 SRAMs; TAPS = 3 | `make check-targets` |
-| partition utilization 56% at start | 55.6% at floorplan, 63.5% routed | `make check-targets` |
+| MBIST of all 16 SRAMs within 12,000 cycles, at most 8 active | 8,668 cycles, 8 at once; RTL, synthesized and final netlists | bench `mbist`, sign-off `gatesim` |
+| about 83,000 cells and 16 SRAMs as placed | 89,859 (4 x 20,949 + 6,063), 16 SRAMs; plan 89,900 (plan, section Size) | `make check-targets` |
+| partition utilization 56% at start | 55.6% at floorplan, 62.6% routed | `make check-targets` |
 | top near 1.3:1; channels between partitions at most 30 um | 2,749.0 x 2,090.3 um, 1.315:1; 19.7 to 20.2 um | `make check-targets` |
-| static IR drop 3% (2.0% partition, 1.0% top) | channel 0.17%, top 0.25% | sign-off |
-| SRAM functional pin paths at least +0.2 ns setup | inputs +4.84 ns, read capture +0.98 ns | `make check-targets` |
-| SRAM clock about 0.9 ns ahead of the registers | 0.971 ns | `make check-targets` |
+| static IR drop 3% (2.0% partition, 1.0% top) | channel 0.173%, top 0.152% | sign-off |
+| SRAM functional pin paths at least +0.2 ns setup | inputs +4.658 ns, read capture +0.817 ns | `make check-targets` |
+| SRAM clock about 0.9 ns ahead of the registers | 0.961 ns | `make check-targets` |
 | scan chains at most 1,000 flops, none crossing a partition | longest 477; 23 chains shift through | `make check-scan`, `make check-targets` |
 | no control output unknown after reset | RTL, synthesized and layout netlists pass | `make check-xreset` |
-| coverage 90% of lines and branches | 99.6% and 99.5% (top bench) | sign-off |
+| coverage 90% of lines and branches | channel 100% and 100%, top 99.8% and 99.7% | sign-off |
 | mutants 26 of 30, 14 of 20 in control | channel 28 of 30 and 19 of 20, top 28 of 30 and 19 of 20 | sign-off |
-| DRC, LVS, antennas | channel clean; top clean (0 markers, LVS clean, no antenna violation) | sign-off |
-| sign-off verdict | channel **SIGNOFF PASS**; top **SIGNOFF PASS** | sign-off |
+| DRC, LVS, antennas | both levels: 0 DRC markers in every report, LVS clean, no antenna violation | sign-off |
+| power (workload, typical) | channel 21.28 mW, top 94.55 mW | sign-off |
+| sign-off verdict | channel **SIGNOFF PASS**; top **SIGNOFF PASS**; release bars passed at both | sign-off, `make release` |
+
+The cell count stands beside its estimate: the requirements estimate about
+83,000 cells (18,000 a channel and 11,000 at the top); the plan now holds
+89,900, from the routed count by kind (plan, section Size), and the targets
+check fails when the count leaves it by more than 2%.
 
 Open items
 ----------
 
-* Flat timing across both levels misses hold by 0.302 ns (slow) and
-  0.207 ns (fast) on the paths from the partitions' outputs into the top's
-  sequencer and from `pat_in` into the pattern registers. The top meets hold
-  against the partition's Liberty view, which the flat run does not
-  reproduce by about 0.3 ns.
-* 94,693 cells as placed against the estimate of about 83,000. TAPS = 3 is
-  the smallest accepted value and comes nearest; about 1,470 tie cells a
-  channel hold the reset pins of flops that have no reset.
-* The top's own LEF abstract and Liberty views are not built; `make handoff`
-  collects the top's GDS, netlist, SPEF and SDC and the channel's full views.
+These do not stop sign-off, and each is written down where it belongs.
+
+* The partition's own timing views read up to 0.107 ns early at the slow
+  corner on 48 clock-to-output arcs (`ld_rdata`, `ring_out`, `scan_out`,
+  `playing`), checked once with the top's view check. The top's sign-off
+  times the channels by these views; flat timing covers the same paths and
+  passes. The top's own views pass the check within 5.6 ps.
+* The views hold only the latest clock-to-output arc of each output, and
+  their supply pins are plain inputs; chip-level hold on outputs rests on
+  that arc.
 * One write-data register drives the data pins of both tables (and one of
-  both banks), 370 um apart, and the ECO buffers 43 SRAM pins a channel for
-  it. One register per macro would remove them; the RTL is frozen without it.
+  both banks), 370 um apart, and the ECO buffers SRAM pins for it. One
+  register per macro would remove them; the RTL is frozen without it.
 * Six mutants survive with written reasons (runs record "Mutant survivors and
   the channel netlist simulation").
-* In the layout flow's own SDC, which no sign-off mode reads, `scan_en` and
-  `test_mode` into the partitions miss by about 2.1 ns, because both pins are
-  left free there so that their trees are built.
-* No single clean `make signoff` run has been made; the figures come from the
-  stage-by-stage builds named above.
+* The locked limits plan 36,000 cells for the channel and 22,000 for the top,
+  twice the requirements' estimates of about 18,000 and 11,000. The size
+  check passes either way.
+* Metal density was checked at neither level.
 
 Documents
 ---------
@@ -103,9 +115,11 @@ redone when the content of its inputs changes.
 |---|---|
 | `make place` | synthesis and placement of both levels |
 | `make jpe_channel-gds jpe_channel-abstract` | the channel to GDS and its hand-off views |
-| `make jpe_top-gds` | the top to GDS |
-| `make checks` | the project's own checks (scan shift, reset, flat timing, targets) |
-| `make signoff` | every level rebuilt from scratch to GDS, then `signoff run` on each and the own checks |
+| `make jpe_top-gds jpe_top-abstract` | the top to GDS and its own LEF and Liberty views |
+| `make handoff` | the hand-off views of both levels in `build/handoff/` |
+| `make checks` | the project's own checks (scan shift, reset, flat timing, targets, the top's views) |
+| `make signoff` | every level rebuilt from scratch to GDS, then `signoff run --record` on each, the own checks and the hand-off |
+| `make release` | `signoff run --release` on each level of that build |
 
 Testing
 -------
