@@ -15,15 +15,16 @@ BIST controller for the 16 SRAMs.
 
 The routed channel partition alone, 2,469 x 382 um, is in `runs/jpe_channel_routed.png`. Both pictures come from the clean build below.
 
-**Release 1.0** is commit 5092bbc. Its layout was built from scratch by
-`make signoff` at commit 3a3e0d7 (`THREADS=8`), whose flow, constraints and
-RTL it shares; 5092bbc adds a crossing entry to the top's sign-off
-configuration and the view checks' folder fix. On that one build:
+**Release 1.0** is commit 5092bbc (tag `release-1.0`). Its layout was built
+from scratch by `make signoff` at commit 3a3e0d7 (`THREADS=8`), whose flow,
+constraints and RTL it shares; 5092bbc adds a crossing entry to the top's
+sign-off configuration and the view checks' folder fix. On that one build:
 
 * `signoff run signoff/jpe_channel.toml --record` and `signoff run
-  signoff/jpe_top.toml --record` give **SIGNOFF PASS** at both levels, and
-  `make release` (`signoff run --release`) gives **SIGNOFF PASS** at both
-  levels, with the lock compared;
+  signoff/jpe_top.toml --record` give **SIGNOFF PASS** at both levels (the
+  top's run repeated after the crossing entry), and the release runs,
+  `signoff run --release` as `make release` runs them, give **SIGNOFF PASS**
+  at both levels, with the lock compared;
 * the project's own checks pass: scan shift through all 23 chains, the
   four-state reset run, flat timing across both levels, the targets and the
   top's views (`make checks`), and each check's bad case fails as it must
