@@ -40,7 +40,10 @@ With ``scan_en`` now timed and free in the shift mode, the path from
 ``mbist_en`` into its synchronizer is visible there. It is the intended
 two-flop synchronizer, so the entry was added (5092bbc) and the top's run
 repeated on the same build. The release runs (``make release``) followed on
-the same build with the lock compared. The channel's release run left out
+the same build with the lock compared. The channel's record run had
+reported the lock N/A (``there is no ../shared/lock``), because the clean
+clone did not see the locked limits yet; the top's record run and both
+release runs compared them and passed. The channel's release run left out
 the kit's extra DRC rules, as the command does for a release of over 10,000
 cells (``note: the kit's extra rules were not run``); its record run had run
 them with no marker.
