@@ -41,7 +41,7 @@ With ``scan_en`` now timed and free in the shift mode, the path from
 two-flop synchronizer, so the entry was added (5092bbc) and the top's run
 repeated on the same build. The release runs (``make release``) followed on
 the same build with the lock compared. The channel's record run had
-reported the lock N/A (``there is no ../shared/lock``), because the clean
+reported the lock N/A, because the clean
 clone did not see the locked limits yet; the top's record run and both
 release runs compared them and passed. The channel's release run left out
 the kit's extra DRC rules, as the command does for a release of over 10,000
