@@ -202,14 +202,17 @@ jpe_top-eco: $(BUILD)/jpe_top/12_eco.odb
 # Built from the routed partition with its extracted wires. Each corner's
 # Liberty is written in a session of its own. With several corners loaded,
 # the fast view would get the slow clock-to-output and hide hold misses at
-# the top.
+# the top. The LEF's antenna figures come from the kit's cell LEFs.
+CELL_LEFS_jpe_channel = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
+CELL_LEFS_jpe_top     = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(BUILD)/jpe_channel/jpe_channel.lef
+CHANNEL_EARLY = $(foreach corner,slow typ fast,$(BUILD)/jpe_channel/jpe_channel_$(corner)_early.lib)
 $(BUILD)/jpe_channel/jpe_channel.lef: $(BUILD)/jpe_channel/stamps/abstract
 	@mkdir -p $(BUILD)/jpe_channel/logs
 	@for corner in slow typ fast; do \
 	  echo "jpe_channel: abstract $$corner"; \
 	  JPE_LEVEL=jpe_channel JPE_BUILD=$(abspath $(BUILD))/jpe_channel JPE_CORNER=$$corner \
 	  JPE_SLOW_LIBS="$(SLOW_LIBS_jpe_channel)" JPE_TYP_LIBS="$(TYP_LIBS_jpe_channel)" \
-	  JPE_FAST_LIBS="$(FAST_LIBS_jpe_channel)" \
+	  JPE_FAST_LIBS="$(FAST_LIBS_jpe_channel)" JPE_CELL_LEFS="$(CELL_LEFS_jpe_channel)" \
 	  /usr/bin/time -f '%e s elapsed, %M KB peak' \
 	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit flow/jpe_channel/abstract.tcl \
 	    > $(BUILD)/jpe_channel/logs/abstract_$$corner.log 2>&1 \
@@ -217,10 +220,10 @@ $(BUILD)/jpe_channel/jpe_channel.lef: $(BUILD)/jpe_channel/stamps/abstract
 	done
 $(BUILD)/jpe_channel/jpe_channel_slow.lib $(BUILD)/jpe_channel/jpe_channel_typ.lib \
 $(BUILD)/jpe_channel/jpe_channel_fast.lib $(BUILD)/jpe_channel/jpe_channel_slow.clock \
-$(BUILD)/jpe_channel/jpe_channel_fast.clock: $(BUILD)/jpe_channel/jpe_channel.lef
+$(BUILD)/jpe_channel/jpe_channel_fast.clock $(CHANNEL_EARLY): $(BUILD)/jpe_channel/jpe_channel.lef
 CHANNEL_SPEF = $(foreach corner,slow typ fast,$(BUILD)/jpe_channel/jpe_channel_$(corner).spef)
 $(BUILD)/jpe_channel/stamps/abstract: $(BUILD)/jpe_channel/final.odb FORCE | $(BUILD)
-	@scripts/stamp.sh $@ $< $(CHANNEL_SPEF) flow/jpe_channel/abstract.tcl $(COMMON_jpe_channel)
+	@scripts/stamp.sh $@ $< $(CHANNEL_SPEF) flow/jpe_channel/abstract.tcl flow/scripts/views.tcl $(COMMON_jpe_channel)
 .PHONY: jpe_channel-abstract
 jpe_channel-abstract: $(BUILD)/jpe_channel/jpe_channel.lef
 
@@ -229,7 +232,8 @@ jpe_channel-abstract: $(BUILD)/jpe_channel/jpe_channel.lef
 # the same corner. A LEF left by a failed corner is removed, so that the next
 # run writes every view again.
 TYP_LIBS_jpe_top = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(BUILD)/jpe_channel/jpe_channel_typ.lib
-TOP_VIEWS = $(BUILD)/jpe_top/jpe_top.lef $(foreach corner,slow typ fast,$(BUILD)/jpe_top/jpe_top_$(corner).lib)
+TOP_VIEWS = $(BUILD)/jpe_top/jpe_top.lef $(foreach corner,slow typ fast,$(BUILD)/jpe_top/jpe_top_$(corner).lib \
+              $(BUILD)/jpe_top/jpe_top_$(corner)_early.lib)
 TOP_SPEF  = $(foreach corner,slow typ fast,$(BUILD)/jpe_top/jpe_top_$(corner).spef)
 $(BUILD)/jpe_top/jpe_top.lef: $(BUILD)/jpe_top/stamps/abstract
 	@mkdir -p $(BUILD)/jpe_top/logs
@@ -237,6 +241,7 @@ $(BUILD)/jpe_top/jpe_top.lef: $(BUILD)/jpe_top/stamps/abstract
 	  echo "jpe_top: abstract $$corner"; \
 	  JPE_LEVEL=jpe_top JPE_BUILD=$(abspath $(BUILD))/jpe_top JPE_VIEWS=$(abspath $(BUILD))/jpe_top JPE_CORNER=$$corner \
 	  JPE_SLOW_LIBS="$(SLOW_LIBS_jpe_top)" JPE_TYP_LIBS="$(TYP_LIBS_jpe_top)" JPE_FAST_LIBS="$(FAST_LIBS_jpe_top)" \
+	  JPE_CELL_LEFS="$(CELL_LEFS_jpe_top)" \
 	  /usr/bin/time -f '%e s elapsed, %M KB peak' \
 	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit flow/jpe_top/abstract.tcl \
 	    > $(BUILD)/jpe_top/logs/abstract_$$corner.log 2>&1 \
@@ -244,63 +249,80 @@ $(BUILD)/jpe_top/jpe_top.lef: $(BUILD)/jpe_top/stamps/abstract
 	done
 $(filter %.lib,$(TOP_VIEWS)): $(BUILD)/jpe_top/jpe_top.lef
 $(BUILD)/jpe_top/stamps/abstract: $(BUILD)/jpe_top/final.odb $(VIEWS_jpe_top) FORCE | $(BUILD)
-	@scripts/stamp.sh $@ $< $(TOP_SPEF) flow/jpe_top/abstract.tcl $(COMMON_jpe_top)
+	@scripts/stamp.sh $@ $< $(TOP_SPEF) flow/jpe_top/abstract.tcl flow/scripts/views.tcl $(COMMON_jpe_top)
 .PHONY: jpe_top-abstract
 jpe_top-abstract: $(BUILD)/jpe_top/jpe_top.lef
 abstract: jpe_top-abstract
 
 # VIEW CHECKS
-# The top's views against its own layout: the LEF against the database and
-# the GDS pins in one session, the Liberty in one session per corner. Every
-# session runs, and any failure fails the target at the end.
-VIEW_CHECKS    = $(BUILD)/checks/views
-GDS_PINS       = $(VIEW_CHECKS)/jpe_top_gds_pins.txt
-VIEW_LIBS_slow = $(SLOW_LIBS_jpe_top)
-VIEW_LIBS_typ  = $(TYP_LIBS_jpe_top)
-VIEW_LIBS_fast = $(FAST_LIBS_jpe_top)
+# Each level's views against its own layout: the LEF against the database
+# and the GDS pins in one session, the late and early Liberty in one session
+# per corner. Every session runs, and any failure fails the target at the end.
+VIEW_CHECKS = $(BUILD)/checks/views
+VIEW_LEVELS = jpe_channel jpe_top
+VIEW_RUNS   = layout slow typ fast
+VIEW_LEF    = $(BUILD)/$(1)/$(1).lef
+VIEW_LIB    = $(BUILD)/$(1)/$(1)_$(2).lib
+VIEW_EARLY  = $(BUILD)/$(1)/$(1)_$(2)_early.lib
+GDS_PINS    = $(VIEW_CHECKS)/$(1)_gds_pins.txt
+VIEW_FILES  = $(CHANNEL_VIEWS) $(CHANNEL_EARLY) $(TOP_VIEWS) $(foreach level,$(VIEW_LEVELS),$(call GDS_PINS,$(level)))
 
-# $(1) LEF, $(2) run
-VIEW_LAYOUT = JPE_LEVEL=jpe_top JPE_DB=$(BUILD)/jpe_top/final.odb JPE_VIEW_LEF=$(1) JPE_GDS_PINS=$(GDS_PINS) \
-  JPE_RESULT=$(VIEW_CHECKS)/$(2).txt \
-  $(OPENROAD) -no_init -no_splash -exit scripts/check_views.tcl > $(VIEW_CHECKS)/$(2).log 2>&1
-# $(1) corner, $(2) Liberty, $(3) run
-VIEW_TIMING = JPE_LEVEL=jpe_top JPE_CORNER=$(1) JPE_LIBS="$(VIEW_LIBS_$(1))" JPE_DB=$(BUILD)/jpe_top/final.odb \
-  JPE_SPEF=$(BUILD)/jpe_top/jpe_top_$(1).spef JPE_VIEW_LIB=$(2) JPE_RESULT=$(VIEW_CHECKS)/$(3).txt \
-  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit scripts/check_views.tcl > $(VIEW_CHECKS)/$(3).log 2>&1
+# $(1) level, $(2) LEF, $(3) run
+VIEW_LAYOUT = JPE_LEVEL=$(1) JPE_DB=$(BUILD)/$(1)/final.odb JPE_VIEW_LEF=$(2) JPE_GDS_PINS=$(call GDS_PINS,$(1)) \
+  JPE_RESULT=$(VIEW_CHECKS)/$(3).txt \
+  $(OPENROAD) -no_init -no_splash -exit scripts/check_views.tcl > $(VIEW_CHECKS)/$(3).log 2>&1
+# $(1) level, $(2) corner, $(3) late Liberty, $(4) early Liberty, $(5) run
+VIEW_TIMING = JPE_LEVEL=$(1) JPE_CORNER=$(2) JPE_LIBS="$($(call upper,$(2))_LIBS_$(1))" JPE_DB=$(BUILD)/$(1)/final.odb \
+  JPE_SPEF=$(BUILD)/$(1)/$(1)_$(2).spef JPE_VIEW_LIB=$(3) JPE_VIEW_EARLY=$(4) JPE_RESULT=$(VIEW_CHECKS)/$(5).txt \
+  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit scripts/check_views.tcl > $(VIEW_CHECKS)/$(5).log 2>&1
+upper = $(if $(filter slow,$(1)),SLOW,$(if $(filter typ,$(1)),TYP,FAST))
 
-$(GDS_PINS): $(BUILD)/jpe_top/final.gds scripts/gds_pins.py
+$(VIEW_CHECKS)/%_gds_pins.txt: $(BUILD)/%/final.gds scripts/gds_pins.py
 	@mkdir -p $(@D)
-	@klayout -zz -rd gds_file=$(abspath $<) -rd design=jpe_top -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
-	  -rd out_file=$(abspath $@) -r scripts/gds_pins.py > $(VIEW_CHECKS)/gds_pins.log 2>&1 \
-	  || { tail -n 20 $(VIEW_CHECKS)/gds_pins.log; rm -f $@; exit 1; }
+	@klayout -zz -rd gds_file=$(abspath $<) -rd design=$* -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd out_file=$(abspath $@) -r scripts/gds_pins.py > $(VIEW_CHECKS)/$*_gds_pins.log 2>&1 \
+	  || { tail -n 20 $(VIEW_CHECKS)/$*_gds_pins.log; rm -f $@; exit 1; }
 
 .PHONY: check-views check-views-bad
-check-views: $(TOP_VIEWS) $(GDS_PINS)
-	@rm -f $(foreach run,layout slow typ fast,$(VIEW_CHECKS)/$(run).txt)
+check-views: $(VIEW_FILES)
+	@rm -f $(foreach level,$(VIEW_LEVELS),$(foreach run,$(VIEW_RUNS),$(VIEW_CHECKS)/$(level)_$(run).txt))
 	@status=0; \
-	$(call VIEW_LAYOUT,$(filter %.lef,$(TOP_VIEWS)),layout) || status=1; \
-	$(foreach corner,slow typ fast,$(call VIEW_TIMING,$(corner),$(filter %_$(corner).lib,$(TOP_VIEWS)),$(corner)) || status=1;) \
-	for run in layout slow typ fast; do \
-	  grep -E "FAIL|views, " $(VIEW_CHECKS)/$$run.txt 2>/dev/null \
+	$(foreach level,$(VIEW_LEVELS),\
+	  $(call VIEW_LAYOUT,$(level),$(call VIEW_LEF,$(level)),$(level)_layout) || status=1; \
+	  $(foreach corner,slow typ fast,$(call VIEW_TIMING,$(level),$(corner),$(call VIEW_LIB,$(level),$(corner)),$(call VIEW_EARLY,$(level),$(corner)),$(level)_$(corner)) || status=1;)) \
+	for run in $(foreach level,$(VIEW_LEVELS),$(addprefix $(level)_,$(VIEW_RUNS))); do \
+	  grep -E "FAIL|LATE|views, " $(VIEW_CHECKS)/$$run.txt 2>/dev/null \
 	    || { echo "$$run: no result"; tail -n 5 $(VIEW_CHECKS)/$$run.log; status=1; }; \
 	done; \
 	exit $$status
 
-# The case must fail on the moved pin and on the slower arc. Its pass would
-# mean that the check no longer sees a pin off its place or an arc that the
-# layout does not time.
-check-views-bad: tests/cases/jpe_top_view_faults.tcl $(TOP_VIEWS) $(GDS_PINS)
-	@mkdir -p $(VIEW_CHECKS)/case
-	@rm -f $(VIEW_CHECKS)/case_layout.txt $(VIEW_CHECKS)/case_slow.txt
-	@JPE_VIEW_LIB=$(filter %_slow.lib,$(TOP_VIEWS)) JPE_VIEW_LEF=$(filter %.lef,$(TOP_VIEWS)) \
-	  JPE_CASE_LIB=$(VIEW_CHECKS)/case/jpe_top_slow.lib JPE_CASE_LEF=$(VIEW_CHECKS)/case/jpe_top.lef \
-	  $(OPENROAD) -no_init -no_splash -exit $< > $(VIEW_CHECKS)/case/faults.log 2>&1 \
-	  || { tail -n 20 $(VIEW_CHECKS)/case/faults.log; exit 1; }
-	@tail -n 1 $(VIEW_CHECKS)/case/faults.log
-	@! $(call VIEW_LAYOUT,$(VIEW_CHECKS)/case/jpe_top.lef,case_layout)
-	@grep -E "^pat_in\[40\] .*FAIL" $(VIEW_CHECKS)/case_layout.txt
-	@! $(call VIEW_TIMING,slow,$(VIEW_CHECKS)/case/jpe_top_slow.lib,case_slow)
-	@grep -E "^edge_out\[100\] .*FAIL" $(VIEW_CHECKS)/case_slow.txt
+# Each case must fail where it was changed. The top's has a moved pin and a
+# slower late arc. The channel's has an early arc that reads late, a signal
+# pin without its related ground and an input without its gate area. A pass
+# would mean that the check no longer sees that kind of fault.
+VIEW_CASES = $(VIEW_CHECKS)/case
+check-views-bad: tests/cases/jpe_top_view_faults.tcl tests/cases/jpe_channel_view_faults.tcl $(VIEW_FILES)
+	@mkdir -p $(VIEW_CASES)
+	@rm -f $(foreach run,top_layout top_slow channel_layout channel_fast,$(VIEW_CHECKS)/case_$(run).txt)
+	@JPE_VIEW_LIB=$(call VIEW_LIB,jpe_top,slow) JPE_VIEW_LEF=$(call VIEW_LEF,jpe_top) \
+	  JPE_CASE_LIB=$(VIEW_CASES)/jpe_top_slow.lib JPE_CASE_LEF=$(VIEW_CASES)/jpe_top.lef \
+	  $(OPENROAD) -no_init -no_splash -exit tests/cases/jpe_top_view_faults.tcl > $(VIEW_CASES)/top_faults.log 2>&1 \
+	  || { tail -n 20 $(VIEW_CASES)/top_faults.log; exit 1; }
+	@tail -n 1 $(VIEW_CASES)/top_faults.log
+	@! $(call VIEW_LAYOUT,jpe_top,$(VIEW_CASES)/jpe_top.lef,case_top_layout)
+	@grep -E "^pat_in\[40\] .*FAIL" $(VIEW_CHECKS)/case_top_layout.txt
+	@! $(call VIEW_TIMING,jpe_top,slow,$(VIEW_CASES)/jpe_top_slow.lib,$(call VIEW_EARLY,jpe_top,slow),case_top_slow)
+	@grep -E "^edge_out\[100\] .*late.*FAIL" $(VIEW_CHECKS)/case_top_slow.txt
+	@JPE_VIEW_EARLY=$(call VIEW_EARLY,jpe_channel,fast) JPE_VIEW_LEF=$(call VIEW_LEF,jpe_channel) \
+	  JPE_CASE_EARLY=$(VIEW_CASES)/jpe_channel_fast_early.lib JPE_CASE_LEF=$(VIEW_CASES)/jpe_channel.lef \
+	  $(OPENROAD) -no_init -no_splash -exit tests/cases/jpe_channel_view_faults.tcl > $(VIEW_CASES)/channel_faults.log 2>&1 \
+	  || { tail -n 20 $(VIEW_CASES)/channel_faults.log; exit 1; }
+	@tail -n 1 $(VIEW_CASES)/channel_faults.log
+	@! $(call VIEW_LAYOUT,jpe_channel,$(VIEW_CASES)/jpe_channel.lef,case_channel_layout)
+	@grep -E "^pat_in\[0\] .*antenna gate area.*FAIL" $(VIEW_CHECKS)/case_channel_layout.txt
+	@! $(call VIEW_TIMING,jpe_channel,fast,$(call VIEW_LIB,jpe_channel,fast),$(VIEW_CASES)/jpe_channel_fast_early.lib,case_channel_fast)
+	@grep -E "^ld_rdata\[0\] .*early.*FAIL" $(VIEW_CHECKS)/case_channel_fast.txt
+	@grep -E "^playing .*related_ground_pin.*FAIL" $(VIEW_CHECKS)/case_channel_fast.txt
 
 # SETUP BY MODE
 # Each mode is read in a session of its own, at the slow corner only.
@@ -355,8 +377,8 @@ ci-early: $(BUILD)/jpe_channel/9_place.odb $(BUILD)/jpe_top/1_synth.v
 	signoff run signoff/jpe_top.toml --early $(BUILD)/jpe_top/1_synth.v
 
 # HAND-OFF VIEWS
-# One folder per level with its GDS, LEF, Liberty and SPEF by corner, netlist
-# and SDC by mode.
+# One folder per level with its GDS, LEF, late and early Liberty and SPEF by
+# corner, netlist and SDC by mode.
 HANDOFF        = $(BUILD)/handoff
 HANDOFF_LEVELS = jpe_top jpe_channel
 
@@ -378,7 +400,8 @@ handoff: jpe_top-gds jpe_top-abstract jpe_channel-gds jpe_channel-abstract $(MOD
 	mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
 	$(foreach level,$(HANDOFF_LEVELS),cp $(BUILD)/$(level)/final.gds $(HANDOFF)/$(level)/$(level).gds && \
 	  cp $(BUILD)/$(level)/$(level).lef $(BUILD)/$(level)/$(level).v \
-	    $(foreach corner,slow typ fast,$(BUILD)/$(level)/$(level)_$(corner).lib $(BUILD)/$(level)/$(level)_$(corner).spef) \
+	    $(foreach corner,slow typ fast,$(BUILD)/$(level)/$(level)_$(corner).lib $(BUILD)/$(level)/$(level)_$(corner)_early.lib \
+	      $(BUILD)/$(level)/$(level)_$(corner).spef) \
 	    $(foreach mode,$(MODES),$(BUILD)/$(level)/$(level)_$(mode).sdc) $(HANDOFF)/$(level)/ &&) true
 	ls -l $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
 

@@ -1,26 +1,87 @@
 set level $::env(JPE_LEVEL)
 set failures 0
 set compared 0
+set late 0
 set rows {}
 
-# The view's setup and hold values are the layout's own to within 0.01 ps. Its
-# output tables take the output buffer's delay at the table load alone and
-# leave out the buffer's wire to the pin. 10 ps plus 2% of the arc holds that
-# error for a buffer beside its pin and fails one placed far from it.
-proc row {port corner arc view own} {
+# An arc fails when it reads more than 10 ps earlier than the layout. An arc
+# of the early view also fails when it reads more than 10 ps late, because
+# the chip's hold check takes it. A late arc over 50 ps is marked, since it
+# needs a written reason.
+proc row {port corner arc view own early} {
   incr ::compared
-  set limit [expr {0.010 + 0.02 * abs($own)}]
   set difference [expr {$view - $own}]
-  set verdict [expr {abs($difference) > $limit ? "FAIL" : "PASS"}]
-  if {$verdict eq "FAIL"} { incr ::failures }
-  lappend ::rows [format "%-14s %-5s %-30s %9.5f %9.5f %+9.5f %8.5f  %s" \
-    $port $corner $arc $view $own $difference $limit $verdict]
+  set verdict PASS
+  if {$difference < -0.010 || ($early && $difference > 0.010)} {
+    set verdict FAIL
+    incr ::failures
+  } elseif {$difference > 0.050} {
+    set verdict LATE
+    incr ::late
+  }
+  lappend ::rows [format "%-14s %-5s %-36s %9.5f %9.5f %+9.5f  %s" $port $corner $arc $view $own $difference $verdict]
 }
 
 proc missing {port corner arc what} {
   incr ::compared
   incr ::failures
-  lappend ::rows [format "%-14s %-5s %-30s %9s %9s %9s %8s  FAIL %s" $port $corner $arc - - - - $what]
+  lappend ::rows [format "%-14s %-5s %-36s %9s %9s %9s  FAIL %s" $port $corner $arc - - - $what]
+}
+
+# VIEW
+# Groups and attributes of the Liberty that the flow writes, one statement a
+# line. Every pin keeps its attributes and a list of timing groups, each with
+# its related pin, type and tables.
+proc read_view {path} {
+  set pins [dict create]
+  set arcs [dict create]
+  set units [dict create]
+  set supplies [dict create]
+  set voltages [dict create]
+  set stack {}
+  set file [open $path]
+  set text [string map [list "\\\n" ""] [read $file]]
+  close $file
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {[regexp {^(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{$} $line -> group name]} {
+      lappend stack [list $group $name]
+      switch -- $group {
+        timing { set arc [dict create tables {}] }
+        pin { set pin $name; dict set pins $pin {}; dict set arcs $pin {} }
+        pg_pin { set pin $name; dict set supplies $pin {} }
+      }
+      continue
+    }
+    if {$line eq "\}"} {
+      set group [lindex $stack end 0]
+      set stack [lrange $stack 0 end-1]
+      if {$group eq "timing"} { dict lappend arcs $pin $arc }
+      continue
+    }
+    set group [lindex $stack end 0]
+    if {[regexp {^(\w+)\s*:\s*"?([^";]*)"?\s*;$} $line -> key value]} {
+      switch -- $group {
+        library { dict set units $key $value }
+        pin { dict set pins $pin $key $value }
+        pg_pin { dict set supplies $pin $key $value }
+        timing { dict set arc $key $value }
+      }
+    } elseif {[regexp {^(index_1|values)\s*\(\s*"([^"]*)"\s*\)\s*;$} $line -> key value]
+              && [lindex $stack end-1 0] eq "timing"} {
+      dict set arc tables $group $key [lmap item [split $value ,] {string trim $item}]
+    } elseif {[regexp {^capacitive_load_unit\s*\((.*)\)\s*;$} $line -> value]} {
+      dict set units capacitive_load_unit [string map {" " ""} $value]
+    } elseif {[regexp {^voltage_map\s*\(\s*(\w+)\s*,\s*([-0-9.eE+]+)\s*\)\s*;$} $line -> name value]} {
+      dict set voltages $name $value
+    }
+  }
+  if {[llength $stack]} { error "$path ends inside a group" }
+  if {![dict exists $units time_unit] || [dict get $units time_unit] ne "1ns"
+      || ![dict exists $units capacitive_load_unit] || [dict get $units capacitive_load_unit] ne "1,pF"} {
+    error "$path is not in ns and pF"
+  }
+  return [dict create pins $pins arcs $arcs supplies $supplies voltages $voltages]
 }
 
 if {[info exists ::env(JPE_VIEW_LIB)]} {
@@ -37,61 +98,18 @@ set grid [$tech getManufacturingGrid]
 if {$grid <= 0} { error "the technology has no manufacturing grid" }
 
 if {[info exists ::env(JPE_VIEW_LIB)]} {
-  # VIEW
-  # Groups and attributes of the Liberty that write_timing_model writes, one
-  # statement a line. Every pin keeps its direction and a list of timing
-  # groups, each with its related pin, type and tables.
-  set view [dict create]
-  set arcs [dict create]
-  set units [dict create]
-  set stack {}
-  set file [open $::env(JPE_VIEW_LIB)]
-  set text [string map [list "\\\n" ""] [read $file]]
-  close $file
-  foreach line [split $text \n] {
-    set line [string trim $line]
-    if {[regexp {^(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{$} $line -> group name]} {
-      lappend stack [list $group $name]
-      if {$group eq "timing"} { set arc [dict create tables {}] }
-      if {$group eq "pin"} { set pin $name; dict set view $pin {}; dict set arcs $pin {} }
-      continue
-    }
-    if {$line eq "\}"} {
-      set group [lindex $stack end 0]
-      set stack [lrange $stack 0 end-1]
-      if {$group eq "timing"} { dict lappend arcs $pin $arc }
-      continue
-    }
-    set group [lindex $stack end 0]
-    if {[regexp {^(\w+)\s*:\s*"?([^";]*)"?\s*;$} $line -> key value]} {
-      switch -- $group {
-        library { dict set units $key $value }
-        pin { dict set view $pin $key $value }
-        timing { dict set arc $key $value }
-      }
-    } elseif {[regexp {^(index_1|values)\s*\(\s*"([^"]*)"\s*\)\s*;$} $line -> key value]
-              && [lindex $stack end-1 0] eq "timing"} {
-      dict set arc tables $group $key [lmap item [split $value ,] {string trim $item}]
-    } elseif {[regexp {^capacitive_load_unit\s*\((.*)\)\s*;$} $line -> value]} {
-      dict set units capacitive_load_unit [string map {" " ""} $value]
-    }
-  }
-  if {[llength $stack]} { error "$::env(JPE_VIEW_LIB) ends inside a group" }
-  if {![dict exists $units time_unit] || [dict get $units time_unit] ne "1ns"
-      || ![dict exists $units capacitive_load_unit] || [dict get $units capacitive_load_unit] ne "1,pF"} {
-    error "$::env(JPE_VIEW_LIB) is not in ns and pF"
-  }
+  set views [dict create late [read_view $::env(JPE_VIEW_LIB)] early [read_view $::env(JPE_VIEW_EARLY)]]
 
   # OWN TIMING
-  # The session is the one that wrote the view. write_timing_model sets the
-  # derates aside while it characterizes, so they are removed here too.
+  # The session is like the one that wrote the views. write_timing_model sets
+  # the derates aside while it characterizes, so they are removed here too.
   set ::jpe_views 1
   set ::clock_tree_built 1
   read_sdc $::env(JPE_ROOT)/constraints/$level/flow.sdc
   read_spef $::env(JPE_SPEF)
   unset_timing_derate
 
-  # The view's inputs arrive without a clock, so the hold exceptions between
+  # The views' inputs arrive without a clock, so the hold exceptions between
   # clocks never reach them. They are lifted here to see the same checks.
   foreach launch [all_clocks] {
     foreach capture [all_clocks] {
@@ -105,59 +123,90 @@ if {[info exists ::env(JPE_VIEW_LIB)]} {
       dict set clock_ports [get_full_name $source] [get_name $clock]
     }
   }
+
+  # PORTS AND SUPPLIES
+  # Every supply must be a pg_pin of its type with a voltage, and every signal
+  # pin must name both supplies as its related pins.
   set inputs {}
   set outputs {}
-  foreach port [get_ports *] {
-    set name [get_full_name $port]
-    if {![dict exists $view $name]} {
-      missing $name $corner port "not in the view"
-      continue
-    }
-    set direction [get_property $port direction]
-    # Supply ports are written as plain inputs.
-    if {$direction in {power ground}} {
-      continue
-    }
-    if {[dict get $view $name direction] ne $direction} {
-      missing $name $corner direction "[dict get $view $name direction] in the view, $direction in the layout"
-    } elseif {[dict exists $clock_ports $name]} {
-      if {![dict exists $view $name clock] || [dict get $view $name clock] ne "true"} {
-        missing $name $corner clock "not a clock pin in the view"
+  set supply_types [dict create POWER primary_power GROUND primary_ground]
+  set related_of [dict create POWER related_power_pin GROUND related_ground_pin]
+  set supply_names [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} { dict set supply_names [$bterm getSigType] [$bterm getName] }
+  }
+  dict for {kind entry} $views {
+    set pins [dict get $entry pins]
+    set supplies [dict get $entry supplies]
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      set type [$bterm getSigType]
+      if {$type in {POWER GROUND}} {
+        if {![dict exists $supplies $name]} {
+          missing $name $corner "$kind pg_pin" "no pg_pin group"
+        } elseif {![dict exists $supplies $name pg_type] || [dict get $supplies $name pg_type] ne [dict get $supply_types $type]} {
+          missing $name $corner "$kind pg_pin" "not a [dict get $supply_types $type] pin"
+        } elseif {![dict exists $supplies $name voltage_name] || ![dict exists $entry voltages [dict get $supplies $name voltage_name]]} {
+          missing $name $corner "$kind pg_pin" "no voltage_map for its voltage_name"
+        } else {
+          incr compared
+        }
+        continue
       }
-    } elseif {$direction eq "input"} {
-      lappend inputs $name
-    } elseif {$direction eq "output"} {
-      lappend outputs $name
+      if {![dict exists $pins $name]} {
+        missing $name $corner "$kind port" "not in the view"
+        continue
+      }
+      foreach {supply attribute} $related_of {
+        if {![dict exists $supply_names $supply] || ![dict exists $pins $name $attribute]
+            || [dict get $pins $name $attribute] ne [dict get $supply_names $supply]} {
+          missing $name $corner "$kind $attribute" "not the layout's [string tolower $supply] pin"
+        }
+      }
+      set direction [string tolower [$bterm getIoType]]
+      if {[dict get $pins $name direction] ne $direction} {
+        missing $name $corner "$kind direction" "[dict get $pins $name direction] in the view, $direction in the layout"
+      } elseif {[dict exists $clock_ports $name]} {
+        if {![dict exists $pins $name clock] || [dict get $pins $name clock] ne "true"} {
+          missing $name $corner "$kind clock" "not a clock pin in the view"
+        }
+      } elseif {$kind eq "late"} {
+        if {$direction eq "input"} { lappend inputs $name }
+        if {$direction eq "output"} { lappend outputs $name }
+      }
     }
-  }
-
-  set others [dict create]
-  dict for {name list} $arcs {
-    foreach arc $list {
-      set type [dict get $arc timing_type]
-      if {$type ni {rising_edge falling_edge setup_rising setup_falling hold_rising hold_falling}} { dict incr others $type }
+    dict for {name attributes} $pins {
+      if {[$block findBTerm $name] eq "NULL"} { missing $name $corner "$kind port" "in the view only" }
     }
-  }
-  dict for {type count} $others {
-    lappend rows "$count arcs of type $type are not compared"
+    set others [dict create]
+    dict for {name list} [dict get $entry arcs] {
+      foreach arc $list {
+        set type [dict get $arc timing_type]
+        if {$type ni {rising_edge falling_edge setup_rising setup_falling hold_rising hold_falling}} { dict incr others $type }
+      }
+    }
+    dict for {type count} $others {
+      lappend rows "$kind view: $count arcs of type $type are not compared"
+    }
   }
 
   # OUTPUT LOADS
-  # Each output is loaded with the view's table load nearest to the SDC load,
-  # so that the view is read at a table point. The loads are set before the
-  # first timing on the extracted wires, because a later set_load does not
-  # reach the reduced wire models and the arrivals would keep the old load.
+  # Each output is loaded with the late view's table load nearest to the SDC
+  # load, so that both views are read at a table point. The loads are set
+  # before the first timing on the extracted wires, because a later set_load
+  # does not reach the reduced wire models and the arrivals would keep the
+  # old load.
   set point [dict create]
   foreach name $outputs {
     set load [expr {1e12 * ([sta::port_ext_pin_cap [get_ports $name] max] + [sta::port_ext_wire_cap [get_ports $name] max])}]
-    foreach arc [dict get $arcs $name] {
+    foreach arc [dict get $views late arcs $name] {
       if {[dict get $arc timing_type] ni {rising_edge falling_edge}} continue
       set index [dict get $arc tables cell_rise index_1]
       set nearest 0
       for {set i 1} {$i < [llength $index]} {incr i} {
         if {abs([lindex $index $i] - $load) < abs([lindex $index $nearest] - $load)} { set nearest $i }
       }
-      dict set point $name $nearest
+      dict set point $name [lindex $index $nearest]
       set_load [lindex $index $nearest] [get_ports $name]
       break
     }
@@ -165,46 +214,55 @@ if {[info exists ::env(JPE_VIEW_LIB)]} {
 
   # CLOCK TO OUTPUT
   # The latest arrival at the port for each launching clock edge, less the
-  # edge time, as the view's rising_edge and falling_edge arcs give it.
+  # edge time, is the late view's rising_edge or falling_edge arc, and the
+  # earliest is the early view's.
   foreach name $outputs {
-    set own [dict create]
-    foreach clock [all_clocks] {
-      foreach transition {rise fall} {
-        foreach end [find_timing_paths -from $clock -${transition}_to [get_ports $name] -path_delay max \
-                       -group_path_count 20 -endpoint_path_count 20 -unique_paths_to_endpoint] {
-          if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) } [[$end path] tag] -> launch mark]} continue
-          set edge [expr {$mark eq "^" ? "rise" : "fall"}]
-          set arrival [expr {[sta::time_sta_ui [$end data_arrival_time]]
-                             - [sta::time_sta_ui [[sta::find_clock $launch] time $edge]]}]
-          set key [list $launch $edge $transition]
-          if {![dict exists $own $key] || $arrival > [dict get $own $key]} { dict set own $key $arrival }
+    foreach {kind side} {late max early min} {
+      set own [dict create]
+      foreach clock [all_clocks] {
+        foreach transition {rise fall} {
+          foreach end [find_timing_paths -from $clock -${transition}_to [get_ports $name] -path_delay $side \
+                         -group_path_count 50 -endpoint_path_count 50 -unique_paths_to_endpoint] {
+            if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) } [[$end path] tag] -> launch mark]} continue
+            set edge [expr {$mark eq "^" ? "rise" : "fall"}]
+            set arrival [expr {[sta::time_sta_ui [$end data_arrival_time]]
+                               - [sta::time_sta_ui [[sta::find_clock $launch] time $edge]]}]
+            set key [list $launch $edge $transition]
+            if {![dict exists $own $key] || ($side eq "max" ? $arrival > [dict get $own $key] : $arrival < [dict get $own $key])} {
+              dict set own $key $arrival
+            }
+          }
         }
       }
-    }
-    foreach arc [dict get $arcs $name] {
-      set type [dict get $arc timing_type]
-      if {$type ni {rising_edge falling_edge}} continue
-      set related [dict get $arc related_pin]
-      if {![dict exists $clock_ports $related]} {
-        missing $name $corner $type "related pin $related is no clock port"
-        continue
-      }
-      set edge [expr {$type eq "rising_edge" ? "rise" : "fall"}]
-      foreach transition {rise fall} {
-        set arc_name [format "%s %s to %s @%s" [dict get $clock_ports $related] $edge $transition \
-          [lindex [dict get $arc tables cell_$transition index_1] [dict get $point $name]]]
-        set key [list [dict get $clock_ports $related] $edge $transition]
-        set value [lindex [dict get $arc tables cell_$transition values] [dict get $point $name]]
-        if {![dict exists $own $key]} {
-          missing $name $corner $arc_name "no such path in the layout"
+      foreach arc [dict get $views $kind arcs $name] {
+        set type [dict get $arc timing_type]
+        if {$type ni {rising_edge falling_edge}} continue
+        set related [dict get $arc related_pin]
+        if {![dict exists $clock_ports $related]} {
+          missing $name $corner "$kind $type" "related pin $related is no clock port"
           continue
         }
-        row $name $corner $arc_name $value [dict get $own $key]
-        dict unset own $key
+        set edge [expr {$type eq "rising_edge" ? "rise" : "fall"}]
+        foreach transition {rise fall} {
+          set index [lsearch -real [dict get $arc tables cell_$transition index_1] [dict get $point $name]]
+          set arc_name [format "%s %s %s to %s @%s" $kind [dict get $clock_ports $related] $edge $transition [dict get $point $name]]
+          set key [list [dict get $clock_ports $related] $edge $transition]
+          if {$index < 0} {
+            missing $name $corner $arc_name "table has no such load"
+            continue
+          }
+          if {![dict exists $own $key]} {
+            missing $name $corner $arc_name "no such path in the layout"
+            continue
+          }
+          set value [lindex [dict get $arc tables cell_$transition values] $index]
+          row $name $corner $arc_name $value [dict get $own $key] [expr {$kind eq "early"}]
+          dict unset own $key
+        }
       }
-    }
-    dict for {key value} $own {
-      missing $name $corner "[lindex $key 0] [lindex $key 1] to [lindex $key 2]" "no arc in the view"
+      dict for {key value} $own {
+        missing $name $corner "$kind [lindex $key 0] [lindex $key 1] to [lindex $key 2]" "no arc in the view"
+      }
     }
   }
 
@@ -213,7 +271,7 @@ if {[info exists ::env(JPE_VIEW_LIB)]} {
   # to the capture pin, less the capture clock's delay, plus the check's own
   # time. Hold takes the two delays with opposite signs. The worst endpoint of
   # each capture clock edge counts, and port delays and cycle adjustments play
-  # no part.
+  # no part. Both views carry the same checks.
   foreach name $inputs {
     set own [dict create]
     foreach clock [all_clocks] {
@@ -234,29 +292,32 @@ if {[info exists ::env(JPE_VIEW_LIB)]} {
         }
       }
     }
-    foreach arc [dict get $arcs $name] {
-      if {![regexp {^(setup|hold)_(rising|falling)$} [dict get $arc timing_type] -> check edge]} continue
-      set related [dict get $arc related_pin]
-      if {![dict exists $clock_ports $related]} {
-        missing $name $corner [dict get $arc timing_type] "related pin $related is no clock port"
-        continue
-      }
-      set edge [expr {$edge eq "rising" ? "rise" : "fall"}]
-      foreach transition {rise fall} {
-        if {![dict exists $arc tables ${transition}_constraint values]} continue
-        set arc_name "$check [dict get $clock_ports $related] $edge, $transition"
-        set key [list [dict get $clock_ports $related] $check $edge $transition]
-        if {![dict exists $own $key]} {
-          missing $name $corner $arc_name "no such path in the layout"
+    foreach kind {late early} {
+      set left $own
+      foreach arc [dict get $views $kind arcs $name] {
+        if {![regexp {^(setup|hold)_(rising|falling)$} [dict get $arc timing_type] -> check edge]} continue
+        set related [dict get $arc related_pin]
+        if {![dict exists $clock_ports $related]} {
+          missing $name $corner "$kind [dict get $arc timing_type]" "related pin $related is no clock port"
           continue
         }
-        set value [lindex [dict get $arc tables ${transition}_constraint values] 0]
-        row $name $corner $arc_name $value [dict get $own $key]
-        dict unset own $key
+        set edge [expr {$edge eq "rising" ? "rise" : "fall"}]
+        foreach transition {rise fall} {
+          if {![dict exists $arc tables ${transition}_constraint values]} continue
+          set arc_name "$kind $check [dict get $clock_ports $related] $edge, $transition"
+          set key [list [dict get $clock_ports $related] $check $edge $transition]
+          if {![dict exists $left $key]} {
+            missing $name $corner $arc_name "no such path in the layout"
+            continue
+          }
+          set value [lindex [dict get $arc tables ${transition}_constraint values] 0]
+          row $name $corner $arc_name $value [dict get $left $key] 0
+          dict unset left $key
+        }
       }
-    }
-    dict for {key value} $own {
-      missing $name $corner "[lindex $key 1] [lindex $key 0] [lindex $key 2], [lindex $key 3]" "no arc in the view"
+      dict for {key value} $left {
+        missing $name $corner "$kind [lindex $key 1] [lindex $key 0] [lindex $key 2], [lindex $key 3]" "no arc in the view"
+      }
     }
   }
 }
@@ -348,6 +409,37 @@ if {[info exists ::env(JPE_VIEW_LEF)]} {
     if {[$block findBTerm $name] eq "NULL"} { missing $name - pin "in the LEF only" }
   }
   lappend rows "LEF pins against the database: $checked pins"
+
+  # ANTENNA FIGURES
+  # Every signal input needs its gate area and every output its driver's
+  # diffusion, on the layer of the pin.
+  set file [open $::env(JPE_VIEW_LEF)]
+  set antennas [dict create]
+  set pin ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} continue
+    if {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} { set pin ""; continue }
+    if {$pin ne "" && [regexp {^\s*ANTENNA(GATE|DIFF)AREA\s+(\S+)\s+LAYER\s+(\S+)\s*;} $line -> kind area layer]} {
+      dict set antennas $pin $kind [list $area $layer]
+    }
+  }
+  close $file
+  set checked 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set kind [dict get {INPUT GATE OUTPUT DIFF} [$bterm getIoType]]
+    set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+    if {![dict exists $antennas $name $kind]} {
+      missing $name - "antenna [string tolower $kind] area" "not in the LEF"
+    } elseif {[lindex [dict get $antennas $name $kind] 0] <= 0 || [lindex [dict get $antennas $name $kind] 1] ne $layer} {
+      missing $name - "antenna [string tolower $kind] area" "[dict get $antennas $name $kind] in the LEF, pin on $layer"
+    } else {
+      incr checked
+      incr compared
+    }
+  }
+  lappend rows "LEF antenna figures: $checked pins"
 
   # PINS AGAINST THE GDS
   # Signal pins must match the pin shapes under their labels. Supply pins are
@@ -459,11 +551,11 @@ if {![info exists corner]} { error "set JPE_VIEW_LIB or JPE_VIEW_LEF" }
 
 # RESULT
 set file [open $::env(JPE_RESULT) w]
-puts $file [format "%-14s %-5s %-30s %9s %9s %9s %8s  %s" port corner arc view own difference limit result]
+puts $file [format "%-14s %-5s %-36s %9s %9s %9s  %s" port corner arc view own difference result]
 foreach line $rows {
   puts $file $line
 }
-puts $file "$level views, [expr {$corner eq "-" ? "layout" : $corner}]: $compared items, $failures failed"
+puts $file "$level views, [expr {$corner eq "-" ? "layout" : $corner}]: $compared items, $failures failed, $late late by over 50 ps"
 close $file
 puts [exec cat $::env(JPE_RESULT)]
 if {$failures} {

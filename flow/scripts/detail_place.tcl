@@ -31,13 +31,51 @@ improve_placement
 optimize_mirroring
 
 # OUTPUT BUFFERS AT THE PINS
-# improve_placement pulls an output port's buffer toward the logic that drives
-# it, up to 700 um from the pin. The timing views leave out the wire between
-# that buffer and the pin, which made their clock-to-output arcs up to 0.45 ns
-# early, so each buffer goes back beside its pin and the long wire is driven
-# from inside.
-set core [$block getCoreArea]
-set moved 0
+# write_timing_model takes an output arc from the port buffer's own table at
+# the outside load and leaves out the buffer's wire to the pin, so every
+# micrometre between them makes the view early (1.1 ps/um for a buf_1 at the
+# slow corner). improve_placement and each later legalization pulled the
+# buffers up to 100 um into the crowded pin region. Each becomes a buf_4
+# (a quarter of that slope), goes to the free sites nearest its pin and is
+# locked there, so that legalization moves the other cells instead. They are
+# not set dont_touch, because repair_design must still buffer their inputs.
+set output_buffer sg13g2_buf_4
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$row getSite] getWidth] [$row getOrient]]
+}
+
+# Sites already taken, by row
+proc row_span {box} {
+  set spans {}
+  set index 0
+  foreach row $::rows {
+    lassign $row x0 y0 x1 y1
+    if {[lindex $box 1] < $y1 && [lindex $box 3] > $y0 && [lindex $box 0] < $x1 && [lindex $box 2] > $x0} {
+      lappend spans $index
+    }
+    incr index
+  }
+  return $spans
+}
+set taken [dict create]
+foreach inst [$block getInsts] {
+  if {![$inst isFixed] && ![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  foreach index [row_span $box] { dict lappend taken $index [list [lindex $box 0] [lindex $box 2]] }
+}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  set box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  foreach index [row_span $box] { dict lappend taken $index [list [lindex $box 0] [lindex $box 2]] }
+}
+
+set padding 1
+set locked {}
+set distances {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT"} continue
   set net [$bterm getNet]
@@ -46,16 +84,48 @@ foreach bterm [$block getBTerms] {
   if {$driver eq "NULL"} continue
   set inst [$driver getInst]
   if {![string match output* [$inst getName]]} continue
+  replace_cell [$inst getName] $output_buffer
+  set width [[$inst getMaster] getWidth]
   set pin [$bterm getBBox]
-  set master [$inst getMaster]
-  set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$master getWidth] / 2}]
-  set y [expr {([$pin yMin] + [$pin yMax]) / 2 - [$master getHeight] / 2}]
-  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x))}]
-  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $y))}]
-  $inst setLocation $x $y
-  incr moved
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+
+  # Nearest free gap, over the rows within 40 um of the pin, with the global
+  # padding of one site to either side
+  set best {}
+  set index -1
+  foreach row $rows {
+    incr index
+    lassign $row x0 y0 x1 y1 site orient
+    set row_distance [expr {$pin_y < $y0 ? $y0 - $pin_y : ($pin_y > $y1 ? $pin_y - $y1 : 0)}]
+    if {$row_distance > 40000} continue
+    set spans [expr {[dict exists $taken $index] ? [lsort -integer -index 0 [dict get $taken $index]] : {}}]
+    set gap_start $x0
+    foreach span [concat $spans [list [list $x1 $x1]]] {
+      lassign $span span_start span_end
+      set low [expr {$x0 + (($gap_start - $x0 + $site - 1) / $site + $padding) * $site}]
+      set high [expr {$x0 + (($span_start - $x0 - $width) / $site - $padding) * $site}]
+      if {$high >= $low} {
+        set x [expr {$x0 + round(double($pin_x - $width / 2 - $x0) / $site) * $site}]
+        set x [expr {max($low, min($high, $x))}]
+        set cost [expr {abs($x + $width / 2 - $pin_x) + $row_distance}]
+        if {$best eq {} || $cost < [lindex $best 0]} { set best [list $cost $x $index] }
+      }
+      set gap_start [expr {max($gap_start, $span_end)}]
+    }
+  }
+  if {$best eq {}} { error "no free site within 40 um of [$bterm getName]" }
+  lassign $best cost x index
+  lassign [lindex $rows $index] x0 y0 x1 y1 site orient
+  $inst setOrient $orient
+  $inst setLocation $x $y0
+  $inst setPlacementStatus LOCKED
+  dict lappend taken $index [list [expr {$x - $padding * $site}] [expr {$x + $width + $padding * $site}]]
+  lappend distances [expr {$cost / double([$block getDbUnitsPerMicron])}]
+  lappend locked [$inst getName]
 }
-puts "Output buffers moved to their pins: $moved"
+puts [format "Output buffers locked at their pins: %d, %s, at most %.1f um away" [llength $locked] $output_buffer \
+  [tcl::mathfunc::max 0 {*}$distances]]
 
 # TIE SHARING
 # Ties are shared only now, because improve_placement pulls a shared tie and
