@@ -297,7 +297,7 @@ check-views: $(VIEW_FILES)
 	exit $$status
 
 # Each case must fail where it was changed. The top's has a moved pin and a
-# slower late arc. The channel's has an early arc that reads late, a signal
+# faster late arc, and must mark a slower one. The channel's has an early arc that reads late, a signal
 # pin without its related ground and an input without its gate area. A pass
 # would mean that the check no longer sees that kind of fault.
 VIEW_CASES = $(VIEW_CHECKS)/case
@@ -312,7 +312,8 @@ check-views-bad: tests/cases/jpe_top_view_faults.tcl tests/cases/jpe_channel_vie
 	@! $(call VIEW_LAYOUT,jpe_top,$(VIEW_CASES)/jpe_top.lef,case_top_layout)
 	@grep -E "^pat_in\[40\] .*FAIL" $(VIEW_CHECKS)/case_top_layout.txt
 	@! $(call VIEW_TIMING,jpe_top,slow,$(VIEW_CASES)/jpe_top_slow.lib,$(call VIEW_EARLY,jpe_top,slow),case_top_slow)
-	@grep -E "^edge_out\[100\] .*late.*FAIL" $(VIEW_CHECKS)/case_top_slow.txt
+	@grep -E "^edge_out\[100\] .*late.*LATE" $(VIEW_CHECKS)/case_top_slow.txt
+	@grep -E "^edge_out\[101\] .*late.*FAIL" $(VIEW_CHECKS)/case_top_slow.txt
 	@JPE_VIEW_EARLY=$(call VIEW_EARLY,jpe_channel,fast) JPE_VIEW_LEF=$(call VIEW_LEF,jpe_channel) \
 	  JPE_CASE_EARLY=$(VIEW_CASES)/jpe_channel_fast_early.lib JPE_CASE_LEF=$(VIEW_CASES)/jpe_channel.lef \
 	  $(OPENROAD) -no_init -no_splash -exit tests/cases/jpe_channel_view_faults.tcl > $(VIEW_CASES)/channel_faults.log 2>&1 \

@@ -8,51 +8,6 @@ set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
 set_propagated_clock [all_clocks]
 set_placement_padding -global -left 1 -right 1
 set diode sg13g2_antennanp
-set dbu [$block getDbUnitsPerMicron]
-
-# PARTITION PIN DIODES
-# The partition's abstract carries no antenna figures, so a wire into or out
-# of it can break the antenna rule unseen. A diode is placed beside every
-# partition input and beside every gate that a partition output drives.
-set diode_master [[ord::get_db] findMaster $diode]
-set diodes 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "jpe_channel"} continue
-  set box [$inst getBBox]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    set places {}
-    if {[$iterm getIoType] eq "INPUT"} {
-      set pin_box [$iterm getBBox]
-      set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-      if {[$pin_box xMin] - [$box xMin] < [$box xMax] - [$pin_box xMax]} {
-        set x [expr {[$box xMin] - 6 * $dbu}]
-      } else {
-        set x [expr {[$box xMax] + 2 * $dbu}]
-      }
-      lappend places [list $x $y]
-    } else {
-      foreach load [$net getITerms] {
-        if {[$load getIoType] ne "INPUT" || [$load getInst] eq $inst} continue
-        lappend places [[$load getInst] getLocation]
-      }
-    }
-    foreach place $places {
-      set cell [odb::dbInst_create $block $diode_master "partition_diode_$diodes"]
-      $cell setLocation {*}$place
-      $cell setPlacementStatus PLACED
-      [$cell findITerm A] connect $net
-      incr diodes
-    }
-  }
-}
-if {$diodes > 0} {
-  puts "Partition pin diodes: $diodes"
-  global_connect
-  detailed_placement
-  check_placement -verbose
-}
 
 # GLOBAL ROUTE
 # Metal2 carries most pin access, so it is derated hardest. This halves the

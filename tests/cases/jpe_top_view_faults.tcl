@@ -1,6 +1,7 @@
-# Copies of the top's views with two faults: every clock-to-output value of
-# edge_out[100] in the slow Liberty is 30% larger, and the LEF pin of
-# pat_in[40] sits 10 nm higher, which is two steps of the manufacturing grid.
+# Copies of the top's views with three faults: every clock-to-output value of
+# edge_out[100] in the slow Liberty is 30% larger and every one of
+# edge_out[101] 10% smaller, and the LEF pin of pat_in[40] sits 10 nm higher,
+# which is two steps of the manufacturing grid.
 proc read_lines {name} {
   set file [open $name]
   set lines [split [read $file] \n]
@@ -14,7 +15,8 @@ proc write_lines {name lines} {
   close $file
 }
 
-# SLOWER ARC
+# SLOWER AND FASTER ARCS
+set factors [dict create "edge_out\[100\]" 1.3 "edge_out\[101\]" 0.9]
 set pin ""
 set table ""
 set scaled 0
@@ -22,15 +24,16 @@ set lines {}
 foreach line [read_lines $::env(JPE_VIEW_LIB)] {
   regexp {^\s*pin\("([^"]+)"\)} $line -> pin
   regexp {^\s*(\w+)\(\w*\)\s*\{} $line -> table
-  if {$pin eq "edge_out\[100\]" && $table in {cell_rise cell_fall}
+  if {[dict exists $factors $pin] && $table in {cell_rise cell_fall}
       && [regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head values tail]} {
-    set values [lmap value [split $values ,] {format %.5f [expr {1.3 * [string trim $value]}]}]
+    set factor [dict get $factors $pin]
+    set values [lmap value [split $values ,] {format %.5f [expr {$factor * [string trim $value]}]}]
     set line "$head[join $values ,]$tail"
     incr scaled
   }
   lappend lines $line
 }
-if {$scaled != 2} { error "edge_out\[100\]: $scaled tables scaled, expected cell_rise and cell_fall" }
+if {$scaled != 4} { error "edge_out\[100\] and \[101\]: $scaled tables scaled, expected cell_rise and cell_fall of each" }
 write_lines $::env(JPE_CASE_LIB) $lines
 
 # MOVED PIN
@@ -47,4 +50,4 @@ foreach line [read_lines $::env(JPE_VIEW_LEF)] {
 }
 if {$moved != 1} { error "pat_in\[40\]: $moved shapes moved, expected one" }
 write_lines $::env(JPE_CASE_LEF) $lines
-puts "edge_out\[100\] clock-to-output scaled by 1.3, pat_in\[40\] moved up by 0.01 um"
+puts "edge_out\[100\] clock-to-output scaled by 1.3, edge_out\[101\] by 0.9, pat_in\[40\] moved up by 0.01 um"
