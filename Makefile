@@ -151,6 +151,21 @@ $(eval $(call STAGE,jpe_top,10_cts,flow/scripts/clock_repair.tcl,$(BUILD)/jpe_to
 $(eval $(call STAGE,jpe_top,11_route,flow/jpe_top/route.tcl,$(BUILD)/jpe_top/10_cts.odb,route))
 $(eval $(call FINAL,jpe_top,12_eco))
 
+# TOP FILL
+# The kit's own fill macros add metal, top metal and, where no cell lies,
+# Activ and GatPoly fill cells in the top cell of the top's GDS, over the
+# partitions as well. This is the GDS that sign-off and the hand-off take.
+KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+$(BUILD)/jpe_top/filled.gds: $(BUILD)/jpe_top/final.gds flow/scripts/fill.py
+	@echo "jpe_top: filled.gds"
+	@PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) /usr/bin/time -f '%e s elapsed, %M KB peak' \
+	  klayout -n sg13g2 -zz -r flow/scripts/fill.py -rd in_file=$(abspath $<) -rd out_file=$(abspath $@) \
+	  -rd design=jpe_top $(abspath $<) > $(BUILD)/jpe_top/logs/fill.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/jpe_top/logs/fill.log; rm -f $@; exit 1; }
+	@tail -n 1 $(BUILD)/jpe_top/logs/fill.log
+.PHONY: jpe_top-fill
+jpe_top-fill: $(BUILD)/jpe_top/filled.gds
+
 # ECO ON THE ROUTED PARTITION
 # The routed database is extracted in a session of its own, and the ECO stage
 # repairs on those wires and routes the nets that it changed.
@@ -259,6 +274,8 @@ abstract: jpe_top-abstract
 # and the GDS pins in one session, the late and early Liberty in one session
 # per corner. Every session runs, and any failure fails the target at the end.
 VIEW_CHECKS = $(BUILD)/checks/views
+HANDOFF_GDS_jpe_top     = $(BUILD)/jpe_top/filled.gds
+HANDOFF_GDS_jpe_channel = $(BUILD)/jpe_channel/final.gds
 VIEW_LEVELS = jpe_channel jpe_top
 VIEW_RUNS   = layout slow typ fast
 VIEW_LEF    = $(BUILD)/$(1)/$(1).lef
@@ -277,11 +294,14 @@ VIEW_TIMING = JPE_LEVEL=$(1) JPE_CORNER=$(2) JPE_LIBS="$($(call upper,$(2))_LIBS
   $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit scripts/check_views.tcl > $(VIEW_CHECKS)/$(5).log 2>&1
 upper = $(if $(filter slow,$(1)),SLOW,$(if $(filter typ,$(1)),TYP,FAST))
 
-$(VIEW_CHECKS)/%_gds_pins.txt: $(BUILD)/%/final.gds scripts/gds_pins.py
-	@mkdir -p $(@D)
-	@klayout -zz -rd gds_file=$(abspath $<) -rd design=$* -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
-	  -rd out_file=$(abspath $@) -r scripts/gds_pins.py > $(VIEW_CHECKS)/$*_gds_pins.log 2>&1 \
-	  || { tail -n 20 $(VIEW_CHECKS)/$*_gds_pins.log; rm -f $@; exit 1; }
+define GDS_PIN_LIST
+$(call GDS_PINS,$(1)): $(HANDOFF_GDS_$(1)) scripts/gds_pins.py
+	@mkdir -p $$(@D)
+	@klayout -zz -rd gds_file=$$(abspath $$<) -rd design=$(1) -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd out_file=$$(abspath $$@) -r scripts/gds_pins.py > $(VIEW_CHECKS)/$(1)_gds_pins.log 2>&1 \
+	  || { tail -n 20 $(VIEW_CHECKS)/$(1)_gds_pins.log; rm -f $$@; exit 1; }
+endef
+$(foreach level,$(VIEW_LEVELS),$(eval $(call GDS_PIN_LIST,$(level))))
 
 .PHONY: check-views check-views-bad
 check-views: $(VIEW_FILES)
@@ -396,10 +416,10 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(MODES),$(eval $(call MODE_SDC
 MODE_SDCS = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(MODES),$(BUILD)/$(level)/$(level)_$(mode).sdc))
 
 .PHONY: handoff
-handoff: jpe_top-gds jpe_top-abstract jpe_channel-gds jpe_channel-abstract $(MODE_SDCS)
+handoff: jpe_top-fill jpe_top-abstract jpe_channel-gds jpe_channel-abstract $(MODE_SDCS)
 	rm -rf $(HANDOFF)
 	mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
-	$(foreach level,$(HANDOFF_LEVELS),cp $(BUILD)/$(level)/final.gds $(HANDOFF)/$(level)/$(level).gds && \
+	$(foreach level,$(HANDOFF_LEVELS),cp $(HANDOFF_GDS_$(level)) $(HANDOFF)/$(level)/$(level).gds && \
 	  cp $(BUILD)/$(level)/$(level).lef $(BUILD)/$(level)/$(level).v \
 	    $(foreach corner,slow typ fast,$(BUILD)/$(level)/$(level)_$(corner).lib $(BUILD)/$(level)/$(level)_$(corner)_early.lib \
 	      $(BUILD)/$(level)/$(level)_$(corner).spef) \
@@ -408,17 +428,24 @@ handoff: jpe_top-gds jpe_top-abstract jpe_channel-gds jpe_channel-abstract $(MOD
 
 # FULL REBUILD
 LAYOUT_TARGETS = jpe_channel-place jpe_channel-cts jpe_channel-route jpe_channel-eco jpe_channel-gds jpe_channel-abstract \
-                 jpe_top-place jpe_top-cts jpe_top-route jpe_top-eco jpe_top-gds jpe_top-abstract
+                 jpe_top-place jpe_top-cts jpe_top-route jpe_top-eco jpe_top-gds jpe_top-fill jpe_top-abstract
 
 # Both sign-off runs and the checks below always run, and any failure fails
 # the target at the end.
 # The runs record their figures in runs/signoff.csv, which a release run
 # then compares with, so the release is a run of its own on the same build.
+# The channel's run goes alongside the top's layout, which needs only the
+# channel's views, and the top's run waits for it.
+CHANNEL_LAYOUT = $(filter jpe_channel-%,$(LAYOUT_TARGETS))
+TOP_LAYOUT     = $(filter jpe_top-%,$(LAYOUT_TARGETS))
 signoff:
 	rm -rf $(BUILD)/jpe_channel $(BUILD)/jpe_top $(BUILD)/checks $(BUILD)/handoff
-	$(MAKE) $(LAYOUT_TARGETS) check-floorplan
+	$(MAKE) $(CHANNEL_LAYOUT)
 	status=0; \
-	signoff run signoff/jpe_channel.toml --record || status=1; \
+	signoff run signoff/jpe_channel.toml --record > $(BUILD)/signoff_jpe_channel.log 2>&1 & channel=$$!; \
+	$(MAKE) $(TOP_LAYOUT) check-floorplan || status=1; \
+	wait $$channel || status=1; \
+	cat $(BUILD)/signoff_jpe_channel.log; \
 	signoff run signoff/jpe_top.toml --record || status=1; \
 	$(MAKE) -k checks handoff || status=1; \
 	exit $$status

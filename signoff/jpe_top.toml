@@ -1,11 +1,16 @@
 include = "signoff/jpe_top.limits.toml"
 design = "design.json"
 
-# The layout stages after placement write final.odb and final.gds.
+# The layout stages after placement write final.odb and final.gds, and the
+# fill stage adds the kit's fill to the GDS in filled.gds.
 [files]
 synth = "build/jpe_top/1_synth.v"
 odb = "build/jpe_top/final.odb"
-gds = "build/jpe_top/final.gds"
+gds = "build/jpe_top/filled.gds"
+
+# The block is delivered filled, so the kit's density rules apply to it.
+[decks]
+density = true
 
 [[mode]]
 name = "func"

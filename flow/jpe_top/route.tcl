@@ -54,9 +54,11 @@ check_placement -verbose
 check_antennas -report_file $::env(JPE_BUILD)/reports/antennas_global.txt
 
 # FILL
-# Plain fill only. The kit's decap cells break Metal1 spacing (M1.b) against
-# the rails, so they are left out.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Plain fill while routing. With decap cells in the rows the top's detailed
+# route took 36 minutes against 6. The ECO stage replaces all fill with
+# decaps after its own route.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
 check_placement -verbose
 
 # DETAILED ROUTE
@@ -68,7 +70,7 @@ detailed_route {*}$route_options
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   remove_fillers
   repair_antennas $diode -ratio_margin 30
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  filler_placement $fill_cells
   detailed_route {*}$route_options
 }
 check_antennas -report_file $::env(JPE_BUILD)/reports/antennas.txt

@@ -11,7 +11,7 @@ set level $::env(JPE_LEVEL)
 global_connect
 write_db $::env(JPE_BUILD)/final.odb
 write_def $::env(JPE_BUILD)/final.def
-write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} \
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_decap_4 sg13g2_decap_8} \
   $::env(JPE_BUILD)/$level.v
 
 # PARASITICS
@@ -43,7 +43,7 @@ report_design_area
 set cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [string match sg13g2_fill_* [$master getName]]} continue
+  if {[$master isBlock] || [regexp {^sg13g2_(fill|decap)_} [$master getName]]} continue
   incr cells
 }
 set file [open $::env(JPE_BUILD)/reports/final.txt w]

@@ -12,51 +12,6 @@ set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
 set_propagated_clock [all_clocks]
 set_placement_padding -global -left 1 -right 1
 set diode sg13g2_antennanp
-set dbu [$block getDbUnitsPerMicron]
-
-# PARTITION PIN DIODES
-# The partition's abstract carries no antenna figures, so a wire into or out
-# of it can break the antenna rule unseen. A diode is placed beside every
-# partition input and beside every gate that a partition output drives.
-set diode_master [[ord::get_db] findMaster $diode]
-set diodes 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "jpe_channel"} continue
-  set box [$inst getBBox]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    set places {}
-    if {[$iterm getIoType] eq "INPUT"} {
-      set pin_box [$iterm getBBox]
-      set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-      if {[$pin_box xMin] - [$box xMin] < [$box xMax] - [$pin_box xMax]} {
-        set x [expr {[$box xMin] - 6 * $dbu}]
-      } else {
-        set x [expr {[$box xMax] + 2 * $dbu}]
-      }
-      lappend places [list $x $y]
-    } else {
-      foreach load [$net getITerms] {
-        if {[$load getIoType] ne "INPUT" || [$load getInst] eq $inst} continue
-        lappend places [[$load getInst] getLocation]
-      }
-    }
-    foreach place $places {
-      set cell [odb::dbInst_create $block $diode_master "partition_diode_$diodes"]
-      $cell setLocation {*}$place
-      $cell setPlacementStatus PLACED
-      [$cell findITerm A] connect $net
-      incr diodes
-    }
-  }
-}
-if {$diodes > 0} {
-  puts "Partition pin diodes: $diodes"
-  global_connect
-  detailed_placement
-  check_placement -verbose
-}
 
 # GLOBAL ROUTE
 # Metal2 carries most pin access, so it is derated hardest. This halves the
@@ -96,9 +51,11 @@ check_placement -verbose
 check_antennas -report_file $::env(JPE_BUILD)/reports/antennas_global.txt
 
 # FILL
-# Plain fill only. The kit's decap cells break Metal1 spacing (M1.b) against
-# the rails, so they are left out.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Plain fill while routing. With decap cells in the rows the top's detailed
+# route took 36 minutes against 6. The ECO stage replaces all fill with
+# decaps after its own route.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
 check_placement -verbose
 
 # DETAILED ROUTE
@@ -110,7 +67,7 @@ detailed_route {*}$route_options
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   remove_fillers
   repair_antennas $diode -ratio_margin 10
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  filler_placement $fill_cells
   detailed_route {*}$route_options
 }
 check_antennas -report_file $::env(JPE_BUILD)/reports/antennas.txt
