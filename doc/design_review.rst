@@ -6,7 +6,7 @@ design work. Each finding below comes with a concrete case that fails in the
 plan as it stood. The fix is the one that the specification now carries, and
 the last column names the testbench run or the layout run that covers it.
 Rows R1 to R11 come from the first review and rows R12 to R17 from a second
-one. Rows R18 to R26 were found later, by the layout runs and the project's
+one. Rows R18 to R31 were found later, by the layout runs and the project's
 own checks, and name the run record or check that shows the fix.
 
 .. list-table::
@@ -228,6 +228,50 @@ own checks, and name the run record or check that shows the fix.
      - Each mode's constraints are written from the routed level with every
        reference register resolved.
      - ``make handoff``
+   * - R27
+     - The channel's views read up to 0.120 ns early at the slow corner on
+       its ``ld_rdata``, ``ring_out``, ``scan_out`` and ``playing`` arcs. The
+       model leaves the port buffer's own wire out of its tables, and
+       legalization had moved the buffers 40 to 100 um from their pins.
+     - medium
+     - Every output port buffer is a ``sg13g2_buf_4`` locked on the sites
+       nearest its pin. The view check compares every arc of both levels at
+       every corner in ``make checks`` and fails an arc early by over 10 ps.
+     - ``make check-views``, runs record "Partition views against the
+       partition"
+   * - R28
+     - The views held only the latest clock-to-output arc, so hold at the
+       chip's level was judged against it.
+     - medium
+     - An early view for each corner with the earliest arrival at each
+       output, read with ``read_liberty -min``, and the same setup and hold
+       checks.
+     - ``make check-views``
+   * - R29
+     - The views' supply pins were plain inputs, without ``pg_pin`` groups or
+       related supplies.
+     - low
+     - ``voltage_map``, ``pg_pin`` groups and ``related_power_pin`` and
+       ``related_ground_pin`` on every signal pin, named as in the LEF.
+     - ``make check-views``
+   * - R30
+     - The LEF abstracts carried no antenna figures, so the top's sign-off
+       did not check the channel inputs and the top placed a diode beside
+       every partition pin (880).
+     - low
+     - Gate area on every input and driver diffusion on every output, on the
+       pin's layer, from the routed layout. The top's repair places diodes
+       only where the rule needs them.
+     - sign-off ``antenna`` at the top, ``make check-views``
+   * - R31
+     - Metal density was checked at neither level, and the top fell below the
+       kit's minimum on Activ, every metal and both top metals.
+     - medium
+     - The top is delivered with the kit's fill, and decap cells replace the
+       wider fill cells in the rows. Metal2 to Metal5 stay below the kit's
+       minimum over the routed channels and are pending.
+     - sign-off ``drc`` with density at the top, runs record "Metal density
+       and fill"
 
 The first review also recomputed these budgets and found them sound: the
 partition outline with its macro row of 2,467 um and 56% utilization, the top

@@ -10,9 +10,11 @@ east edge, nine core cycles later on every channel (bench run ``workload``).
 Registers are reached over a 10-bit ring on the north edge, and the test and
 BIST pins are on the south edge.
 
-The block is signed off as release 1.0 (README). Every figure below names
-the run or file that gave it. Figures from the sign-off come from the runs of
-the clean build of release 1.0 (runs record "One clean run").
+The current hand-off is release 1.1 (README). Every figure below names the
+run or file that gave it. Figures marked release 1.1 come from the clean
+build of release 1.1 (runs record "Release 1.1 clean run"), and the others
+from the clean build of release 1.0 (runs record "One clean run"), whose
+floorplan, grid and clock trees release 1.1 keeps.
 
 Outline and placements
 ----------------------
@@ -139,20 +141,19 @@ grid up to those pins comes on top of it and must be budgeted by the chip.
      - fed from
    * - channel
      - 2.0%
-     - 0.173% (2.08 mV)
-     - 0.135% (1.62 mV)
+     - 0.158% (1.90 mV)
+     - 0.196% (2.35 mV)
      - its 33 VSS and 32 VDD TopMetal1 straps
    * - top
      - 1.0%
-     - 0.124% (1.48 mV)
+     - 0.087% (1.04 mV)
      - 0.152% (1.82 mV)
      - its 28 VSS and 27 VDD TopMetal2 straps
 
-The drops are the sign-off ``ir`` check of the clean build (runs record "One
-clean run"), static with ideal supplies at the pins, on the power of the
-workload run at the typical corner, so they are estimates. The worst top
-drops lie at a repair buffer in the west strip (VSS) and at a diode beside a
-partition pin in the east strip (VDD).
+The drops are the sign-off ``ir`` check of the clean build of release 1.1,
+static with ideal supplies at the pins, on the power of the workload run at
+the typical corner, so they are estimates. The worst top drops lie at repair
+buffers in the west strip (VSS) and in the east strip (VDD).
 
 The power of the workload run (sign-off ``power`` check, mode ``func``,
 typical corner, 1.20 V and 25 C) is an estimate for the same reason. Its
@@ -165,11 +166,11 @@ out.
    * - level
      - total
    * - channel, each
-     - 21.28 mW
+     - 21.29 mW
    * - top, with the four channels
-     - 94.55 mW
+     - 94.62 mW
    * - top's own cells (computed)
-     - 9.43 mW
+     - 9.46 mW
 
 The block therefore draws about 79 mA at 1.2 V (computed, an estimate).
 
@@ -200,6 +201,82 @@ over the whole block.
    * - TopMetal2
      - blocked, supply straps as pins
      - free, so the top's straps cross the partition
+
+Fill and density
+----------------
+
+The top's GDS is delivered filled. ``make jpe_top-fill`` runs the kit's own
+fill macros (``sg13g2_filler_ActGatP``, ``sg13g2_filler_Metal`` and
+``sg13g2_filler_TopMetal``) through ``flow/scripts/fill.py`` and places the
+fill cells in the top cell ``jpe_top``, over the partitions as well. Activ and
+GatPoly fill goes only where no cell lies, and all fill stops 3 um inside the
+outline. The channel's own GDS is not filled, because the top draws its
+TopMetal2 straps over it and fills it in place. The rows of both levels hold
+decap cells in place of the wider fill cells, for Activ and Metal1 density.
+
+The top's sign-off runs the kit's density rules on the filled GDS. Activ,
+GatPoly, Metal1 and both top metals meet them. Metal2 to Metal5 do not: their
+global density and a number of 800 um windows over the channels stay below
+the kit's 35% and 25%, because the kit's fill patterns hardly fit between
+the routed wires (runs record "Metal density and fill"). The chip's own fill
+cannot raise them either, since the block is blocked on every layer.
+
+.. list-table:: Density of the filled top, release 1.1 (sign-off ``drc``)
+   :header-rows: 1
+
+   * - layer
+     - global density
+     - kit's limits
+     - 800 um windows under 25%
+   * - Activ
+     - 39.11%
+     - 35 to 55%
+     - none
+   * - GatPoly
+     - 27.61%
+     - at least 15%
+     -
+   * - Metal1
+     - 40.94%
+     - 35 to 60%
+     - none
+   * - Metal2
+     - 24.10%
+     - 35 to 60%
+     - 20, worst 16.5%
+   * - Metal3
+     - 24.06%
+     - 35 to 60%
+     - 19, worst 19.3%
+   * - Metal4
+     - 29.30%
+     - 35 to 60%
+     - 3, worst 24.7%
+   * - Metal5
+     - 26.89%
+     - 35 to 60%
+     - 10, worst 19.4%
+   * - TopMetal1
+     - 32.15%
+     - 25 to 70%
+     - none
+   * - TopMetal2
+     - 30.61%
+     - 25 to 70%
+     - none
+
+Antennas
+--------
+
+Both LEF abstracts carry antenna figures from the routed layout, written by
+``flow/scripts/views.tcl``: ``ANTENNAGATEAREA`` on each input, the gate area
+of the cells on the pin's net, and ``ANTENNADIFFAREA`` on each output, the
+port buffer's diffusion, on the pin's layer (Metal2 or Metal3). An input
+whose net inside holds an antenna diode also carries its diffusion. The
+chip's router can therefore check and repair the nets that it routes to the
+block's pins. The top checks the partitions' inputs by these figures and
+places diodes only where the rule needs them (40 diodes at the top,
+release 1.1, against 907 in release 1.0).
 
 Clocks, resets and modes
 ------------------------
@@ -337,12 +414,15 @@ given in section Clock insertion.
 Partition abstract
 ------------------
 
-``jpe_channel`` is handed over with its LEF abstract, a Liberty timing view
-for each corner, its netlist and its SPEF. The timing views are written by
-``write_timing_model`` from the routed partition with each corner's
-extracted SPEF, one corner per session, with no driver on the clock ports
-(``flow/jpe_channel/abstract.tcl``). The top is timed, placed and signed off
-against these views.
+``jpe_channel`` is handed over with its LEF abstract, a late and an early
+Liberty timing view for each corner, its netlist and its SPEF. The timing
+views are written by ``write_timing_model`` from the routed partition with
+each corner's extracted SPEF, one corner per session, with no driver on the
+clock ports (``flow/jpe_channel/abstract.tcl``). The top is timed, placed and
+signed off against the late views. Every output port buffer of both levels
+is a ``sg13g2_buf_4`` locked on the sites nearest its pin, because the model
+leaves the buffer's own wire to the pin out of its tables (runs record
+"Partition views against the partition").
 
 Every port group of the channel gives 55% of the period to the logic outside
 and 45% to the logic inside. The budgets are set in
@@ -413,7 +493,7 @@ insertion delay of the partition's own tree. A ``sg13g2_buf_16`` at the
 partition's clock pin drives the wire to the branch heads in the middle of
 the partition, so the insertion hardly depends on the driver outside. We
 measured the means with ``mean_clock_arrival`` on the routed database of each
-level of the clean build (runs record "One clean run"), reading the corner's
+level of the clean build of release 1.0 (runs record "One clean run"), reading the corner's
 Liberty files and extracted SPEF and the level's ``flow.sdc`` with
 ``::jpe_views`` and ``::clock_tree_built`` set, as the timing views are
 written. The top was read with the channels as their timing views, so its
@@ -461,7 +541,7 @@ The channel's view session writes the mean register arrival of each corner
 beside the Liberty file (``jpe_channel_<corner>.clock``), and the top's clock
 tree stage balances its own registers against the partition pins plus that
 mean, judged on the mean of the slow and fast skews
-(``flow/jpe_top/clock_tree.tcl``). In the clean build the top's registers
+(``flow/jpe_top/clock_tree.tcl``). In the clean build of release 1.0 the top's registers
 lead the channels' mean register by about 0.07 ns at both corners (computed
 from the table).
 
@@ -513,61 +593,135 @@ Hand-off views
 level, from one build. The corners are slow (1.08 V, 125 C), typical
 (1.20 V, 25 C) and fast (1.32 V). The kit characterizes the SRAM macros'
 fast corner at -55 C and the cells' at -40 C, and we pair the two. The sizes
-are those of the clean build (runs record "One clean run").
+are those of the clean build of release 1.1.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - file
+     - read for
      - ``jpe_top``
      - ``jpe_channel``
-   * - GDS (the top's with the channels and SRAM macros merged)
-     - 35.5 MB
+   * - ``LEVEL.gds`` (the top's filled, with the channels and SRAM macros
+       merged)
+     - the chip's GDS, DRC and LVS
+     - 41.7 MB
      - 20.6 MB
-   * - LEF abstract
-     - 105 kB, 333 pins
-     - 42 kB
-   * - Liberty timing view, one per corner
-     - 288 kB each
-     - 176 kB each
-   * - Verilog netlist, after routing
-     - 0.73 MB
+   * - ``LEVEL.lef``, abstract with antenna figures
+     - placement and routing of the chip
+     - 122 kB, 333 pins
+     - 55 kB, 224 pins
+   * - ``LEVEL_CORNER.lib``, late view, one per corner
+     - setup, and max analysis in general (``read_liberty -max``)
+     - 309 kB each
+     - 190 kB each
+   * - ``LEVEL_CORNER_early.lib``, early view, one per corner
+     - hold, and min analysis in general (``read_liberty -min``)
+     - 309 kB each
+     - 190 kB each
+   * - ``LEVEL.v``, netlist after routing
+     - flat timing, simulation and LVS of the chip
+     - 0.69 MB
      - 2.28 MB
-   * - SPEF, one per corner (typical as extracted, slow with the capacitance
-       12% up, fast with it 12% down)
-     - 8.2 MB each
+   * - ``LEVEL_CORNER.spef``, one per corner (typical as extracted, slow with
+       the capacitance 12% up, fast with it 12% down)
+     - flat timing with the netlist
+     - 8.3 MB each
      - 19.9 MB each
-   * - SDC, one per mode (``func``, ``mbist``, ``shift``)
-     - 141 kB each
+   * - ``LEVEL_MODE.sdc``, one per mode (``func``, ``mbist``, ``shift``)
+     - the level's own constraints, for flat timing
+     - 140 kB each
      - 93 to 94 kB each
+
+With OpenSTA the two views of a corner are read together, so that setup takes
+the late arcs and hold the early ones::
+
+    read_liberty -max jpe_top_slow.lib
+    read_liberty -min jpe_top_slow_early.lib
 
 Each Liberty view was written in a session with only its corner loaded, with
 no driving cell on the clock pins, and the top's with the channels timed by
-their own view of the same corner. The SDC files are written by
-``write_sdc`` from each mode's constraints on the routed level, so every port
-delay names its reference register and the files need nothing else.
+their own late view of the same corner. Both views of a corner hold the same
+setup and hold arcs. The late view gives each output the latest arrival for
+each launching clock edge and the early view the earliest, which the flow
+takes as the late table less the spread between the two arrivals at the
+port, read without derates. Every output of both levels comes from one
+register, so the spread is under 0.1 ps. The views carry no derate, so the
+chip applies its own. Each view has a ``voltage_map`` for VDD and VSS,
+``pg_pin`` groups named as the LEF's supply pins, and ``related_power_pin``
+and ``related_ground_pin`` on every signal pin. The output pins'
+``capacitance`` is the wire between the port buffer and the pin, which
+OpenSTA adds to the load that it reads the tables at.
 
-``make check-views`` holds the top's views to the top itself. Every pin of
-the LEF lies on the layer and at the position of the database's and the
-GDS's pin, its obstructions cover every drawn layer, and every setup, hold
-and clock-to-output arc of the Liberty is within 10 ps plus 2% of the top's
-own timing. On the clean build no item failed, and the largest difference was
-5.6 ps at the slow corner (runs record "Top views and their check").
+The SDC files are written by ``write_sdc`` from each mode's constraints on
+the routed level, so every port delay names its reference register and the
+files need nothing else.
+
+``make check-views`` holds both levels' views to the levels themselves, at
+every corner. Every pin of the LEF lies on the layer and at the position of
+the database's and the GDS's pin, carries its antenna figure, and the
+obstructions cover every drawn layer. Every setup and hold arc of both views
+and every clock-to-output arc is compared with the level's own timing in the
+session that wrote it, the late arcs with the latest arrival and the early
+arcs with the earliest, at the table load nearest the SDC load. An arc fails
+when it reads more than 10 ps early, and an early arc also when it reads more
+than 10 ps late. A late arc more than 50 ps late would need its reason here.
+On the clean build of release 1.1 no item failed and no arc read late:
+
+.. list-table:: View minus the level's own timing, release 1.1, worst arc
+   :header-rows: 1
+
+   * - level
+     - corner
+     - late clock-to-output
+     - early clock-to-output
+     - setup and hold
+   * - ``jpe_channel``
+     - slow
+     - -5.3 ps (``ld_rdata[9]``)
+     - -5.3 ps
+     - 0.01 ps
+   * - ``jpe_channel``
+     - typical
+     - -2.9 ps
+     - -2.9 ps
+     - 0.01 ps
+   * - ``jpe_channel``
+     - fast
+     - -1.7 ps
+     - -1.7 ps
+     - 0.01 ps
+   * - ``jpe_top``
+     - slow
+     - -1.9 ps (``scan_out[22]``)
+     - -1.9 ps
+     - 0.01 ps
+   * - ``jpe_top``
+     - typical
+     - -1.1 ps
+     - -1.1 ps
+     - 0.01 ps
+   * - ``jpe_top``
+     - fast
+     - -0.7 ps
+     - -0.6 ps
+     - 0.01 ps
 
 Known limitations
 -----------------
 
-* The timing views hold one clock-to-output arc for each output, the latest,
-  so hold at the chip's level is judged against it. Their supply pins are
-  plain inputs without ``pg_pin`` groups.
-* The channel's own views read up to 0.107 ns early at the slow corner on 48
-  clock-to-output arcs (``ld_rdata``, ``ring_out``, ``scan_out`` and
-  ``playing``), when checked once with the top's view check on the clean
-  build. The top's sign-off times the channels by these views. Flat timing
-  across both levels, which passes, covers those paths.
-* Antenna rules on the partitions' inputs were not checked at the top,
-  because the channel's LEF has no gate area. The top places a diode beside
-  every partition input instead. Metal density was checked at neither level.
+* Metal2 to Metal5 stay below the kit's density minimum after its fill, over
+  the routed channels (section Fill and density). The rules stand open in the
+  top's sign-off.
+* The views give only late and early clock-to-output arcs at the table
+  points. Their output transition tables and input pin capacitances are
+  taken as ``write_timing_model`` writes them and are not checked against
+  the layout.
+* The LEF abstracts give gate and diffusion areas but no partial metal area
+  inside the block. A chip router that checks cumulative ratios counts only
+  its own metal on a net into the block.
+* The channel's release run leaves out the kit's extra DRC rules, as sign-off
+  does for a release of over 10,000 cells; its record run ran them.
 * One write-data register drives the data pins of both tables (and one of
   both banks), 370 um apart, and the channel's ECO buffers SRAM pins for it.
   The RTL is frozen without a register per macro.

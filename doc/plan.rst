@@ -937,9 +937,12 @@ column counts the synthesized cells that remain, resized or swapped for scan
 flops, after the floorplan removes synthesis buffers. In the channel most
 repair cells (1,453) are the buffers that timing repair adds during
 placement, and 33 buffer SRAM pins in the ECO. At the top the repair buffers
-split the long wires across the strips, and most antenna diodes sit beside
-the partitions' pins, because the partition's abstract has no antenna
-values.
+split the long wires across the strips, and most antenna diodes sat beside
+the partitions' pins, because the partition's abstract had no antenna
+values. From release 1.1 the abstract gives them, and the top's repair
+places 40 diodes. The top then routes 5,253 cells and the whole 89,049,
+1% under the plan (clean build of release 1.1, runs record "Release 1.1
+clean run"), so the plan stands.
 
 Risks
 -----

@@ -179,3 +179,43 @@ router's and the kit deck's markers, and area the standard-cell area.
      - 0
      - 0.318, 0.129 mm2
      - clean_run
+   * - V2, output buffers locked at the pins, build of 5b0c66b
+     - channel, top
+     - GDS, views, sign-off, flat timing
+     - +0.525, +0.215 ns (sign-off); +0.215 ns (flat)
+     - 0, 0
+     - +0.048, +0.044 ns (sign-off); +0.042 ns (flat)
+     - 0
+     - 0 (sign-off drc, both)
+     - 0.319, 0.127 mm2
+     - partition_views
+   * - F2, the kit's fill on the release 1.0 top
+     - top
+     - filled GDS, density, sign-off drc
+     - not run
+     - not run
+     - not run
+     - not run
+     - density only: Activ and Metal1 to Metal5 global, 58 windows
+     - not recorded
+     - density_fill
+   * - D2, decap cells placed before routing and after the ECO, trial not committed as such
+     - channel
+     - sign-off
+     - +0.525 ns
+     - 0
+     - +0.048 ns
+     - 0
+     - 0 (kit Metal1 rules clean with decaps)
+     - 0.319 mm2
+     - density_fill
+   * - K3, clean build of 2d2e3ae, release 1.1
+     - channel, top
+     - channel SIGNOFF PASS, record and release; top SIGNOFF OPEN on density
+     - +0.525, +0.215 ns (sign-off)
+     - 0, 0
+     - +0.048, +0.044 ns
+     - 0
+     - 0 (main and extra rules); Metal2 to Metal5 density open
+     - 0.319, 0.127 mm2
+     - release_1_1, density_fill

@@ -109,12 +109,12 @@ the worst of each kind.
      - -5.4 to -0.2 ps
      - 0.01 ps
    * - channel, typical
-     - not checked
+     - -67.7 ps (107 over 10 ps)
      - -2.9 to -0.1 ps
      - -2.9 to -0.1 ps
      - 0.01 ps
    * - channel, fast
-     - not checked
+     - -37.4 ps (83 over 10 ps)
      - -1.7 to -0.1 ps
      - -1.7 to -0.1 ps
      - 0.01 ps
@@ -135,8 +135,10 @@ the worst of each kind.
      - 0.01 ps
 
 No arc reads late, so none needs a written reason. The release 1.0 channel
-column is the by-hand run above, with the rule of that time (10 ps plus 2% of
-the arc) replaced by the present one (10 ps).
+figures come from the check as it was then (late arcs only), run again on
+that build's views at each corner and counted against the present limit of
+10 ps. The release 1.0 top figures are those of runs record "Top views and
+their check".
 
 The top's sign-off on the corrected views (``signoff run
 signoff/jpe_top.toml`` on the same build) gave setup +0.215 ns and hold

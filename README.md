@@ -15,66 +15,76 @@ BIST controller for the 16 SRAMs.
 
 The routed channel partition alone, 2,469 x 382 um, is in `runs/jpe_channel_routed.png`. Both pictures come from the clean build below.
 
-**Release 1.0** is commit 5092bbc (tag `release-1.0`). Its layout was built
-from scratch by `make signoff` at commit 3a3e0d7 (`THREADS=8`), whose flow,
-constraints and RTL it shares; 5092bbc adds a crossing entry to the top's
-sign-off configuration and the view checks' folder fix. On that one build:
+**Release 1.1** is commit 2d2e3ae (tag `release-1.1`). Its layout was built
+from scratch by `make signoff` at that commit (`THREADS=8`, runs record
+"Release 1.1 clean run"), and the commits after it add that run's records,
+figures and documents and change no flow, constraint or RTL file. Against
+release 1.0 (5092bbc) it brings hand-off views that match the layout at every
+corner, early views for hold, supply pins and antenna figures in the views,
+and a filled top with the kit's density rules on in its sign-off. On that one
+build:
 
-* `signoff run signoff/jpe_channel.toml --record` and `signoff run
-  signoff/jpe_top.toml --record` give **SIGNOFF PASS** at both levels (the
-  top's run repeated after the crossing entry), and the release runs,
-  `signoff run --release` as `make release` runs them, give **SIGNOFF PASS**
-  at both levels, with the lock compared;
+* `signoff run signoff/jpe_channel.toml --record` and `--release` give
+  **SIGNOFF PASS** for the channel, with the lock compared;
+* `signoff run signoff/jpe_top.toml --record` gives **SIGNOFF OPEN** for the
+  top: every check passes but `drc`, whose only misses are the kit's density
+  rules for Metal2 to Metal5 on the filled GDS, listed in `signoff/pending`.
+  The top's release run, in which nothing may stay open, gives **SIGNOFF
+  FAIL** on those density rules alone; its other 30 checks pass and its
+  figures match the record;
 * the project's own checks pass: scan shift through all 23 chains, the
-  four-state reset run, flat timing across both levels, the targets and the
-  top's views (`make checks`), and each check's bad case fails as it must
-  (`make checks-bad`).
+  four-state reset run, flat timing across both levels, the targets and both
+  levels' views at every corner (`make checks`), and each check's bad case
+  fails as it must (`make checks-bad`).
 
-The design is signed off. `signoff/pending` is empty. The table gives each
-target of the specification against the figure measured on that build, with
-the run that gave it; runs record "One clean run" has the details and
-`runs/signoff.csv` the recorded figures. RTL freeze: the RTL is frozen at
-commit 9feac46 (TAPS = 3).
+The channel is signed off; the top is not, for Metal2 to Metal5 density
+alone.
+
+The table gives each target of the specification against the figure
+measured on that build, with the run that gave it; `runs/signoff.csv` holds
+the recorded figures. RTL freeze: the RTL is frozen at commit 9feac46
+(TAPS = 3).
 
 | target (specification) | measured | run |
 |---|---|---|
-| 115 MHz at the slow corner, setup and hold in every mode at the slow and fast corners, extracted, 5% OCV | channel: setup +0.656 ns, hold +0.056 ns; top (the channels by their views): setup +0.341 ns, hold +0.049 ns | sign-off, both levels |
-| flat timing across both levels, every mode | setup +0.341 ns (func, mbist), +5.797 ns (shift); hold +0.084 ns (slow), +0.046 ns (fast) | `make check-flat-timing` |
+| 115 MHz at the slow corner, setup and hold in every mode at the slow and fast corners, extracted, 5% OCV | channel: setup +0.525 ns, hold +0.048 ns; top (the channels by their views): setup +0.215 ns, hold +0.044 ns | sign-off, both levels |
+| flat timing across both levels, every mode | setup +0.215 ns (func, mbist), +5.561 ns (shift); hold +0.154 ns (slow), +0.042 ns (fast) | `make check-flat-timing` |
+| hand-off views within 10 ps of the level, every arc and corner | channel within 5.3 ps, top within 1.9 ps, late and early views; no arc late | `make check-views` |
 | edges: two per channel per cycle, sustained | 2.0, on RTL and on the final netlists | bench `workload`, sign-off `gatesim` |
 | latency at most 14 cycles, equal on all channels | 9 on all four | bench `workload` |
 | MBIST of all 16 SRAMs within 12,000 cycles, at most 8 active | 8,668 cycles, 8 at once; RTL, synthesized and final netlists | bench `mbist`, sign-off `gatesim` |
-| about 83,000 cells and 16 SRAMs as placed | 89,859 (4 x 20,949 + 6,063), 16 SRAMs; plan 89,900 (plan, section Size) | `make check-targets` |
-| partition utilization 56% at start | 55.6% at floorplan, 62.6% routed | `make check-targets` |
+| about 83,000 cells and 16 SRAMs as placed | 89,049 (4 x 20,949 + 5,253), 16 SRAMs; plan 89,900 (plan, section Size) | `make check-targets` |
+| partition utilization 56% at start | 55.6% at floorplan, 62.7% routed | `make check-targets` |
 | top near 1.3:1; channels between partitions at most 30 um | 2,749.0 x 2,090.3 um, 1.315:1; 19.7 to 20.2 um | `make check-targets` |
-| static IR drop 3% (2.0% partition, 1.0% top) | channel 0.173%, top 0.152% | sign-off |
-| SRAM functional pin paths at least +0.2 ns setup | inputs +4.658 ns, read capture +0.817 ns | `make check-targets` |
-| SRAM clock about 0.9 ns ahead of the registers | 0.961 ns | `make check-targets` |
+| static IR drop 3% (2.0% partition, 1.0% top) | channel 0.196%, top 0.152% | sign-off |
+| SRAM functional pin paths at least +0.2 ns setup | inputs +4.645 ns, read capture +0.799 ns | `make check-targets` |
+| SRAM clock about 0.9 ns ahead of the registers | 0.920 ns | `make check-targets` |
 | scan chains at most 1,000 flops, none crossing a partition | longest 477; 23 chains shift through | `make check-scan`, `make check-targets` |
 | no control output unknown after reset | RTL, synthesized and layout netlists pass | `make check-xreset` |
 | coverage 90% of lines and branches | channel 100% and 100%, top 99.8% and 99.7% | sign-off |
 | mutants 26 of 30, 14 of 20 in control | channel 28 of 30 and 19 of 20, top 28 of 30 and 19 of 20 | sign-off |
-| DRC, LVS, antennas | both levels: 0 DRC markers in every report, LVS clean, no antenna violation | sign-off |
-| power (workload, typical) | channel 21.28 mW, top 94.55 mW | sign-off |
-| sign-off verdict | channel **SIGNOFF PASS**; top **SIGNOFF PASS**; release bars passed at both | sign-off, `make release` |
+| DRC, LVS, antennas | both levels: 0 DRC markers on the kit's main and extra rules, LVS clean, no antenna violation; top 40 antenna diodes | sign-off |
+| metal density (the kit's rules, top filled) | Activ 39.1%, Metal1 40.9%, TopMetal1 32.2%, TopMetal2 30.6% pass; Metal2 to Metal5 24.1%, 24.1%, 29.3%, 26.9% against 35%, open | sign-off `drc`, top |
+| power (workload, typical) | channel 21.29 mW, top 94.62 mW | sign-off |
+| sign-off verdict | channel **SIGNOFF PASS**, record and release; top **SIGNOFF OPEN** on density | sign-off, `make release` |
 
 The cell count stands beside its estimate: the requirements estimate about
-83,000 cells (18,000 a channel and 11,000 at the top); the plan now holds
+83,000 cells (18,000 a channel and 11,000 at the top); the plan holds
 89,900, from the routed count by kind (plan, section Size), and the targets
 check fails when the count leaves it by more than 2%.
 
 Open items
 ----------
 
-These do not stop sign-off, and each is written down where it belongs.
+Each is written down where it belongs.
 
-* The partition's own timing views read up to 0.107 ns early at the slow
-  corner on 48 clock-to-output arcs (`ld_rdata`, `ring_out`, `scan_out`,
-  `playing`), checked once with the top's view check. The top's sign-off
-  times the channels by these views; flat timing covers the same paths and
-  passes. The top's own views pass the check within 5.6 ps.
-* The views hold only the latest clock-to-output arc of each output, and
-  their supply pins are plain inputs; chip-level hold on outputs rests on
-  that arc.
+* Metal2 to Metal5 stay below the kit's density minimum after the kit's
+  fill, over the routed channels: global 24.1%, 24.1%, 29.3% and 26.9% against 35%, and 52 windows of 800 um under 25% (runs record "Metal
+  density and fill"). The rules stand in `signoff/pending`, so the top's
+  sign-off is open and its release run fails on them.
+* The views' output transition tables and input pin capacitances are not
+  checked against the layout, and the LEF abstracts carry no partial metal
+  area (integration notes, section Known limitations).
 * One write-data register drives the data pins of both tables (and one of
   both banks), 370 um apart, and the ECO buffers SRAM pins for it. One
   register per macro would remove them; the RTL is frozen without it.
@@ -83,7 +93,6 @@ These do not stop sign-off, and each is written down where it belongs.
 * The locked limits plan 36,000 cells for the channel and 22,000 for the top,
   twice the requirements' estimates of about 18,000 and 11,000. The size
   check passes either way.
-* Metal density was checked at neither level.
 
 Documents
 ---------
@@ -116,10 +125,10 @@ redone when the content of its inputs changes.
 |---|---|
 | `make place` | synthesis and placement of both levels |
 | `make jpe_channel-gds jpe_channel-abstract` | the channel to GDS and its hand-off views |
-| `make jpe_top-gds jpe_top-abstract` | the top to GDS and its own LEF and Liberty views |
+| `make jpe_top-fill jpe_top-abstract` | the top to its filled GDS and its own LEF and Liberty views |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` |
-| `make checks` | the project's own checks (scan shift, reset, flat timing, targets, the top's views) |
-| `make signoff` | every level rebuilt from scratch to GDS, then `signoff run --record` on each, the own checks and the hand-off |
+| `make checks` | the project's own checks (scan shift, reset, flat timing, targets, both levels' views) |
+| `make signoff` | every level rebuilt from scratch to GDS, the top filled, then `signoff run --record` on each, the own checks and the hand-off |
 | `make release` | `signoff run --release` on each level of that build |
 
 Testing
