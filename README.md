@@ -49,7 +49,7 @@ the recorded figures. RTL freeze: the RTL is frozen at commit 9feac46
 |---|---|---|
 | 115 MHz at the slow corner, setup and hold in every mode at the slow and fast corners, extracted, 5% OCV | channel: setup +0.525 ns, hold +0.048 ns; top (the channels by their views): setup +0.215 ns, hold +0.044 ns | sign-off, both levels |
 | flat timing across both levels, every mode | setup +0.215 ns (func, mbist), +5.561 ns (shift); hold +0.154 ns (slow), +0.042 ns (fast) | `make check-flat-timing` |
-| hand-off views within 10 ps of the level, every arc and corner | channel within 5.3 ps, top within 1.9 ps, late and early views; no arc late | `make check-views` |
+| hand-off views within 10 ps of the level, every arc and corner (integration notes, section Hand-off views) | channel within 5.3 ps, top within 1.9 ps, late and early views; no arc late | `make check-views` |
 | edges: two per channel per cycle, sustained | 2.0, on RTL and on the final netlists | bench `workload`, sign-off `gatesim` |
 | latency at most 14 cycles, equal on all channels | 9 on all four | bench `workload` |
 | MBIST of all 16 SRAMs within 12,000 cycles, at most 8 active | 8,668 cycles, 8 at once; RTL, synthesized and final netlists | bench `mbist`, sign-off `gatesim` |
@@ -64,7 +64,7 @@ the recorded figures. RTL freeze: the RTL is frozen at commit 9feac46
 | coverage 90% of lines and branches | channel 100% and 100%, top 99.8% and 99.7% | sign-off |
 | mutants 26 of 30, 14 of 20 in control | channel 28 of 30 and 19 of 20, top 28 of 30 and 19 of 20 | sign-off |
 | DRC, LVS, antennas | both levels: 0 DRC markers on the kit's main and extra rules, LVS clean, no antenna violation; top 40 antenna diodes | sign-off |
-| metal density (the kit's rules, top filled) | Activ 39.1%, Metal1 40.9%, TopMetal1 32.2%, TopMetal2 30.6% pass; Metal2 to Metal5 24.1%, 24.1%, 29.3%, 26.9% against 35%, open | sign-off `drc`, top |
+| metal density, the kit's rules on the filled top (integration notes, section Fill and density) | Activ 39.1%, Metal1 40.9%, TopMetal1 32.2%, TopMetal2 30.6% pass; Metal2 to Metal5 24.1%, 24.1%, 29.3%, 26.9% against 35%, open | sign-off `drc`, top |
 | power (workload, typical) | channel 21.29 mW, top 94.62 mW | sign-off |
 | sign-off verdict | channel **SIGNOFF PASS**, record and release; top **SIGNOFF OPEN** on density | sign-off, `make release` |
 
