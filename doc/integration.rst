@@ -218,8 +218,11 @@ The top's sign-off runs the kit's density rules on the filled GDS. Activ,
 GatPoly, Metal1 and both top metals meet them. Metal2 to Metal5 do not: their
 global density and a number of 800 um windows over the channels stay below
 the kit's 35% and 25%, because the kit's fill patterns hardly fit between
-the routed wires (runs record "Metal density and fill"). The chip's own fill
-cannot raise them either, since the block is blocked on every layer.
+the routed wires at the spacing that the macros keep in batch mode (runs
+record "Metal density and fill"). The chip's own fill cannot raise them
+either, since the block is blocked on every layer. A trial with the Metal
+macro at the kit's minimum spacing met every Metal rule; the fill stage does
+not use it yet.
 
 .. list-table:: Density of the filled top, release 1.1 (sign-off ``drc``)
    :header-rows: 1

@@ -154,3 +154,45 @@ which removes all fill before its edits anyway, places the decaps.
 The global Metal2 to Metal5 rules and their windows cannot be met with the
 kit's fill as it runs in batch. They stand in ``signoff/pending`` with their
 figures.
+
+Denser fill from the same macro
+-------------------------------
+
+The Metal macro asks for its five spacings in a dialog when KLayout runs with
+a main window, and keeps its defaults (1.5 um on Metal1 and Metal2, 2.0 um on
+Metal3 to Metal5) in batch mode. We ran it once by hand on the release 1.1
+top's unfilled GDS (``build/jpe_top/final.gds`` of the clean build) with
+``klayout -z`` under ``QT_QPA_PLATFORM=offscreen``, a ``QTimer`` answering the
+dialog with the kit's minimum of 0.42 um on every layer, and the same
+temporary seal ring as ``flow/scripts/fill.py``. It took 904 s and 2.9 GB. The
+kit's density rules on the result (Metal fill only, no front-end or top metal
+fill):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - release 1.1, default spacing
+     - 0.42 um spacing
+   * - Metal1
+     - 40.94%
+     - 42.52%
+   * - Metal2
+     - 24.10%
+     - 37.59%
+   * - Metal3
+     - 24.06%
+     - 36.96%
+   * - Metal4
+     - 29.30%
+     - 55.16%
+   * - Metal5
+     - 26.89%
+     - 46.74%
+
+No Metal window fell under 25% or over the maximum. Only TM1.c and TM2.c
+failed, because this run left out the top metal fill. The kit's other rules,
+LVS and the sign-off were not run on this GDS, and the flow does not use it
+yet: ``flow/scripts/fill.py`` still runs the macro in batch, and the release
+1.1 GDS has the default spacing. Answering the dialog in the fill stage is the
+fix for the open Metal2 to Metal5 rules.

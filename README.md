@@ -81,7 +81,10 @@ Each is written down where it belongs.
 * Metal2 to Metal5 stay below the kit's density minimum after the kit's
   fill, over the routed channels: global 24.1%, 24.1%, 29.3% and 26.9% against 35%, and 52 windows of 800 um under 25% (runs record "Metal
   density and fill"). The rules stand in `signoff/pending`, so the top's
-  sign-off is open and its release run fails on them.
+  sign-off is open and its release run fails on them. The kit's Metal fill
+  macro at its minimum spacing of 0.42 um, set through its own dialog,
+  reached 37.0 to 55.2% with no window under 25% in a trial on the same GDS;
+  the fill stage does not use it yet.
 * The views' output transition tables and input pin capacitances are not
   checked against the layout, and the LEF abstracts carry no partial metal
   area (integration notes, section Known limitations).
