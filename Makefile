@@ -159,7 +159,7 @@ KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 $(BUILD)/jpe_top/filled.gds: $(BUILD)/jpe_top/final.gds flow/scripts/fill.py
 	@echo "jpe_top: filled.gds"
 	@PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) /usr/bin/time -f '%e s elapsed, %M KB peak' \
-	  klayout -n sg13g2 -zz -r flow/scripts/fill.py -rd in_file=$(abspath $<) -rd out_file=$(abspath $@) \
+	  klayout -n sg13g2 -z -r flow/scripts/fill.py -rd in_file=$(abspath $<) -rd out_file=$(abspath $@) \
 	  -rd design=jpe_top $(abspath $<) > $(BUILD)/jpe_top/logs/fill.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/jpe_top/logs/fill.log; rm -f $@; exit 1; }
 	@tail -n 1 $(BUILD)/jpe_top/logs/fill.log

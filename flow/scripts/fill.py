@@ -52,9 +52,43 @@ top.shapes(poly_nofill).insert(outlines)
 macros = os.path.join(os.environ["KLAYOUT_PATH"], "tech", "macros")
 areas = ["Metal", "TopMetal"] if "no_activ" in globals() else ["ActGatP", "Metal", "TopMetal"]
 cells_before = {cell.cell_index() for cell in layout.each_cell()}
+
+# METAL FILL SPACING
+# In batch mode the Metal macro keeps its default spacing (1.5 and 2.0 um),
+# which left Metal2 to Metal5 under the kit's density over the routed
+# channels. With a main window (klayout -z) it asks for the spacing in a
+# dialog, which is answered here with the kit's minimum for every layer.
+application = pya.Application.instance()
+if application.main_window() is None:
+    print("[ERROR] no main window: run klayout with -z, so that the metal fill spacing can be set")
+    sys.exit(1)
+answered = []
+
+def answer_spacing():
+    dialog = pya.QApplication.activeModalWidget()
+    if dialog is None or dialog.windowTitle != "Metal Fill Distances":
+        return
+    value = lambda member: member() if callable(member) else member
+    form = value(dialog.layout)
+    fields = [value(form.itemAt(index).widget) for index in range(value(form.count))]
+    fields = [field for field in fields if isinstance(field, pya.QLineEdit)]
+    for field in fields:
+        field.text = str(fill_spacing)
+    answered.append(len(fields))
+    dialog.accept()
+
+fill_spacing = 0.42
+timer = pya.QTimer()
+timer.timeout = answer_spacing
+timer.start(200)
 for area in areas:
     print(f"[INFO] fill {area}")
     pya.Macro(os.path.join(macros, f"sg13g2_filler_{area}.lym")).run()
+timer.stop()
+if answered != [5]:
+    print(f"[ERROR] the metal fill spacing dialog was answered {answered}, expected once with five layers")
+    sys.exit(1)
+print(f"[INFO] metal fill spacing {fill_spacing} um on Metal1 to Metal5")
 
 for index in (edge_seal, activ_nofill, poly_nofill):
     top.shapes(index).clear()
@@ -82,3 +116,4 @@ if status:
 
 layout.write(out_file)
 print(f"[INFO] {out_file}: {sum(1 for cell in layout.each_cell())} cells")
+application.exit(0)
