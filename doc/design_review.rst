@@ -267,9 +267,10 @@ own checks, and name the run record or check that shows the fix.
      - Metal density was checked at neither level, and the top fell below the
        kit's minimum on Activ, every metal and both top metals.
      - medium
-     - The top is delivered with the kit's fill, and decap cells replace the
-       wider fill cells in the rows. Metal2 to Metal5 stay below the kit's
-       minimum over the routed channels and are pending.
+     - The top is delivered with the kit's fill, its Metal fill at the kit's
+       minimum spacing, and decap cells replace the wider fill cells in the
+       rows. Release 1.1 was filled at the default spacing and is open on
+       Metal2 to Metal5; the refilled layout passes.
      - sign-off ``drc`` with density at the top, runs record "Metal density
        and fill"
 

@@ -214,15 +214,17 @@ outline. The channel's own GDS is not filled, because the top draws its
 TopMetal2 straps over it and fills it in place. The rows of both levels hold
 decap cells in place of the wider fill cells, for Activ and Metal1 density.
 
-The top's sign-off runs the kit's density rules on the filled GDS. Activ,
-GatPoly, Metal1 and both top metals meet them. Metal2 to Metal5 do not: their
-global density and a number of 800 um windows over the channels stay below
-the kit's 35% and 25%, because the kit's fill patterns hardly fit between
-the routed wires at the spacing that the macros keep in batch mode (runs
-record "Metal density and fill"). The chip's own fill cannot raise them
-either, since the block is blocked on every layer. A trial with the Metal
-macro at the kit's minimum spacing met every Metal rule; the fill stage does
-not use it yet.
+The top's sign-off runs the kit's density rules on the filled GDS. In
+release 1.1, filled at the macros' default spacing, Activ, GatPoly, Metal1
+and both top metals meet them, and Metal2 to Metal5 do not: their global
+density and a number of 800 um windows over the channels stay below the
+kit's 35% and 25%, because the fill patterns hardly fit between the routed
+wires (runs record "Metal density and fill"). The chip's own fill cannot
+raise them, since the block is blocked on every layer. The fill stage now
+answers the Metal macro's dialog with the kit's minimum spacing of 0.42 um
+(``klayout -z``), and on the release 1.1 layout so refilled every density
+rule passes (Metal2 37.59%, Metal3 36.96%). That fill is not in a release
+yet.
 
 .. list-table:: Density of the filled top, release 1.1 (sign-off ``drc``)
    :header-rows: 1
@@ -713,9 +715,9 @@ On the clean build of release 1.1 no item failed and no arc read late:
 Known limitations
 -----------------
 
-* Metal2 to Metal5 stay below the kit's density minimum after its fill, over
-  the routed channels (section Fill and density). The rules stand open in the
-  top's sign-off.
+* In release 1.1, Metal2 to Metal5 stay below the kit's density minimum
+  after its fill, over the routed channels (section Fill and density). The
+  denser fill that passes them is in the flow but not in a release.
 * The views give only late and early clock-to-output arcs at the table
   points. Their output transition tables and input pin capacitances are
   taken as ``write_timing_model`` writes them and are not checked against

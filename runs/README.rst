@@ -219,3 +219,13 @@ router's and the kit deck's markers, and area the standard-cell area.
      - 0 (main and extra rules); Metal2 to Metal5 density open
      - 0.319, 0.127 mm2
      - release_1_1, density_fill
+   * - F3, release 1.1 layout refilled at the kit's minimum metal fill spacing, 6ec5d7b
+     - top
+     - fill stage and sign-off, not a clean run
+     - +0.215 ns (sign-off)
+     - 0
+     - +0.044 ns
+     - 0
+     - 0, density passes (SIGNOFF PASS)
+     - 0.127 mm2
+     - density_fill

@@ -191,8 +191,46 @@ fill):
      - 46.74%
 
 No Metal window fell under 25% or over the maximum. Only TM1.c and TM2.c
-failed, because this run left out the top metal fill. The kit's other rules,
-LVS and the sign-off were not run on this GDS, and the flow does not use it
-yet: ``flow/scripts/fill.py`` still runs the macro in batch, and the release
-1.1 GDS has the default spacing. Answering the dialog in the fill stage is the
-fix for the open Metal2 to Metal5 rules.
+failed, because this run left out the top metal fill.
+
+In the flow
+-----------
+
+``flow/scripts/fill.py`` now runs under ``klayout -z`` and answers the Metal
+macro's dialog with 0.42 um on every layer, and fails unless it answered it
+exactly once (6ec5d7b). Run without a main window it stops, as it must::
+
+  [ERROR] no main window: run klayout with -z, so that the metal fill spacing can be set
+
+``make jpe_top-fill`` on the clean build of release 1.1 then took 2,184 s and
+22.5 GB, and the top's sign-off on that GDS (``signoff run
+signoff/jpe_top.toml``, out ``build/signoff_dense/jpe_top``, with
+``signoff/pending`` empty) gave SIGNOFF PASS (31 checks). Its density log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - global density
+   * - Activ
+     - 39.11%
+   * - GatPoly
+     - 27.61%
+   * - Metal1
+     - 42.52%
+   * - Metal2
+     - 37.59%
+   * - Metal3
+     - 36.96%
+   * - Metal4
+     - 55.16%
+   * - Metal5
+     - 46.74%
+   * - TopMetal1
+     - 32.15%
+   * - TopMetal2
+     - 30.61%
+
+This is a rebuild of the fill stage alone on the release 1.1 layout, not a
+clean run, so release 1.1 stays as it was signed (top open on density). The
+next clean run carries the new fill.

@@ -38,7 +38,11 @@ build:
   fails as it must (`make checks-bad`).
 
 The channel is signed off; the top is not, for Metal2 to Metal5 density
-alone.
+alone. After the release, the fill stage answers the kit's Metal fill macro
+with its minimum spacing (6ec5d7b). The top of the same clean build, refilled
+by `make jpe_top-fill`, gives SIGNOFF PASS (31 checks) in a sign-off run with density on
+and nothing pending (runs record "Metal density and fill"); a clean run of
+that commit has not been made yet.
 
 The table gives each target of the specification against the figure
 measured on that build, with the run that gave it; `runs/signoff.csv` holds
@@ -78,13 +82,12 @@ Open items
 
 Each is written down where it belongs.
 
-* Metal2 to Metal5 stay below the kit's density minimum after the kit's
-  fill, over the routed channels: global 24.1%, 24.1%, 29.3% and 26.9% against 35%, and 52 windows of 800 um under 25% (runs record "Metal
-  density and fill"). The rules stand in `signoff/pending`, so the top's
-  sign-off is open and its release run fails on them. The kit's Metal fill
-  macro at its minimum spacing of 0.42 um, set through its own dialog,
-  reached 37.0 to 55.2% with no window under 25% in a trial on the same GDS;
-  the fill stage does not use it yet.
+* In release 1.1, Metal2 to Metal5 stay below the kit's density minimum after
+  the kit's fill at its default spacing: global 24.1%, 24.1%, 29.3% and
+  26.9% against 35%, and 52 windows of 800 um under 25% (runs record "Metal
+  density and fill"), so its top is open on them. The flow after it fills at
+  the kit's minimum spacing and passes (37.59% to 55.16%), on the
+  release 1.1 layout refilled; it has not had a clean run and a release yet.
 * The views' output transition tables and input pin capacitances are not
   checked against the layout, and the LEF abstracts carry no partial metal
   area (integration notes, section Known limitations).
