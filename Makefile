@@ -316,9 +316,11 @@ check-views: $(VIEW_FILES)
 	done; \
 	exit $$status
 
-# Each case must fail where it was changed. The top's has a moved pin and a
-# faster late arc, and must mark a slower one. The channel's has an early arc that reads late, a signal
-# pin without its related ground and an input without its gate area. A pass
+# Each case must fail where it was changed. The top's has a moved pin, a
+# faster late arc, halved output transitions and a halved input capacitance,
+# and must mark a slower arc. The channel's has an early arc and early
+# transitions that read late, a signal pin without its related ground and an
+# input without its gate area. A pass
 # would mean that the check no longer sees that kind of fault.
 VIEW_CASES = $(VIEW_CHECKS)/case
 check-views-bad: tests/cases/jpe_top_view_faults.tcl tests/cases/jpe_channel_view_faults.tcl $(VIEW_FILES)
@@ -334,6 +336,8 @@ check-views-bad: tests/cases/jpe_top_view_faults.tcl tests/cases/jpe_channel_vie
 	@! $(call VIEW_TIMING,jpe_top,slow,$(VIEW_CASES)/jpe_top_slow.lib,$(call VIEW_EARLY,jpe_top,slow),case_top_slow)
 	@grep -E "^edge_out\[100\] .*late.*LATE" $(VIEW_CHECKS)/case_top_slow.txt
 	@grep -E "^edge_out\[101\] .*late.*FAIL" $(VIEW_CHECKS)/case_top_slow.txt
+	@grep -E "^edge_out\[102\] .*late.*transition.*FAIL" $(VIEW_CHECKS)/case_top_slow.txt
+	@grep -E "^pat_in\[41\] .*late pin capacitance.*FAIL" $(VIEW_CHECKS)/case_top_slow.txt
 	@JPE_VIEW_EARLY=$(call VIEW_EARLY,jpe_channel,fast) JPE_VIEW_LEF=$(call VIEW_LEF,jpe_channel) \
 	  JPE_CASE_EARLY=$(VIEW_CASES)/jpe_channel_fast_early.lib JPE_CASE_LEF=$(VIEW_CASES)/jpe_channel.lef \
 	  $(OPENROAD) -no_init -no_splash -exit tests/cases/jpe_channel_view_faults.tcl > $(VIEW_CASES)/channel_faults.log 2>&1 \
@@ -343,6 +347,7 @@ check-views-bad: tests/cases/jpe_top_view_faults.tcl tests/cases/jpe_channel_vie
 	@grep -E "^pat_in\[0\] .*antenna gate area.*FAIL" $(VIEW_CHECKS)/case_channel_layout.txt
 	@! $(call VIEW_TIMING,jpe_channel,fast,$(call VIEW_LIB,jpe_channel,fast),$(VIEW_CASES)/jpe_channel_fast_early.lib,case_channel_fast)
 	@grep -E "^ld_rdata\[0\] .*early.*FAIL" $(VIEW_CHECKS)/case_channel_fast.txt
+	@grep -E "^ld_rdata\[1\] .*early.*transition.*FAIL" $(VIEW_CHECKS)/case_channel_fast.txt
 	@grep -E "^playing .*related_ground_pin.*FAIL" $(VIEW_CHECKS)/case_channel_fast.txt
 
 # SETUP BY MODE

@@ -22,6 +22,22 @@ proc row {port corner arc view own early} {
   lappend ::rows [format "%-14s %-5s %-36s %9.5f %9.5f %+9.5f  %s" $port $corner $arc $view $own $difference $verdict]
 }
 
+# Transitions and pin capacitances have limits of their own: a late-view
+# transition fails when it is more than 10 ps faster than the layout's
+# latest, an early-view one when it is more than 10 ps off the layout's
+# earliest either way, and a pin capacitance when it is more than 0.5 fF off
+# the layout's either way.
+proc bounded {port corner item view own low high} {
+  incr ::compared
+  set difference [expr {$view - $own}]
+  set verdict PASS
+  if {$difference < -$low || $difference > $high} {
+    set verdict FAIL
+    incr ::failures
+  }
+  lappend ::rows [format "%-14s %-5s %-36s %9.5f %9.5f %+9.5f  %s" $port $corner $item $view $own $difference $verdict]
+}
+
 proc missing {port corner arc what} {
   incr ::compared
   incr ::failures
@@ -263,6 +279,65 @@ if {[info exists ::env(JPE_VIEW_LIB)]} {
       dict for {key value} $own {
         missing $name $corner "$kind [lindex $key 0] [lindex $key 1] to [lindex $key 2]" "no arc in the view"
       }
+    }
+  }
+
+  # OUTPUT TRANSITION
+  # The late view's transition table at the output's table load against the
+  # port's latest transition in the layout, the early view's against its
+  # earliest.
+  foreach name $outputs {
+    foreach {kind side} {late max early min} {
+      foreach transition {rise fall} {
+        set own [get_property [get_ports $name] slew_${side}_$transition]
+        foreach arc [dict get $views $kind arcs $name] {
+          set type [dict get $arc timing_type]
+          if {$type ni {rising_edge falling_edge}} continue
+          set item [format "%s %s %s transition @%s" $kind [dict get $arc related_pin] $type [dict get $point $name]]
+          if {![dict exists $arc tables ${transition}_transition values]} {
+            missing $name $corner "$item $transition" "no ${transition}_transition table"
+            continue
+          }
+          set index [lsearch -real [dict get $arc tables ${transition}_transition index_1] [dict get $point $name]]
+          if {$index < 0} {
+            missing $name $corner "$item $transition" "table has no such load"
+            continue
+          }
+          set value [lindex [dict get $arc tables ${transition}_transition values] $index]
+          if {$kind eq "late"} {
+            bounded $name $corner "$item $transition" $value $own 0.010 1e9
+          } else {
+            bounded $name $corner "$item $transition" $value $own 0.010 0.010
+          }
+        }
+      }
+    }
+  }
+
+  # PIN CAPACITANCE
+  # An input's capacitance is its net in the layout, wire and pins; an
+  # output's is the wire and pins inside the level, without the load set on
+  # the port.
+  set scene [sta::cmd_scene]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set net [get_nets -quiet $name]
+    if {[llength $net] != 1} {
+      missing $name $corner "pin capacitance" "no net of the port's name in the layout"
+      continue
+    }
+    set own [expr {1e12 * [$net capacitance $scene max]}]
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      set own [expr {$own - 1e12 * ([sta::port_ext_pin_cap [get_ports $name] max] + [sta::port_ext_wire_cap [get_ports $name] max])}]
+    }
+    foreach kind {late early} {
+      if {![dict exists $views $kind pins $name]} continue
+      if {![dict exists $views $kind pins $name capacitance]} {
+        missing $name $corner "$kind pin capacitance" "no capacitance in the view"
+        continue
+      }
+      bounded $name $corner "$kind pin capacitance" [dict get $views $kind pins $name capacitance] $own 0.0005 0.0005
     }
   }
 

@@ -1,6 +1,7 @@
-# Copies of the channel's fast early Liberty and its LEF with three faults:
-# both early clock-to-output tables of ld_rdata[0] read 30 ps late, the pin
-# playing has no related ground, and pat_in[0] has no antenna gate area.
+# Copies of the channel's fast early Liberty and its LEF with four faults:
+# both early clock-to-output tables of ld_rdata[0] read 30 ps late, both early
+# transition tables of ld_rdata[1] read 20 ps slow, the pin playing has no
+# related ground, and pat_in[0] has no antenna gate area.
 proc read_lines {name} {
   set file [open $name]
   set lines [split [read $file] \n]
@@ -19,6 +20,7 @@ set pin ""
 set table ""
 set shifted 0
 set dropped 0
+set slowed 0
 set lines {}
 foreach line [read_lines $::env(JPE_VIEW_EARLY)] {
   regexp {^\s*pin\("([^"]+)"\)} $line -> pin
@@ -29,13 +31,21 @@ foreach line [read_lines $::env(JPE_VIEW_EARLY)] {
     set line "$head[join $values ,]$tail"
     incr shifted
   }
+  if {$pin eq "ld_rdata\[1\]" && $table in {rise_transition fall_transition}
+      && [regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head values tail]} {
+    set values [lmap value [split $values ,] {format %.5f [expr {[string trim $value] + 0.020}]}]
+    set line "$head[join $values ,]$tail"
+    incr slowed
+  }
   if {$pin eq "playing" && [regexp {^\s*related_ground_pin} $line]} {
     incr dropped
     continue
   }
   lappend lines $line
 }
-if {$shifted != 2 || $dropped != 1} { error "ld_rdata\[0\]: $shifted tables moved, playing: $dropped lines dropped" }
+if {$shifted != 2 || $slowed != 2 || $dropped != 1} {
+  error "ld_rdata\[0\]: $shifted tables moved, ld_rdata\[1\]: $slowed transition tables moved, playing: $dropped lines dropped"
+}
 write_lines $::env(JPE_CASE_EARLY) $lines
 
 # NO GATE AREA
@@ -52,4 +62,4 @@ foreach line [read_lines $::env(JPE_VIEW_LEF)] {
 }
 if {$removed != 1} { error "pat_in\[0\]: $removed gate areas removed, expected one" }
 write_lines $::env(JPE_CASE_LEF) $lines
-puts "ld_rdata\[0\] early arcs 30 ps late, playing without related ground, pat_in\[0\] without gate area"
+puts "ld_rdata\[0\] early arcs 30 ps late, ld_rdata\[1\] early transitions 20 ps slow, playing without related ground, pat_in\[0\] without gate area"

@@ -1,7 +1,8 @@
-# Copies of the top's views with three faults: every clock-to-output value of
+# Copies of the top's views with five faults: every clock-to-output value of
 # edge_out[100] in the slow Liberty is 30% larger and every one of
-# edge_out[101] 10% smaller, and the LEF pin of pat_in[40] sits 10 nm higher,
-# which is two steps of the manufacturing grid.
+# edge_out[101] 10% smaller, the output transitions of edge_out[102] are
+# halved, the pin capacitance of pat_in[41] is halved, and the LEF pin of
+# pat_in[40] sits 10 nm higher, which is two steps of the manufacturing grid.
 proc read_lines {name} {
   set file [open $name]
   set lines [split [read $file] \n]
@@ -20,6 +21,8 @@ set factors [dict create "edge_out\[100\]" 1.3 "edge_out\[101\]" 0.9]
 set pin ""
 set table ""
 set scaled 0
+set faster 0
+set smaller 0
 set lines {}
 foreach line [read_lines $::env(JPE_VIEW_LIB)] {
   regexp {^\s*pin\("([^"]+)"\)} $line -> pin
@@ -31,9 +34,21 @@ foreach line [read_lines $::env(JPE_VIEW_LIB)] {
     set line "$head[join $values ,]$tail"
     incr scaled
   }
+  if {$pin eq "edge_out\[102\]" && $table in {rise_transition fall_transition}
+      && [regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head values tail]} {
+    set values [lmap value [split $values ,] {format %.5f [expr {0.5 * [string trim $value]}]}]
+    set line "$head[join $values ,]$tail"
+    incr faster
+  }
+  if {$pin eq "pat_in\[41\]" && [regexp {^(\s*capacitance\s*:\s*)(\S+)(\s*;)$} $line -> head value tail]} {
+    set line [format "%s%.4f%s" $head [expr {0.5 * $value}] $tail]
+    incr smaller
+  }
   lappend lines $line
 }
 if {$scaled != 4} { error "edge_out\[100\] and \[101\]: $scaled tables scaled, expected cell_rise and cell_fall of each" }
+if {$faster != 2} { error "edge_out\[102\]: $faster transition tables halved, expected rise and fall" }
+if {$smaller != 1} { error "pat_in\[41\]: $smaller capacitances halved, expected one" }
 write_lines $::env(JPE_CASE_LIB) $lines
 
 # MOVED PIN
@@ -50,4 +65,4 @@ foreach line [read_lines $::env(JPE_VIEW_LEF)] {
 }
 if {$moved != 1} { error "pat_in\[40\]: $moved shapes moved, expected one" }
 write_lines $::env(JPE_CASE_LEF) $lines
-puts "edge_out\[100\] clock-to-output scaled by 1.3, edge_out\[101\] by 0.9, pat_in\[40\] moved up by 0.01 um"
+puts "edge_out\[100\] clock-to-output scaled by 1.3, edge_out\[101\] by 0.9, edge_out\[102\] transitions by 0.5, pat_in\[41\] capacitance by 0.5, pat_in\[40\] moved up by 0.01 um"
