@@ -148,7 +148,7 @@ $(eval $(call STAGE,jpe_channel,11_route,flow/scripts/route.tcl,$(BUILD)/jpe_cha
 $(eval $(call FINAL,jpe_channel,12_eco))
 $(eval $(call STAGE,jpe_top,10_tree,flow/jpe_top/clock_tree.tcl,$(BUILD)/jpe_top/9_place.odb,tree))
 $(eval $(call STAGE,jpe_top,10_cts,flow/scripts/clock_repair.tcl,$(BUILD)/jpe_top/10_tree.odb,cts))
-$(eval $(call STAGE,jpe_top,11_route,flow/jpe_top/route.tcl,$(BUILD)/jpe_top/10_cts.odb,route))
+$(eval $(call STAGE,jpe_top,11_route,flow/jpe_top/route.tcl,$(BUILD)/jpe_top/10_cts.odb,route,flow/scripts/partition_antennas.tcl))
 $(eval $(call FINAL,jpe_top,12_eco))
 
 # TOP FILL
@@ -201,7 +201,7 @@ $(BUILD)/jpe_top/12_eco.odb: $(BUILD)/jpe_top/stamps/12_eco
 	    > $(BUILD)/jpe_top/logs/12_extract.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/jpe_top/logs/12_extract.log; exit 1; }
 	@JPE_LEVEL=jpe_top JPE_BUILD=$(abspath $(BUILD))/jpe_top \
-	  JPE_SLOW_LIBS="$(SLOW_LIBS_jpe_top)" JPE_FAST_LIBS="$(FAST_LIBS_jpe_top)" \
+	  JPE_SLOW_LIBS="$(SLOW_LIBS_jpe_top)" JPE_FAST_LIBS="$(FAST_LIBS_jpe_top)" JPE_MACRO_LEFS="$(MACRO_LEFS_jpe_top)" \
 	  /usr/bin/time -f '%e s elapsed, %M KB peak' \
 	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit flow/jpe_top/eco.tcl \
 	    > $(BUILD)/jpe_top/logs/12_eco.log 2>&1 \
@@ -209,7 +209,7 @@ $(BUILD)/jpe_top/12_eco.odb: $(BUILD)/jpe_top/stamps/12_eco
 	@! grep -E "STA-0366|STA-0471|unconstrained endpoint" $(BUILD)/jpe_top/logs/12_eco.log || { rm -f $@; exit 1; }
 	@tail -n 1 $(BUILD)/jpe_top/logs/12_eco.log
 $(BUILD)/jpe_top/stamps/12_eco: $(BUILD)/jpe_top/11_route.odb FORCE | $(BUILD)
-	@scripts/stamp.sh $@ $< flow/scripts/extract.tcl flow/jpe_top/eco.tcl $(COMMON_jpe_top)
+	@scripts/stamp.sh $@ $< flow/scripts/extract.tcl flow/jpe_top/eco.tcl flow/scripts/partition_antennas.tcl $(COMMON_jpe_top)
 .PHONY: jpe_top-eco
 jpe_top-eco: $(BUILD)/jpe_top/12_eco.odb
 
@@ -319,8 +319,8 @@ check-views: $(VIEW_FILES)
 # Each case must fail where it was changed. The top's has a moved pin, a
 # faster late arc, halved output transitions and a halved input capacitance,
 # and must mark a slower arc. The channel's has an early arc and early
-# transitions that read late, a signal pin without its related ground and an
-# input without its gate area. A pass
+# transitions that read late, a signal pin without its related ground, an
+# input without its gate area and one without its partial metal area. A pass
 # would mean that the check no longer sees that kind of fault.
 VIEW_CASES = $(VIEW_CHECKS)/case
 check-views-bad: tests/cases/jpe_top_view_faults.tcl tests/cases/jpe_channel_view_faults.tcl $(VIEW_FILES)
@@ -345,6 +345,7 @@ check-views-bad: tests/cases/jpe_top_view_faults.tcl tests/cases/jpe_channel_vie
 	@tail -n 1 $(VIEW_CASES)/channel_faults.log
 	@! $(call VIEW_LAYOUT,jpe_channel,$(VIEW_CASES)/jpe_channel.lef,case_channel_layout)
 	@grep -E "^pat_in\[0\] .*antenna gate area.*FAIL" $(VIEW_CHECKS)/case_channel_layout.txt
+	@grep -E "^pat_in\[2\] .*antenna partial metal area.*FAIL" $(VIEW_CHECKS)/case_channel_layout.txt
 	@! $(call VIEW_TIMING,jpe_channel,fast,$(call VIEW_LIB,jpe_channel,fast),$(VIEW_CASES)/jpe_channel_fast_early.lib,case_channel_fast)
 	@grep -E "^ld_rdata\[0\] .*early.*FAIL" $(VIEW_CHECKS)/case_channel_fast.txt
 	@grep -E "^ld_rdata\[1\] .*early.*transition.*FAIL" $(VIEW_CHECKS)/case_channel_fast.txt

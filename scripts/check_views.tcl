@@ -487,15 +487,21 @@ if {[info exists ::env(JPE_VIEW_LEF)]} {
 
   # ANTENNA FIGURES
   # Every signal input needs its gate area and every output its driver's
-  # diffusion, on the layer of the pin.
+  # diffusion, on the layer of the pin, and every signal pin the metal of its
+  # net inside the level on at least one layer. The metal figures are checked
+  # for presence only, not against the layout.
   set file [open $::env(JPE_VIEW_LEF)]
   set antennas [dict create]
+  set metals [dict create]
   set pin ""
   while {[gets $file line] >= 0} {
     if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} continue
     if {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} { set pin ""; continue }
     if {$pin ne "" && [regexp {^\s*ANTENNA(GATE|DIFF)AREA\s+(\S+)\s+LAYER\s+(\S+)\s*;} $line -> kind area layer]} {
       dict set antennas $pin $kind [list $area $layer]
+    }
+    if {$pin ne "" && [regexp {^\s*ANTENNAPARTIALMETALAREA\s+(\S+)\s+LAYER\s+(\S+)\s*;} $line -> area layer]} {
+      dict lappend metals $pin [list $area $layer]
     }
   }
   close $file
@@ -511,6 +517,17 @@ if {[info exists ::env(JPE_VIEW_LEF)]} {
       missing $name - "antenna [string tolower $kind] area" "[dict get $antennas $name $kind] in the LEF, pin on $layer"
     } else {
       incr checked
+      incr compared
+    }
+    if {![dict exists $metals $name]} {
+      missing $name - "antenna partial metal area" "not in the LEF"
+    } else {
+      foreach entry [dict get $metals $name] {
+        lassign $entry area layer
+        if {!([string is double -strict $area] && $area > 0) || [$tech findLayer $layer] eq "NULL"} {
+          missing $name - "antenna partial metal area" "$area on $layer in the LEF"
+        }
+      }
       incr compared
     }
   }

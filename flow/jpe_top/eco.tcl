@@ -105,11 +105,16 @@ set route_options [list -output_drc $::env(JPE_BUILD)/reports/eco_drc.rpt -verbo
 detailed_route {*}$route_options
 
 # ANTENNAS
+# The partition inputs count the partition's own metal on their nets
+# (partition_antennas.tcl).
+source $::env(JPE_ROOT)/flow/scripts/partition_antennas.tcl
+partition_gate_areas partial
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas $diode -ratio_margin 30
   detailed_route {*}$route_options
 }
 check_antennas -report_file $::env(JPE_BUILD)/reports/antennas_eco.txt
+partition_gate_areas true
 
 # FILL
 # Decap cells in place of the wider fill cells raise Activ and Metal1 to the

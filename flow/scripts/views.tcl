@@ -150,8 +150,95 @@ proc cell_antennas {lefs} {
   return $areas
 }
 
+# Metal area of a net's routed wire by layer, in um2: each segment as its
+# length plus one width (the default extension of half a width at each
+# end) times its width, each via enclosure as drawn, each patch as the
+# layer's minimum area, and the pin shapes of the level's own ports.
+# Overlaps are counted twice.
+proc net_metal_areas {block net} {
+  set dbu [$block getDbUnitsPerMicron]
+  set areas [dict create]
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        dict incr areas [[$box getTechLayer] getName] 0
+        dict set areas [[$box getTechLayer] getName] [expr {[dict get $areas [[$box getTechLayer] getName]]
+          + double([$box getDX]) * [$box getDY] / $dbu / $dbu}]
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return $areas }
+  set decoder [odb::new_dbWireDecoder]
+  $decoder begin $wire
+  set last {}
+  set width 0
+  while {1} {
+    set op [$decoder next]
+    switch -- $op {
+      0 - 1 - 2 - 3 {
+        # PATH, JUNCTION, SHORT, VWIRE: a new path from a known point
+        set layer [$decoder getLayer]
+        set width [$layer getWidth]
+        set last {}
+      }
+      4 - 5 {
+        # POINT, POINT_EXT
+        set point [lrange [$decoder getPoint] 0 1]
+        set layer [$decoder getLayer]
+        if {[llength $last] == 2} {
+          set length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+          if {$length > 0} {
+            set name [$layer getName]
+            if {![dict exists $areas $name]} { dict set areas $name 0.0 }
+            dict set areas $name [expr {[dict get $areas $name] + double($length + $width) * $width / $dbu / $dbu}]
+          }
+        }
+        set last $point
+      }
+      6 - 7 {
+        # VIA, TECH_VIA: the via's metal, and the path goes on from the same
+        # point on its other layer
+        set via [expr {$op == 7 ? [$decoder getTechVia] : [$decoder getVia]}]
+        foreach box [$via getBoxes] {
+          set name [[$box getTechLayer] getName]
+          if {[[$box getTechLayer] getType] ne "ROUTING"} continue
+          if {![dict exists $areas $name]} { dict set areas $name 0.0 }
+          dict set areas $name [expr {[dict get $areas $name] + double([$box getDX]) * [$box getDY] / $dbu / $dbu}]
+        }
+        set layer [$decoder getLayer]
+        set width [$layer getWidth]
+      }
+      8 {
+        # RECT: a patch that the router adds for the layer's minimum area.
+        # Its offsets cannot be read from Tcl, so it counts as the minimum
+        # area, which it does not exceed.
+        set name [[$decoder getLayer] getName]
+        if {![dict exists $areas $name]} { dict set areas $name 0.0 }
+        dict set areas $name [expr {[dict get $areas $name] + [[$decoder getLayer] getArea]}]
+      }
+      11 {
+        # RULE: a non-default width
+        set rule [$decoder getRule]
+        if {$rule ne "NULL"} { set width [$rule getWidth] }
+      }
+      9 - 10 {}
+      12 { break }
+      default { error "[$net getName]: wire opcode $op not read" }
+    }
+  }
+  odb::delete_dbWireDecoder $decoder
+  return $areas
+}
+
+proc layer_order {tech a b} {
+  return [expr {[[$tech findLayer $a] getRoutingLevel] - [[$tech findLayer $b] getRoutingLevel]}]
+}
+
 # Each signal pin of the abstract gets the gate area on its net and the
-# diffusion of the net's driver or diodes, on the pin's own layer
+# diffusion of the net's driver or diodes, on the pin's own layer, and the
+# metal area of its net inside the level on each layer, which a chip's
+# antenna check adds to its own metal on the net.
 proc write_lef_antennas {block cell_lefs lef_in lef_out} {
   set cells [cell_antennas $cell_lefs]
   set figures [dict create]
@@ -175,8 +262,9 @@ proc write_lef_antennas {block cell_lefs lef_in lef_out} {
     }
     if {[$bterm getIoType] eq "INPUT" && $gate == 0.0} { error "[$bterm getName]: input reaches no gate" }
     if {[$bterm getIoType] eq "OUTPUT" && $diffusion == 0.0} { error "[$bterm getName]: output has no driver" }
-    dict set figures [$bterm getName] [list $layer $gate $diffusion]
+    dict set figures [$bterm getName] [list $layer $gate $diffusion [net_metal_areas $block $net]]
   }
+  set tech [[$block getDataBase] getTech]
 
   set file [open $lef_in]
   set lines [split [read $file] \n]
@@ -188,7 +276,10 @@ proc write_lef_antennas {block cell_lefs lef_in lef_out} {
     lappend out $line
     if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} continue
     if {[regexp {^(\s*)USE (SIGNAL|CLOCK) ;} $line -> indent use] && [dict exists $figures $pin]} {
-      lassign [dict get $figures $pin] layer gate diffusion
+      lassign [dict get $figures $pin] layer gate diffusion metal
+      foreach name [lsort -command [list layer_order $tech] [dict keys $metal]] {
+        lappend out [format "%sANTENNAPARTIALMETALAREA %.4f LAYER %s ;" $indent [dict get $metal $name] $name]
+      }
       if {$diffusion > 0.0} { lappend out [format "%sANTENNADIFFAREA %.4f LAYER %s ;" $indent $diffusion $layer] }
       if {$gate > 0.0} {
         lappend out "${indent}ANTENNAMODEL OXIDE1 ;"

@@ -1,7 +1,8 @@
-# Copies of the channel's fast early Liberty and its LEF with four faults:
+# Copies of the channel's fast early Liberty and its LEF with five faults:
 # both early clock-to-output tables of ld_rdata[0] read 30 ps late, both early
 # transition tables of ld_rdata[1] read 20 ps slow, the pin playing has no
-# related ground, and pat_in[0] has no antenna gate area.
+# related ground, pat_in[0] has no antenna gate area and pat_in[2] no
+# partial metal area.
 proc read_lines {name} {
   set file [open $name]
   set lines [split [read $file] \n]
@@ -48,9 +49,10 @@ if {$shifted != 2 || $slowed != 2 || $dropped != 1} {
 }
 write_lines $::env(JPE_CASE_EARLY) $lines
 
-# NO GATE AREA
+# NO GATE AREA, NO PARTIAL METAL AREA
 set pin ""
 set removed 0
+set metal 0
 set lines {}
 foreach line [read_lines $::env(JPE_VIEW_LEF)] {
   regexp {^\s*PIN (\S+)} $line -> pin
@@ -58,8 +60,13 @@ foreach line [read_lines $::env(JPE_VIEW_LEF)] {
     incr removed
     continue
   }
+  if {$pin eq "pat_in\[2\]" && [regexp {^\s*ANTENNAPARTIALMETALAREA } $line]} {
+    incr metal
+    continue
+  }
   lappend lines $line
 }
 if {$removed != 1} { error "pat_in\[0\]: $removed gate areas removed, expected one" }
+if {$metal < 1} { error "pat_in\[2\]: no partial metal area removed" }
 write_lines $::env(JPE_CASE_LEF) $lines
-puts "ld_rdata\[0\] early arcs 30 ps late, ld_rdata\[1\] early transitions 20 ps slow, playing without related ground, pat_in\[0\] without gate area"
+puts "ld_rdata\[0\] early arcs 30 ps late, ld_rdata\[1\] early transitions 20 ps slow, playing without related ground, pat_in\[0\] without gate area, pat_in\[2\] without partial metal area"
