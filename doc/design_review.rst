@@ -6,7 +6,7 @@ design work. Each finding below comes with a concrete case that fails in the
 plan as it stood. The fix is the one that the specification now carries, and
 the last column names the testbench run or the layout run that covers it.
 Rows R1 to R11 come from the first review and rows R12 to R17 from a second
-one. Rows R18 to R31 were found later, by the layout runs and the project's
+one. Rows R18 to R33 were found later, by the layout runs and the project's
 own checks, and name the run record or check that shows the fix.
 
 .. list-table::
@@ -269,10 +269,30 @@ own checks, and name the run record or check that shows the fix.
      - medium
      - The top is delivered with the kit's fill, its Metal fill at the kit's
        minimum spacing, and decap cells replace the wider fill cells in the
-       rows. Release 1.1 was filled at the default spacing and is open on
-       Metal2 to Metal5; the refilled layout passes.
-     - sign-off ``drc`` with density at the top, runs record "Metal density
-       and fill"
+       rows. A first build of release 1.1 (2d2e3ae) was filled at the
+       default spacing and was open on Metal2 to Metal5; release 1.1 passes.
+     - sign-off ``drc`` with density at the top, runs records "Metal density
+       and fill" and "Release 1.1 clean run"
+   * - R32
+     - The view check compared arcs only; the views' output transitions and
+       input pin capacitances were taken on trust.
+     - low
+     - The check compares every output's transition at its table load with
+       the layout's (late view at most 10 ps faster, early view within
+       10 ps) and every pin capacitance with the layout's net (within
+       0.5 fF).
+     - ``make check-views``, its bad cases
+   * - R33
+     - The LEF abstracts gave no metal inside the level on a pin's net, and
+       this OpenROAD's antenna checker would not use it: the kit's antenna
+       deck, read with only the diffusion joined at each layer, found 16
+       partition inputs of the first 1.1 build over the ratio of 200 (worst
+       258.6) that the top's checker passed.
+     - medium
+     - Both LEFs carry ``ANTENNAPARTIALMETALAREA`` per layer on every signal
+       pin, and the top's antenna repair takes the partition's metal into
+       its inputs' gate areas with a margin of 25%.
+     - runs record "Partition input antennas"
 
 The first review also recomputed these budgets and found them sound: the
 partition outline with its macro row of 2,467 um and 56% utilization, the top

@@ -146,7 +146,7 @@ grid up to those pins comes on top of it and must be budgeted by the chip.
      - its 33 VSS and 32 VDD TopMetal1 straps
    * - top
      - 1.0%
-     - 0.087% (1.04 mV)
+     - 0.086% (1.03 mV)
      - 0.152% (1.82 mV)
      - its 28 VSS and 27 VDD TopMetal2 straps
 
@@ -214,17 +214,14 @@ outline. The channel's own GDS is not filled, because the top draws its
 TopMetal2 straps over it and fills it in place. The rows of both levels hold
 decap cells in place of the wider fill cells, for Activ and Metal1 density.
 
-The top's sign-off runs the kit's density rules on the filled GDS. In
-release 1.1, filled at the macros' default spacing, Activ, GatPoly, Metal1
-and both top metals meet them, and Metal2 to Metal5 do not: their global
-density and a number of 800 um windows over the channels stay below the
-kit's 35% and 25%, because the fill patterns hardly fit between the routed
-wires (runs record "Metal density and fill"). The chip's own fill cannot
-raise them, since the block is blocked on every layer. The fill stage now
-answers the Metal macro's dialog with the kit's minimum spacing of 0.42 um
-(``klayout -z``), and on the release 1.1 layout so refilled every density
-rule passes (Metal2 37.59%, Metal3 36.96%). That fill is not in a release
-yet.
+The top's sign-off runs the kit's density rules on the filled GDS. The fill
+stage answers the kit's Metal fill macro with its minimum spacing of 0.42 um
+(under ``klayout -z``, where the macro asks for it in a dialog), and in
+release 1.1 every density rule passes, global and in every 800 um window.
+The chip's own fill cannot change the block's density, since the block is
+blocked on every layer. A first build of release 1.1 (2d2e3ae), filled at the
+macros' default spacing, left Metal2 to Metal5 at 24 to 29% (runs record
+"Metal density and fill").
 
 .. list-table:: Density of the filled top, release 1.1 (sign-off ``drc``)
    :header-rows: 1
@@ -232,7 +229,7 @@ yet.
    * - layer
      - global density
      - kit's limits
-     - 800 um windows under 25%
+     - 800 um windows outside the limits
    * - Activ
      - 39.11%
      - 35 to 55%
@@ -242,27 +239,27 @@ yet.
      - at least 15%
      -
    * - Metal1
-     - 40.94%
+     - 42.52%
      - 35 to 60%
      - none
    * - Metal2
-     - 24.10%
+     - 37.59%
      - 35 to 60%
-     - 20, worst 16.5%
+     - none
    * - Metal3
-     - 24.06%
+     - 36.98%
      - 35 to 60%
-     - 19, worst 19.3%
+     - none
    * - Metal4
-     - 29.30%
+     - 55.15%
      - 35 to 60%
-     - 3, worst 24.7%
+     - none
    * - Metal5
-     - 26.89%
+     - 46.72%
      - 35 to 60%
-     - 10, worst 19.4%
+     - none
    * - TopMetal1
-     - 32.15%
+     - 32.16%
      - 25 to 70%
      - none
    * - TopMetal2
@@ -277,11 +274,15 @@ Both LEF abstracts carry antenna figures from the routed layout, written by
 ``flow/scripts/views.tcl``: ``ANTENNAGATEAREA`` on each input, the gate area
 of the cells on the pin's net, and ``ANTENNADIFFAREA`` on each output, the
 port buffer's diffusion, on the pin's layer (Metal2 or Metal3). An input
-whose net inside holds an antenna diode also carries its diffusion. The
-chip's router can therefore check and repair the nets that it routes to the
-block's pins. The top checks the partitions' inputs by these figures and
-places diodes only where the rule needs them (40 diodes at the top,
-release 1.1, against 907 in release 1.0).
+whose net inside holds an antenna diode also carries its diffusion. Every
+signal pin also carries ``ANTENNAPARTIALMETALAREA`` on each layer that its
+net uses inside the block: wires with their end extensions, via enclosures
+and pin shapes, and each router patch counted as the layer's minimum area.
+The chip's antenna check must add these to its own metal on the net. The
+OpenROAD used here does not: the top therefore takes each partition input's
+metal into that pin's gate area while it repairs antennas
+(``flow/scripts/partition_antennas.tcl``, runs record "Partition input
+antennas").
 
 Clocks, resets and modes
 ------------------------
@@ -610,12 +611,12 @@ are those of the clean build of release 1.1.
    * - ``LEVEL.gds`` (the top's filled, with the channels and SRAM macros
        merged)
      - the chip's GDS, DRC and LVS
-     - 41.7 MB
+     - 52.1 MB
      - 20.6 MB
    * - ``LEVEL.lef``, abstract with antenna figures
      - placement and routing of the chip
-     - 122 kB, 333 pins
-     - 55 kB, 224 pins
+     - 172 kB, 333 pins
+     - 93 kB, 224 pins
    * - ``LEVEL_CORNER.lib``, late view, one per corner
      - setup, and max analysis in general (``read_liberty -max``)
      - 309 kB each
@@ -664,67 +665,89 @@ files need nothing else.
 
 ``make check-views`` holds both levels' views to the levels themselves, at
 every corner. Every pin of the LEF lies on the layer and at the position of
-the database's and the GDS's pin, carries its antenna figure, and the
-obstructions cover every drawn layer. Every setup and hold arc of both views
-and every clock-to-output arc is compared with the level's own timing in the
-session that wrote it, the late arcs with the latest arrival and the early
-arcs with the earliest, at the table load nearest the SDC load. An arc fails
-when it reads more than 10 ps early, and an early arc also when it reads more
-than 10 ps late. A late arc more than 50 ps late would need its reason here.
+the database's and the GDS's pin, carries its antenna figures (the partial
+metal areas for presence only), and the obstructions cover every drawn
+layer. Every setup and hold arc of both views and every clock-to-output arc
+is compared with the level's own timing in the session that wrote it, the
+late arcs with the latest arrival and the early arcs with the earliest, at
+the table load nearest the SDC load. An arc fails when it reads more than
+10 ps early, and an early arc also when it reads more than 10 ps late. A late
+arc more than 50 ps late would need its reason here. At the same load each
+output's transition is compared with the port's in the layout: a late-view
+transition fails when more than 10 ps faster than the latest, an early-view
+one when more than 10 ps off the earliest. Every pin's capacitance is
+compared with its net in the layout (an output's without the load set on the
+port) and fails when more than 0.5 fF off.
 On the clean build of release 1.1 no item failed and no arc read late:
 
-.. list-table:: View minus the level's own timing, release 1.1, worst arc
+.. list-table:: View minus the level's own timing, release 1.1, worst item
    :header-rows: 1
 
    * - level
      - corner
      - late clock-to-output
      - early clock-to-output
+     - output transition
      - setup and hold
+     - pin capacitance
    * - ``jpe_channel``
      - slow
      - -5.3 ps (``ld_rdata[9]``)
      - -5.3 ps
+     - -3.8 ps (``ld_rdata[31]``)
      - 0.01 ps
+     - 0.05 fF
    * - ``jpe_channel``
      - typical
      - -2.9 ps
      - -2.9 ps
+     - -2.3 ps
      - 0.01 ps
+     - 0.05 fF
    * - ``jpe_channel``
      - fast
      - -1.7 ps
      - -1.7 ps
+     - -1.3 ps
      - 0.01 ps
+     - 0.05 fF
    * - ``jpe_top``
      - slow
      - -1.9 ps (``scan_out[22]``)
      - -1.9 ps
+     - -2.0 ps (``scan_out[22]``)
      - 0.01 ps
+     - 0.05 fF
    * - ``jpe_top``
      - typical
      - -1.1 ps
      - -1.1 ps
+     - -1.2 ps
      - 0.01 ps
+     - 0.05 fF
    * - ``jpe_top``
      - fast
      - -0.7 ps
      - -0.6 ps
+     - -0.7 ps
      - 0.01 ps
+     - 0.05 fF
+
+The capacitance differences are the views' rounding to 0.1 fF.
 
 Known limitations
 -----------------
 
-* In release 1.1, Metal2 to Metal5 stay below the kit's density minimum
-  after its fill, over the routed channels (section Fill and density). The
-  denser fill that passes them is in the flow but not in a release.
-* The views give only late and early clock-to-output arcs at the table
-  points. Their output transition tables and input pin capacitances are
-  taken as ``write_timing_model`` writes them and are not checked against
-  the layout.
-* The LEF abstracts give gate and diffusion areas but no partial metal area
-  inside the block. A chip router that checks cumulative ratios counts only
-  its own metal on a net into the block.
+* The view check compares clock-to-output arcs and output transitions at
+  one table load per output, the one nearest the SDC load; the other table
+  points are taken as ``write_timing_model`` writes them.
+* The partial metal areas in the LEFs are checked for presence, not
+  measured against the GDS. They leave out overlaps between shapes (counted
+  twice) and take each router patch as the layer's minimum area.
+* In the kit's antenna deck read with only the diffusion joined at each
+  layer, one gate of the top's own logic reads a ratio of 215.7 against 200
+  (``_3305_`` in the west strip, runs record "Partition input antennas").
+  The kit's deck as sign-off runs it passes the layout.
 * The channel's release run leaves out the kit's extra DRC rules, as sign-off
   does for a release of over 10,000 cells; its record run ran them.
 * One write-data register drives the data pins of both tables (and one of

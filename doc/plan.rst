@@ -940,7 +940,7 @@ placement, and 33 buffer SRAM pins in the ECO. At the top the repair buffers
 split the long wires across the strips, and most antenna diodes sat beside
 the partitions' pins, because the partition's abstract had no antenna
 values. From release 1.1 the abstract gives them, and the top's repair
-places 40 diodes. The top then routes 5,253 cells and the whole 89,049,
+places 46 diodes. The top then routes 5,259 cells and the whole 89,055,
 1% under the plan (clean build of release 1.1, runs record "Release 1.1
 clean run"), so the plan stands.
 

@@ -229,3 +229,43 @@ router's and the kit deck's markers, and area the standard-cell area.
      - 0, density passes (SIGNOFF PASS)
      - 0.127 mm2
      - density_fill
+   * - K4, clean build of a1e0944 (fill at the kit's minimum spacing)
+     - channel, top
+     - both SIGNOFF PASS, record and release
+     - +0.525, +0.215 ns (sign-off)
+     - 0, 0
+     - +0.048, +0.044 ns
+     - 0
+     - 0, density passes
+     - 0.319, 0.127 mm2
+     - release_1_1
+   * - A1, the kit's antenna deck with only the diffusion joined at each layer, top of 2d2e3ae
+     - top
+     - GDS, probe outside sign-off
+     - not run
+     - not run
+     - not run
+     - not run
+     - 16 gates over a ratio of 200 (worst 258.6), all behind partition inputs
+     - not recorded
+     - partition_antennas
+   * - A2 and A3, top rebuilt with the partition's metal in its antenna repair, without and with the 25% margin
+     - top
+     - GDS, probe
+     - not run
+     - not run
+     - +0.033, +0.035 ns (flow)
+     - 0
+     - 5 gates over 200 (worst 256.7), then 1 (215.7)
+     - not recorded
+     - partition_antennas
+   * - K5, clean build of 084765c, release 1.1
+     - channel, top
+     - both SIGNOFF PASS, record and release
+     - +0.525, +0.281 ns (sign-off); +0.281 ns (flat)
+     - 0, 0
+     - +0.048, +0.044 ns
+     - 0
+     - 0, density passes; 1 gate at 215.7 in the stricter antenna reading
+     - 0.319, 0.127 mm2
+     - release_1_1, partition_antennas

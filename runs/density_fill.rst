@@ -152,16 +152,16 @@ Placing the decaps before detailed routing instead made the top's route take
 which removes all fill before its edits anyway, places the decaps.
 
 The global Metal2 to Metal5 rules and their windows cannot be met with the
-kit's fill as it runs in batch. They stand in ``signoff/pending`` with their
-figures.
+kit's fill as it runs in batch. They stood in ``signoff/pending`` with their
+figures at 2d2e3ae; the list is empty again from a1e0944.
 
 Denser fill from the same macro
 -------------------------------
 
 The Metal macro asks for its five spacings in a dialog when KLayout runs with
 a main window, and keeps its defaults (1.5 um on Metal1 and Metal2, 2.0 um on
-Metal3 to Metal5) in batch mode. We ran it once by hand on the release 1.1
-top's unfilled GDS (``build/jpe_top/final.gds`` of the clean build) with
+Metal3 to Metal5) in batch mode. We ran it once by hand on the first 1.1
+build's unfilled top GDS (``build/jpe_top/final.gds`` of the clean build) with
 ``klayout -z`` under ``QT_QPA_PLATFORM=offscreen``, a ``QTimer`` answering the
 dialog with the kit's minimum of 0.42 um on every layer, and the same
 temporary seal ring as ``flow/scripts/fill.py``. It took 904 s and 2.9 GB. The
@@ -172,7 +172,7 @@ fill):
    :header-rows: 1
 
    * - layer
-     - release 1.1, default spacing
+     - first 1.1 build, default spacing
      - 0.42 um spacing
    * - Metal1
      - 40.94%
@@ -202,7 +202,7 @@ exactly once (6ec5d7b). Run without a main window it stops, as it must::
 
   [ERROR] no main window: run klayout with -z, so that the metal fill spacing can be set
 
-``make jpe_top-fill`` on the clean build of release 1.1 then took 2,184 s and
+``make jpe_top-fill`` on the clean build of 2d2e3ae then took 2,184 s and
 22.5 GB, and the top's sign-off on that GDS (``signoff run
 signoff/jpe_top.toml``, out ``build/signoff_dense/jpe_top``, with
 ``signoff/pending`` empty) gave SIGNOFF PASS (31 checks). Its density log:
@@ -231,6 +231,7 @@ signoff/jpe_top.toml``, out ``build/signoff_dense/jpe_top``, with
    * - TopMetal2
      - 30.61%
 
-This is a rebuild of the fill stage alone on the release 1.1 layout, not a
-clean run, so release 1.1 stays as it was signed (top open on density). The
-next clean run carries the new fill.
+This was a rebuild of the fill stage alone on the layout of the first 1.1
+build (2d2e3ae), not a clean run. The clean runs of a1e0944 and of 084765c
+(release 1.1) carry the new fill, and their top sign-off passed every density
+rule (runs record "Release 1.1 clean run").

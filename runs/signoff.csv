@@ -20,16 +20,16 @@ jpe_top,bench_cycles,7094
 jpe_top,bench_edge_rate,2
 jpe_top,bench_latency_cycles,9
 jpe_top,bench_mbist_cycles,8668
-jpe_top,cell_area_um2,126700
+jpe_top,cell_area_um2,126732
 jpe_top,core_area_um2,5.72548e+06
 jpe_top,die_area_um2,5.74626e+06
 jpe_top,excepted_endpoints,4370
 jpe_top,exceptions,13
-jpe_top,hold_slack_ns,0.043575
+jpe_top,hold_slack_ns,0.043648
 jpe_top,max_delays_ns,48.695
 jpe_top,period_ns,8.695
-jpe_top,power_mw,94.6192
-jpe_top,setup_slack_ns,0.214754
+jpe_top,power_mw,94.6205
+jpe_top,setup_slack_ns,0.280895
 jpe_top,synth_cells,3183
 jpe_top,timed_endpoints,12066
-jpe_top,wire_length_um,822683
+jpe_top,wire_length_um,823279
