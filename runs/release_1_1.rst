@@ -245,8 +245,8 @@ antenna deck read with only the diffusion joined at each layer (runs record
 200: ``_3305_`` of the top at 215.7 (816 s). The first 1.1 build had 16, all
 behind partition inputs, worst 258.6.
 
-Continuous integration (``bash .ci/run`` on a fresh clone, empty ``HOME``):
-see the README for the run on the final commit.
+Continuous integration (``bash .ci/run`` on a fresh clone, empty ``HOME``)
+passed in 348 s on 56e52e6, the commit that added these records.
 
 .. list-table:: Figures that moved from release 1.0
    :header-rows: 1
