@@ -14,7 +14,7 @@ export PDK_ROOT
 export PLATFORM_DIR
 export QT_QPA_PLATFORM ?= offscreen
 
-.PHONY: all place abstract signoff check-floorplan check-floorplan-bad ci ci-bench ci-layout ci-early clean FORCE
+.PHONY: all place abstract signoff check-floorplan check-floorplan-bad ci ci-bench ci-layout ci-early port-budgets clean FORCE
 all: place
 
 # LIBRARIES BY LEVEL
@@ -87,7 +87,7 @@ $(1)-$(5): $(BUILD)/$(1)/$(2).odb
 endef
 
 $(eval $(call SYNTH,jpe_channel))
-$(eval $(call STAGE,jpe_channel,2_floorplan,flow/jpe_channel/floorplan.tcl,$(BUILD)/jpe_channel/1_synth.v,floorplan))
+$(eval $(call STAGE,jpe_channel,2_floorplan,flow/jpe_channel/floorplan.tcl,$(BUILD)/jpe_channel/1_synth.v,floorplan,flow/scripts/outline.tcl))
 $(eval $(call STAGE,jpe_channel,3_macros,flow/jpe_channel/macros.tcl,$(BUILD)/jpe_channel/2_floorplan.odb,macros))
 $(eval $(call STAGE,jpe_channel,4_pins,flow/jpe_channel/pins.tcl,$(BUILD)/jpe_channel/3_macros.odb,pins))
 $(eval $(call STAGE,jpe_channel,5_scan,flow/scripts/scan_replace.tcl,$(BUILD)/jpe_channel/4_pins.odb,scan))
@@ -99,8 +99,8 @@ $(eval $(call STAGE,jpe_channel,10_tree,flow/scripts/clock_tree.tcl,$(BUILD)/jpe
 $(eval $(call STAGE,jpe_channel,10_cts,flow/scripts/clock_repair.tcl,$(BUILD)/jpe_channel/10_tree.odb,cts))
 
 $(eval $(call SYNTH,jpe_top))
-$(eval $(call STAGE,jpe_top,2_floorplan,flow/jpe_top/floorplan.tcl,$(BUILD)/jpe_top/1_synth.v,floorplan))
-$(eval $(call STAGE,jpe_top,3_macros,flow/jpe_top/macros.tcl,$(BUILD)/jpe_top/2_floorplan.odb,macros))
+$(eval $(call STAGE,jpe_top,2_floorplan,flow/jpe_top/floorplan.tcl,$(BUILD)/jpe_top/1_synth.v,floorplan,flow/scripts/outline.tcl))
+$(eval $(call STAGE,jpe_top,3_macros,flow/jpe_top/macros.tcl,$(BUILD)/jpe_top/2_floorplan.odb,macros,flow/scripts/outline.tcl))
 $(eval $(call STAGE,jpe_top,4_pins,flow/jpe_top/pins.tcl,$(BUILD)/jpe_top/3_macros.odb,pins))
 $(eval $(call STAGE,jpe_top,5_scan,flow/scripts/scan_replace.tcl,$(BUILD)/jpe_top/4_pins.odb,scan))
 $(eval $(call STAGE,jpe_top,6_pdn,flow/jpe_top/pdn.tcl,$(BUILD)/jpe_top/5_scan.odb,pdn))
@@ -629,6 +629,15 @@ check-flat-timing-bad: tests/cases/jpe_top_short_period.sdc $(CHECKS)/jpe_top.v 
 	@cat $(CHECKS)/flat/short_period.txt
 	@grep -Eq "setup +-" $(CHECKS)/flat/short_period.txt
 
+# PORT BUDGETS
+# The time that the routed top takes outside each partition port group, at
+# the slow corner in func mode, against the partition's 55% outside budget.
+port-budgets: $(CHECKS)/jpe_top.v $(BUILD)/jpe_top/jpe_top.lef $(BUILD)/jpe_channel/jpe_channel.lef
+	@JPE_CELL_LIB=$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  JPE_CHANNEL_LIB=$(BUILD)/jpe_channel/jpe_channel_slow.lib JPE_TOP_NETLIST=$(CHECKS)/jpe_top.v \
+	  JPE_TOP_SPEF=$(BUILD)/jpe_top/jpe_top_slow.spef \
+	  sta -no_init -no_splash -exit scripts/port_budgets.tcl | grep -E "^(top|input|output) "
+
 # TARGETS BEYOND SIGN-OFF
 # The channel's session leaves its counts and clock figures for the top's.
 BENCH_LOGS ?= $(shell grep -rlsI "FIGURE latency_cycles" $(BUILD)/signoff/jpe_top)
@@ -645,7 +654,7 @@ check-targets: $(TARGET_INPUTS)
 	$(call TARGET_SESSION,jpe_channel,$(BUILD)/jpe_channel/reports/scan_chains.txt,targets_jpe_channel) || status=1; \
 	grep -E "^(PASS|FAIL)  " $(CHECKS)/logs/targets_jpe_channel.log || tail -n 5 $(CHECKS)/logs/targets_jpe_channel.log; \
 	$(call TARGET_SESSION,jpe_top,$(BUILD)/jpe_top/reports/scan_chains.txt,targets_jpe_top) || status=1; \
-	grep -E "^(PASS|FAIL)  " $(CHECKS)/logs/targets_jpe_top.log || tail -n 5 $(CHECKS)/logs/targets_jpe_top.log; \
+	grep -E "^(PASS|FAIL)  |^strip |^plain |^top: " $(CHECKS)/logs/targets_jpe_top.log || tail -n 5 $(CHECKS)/logs/targets_jpe_top.log; \
 	exit $$status
 
 # The case must fail on the chain length. Its pass would mean that a chain of

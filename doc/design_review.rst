@@ -7,7 +7,9 @@ plan as it stood. The fix is the one that the specification now carries, and
 the last column names the testbench run or the layout run that covers it.
 Rows R1 to R11 come from the first review and rows R12 to R17 from a second
 one. Rows R18 to R33 were found later, by the layout runs and the project's
-own checks, and name the run record or check that shows the fix.
+own checks, and name the run record or check that shows the fix. Row R34 is
+the outline of release 1.2, and rows R35 to R41 come from a review of its
+floorplan against the requirements before its first placement.
 
 .. list-table::
    :header-rows: 1
@@ -293,6 +295,78 @@ own checks, and name the run record or check that shows the fix.
        pin, and the top's antenna repair takes the partition's metal into
        its inputs' gate areas with a margin of 25%.
      - runs record "Partition input antennas"
+   * - R34
+     - Release 1.1's top was 2,749.0 x 2,090.3 um (5.746 mm2), and 6.6% of
+       its strips held cells. The single macro row fixed the partition at
+       2,469 um, and the 1.3:1 aspect ratio then added 251.6 um to each of
+       the north and south strips, which held almost nothing.
+     - medium
+     - The partition is 2,180.6 x 430.9 um, with table B mirrored on the
+       south edge under table A, and its width solves the top's outline
+       equations with strips sized by their contents. The top is about
+       2,461 x 1,905 um (4.69 mm2, 1.292:1).
+     - runs record "Release 1.2 outline", sign-off ``die_area_um2`` goal
+   * - R35
+     - The floorplan solved the partition width from the synthesized area on
+       every build. 1.2% more cell area gave 2,187.8 x 430.9 um
+       (942,784 um2), over the partition's 942,500 um2, and moved the
+       macros, the pins and the top with it.
+     - medium
+     - The width is fixed at the solution, 2,180.64 um, and the floorplan
+       stage stops if the outline exceeds 942,500 um2.
+     - floorplan stage log, ``make check-floorplan`` (area item)
+   * - R36
+     - The plan quoted placed figures (write-data register distances) before
+       anything of release 1.2 had been placed, and cited a run record that
+       did not exist yet.
+     - medium
+     - Figures are marked computed until a run gives them, and the placed
+       figures come from the run record.
+     - runs record "Release 1.2 outline"
+   * - R37
+     - The outline equations as written (x h = core area) give x = 2,161.1 um,
+       not the script's 2,180.6 um, because the script adds a margin row at
+       the north and south of the partition.
+     - low
+     - The equation reads x (h - 7.56) = core area.
+     - plan, section Floorplan, ``make check-floorplan`` (width item)
+   * - R38
+     - Each write-data bit drives six SRAM data pins over a span of about
+       1,550 um (about 280 fF), not the 0.2 ns wire that the SRAM setup
+       margin assumed, and the farthest pin is table B's east end at 961 um,
+       not bank 0.
+     - low
+     - Figures corrected. Even at 1.5 ns on the buffered net the tables keep
+       about 5.1 ns of setup slack, and the flow buffers SRAM pins that break
+       their slew limit.
+     - runs record "Release 1.2 outline", ``make check-targets`` (SRAM path
+       slack)
+   * - R39
+     - The strip figures did not add up. The west strip's worst cut holds
+       309 nets, not 275, which need 138 um of tracks, not 85. The north
+       strip has 12 rows (45.4 um) after its margin row and the cut at the
+       partitions, so a ring master corner of 960 um left 10 um spare. The
+       south edge holds 51 pins, not 11, and the strips' areas before and
+       after were measured in different ways.
+     - low
+     - Figures corrected. The north-west corner is 1,160 um wide and the
+       south-east corner 1,000 um.
+     - ``make check-targets`` (strip lines) on the clean build
+   * - R40
+     - The partition clock branch's root stood at the port's height
+       (952.6 um), so its legs to the two pair buffers (416.0 and 1,317.8 um)
+       were 536.6 and 365.2 um long, 171 um apart.
+     - low
+     - The root is placed midway between the pair buffers.
+     - top clock tree report (``clock_tree_build.txt``), flat timing
+   * - R41
+     - Stale text: the port registers were said to be 2.4 mm apart (now
+       2.18 mm), all macro pins to face one edge, the BIST registers to sit
+       beside a macro row, and the macro gaps to be 15 um (15.36 um on the
+       track grid).
+     - low
+     - Text corrected.
+     - plan, sections Channel partition, Floorplan and Risks
 
 The first review also recomputed these budgets and found them sound: the
 partition outline with its macro row of 2,467 um and 56% utilization, the top
@@ -302,3 +376,14 @@ rule, SRAM input setup, the port budgets, the latency of nine cycles against
 14, the MBIST count of about 8,740 cycles against 12,000 with at most eight
 macros active, the scan chain lengths, the IR-drop split and the routing
 layers.
+
+The review of the release 1.2 floorplan also recomputed these and found them
+sound: the partition and top outlines and their areas, the macro boxes and
+orientations on the track grid, the keep-outs on table B's north pin edge,
+the Metal5 macro grid crossing table B's supply pins in MX (64 vias), the
+west and east pin bands against their counts, the clock pin at 129.78 um on
+every copy, the SRAM clock pin positions, the ``edge_out`` order at both
+levels, and the ECO and tie-sharing scripts' handling of table B's pin side.
+It did not check congestion, IR drop, DRC at the mirrored macro, hold after
+on-chip variation or the BIST paths, which the layout runs and sign-off
+judge.

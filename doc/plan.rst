@@ -338,7 +338,7 @@ The units follow the data flow.
   ``CH_FLAGS``) on that bus, and copies the settings into their active copies
   when the channel is armed.
 * ``jpe_bist_port`` registers the BIST inputs twice, at the partition edge and
-  beside the macro row, drives the macros' ``A_BIST_*`` pins, and compares the
+  beside the macros, drives the macros' ``A_BIST_*`` pins, and compares the
   capture registers' outputs with the expected data. It keeps a sticky fail
   flag per macro.
 
@@ -412,79 +412,205 @@ column, each taking its pattern at its west edge and sending its edges out at
 its east edge. All four are placed R0 with channel 0 at the south, so the
 edge outputs leave in vernier order without crossing.
 
-**Partition.** The four macros sit in one row flush with the north edge, in
-orientation R0 so that their pins face south into the logic. From west to
-east they are bank 0, bank 1, table A and table B, 15 um apart and 10 um from
-the side edges. The sizes below are read from the kit's LEF files or computed
-from them.
+**Top outline.** The top is the column of four partitions with a strip on
+each side. With the strip widths w_W, w_E, w_N and w_S, the partition width x
+and height h, and 20 um plain channels between partitions:
+
+* W = w_W + x + w_E,
+* H = 4 h + 3 x 20 + w_N + w_S,
+* W / H = 1.3,
+* x (h - 7.56) = core area at 56% starting utilization, since the core is
+  inset by one row of 3.78 um at the north and south.
+
+Release 1.1 fixed x at the 2,469 um of a single macro row. The column was
+then far wider than 1.3:1, and the aspect ratio added 251.6 um to each of
+the north and south strips that nothing used: 6.6% of the strips' 1.83 mm2
+held cells. From release 1.2 the strips are sized by their contents and
+wiring, and x follows from the equations above. The floorplan script solves
+them for x with the synthesized cell and macro area (flow script
+``outline.tcl``). The width is then fixed at the solution, 2,180.64 um, so
+that a later netlist cannot move the macros, the pins and the top, and the
+height is rounded up to whole rows. The floorplan stage stops if the outline
+would exceed the partition's 942,500 um2.
 
 .. list-table::
    :header-rows: 1
 
-   * - item
-     - figure
-     - source
-   * - bank, 512 x 32
-     - 416.64 x 191.34 um, 79,720 um2
-     - LEF
-   * - table, 64 x 64
-     - 784.48 x 64.36 um, 50,489 um2
-     - LEF
-   * - macro row, 2 banks + 2 tables + 3 gaps of 15 + 2 margins of 10
-     - 2,467.2 um
-     - computed
-   * - partition outline
-     - 2,470 x 420 um, 1.037 mm2
-     - planned
-   * - macro area, four macros
-     - 0.260 mm2
-     - computed
-   * - cell area at 56% utilization, 0.56 x 1.037 - 0.260
-     - 0.321 mm2
-     - computed
-   * - cell area per cell, at 18,000 cells
-     - 17.8 um2
-     - computed, an estimate
+   * - strip
+     - contents
+     - need, from counts
+     - width
+   * - west
+     - pattern input and deskew registers beside each channel (inner half),
+       loader and sequencer (outer half), the ring's hops, the ``clk_core``
+       trunk and the partitions' clock branch
+     - up to 309 nets cross one horizontal cut (release 1.1 layout, nets
+       whose pins lie in the strip and span the cut), plus 20 pattern bits
+       per channel running east. The router keeps a third of Metal2 for
+       signals, which leaves 3.2 vertical tracks per um on Metal2, Metal4 and
+       TopMetal1, and at 70% of them the nets need 138 um. The cells (53,900
+       um2 routed in release 1.1) need 54 um over the column at 56%.
+     - 160 um
+   * - east
+     - output formatter and the 176 output registers, the BIST bus running
+       north
+     - up to 71 nets cross a cut, and 176 outputs run east. The cells
+       (38,300 um2 routed in release 1.1) need 38 um over the column at 56%.
+     - 120 um
+   * - north
+     - ring master, reset synchronizers and the ``ring_clk`` tree in the
+       north-west corner, the ring pins, the ``clk_core`` trunk to the east
+       strip
+     - the ring master's corner (717 cells and 19,000 um2 routed in release
+       1.1) needs 34,000 um2 at 56%, which is 29 um of rows over a 1,160 um
+       corner. The strip has 12 rows (45.4 um) once the margin row and the
+       10 um cut at the partition's edge are taken off, and the trunk and the
+       ring master's register bus take the rest.
+     - 60 um
+   * - south
+     - MBIST controller and its synchronizer in the south-east corner, test,
+       scan and BIST status pins, the trunk to the south-east corner
+     - the controller's corner (415 cells, about 9,000 um2) needs 16 um of
+       rows over a 1,000 um corner, and 51 pins take 122 um at a 2.4 um
+       pitch
+     - 60 um
 
-The utilization counts macros and cells over the partition's area. The cell
-area is an estimate until the first synthesis. After it, the width stays at
-2,470 um and the height is set so that the placed cells give 56%.
+The west strip's count has not changed with the taller column, since the
+same units talk to the same partition pins. It stays at 160 um because a
+140 um strip overflowed one gcell on Metal4 in the first top runs, and the
+router keeps only a third of Metal2 for signals. The east strip keeps its
+width because release 1.1 closed the output budgets and the BIST bus at it.
+Both would leave some area on the table, 0.08 mm2 for 40 um of the east
+strip, which the die does not need to meet its 4.80 mm2 goal.
 
-Below the banks the logic is about 220 um high (420 - 191.34, less a keep-out
-of about 10 um) and below the tables about 345 um (420 - 64.36, less the
-keep-out). Prefetch and reorder sit under the banks. The macros' signal pins
-are on Metal2 along their south edges, with the clock, address and control
-pins in the middle of each macro and the data bits in order on either side.
-Each multiplier sits under its tap's ``A_DOUT`` bits. Tap k uses table bits
-12k+11:12k, which lie within these distances from the table's west edge (read
-from the LEF).
+With these strips and the synthesized area (513,703 um2 of cells and macros,
+917,327 um2 of core at 56%), x = 2,180.6 um. The results, on the site and
+row grids:
 
 .. list-table::
    :header-rows: 1
 
-   * - tap
-     - table bits
-     - ``A_DOUT`` pins, um from the west edge
-   * - 0
-     - 11:0
-     - 10.6 to 134.3
-   * - 1
-     - 23:12
-     - 145.5 to 269.1
-   * - 2
-     - 35:24
-     - 280.4 to 458.9, around the control pins
-   * - 3, only at TAPS of 4 or more
-     - 47:36
-     - 470.1 to 593.8
-   * - 4, only at TAPS = 5
-     - 59:48
-     - 605.0 to 728.6
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - partition, W x H
+     - 2,468.6 x 381.8 um, 0.942 mm2
+     - 2,180.6 x 430.9 um, 0.940 mm2
+   * - partition utilization at the floorplan
+     - 55.6%
+     - 55.6%
+   * - column, 4 partitions and 3 channels of 20 um
+     - 2,468.6 x 1,587.1 um
+     - 2,180.6 x 1,783.7 um
+   * - die, W x H
+     - 2,749.0 x 2,090.3 um, 5.746 mm2, 1.315:1
+     - 2,461.0 x 1,905.1 um, 4.688 mm2, 1.292:1
+   * - north and south strips
+     - 251.6 um each
+     - 60.7 um each
+   * - strips' area, die less the column
+     - 1.83 mm2
+     - 0.80 mm2
 
-At TAPS = 3 the east 325 um of each table's south edge feeds no multiplier.
-The edge accumulator and the guard sit at the east end.
+The die's goal is 4.80 mm2 at 1.25 to 1.35:1.
 
-The partition's pins are on its west and east edges.
+**Partition.** A macro row no longer fits the narrower partition, so the
+macros are placed by the data flow. Records flow from the banks through
+prefetch and reorder into the window, the window meets each edge's
+coefficients at its multipliers, and the edge accumulator and guard feed the
+east pins. The positions below are the floorplan script's, in um from the
+partition's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - place, orientation
+     - box
+     - units at its pins, and why
+   * - bank 0
+     - north-west corner, R0, pins facing south
+     - (10.1, 239.6) to (426.7, 430.9)
+     - prefetch's address registers, the bank's capture registers and beside
+       them reorder. The banks feed only the queue, which must sit between
+       them and the multipliers. The load, test and ring pins on the west
+       edge lie under bank 0.
+   * - bank 1
+     - north edge, east of bank 0, R0, pins facing south
+     - (442.1, 239.6) to (858.7, 430.9)
+     - the same as bank 0. Words w and w+1 come from different banks in one
+       cycle, so the two banks stand side by side over one queue.
+   * - table A
+     - north edge, east of bank 1, R0, pins facing south
+     - (874.1, 366.6) to (1,658.6, 430.9)
+     - edge A's phase register and table address, and edge A's TAPS
+       multipliers under its tap bits, which lie in the west 459 um of its
+       pin edge (tap 0 to tap 2 at TAPS = 3)
+   * - table B
+     - south edge under table A, MX, pins facing north
+     - (874.1, 0) to (1,658.6, 64.4)
+     - edge B's phase register, table address and multipliers. Mirrored, its
+       tap bits stand under table A's, so both edges' multipliers share the
+       292 um field between the tables with the window reaching them from
+       the west.
+
+The macros are 10 um from the west edge, 15.36 um apart in the north row
+(15 um rounded up to the Metal2 track grid). Table B keeps table A's x so that tap k of both
+edges lies in one column. The edge accumulator sits in the middle of the
+field between the tables, so that each edge's multipliers lie between their
+own table and the accumulator, and the guard and the output registers lie
+east of the tables, where 512 um of the partition's width is free of macros
+at its full height.
+
+Each macro keeps 10 um clear at its sides, which closes the 15 um gaps, and
+5 um off its pin edge: below the north row and above table B. Rows under
+the macros and their keep-outs are cut. The logic then has three fields:
+under the banks (869 x 231 um), between the tables (804 x 292 um) and east of
+them (512 x 423 um).
+
+Each macro's supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!`` on Metal4,
+upright) meet the Metal5 straps of one macro grid, 2 um wide at a 12 um
+pitch over every macro. The grid's straps run east and west, so they cross
+the upright pins of table B in MX as they do in R0. The partition's
+TopMetal1 straps join Metal5 over the macros.
+
+The write-data register (``bank_din``, merged with ``table_word`` in
+synthesis) drives six data pins a bit: ``A_DIN`` bit i of both banks and
+bits i and i+32 of both tables. The pins' spans are x = 13.5 to 423.3 at
+y = 239.6 (bank 0), 445.5 to 855.3 (bank 1), and 877.5 to 1,655.1 at
+y = 366.6 (table A) and y = 64.2 (table B). The placer keeps the register
+beside the ``ld_wdata`` pins under bank 0, so each net spans about 1,850 um
+(half perimeter, computed from the placed register), against about 2,500 um
+in release 1.1's single row. The farthest pin of each macro lies at these
+distances (Manhattan, from the register's centre to the pin, routed
+layouts).
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - release 1.1
+     - release 1.2
+   * - bank 0
+     - 427 um
+     - 433 um
+   * - bank 1
+     - 859 um
+     - 865 um
+   * - table A
+     - 1,786 um
+     - 1,791 um
+   * - table B
+     - 2,586 um
+     - 1,772 um
+
+The flow buffers any SRAM pin whose slew goes over its limit. Even with
+1.5 ns on the buffered net, the setup slack into the tables is
+8.695 - 0.9 - 0.26 - 0.43 - 1.5 - 0.46 = 5.1 ns (computed), and the longer
+wire only adds to hold. One register therefore still serves all four
+macros, and the RTL stays as frozen.
+
+The partition's pins are on its west and east edges, on Metal3.
 
 .. list-table::
    :header-rows: 1
@@ -492,79 +618,40 @@ The partition's pins are on its west and east edges.
    * - edge
      - ports
      - pins
-     - placed
+     - band
    * - west
      - clocks, resets, ``test_mode``, ``scan_en``, scan, ``pat_in``,
        ``deskew``, load port, ``arm``, ``start``, ``ready``, ``playing``,
        ring
      - 154
-     - below bank 0, in about 220 um
+     - 10.1 to 202.9 um, under bank 0, three tracks apart
    * - east
      - ``edge_out`` in bit order with bit 0 southmost, BIST port
      - 68
-     - below table B
+     - 10.1 to 404.0 um, 14 tracks apart
 
-The clock pins sit at the same place on every partition, so that one trunk
-in the top reaches all four.
+``clk_core`` is at 129.8 um on the west edge of every copy, so that one
+branch in the top reaches all four at the same offset.
 
 **Top.** The four partitions are stacked with plain channels of 20 um
-between them, against the limit of 30 um. Strips around the stack hold the
-top's own logic.
-
-.. list-table::
-   :header-rows: 1
-
-   * - strip
-     - width
-     - contents
-   * - west
-     - 160 um
-     - pattern input and deskew registers beside each channel, the loader
-       and the sequencer, the ring's hops between channels, the ``clk_core``
-       trunk
-   * - east
-     - 120 um
-     - output formatter and output registers, the BIST bus running north
-   * - north
-     - 252 um
-     - ring master and the top's register bus at the west end
-   * - south
-     - 252 um
-     - MBIST controller at the east end, test and BIST status pins
-
-The west strip sets the die width. About 350 of the top's nets run north and
-south in it: the load port's write bus and read-back, the sequencer's
-per-channel controls, the register bus from the ring master, the ring's hop
-from the top's stop to channel 0 and the partitions' scan ports. The 80
-pattern inputs cross it as well. Metal2 and Metal4 give a vertical track every
-0.48 um and TopMetal1 one every 2.28 um, which is 4.6 tracks a micron. At 70%
-of them, 430 nets need 134 um. The global router keeps only a third of
-Metal2 for signals, and at 140 um one gcell still overflowed, so the strip is
-160 um wide. At 60 um the top failed global routing with 45,922 overflows.
-
-The die is then 160 + 2,468.6 + 120 = 2,749.0 um wide (on the site grid). At
-1.315:1 it is 2,090.3 um high, and the column of 4 x 381.8 + 3 x 20 =
-1,587.1 um leaves 251.6 um for each of the north and south strips (computed).
-The strips cover 1.83 mm2, several times the area of the top's cells, so
-their widths follow from the aspect ratio and the wiring rather than from the
-cell area.
-
-Each unit is placed beside the pins that it serves. The flow finds its
+between them, against the limit of 30 um, all in R0 with channel 0 at the
+south. Each unit is placed beside the pins that it serves. The flow finds its
 registers by name and puts each gate in the region of the registers that it
 drives, before global placement:
 
 * pattern and deskew registers of channel c in the inner half of the west
   strip, over that channel's height,
 * the loader and the sequencer in the outer half of the west strip,
-* the ring master and the reset synchronizers in the north-west corner,
+* the ring master and the reset synchronizers in the north-west corner, the
+  west 1,160 um of the north strip,
 * the output formatter in the east strip,
-* the MBIST controller in the south-east corner, with its bus up the east
-  strip.
+* the MBIST controller in the south-east corner, the east 1,000 um of the
+  south strip, with its bus up the east strip.
 
 The top's pins are placed by edge. ``pat_in`` bits of channel c face that
 channel on the west edge, and ``clk_core`` enters at the middle of the west
 edge. ``edge_out`` is in bit order on the east edge with bit 0 southmost, so
-each channel's 44 bits face it at a pitch of about 9.5 um. The ring ports are
+each channel's 44 bits face it at a pitch of about 9.8 um. The ring ports are
 on the north edge, and the test ports, the scan ports and the BIST status
 pins on the south edge.
 
@@ -598,15 +685,14 @@ Clock plan
 ``clk_core`` enters at the middle of the west edge and runs as a balanced
 trunk in the west strip to the four partition clock pins, which sit at the
 same place on each partition's west edge. Inside the partition the tree spans
-2.47 mm, because the port registers sit at both ends.
+2.18 mm, because the port registers sit at both ends.
 
 The SRAM clock pins are fed from an early branch, about 0.9 ns ahead of the
 mean register arrival at the slow corner and about 0.4 ns at the fast corner.
 The advance serves both SRAM hold and SRAM read. It lets the macro sample its
 inputs well before the registers that drive them change, and it gives the
 read access a full period plus the advance. The SRAM clock pins are at these
-places in a partition of the planned 420 um height, computed from the LEF and
-the macro placement.
+places in the partition of release 1.2, read from its floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -615,17 +701,17 @@ the macro placement.
      - ``A_CLK`` x
      - ``A_CLK`` y
    * - bank 0
-     - 212.6 um
-     - 228.7 um
+     - 212.7 um
+     - 239.7 um
    * - bank 1
-     - 644.3 um
-     - 228.7 um
+     - 644.7 um
+     - 239.7 um
    * - table A
-     - 1,259.8 um
-     - 355.6 um
+     - 1,260.6 um
+     - 366.7 um
    * - table B
-     - 2,059.3 um
-     - 355.6 um
+     - 1,260.6 um
+     - 64.2 um
 
 **SRAM figures.** We read the macros' timing from the kit's slow
 (1.08 V, 125 C) and fast (1.32 V, -55 C) Liberty views. Each figure is at the
@@ -851,9 +937,9 @@ the table bits in use (12*TAPS).
 
 Cells are counted at the first synthesis and again at the first placement,
 which adds the clock tree, hold and repair buffers. TAPS is then set so that
-the placed count comes nearest to 83,000. The partition height then follows
-from 56% utilization, and the top's north and south strips from the 1.3:1
-aspect ratio.
+the placed count comes nearest to 83,000. The partition's outline then
+follows from 56% utilization and the top's 1.3:1 aspect ratio with strips
+sized by their contents (section Floorplan).
 
 We set TAPS to 3 from the first placements (runs record "TAPS from the first
 placement"). The counts are instances in the placed databases, before the
@@ -947,7 +1033,7 @@ clean run"), so the plan stands.
 Risks
 -----
 
-* Utilization of 56% around four macros whose pins all face one edge,
+* Utilization of 56% around four macros whose pins face into the logic,
   feeding 2*TAPS multipliers (six at TAPS = 3). We judge it at global placement with the
   congestion map.
 * The reorder buffer's pointer and window select, and the guard's reference
@@ -956,7 +1042,7 @@ Risks
 * The fixed latency uses nine of the 14 allowed stages, so at most five spare
   stages can be added, equally on all channels.
 * The BIST bus shares the east strip with the 176-bit output bus.
-* The port registers at both ends of a partition are 2.4 mm apart, and the
+* The port registers at both ends of a partition are 2.18 mm apart, and the
   tree must bring both into the port skew window.
 * The hold margin of the tables' ``A_DIN`` and ``A_BM`` is about 0.1 ns after
   on-chip variation at the slow corner (an estimate). If the early branch

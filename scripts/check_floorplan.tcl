@@ -114,7 +114,8 @@ result [expr {$high_wires == 0}] "supply wires at or below $supply_top ($high_wi
 if {$level eq "jpe_channel"} {
 
   # PARTITION OUTLINE
-  result [near $die_width 2470 5] [format "width %.2f um, about 2470" $die_width]
+  result [near $die_width 2181 5] [format "width %.2f um, about 2181" $die_width]
+  result [expr {$die_width * $die_height <= 942500}] [format "area %.0f um2, at most 942500" [expr {$die_width * $die_height}]]
   set cell_area 0.0
   set macro_area 0.0
   foreach inst [$block getInsts] {
@@ -137,49 +138,74 @@ if {$level eq "jpe_channel"} {
   result [expr {$utilization >= 55.0 && $utilization <= 66.0}] \
     [format "utilization %.1f%% as placed, within 55%% to 66%%" $utilization]
 
-  # MACRO ROW
-  set macros {}
+  # MACRO PLACES
+  # Both banks and table A in the north row, west to east, and table B under
+  # table A on the south edge, mirrored so that its pins face north.
+  set north {}
+  set south {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} { lappend macros [list $inst [[$inst getBBox] xMin]] }
+    if {![[$inst getMaster] isBlock]} continue
+    if {[[$inst getBBox] yMax] == [$die yMax]} {
+      lappend north [list $inst [[$inst getBBox] xMin]]
+    } else {
+      lappend south $inst
+    }
   }
-  set macros [lsort -integer -index 1 $macros]
+  set north [lsort -integer -index 1 $north]
   set masters {}
-  foreach entry $macros {
+  foreach entry $north {
     lappend masters [[[lindex $entry 0] getMaster] getName]
   }
-  set expected {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
-                RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
-  result [expr {$masters eq [list {*}$expected]}] "macro row west to east: two banks, then two tables"
+  set expected {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+  result [expr {$masters eq [list {*}$expected]}] "north row west to east: two banks, then a table"
   set previous_edge [$die xMin]
   set index 0
-  foreach entry $macros {
+  foreach entry $north {
     set inst [lindex $entry 0]
     set box [$inst getBBox]
     set name [$inst getName]
     result [expr {[$inst getOrient] eq "R0"}] "$name in R0 ([$inst getOrient])"
-    result [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "$name fixed ([$inst getPlacementStatus])"
-    result [expr {[$box yMax] == [$die yMax]}] "$name flush with the north edge"
     set gap [um [expr {[$box xMin] - $previous_edge}]]
     set target [expr {$index == 0 ? 10.0 : 15.0}]
     result [near $gap $target 1.0] [format "$name %.2f um from its west neighbour, target %.0f" $gap $target]
     set previous_edge [$box xMax]
     incr index
   }
-  set gap [um [expr {[$die xMax] - $previous_edge}]]
-  result [near $gap 10.0 1.0] [format "east macro %.2f um from the east edge, target 10" $gap]
+  result [expr {[llength $south] == 1}] "one macro off the north row ([llength $south])"
+  foreach inst $south {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    result [expr {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_64x64_c2_bm_bist"}] "$name is a table"
+    result [expr {[$inst getOrient] eq "MX"}] "$name in MX, pins facing north ([$inst getOrient])"
+    result [expr {[$box yMin] == [$die yMin]}] "$name flush with the south edge"
+    set table_a [lindex $north end 0]
+    result [expr {[$box xMin] == [[$table_a getBBox] xMin]}] "$name under [$table_a getName], same x"
+  }
+  set macros {}
+  foreach entry $north { lappend macros [lindex $entry 0] }
+  lappend macros {*}$south
+  foreach inst $macros {
+    result [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "[$inst getName] fixed ([$inst getPlacementStatus])"
+  }
 
   # MACRO KEEP-OUTS
-  # A placement blockage covers each macro's sides and the strip below its
-  # pins, and no cell lies in it.
-  foreach entry $macros {
-    set inst [lindex $entry 0]
+  # A placement blockage covers each macro's sides and the strip off its pin
+  # edge, and no cell lies in it.
+  foreach inst $macros {
     set box [$inst getBBox]
     set covered 0
+    if {[$inst getOrient] eq "MX"} {
+      set y1 [$box yMin]
+      set y2 [expr {[$box yMax] + 5 * $dbu}]
+    } else {
+      set y1 [expr {[$box yMin] - 5 * $dbu}]
+      set y2 [$box yMax]
+    }
     foreach blockage [$block getBlockages] {
       set area [$blockage getBBox]
       if {[$area xMin] <= max([$die xMin], [$box xMin] - 10 * $dbu)
           && [$area xMax] >= min([$die xMax], [$box xMax] + 10 * $dbu)
-          && [$area yMin] <= [$box yMin] - 5 * $dbu && [$area yMax] >= [$box yMax]} {
+          && [$area yMin] <= $y1 && [$area yMax] >= $y2} {
         set covered 1
       }
     }
@@ -224,8 +250,9 @@ if {$level eq "jpe_channel"} {
 } else {
 
   # TOP OUTLINE
-  result [near $die_width 2750 15] [format "die width %.2f um, about 2750" $die_width]
-  result [near $die_height 2090 15] [format "die height %.2f um, about 2090" $die_height]
+  result [near $die_width 2461 15] [format "die width %.2f um, about 2461" $die_width]
+  result [near $die_height 1905 15] [format "die height %.2f um, about 1905" $die_height]
+  result [expr {$die_width * $die_height <= 4800000}] [format "die area %.0f um2, at most 4800000" [expr {$die_width * $die_height}]]
 
   # PARTITION COLUMN
   set channels {}

@@ -301,6 +301,52 @@ if {$level eq "jpe_channel"} {
   set strips [expr {100.0 * $cell_area / $strip_area}]
   result [expr {$strips <= 56.0}] [format "top utilization of its strips %.1f%% (no fill), at most 56%%" $strips]
 
+  # Each strip's cells, by the cell's centre. The west and east strips span
+  # the column, the north and south strips the die's width.
+  set die [$block getDieArea]
+  set column_x1 [$die xMax]
+  set column_y1 [$die yMax]
+  set column_x2 [$die xMin]
+  set column_y2 [$die yMin]
+  foreach entry $partitions {
+    set box [[lindex $entry 0] getBBox]
+    set column_x1 [expr {min($column_x1, [$box xMin])}]
+    set column_y1 [expr {min($column_y1, [$box yMin])}]
+    set column_x2 [expr {max($column_x2, [$box xMax])}]
+    set column_y2 [expr {max($column_y2, [$box yMax])}]
+  }
+  set strip_boxes [dict create \
+    west  [list [$die xMin] $column_y1 $column_x1 $column_y2] \
+    east  [list $column_x2 $column_y1 [$die xMax] $column_y2] \
+    north [list [$die xMin] $column_y2 [$die xMax] [$die yMax]] \
+    south [list [$die xMin] [$die yMin] [$die xMax] $column_y1]]
+  set strip_cells [dict create west 0.0 east 0.0 north 0.0 south 0.0 channels 0.0]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [physical_only $master]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set size [expr {[um $block [$master getWidth]] * [um $block [$master getHeight]]}]
+    set found channels
+    dict for {name strip} $strip_boxes {
+      lassign $strip x1 y1 x2 y2
+      if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} { set found $name }
+    }
+    dict set strip_cells $found [expr {[dict get $strip_cells $found] + $size}]
+  }
+  dict for {name strip} $strip_boxes {
+    lassign $strip x1 y1 x2 y2
+    set strip_area [expr {[um $block [expr {$x2 - $x1}]] * [um $block [expr {$y2 - $y1}]]}]
+    puts [format "strip %s: %.1f x %.1f um, cells %.0f um2, utilization %.1f%%" $name \
+      [um $block [expr {$x2 - $x1}]] [um $block [expr {$y2 - $y1}]] [dict get $strip_cells $name] \
+      [expr {100.0 * [dict get $strip_cells $name] / $strip_area}]]
+  }
+  puts [format "plain channels between partitions: cells %.0f um2" [dict get $strip_cells channels]]
+  puts [format "top: die %.0f um2, partitions %.0f um2, strips and channels %.0f um2, cells %.0f um2, empty %.0f um2" \
+    [expr {$width * $height}] $macro_area [expr {$width * $height - $macro_area}] $cell_area \
+    [expr {$width * $height - $macro_area - $cell_area}]]
+
   # SRAMS
   set placed_partitions 0
   foreach entry $partitions {

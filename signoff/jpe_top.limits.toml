@@ -59,7 +59,8 @@ max = 14
 figure = "bench_mbist_cycles"
 max = 12000
 
-# Outline at RTL freeze: 1.315:1, 2,749.0 x 2,090.3 um
+# Outline after area recovery: at most 4.80 mm2 at 1.25 to 1.35:1, against
+# 5.746 mm2 (2,749.0 x 2,090.3 um) at RTL freeze
 [[goal]]
 figure = "die_area_um2"
-max = 5746300
+max = 4800000

@@ -28,11 +28,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The macro row sets the width. The height is rounded up to whole rows to give
-# the starting utilization with the synthesized cells and the macros.
-set width 2468.64
-set row_height 3.78
+# The width solves the top's outline equations for the synthesized area, so
+# that the column of four partitions fills the top at its aspect ratio. It is
+# fixed here, so that a later netlist cannot move the macros, the pins and the
+# top. The height is rounded up to whole rows to give the starting
+# utilization with the synthesized cells and the macros.
+source $::env(JPE_ROOT)/flow/scripts/outline.tcl
 set utilization 0.56
+set width 2180.64
+set solved [partition_width [expr {($cell_area + $macro_area) / $utilization}]]
+puts [format "Width %.2f um, solved for this netlist %.2f um" $width $solved]
 set rows [expr {int(ceil(($cell_area + $macro_area) / ($utilization * $width * $row_height)))}]
 set core_height [expr {$rows * $row_height}]
 
@@ -46,4 +51,9 @@ source $::env(JPE_ROOT)/flow/scripts/tracks.tcl
 
 puts [format "Outline %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
   $width $height $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($width * $core_height)}]]
+
+# The partition's area limit
+if {$width * $height > 942500} {
+  error [format "outline %.0f um2 exceeds 942,500 um2" [expr {$width * $height}]]
+}
 write_db $::env(JPE_BUILD)/2_floorplan.odb

@@ -18,17 +18,17 @@ proc place_column {names x y_start y_end} {
   }
 }
 
-# Pins stay below the outer macros, bank 0 in the west and table B in the east.
+# The west pins stay below bank 0, which stands at the north-west corner. No
+# macro comes near the east edge, so the east pins take its whole height.
+set height [expr {double([$die yMax]) / $dbu}]
 set west_box ""
-set east_box ""
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   if {$west_box eq "" || [$box xMin] < [$west_box xMin]} { set west_box $box }
-  if {$east_box eq "" || [$box xMax] > [$east_box xMax]} { set east_box $box }
 }
 set west_limit [expr {double([$west_box yMin]) / $dbu - 10.0}]
-set east_limit [expr {double([$east_box yMin]) / $dbu - 10.0}]
+set east_limit [expr {$height - 10.0}]
 
 # WEST EDGE
 # Test and load ports to the south, the clock at mid-edge, the ring to the north.

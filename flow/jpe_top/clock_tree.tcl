@@ -123,7 +123,8 @@ dict for {strip pins} $strips {
 # PARTITION CLOCK PINS
 # The four pins sit on the partitions' west edges. A root in the west strip
 # feeds one buffer between channels 0 and 1 and one between channels 2 and 3,
-# so each pin lies 200 um from its buffer.
+# so each pin lies half a partition pitch from its buffer. The root sits
+# midway between the two buffers, not at the port, so that both legs match.
 set pin_x [expr {$column_west - 15}]
 set pairs {}
 foreach {lower upper} [lsort -command {apply {{a b} {expr {[lindex [centre $a] 1] > [lindex [centre $b] 1] ? 1 : -1}}}} $partition_pins] {
@@ -132,7 +133,8 @@ foreach {lower upper} [lsort -command {apply {{a b} {expr {[lindex [centre $a] 1
 }
 set pair_pins {}
 foreach pair $pairs { lappend pair_pins [$pair findITerm A] }
-set early_head [drive sg13g2_buf_16 $pair_pins $pin_x $port_y partition_clock_root]
+set root_y [expr {([lindex [centre [lindex $pair_pins 0]] 1] + [lindex [centre [lindex $pair_pins 1]] 1]) / 2}]
+set early_head [drive sg13g2_buf_16 $pair_pins $pin_x $root_y partition_clock_root]
 
 # STRIP TREES
 # The kit's fanout limit of 8 binds the clock nets too, so leaf clusters hold

@@ -23,7 +23,7 @@ set column_east [$south_box xMax]
 set column_bottom [$south_box yMin]
 set column_top [$north_box yMax]
 set west_middle [expr {$column_west / 2}]
-set corner_width [expr {500 * $dbu}]
+set corner_width [expr {1000 * $dbu}]
 
 # Boxes in database units
 set boxes [dict create]

@@ -16,8 +16,7 @@ set die [$block getDieArea]
 set die_height [expr {double([$die yMax]) / $dbu}]
 set master [[ord::get_db] findMaster jpe_channel]
 set channel_height [expr {double([$master getHeight]) / $dbu}]
-set channel_space 20.0
-set west_strip 160.0
+source $::env(JPE_ROOT)/flow/scripts/outline.tcl
 set column [expr {4 * $channel_height + 3 * $channel_space}]
 set y [expr {($die_height - $column) / 2}]
 foreach name [lsort -dictionary $channels] {

@@ -35,6 +35,16 @@ partition's own metal on its inputs. On that one build:
   levels' views at every corner (`make checks`), and each check's bad case
   fails as it must (`make checks-bad`).
 
+**Main since release 1.1** holds the release 1.2 outline, which is not yet
+released: the channel is 2,180.6 x 430.9 um with table B mirrored on the
+south edge under table A, and the top 2,461.0 x 1,905.1 um (4.69 mm2,
+1.292:1) against the new goal of 4.80 mm2 (plan, section Floorplan, and runs
+record "Release 1.2 outline"). Until release 1.2 is named here, the figures
+below are release 1.1's. Release 1.1 stays buildable: `git checkout 084765c`
+(tag `release-1.1`) and `make signoff`. Its sign-off compares with the
+limits of its day, so the locked die-area goal of release 1.2 is not one of
+its bars.
+
 Two earlier builds of release 1.1 are superseded: 2d2e3ae, whose top was open
 on Metal2 to Metal5 density, and a1e0944, which passed at both levels but
 whose top left 16 partition inputs over the antenna ratio in the kit's deck
