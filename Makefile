@@ -636,7 +636,9 @@ port-budgets: $(CHECKS)/jpe_top.v $(BUILD)/jpe_top/jpe_top.lef $(BUILD)/jpe_chan
 	@JPE_CELL_LIB=$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	  JPE_CHANNEL_LIB=$(BUILD)/jpe_channel/jpe_channel_slow.lib JPE_TOP_NETLIST=$(CHECKS)/jpe_top.v \
 	  JPE_TOP_SPEF=$(BUILD)/jpe_top/jpe_top_slow.spef \
-	  sta -no_init -no_splash -exit scripts/port_budgets.tcl | grep -E "^(top|input|output) "
+	  sta -no_init -no_splash -exit scripts/port_budgets.tcl > $(CHECKS)/logs/port_budgets.log 2>&1 \
+	  || { tail -n 5 $(CHECKS)/logs/port_budgets.log; exit 1; }
+	@grep -E "^(top|input|output) " $(CHECKS)/logs/port_budgets.log
 
 # TARGETS BEYOND SIGN-OFF
 # The channel's session leaves its counts and clock figures for the top's.

@@ -30,12 +30,13 @@ puts [format "top flops %d, mean clock arrival %.3f ns" $count $mean]
 # OUTSIDE DELAY PER PORT GROUP
 # An input uses its arrival at the partition pin past the reference. An
 # output uses the time from its required time at the pin to the next edge's
-# reference. Scan and ring ports are judged at the 40 ns clock.
+# reference. Scan and ring ports are judged at the 40 ns clock, and the test
+# controls are held by case analysis in func mode.
 set worst [dict create]
 foreach pin [get_pins u_ch*/*] {
   set name [get_full_name $pin]
   regexp {^u_ch\d/([a-z_]+)} $name -> group
-  if {$group in {clk_core ring_clk rst_core_n ring_rst_n ring_in ring_out scan_in scan_out}} continue
+  if {$group in {clk_core ring_clk rst_core_n ring_rst_n ring_in ring_out scan_in scan_out scan_en test_mode}} continue
   set slack [get_property $pin slack_max]
   if {$slack eq "" || $slack > 1e6} {
     error "$name is not timed"
