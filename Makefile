@@ -154,15 +154,25 @@ $(eval $(call FINAL,jpe_top,12_eco))
 # TOP FILL
 # The kit's own fill macros add metal, top metal and, where no cell lies,
 # Activ and GatPoly fill cells in the top cell of the top's GDS, over the
-# partitions as well. This is the GDS that sign-off and the hand-off take.
+# partitions as well. A second pass then fills the gaps that the kit's
+# raster leaves on Metal2 and Metal3. This is the GDS that sign-off and the
+# hand-off take.
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
-$(BUILD)/jpe_top/filled.gds: $(BUILD)/jpe_top/final.gds flow/scripts/fill.py
-	@echo "jpe_top: filled.gds"
+$(BUILD)/jpe_top/kit_filled.gds: $(BUILD)/jpe_top/final.gds flow/scripts/fill.py
+	@echo "jpe_top: kit_filled.gds"
 	@PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) /usr/bin/time -f '%e s elapsed, %M KB peak' \
 	  klayout -n sg13g2 -z -r flow/scripts/fill.py -rd in_file=$(abspath $<) -rd out_file=$(abspath $@) \
 	  -rd design=jpe_top $(abspath $<) > $(BUILD)/jpe_top/logs/fill.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/jpe_top/logs/fill.log; rm -f $@; exit 1; }
 	@tail -n 1 $(BUILD)/jpe_top/logs/fill.log
+$(BUILD)/jpe_top/filled.gds: $(BUILD)/jpe_top/kit_filled.gds flow/scripts/fill_gaps.py
+	@echo "jpe_top: filled.gds"
+	@/usr/bin/time -f '%e s elapsed, %M KB peak' \
+	  klayout -b -r flow/scripts/fill_gaps.py -rd in_file=$(abspath $<) -rd out_file=$(abspath $@) \
+	  -rd design=jpe_top > $(BUILD)/jpe_top/logs/fill_gaps.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/jpe_top/logs/fill_gaps.log; rm -f $@; exit 1; }
+	@grep "mm2 of gap fill" $(BUILD)/jpe_top/logs/fill_gaps.log
+	@tail -n 1 $(BUILD)/jpe_top/logs/fill_gaps.log
 .PHONY: jpe_top-fill
 jpe_top-fill: $(BUILD)/jpe_top/filled.gds
 

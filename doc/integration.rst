@@ -2,7 +2,7 @@ Thyone-JPE integration notes
 ============================
 
 ``jpe_top`` is the hard block that goes to chip integration. It is a
-rectangle of 2,748.96 by 2,090.34 um in IHP SG13G2 that contains four
+rectangle of 2,460.96 by 1,905.12 um in IHP SG13G2 that contains four
 placements of the channel partition ``jpe_channel`` and, inside them, 16 SRAM
 macros. It takes one pattern vector a cycle from the chip's vector memory on
 its west edge and drives two edges per pin to the four delay verniers on its
@@ -10,11 +10,16 @@ east edge, nine core cycles later on every channel (bench run ``workload``).
 Registers are reached over a 10-bit ring on the north edge, and the test and
 BIST pins are on the south edge.
 
-The current hand-off is release 1.1 (README). Every figure below names the
-run or file that gave it. Figures marked release 1.1 come from the clean
-build of release 1.1 (runs record "Release 1.1 clean run"), and the others
-from the clean build of release 1.0 (runs record "One clean run"), whose
-floorplan, grid and clock trees release 1.1 keeps.
+The current hand-off is release 1.1 (README, commit 084765c, whose notes
+describe its 2,748.96 by 2,090.34 um outline). These notes describe the
+layout on main, the release 1.2 outline, which is not released yet because
+its filled top misses the kit's global Metal2 and Metal3 density (section
+Fill and density). Every figure below names the run or file that gave it.
+Figures of the release 1.2 outline come from the clean build of 4a59834
+(runs record "Release 1.2 outline"), those marked release 1.1 from the clean
+build of release 1.1 (runs record "Release 1.1 clean run"), and the
+remaining ones from the clean build of release 1.0 (runs record "One clean
+run"), whose grid and clock trees later builds keep.
 
 Outline and placements
 ----------------------
@@ -33,25 +38,30 @@ positions below are read from ``build/jpe_top/final.odb``, and
      - size (um)
    * - ``u_ch0``
      - ``jpe_channel``
-     - (160.00, 252.00)
-     - 2,468.64 x 381.78
+     - (160.00, 60.90)
+     - 2,180.64 x 430.92
    * - ``u_ch1``
      - ``jpe_channel``
-     - (160.00, 653.52)
-     - 2,468.64 x 381.78
+     - (160.00, 511.98)
+     - 2,180.64 x 430.92
    * - ``u_ch2``
      - ``jpe_channel``
-     - (160.00, 1,055.46)
-     - 2,468.64 x 381.78
+     - (160.00, 962.64)
+     - 2,180.64 x 430.92
    * - ``u_ch3``
      - ``jpe_channel``
-     - (160.00, 1,456.98)
-     - 2,468.64 x 381.78
+     - (160.00, 1,413.72)
+     - 2,180.64 x 430.92
 
-* The die is 1.315:1. The west strip is 160.00 um, the east strip 120.32 um,
-  the south strip 252.00 um and the north strip 251.58 um wide (computed from
-  the positions).
-* The plain channels between the partitions are 19.74, 20.16 and 19.74 um.
+* The die is 1.292:1 and 4,688,424 um2. The west strip is 160.00 um, the
+  east strip 120.32 um, the south strip 60.90 um and the north strip
+  60.48 um wide (computed from the positions).
+* The plain channels between the partitions are 20.16, 19.74 and 20.16 um.
+* Inside each channel, both banks and table A stand in a row on the north
+  edge in R0 and table B on the south edge in MX, under table A. The
+  channel's pins are on its west edge (154, from 10.1 to 202.9 um) and its
+  east edge (68, from 10.1 to 404.0 um), and its ``clk_core`` pin is at
+  129.8 um on the west edge of every copy.
 * The top has no placement blockage of its own. Its rows are cut over the
   partitions and stop 2.4 um short of their west and east edges
   (``flow/jpe_top/pdn.tcl``).
@@ -65,7 +75,7 @@ function of each pin and the bit assignment of ``pat_in`` and ``edge_out``
 are given in the Thyone-JPE interface note, section Top ports.
 
 * ``pat_in`` bits of channel c sit on the west edge level with that
-  channel's own ``pat_in`` pins, bit 0 southmost, at 0.84 um.
+  channel's own ``pat_in`` pins, bit 0 southmost, at 1.26 um.
 * ``edge_out`` is in bit order on the east edge, bit 0 southmost, which is
   the vernier order. Each channel's 44 bits are spread over its own height
   on the Metal3 track grid, so the wires to the verniers need no crossing.
@@ -120,9 +130,12 @@ other shapes are those of the scripts.
      - standard cells
 
 TopMetal2 is the kit's top metal, so the chip grid cannot pass over the
-block. Every TopMetal2 strap ends on both the west and the east edge, and
-the chip grid must join them there (27 VDD straps and 28 VSS straps, see
-the supply table above). The layout also lists the ends of the strips' Metal1
+block. Every full TopMetal2 strap ends on both the west and the east edge,
+and the chip grid must join them there (25 VDD straps and 25 VSS straps, see
+the supply table above). pdngen also drew one shorter VDD strap in the south
+strip, 2,270.2 um long at y = 30.0 um, which ends inside the outline. It is
+joined to the grid inside the block and needs no connection, and we have not
+traced why pdngen added it. The layout also lists the ends of the strips' Metal1
 rails on the west and east edges as pin shapes. They are fed through the
 TopMetal1 straps and need no connection.
 
@@ -141,19 +154,20 @@ grid up to those pins comes on top of it and must be budgeted by the chip.
      - fed from
    * - channel
      - 2.0%
-     - 0.158% (1.90 mV)
-     - 0.196% (2.35 mV)
-     - its 33 VSS and 32 VDD TopMetal1 straps
+     - 0.139% (1.67 mV)
+     - 0.099% (1.19 mV)
+     - its 29 VSS and 29 VDD TopMetal1 straps
    * - top
      - 1.0%
-     - 0.086% (1.03 mV)
-     - 0.152% (1.82 mV)
-     - its 28 VSS and 27 VDD TopMetal2 straps
+     - 0.097% (1.16 mV)
+     - 0.162% (1.94 mV)
+     - its VSS and VDD TopMetal2 pin shapes (75 and 76)
 
-The drops are the sign-off ``ir`` check of the clean build of release 1.1,
+The drops are the sign-off ``ir`` check of the clean build of release 1.2,
 static with ideal supplies at the pins, on the power of the workload run at
-the typical corner, so they are estimates. The worst top drops lie at repair
-buffers in the west strip (VSS) and in the east strip (VDD).
+the typical corner, so they are estimates. The worst top drops lie at a
+clock delay cell in the west strip (VSS) and an output buffer on the east
+edge (VDD).
 
 The power of the workload run (sign-off ``power`` check, mode ``func``,
 typical corner, 1.20 V and 25 C) is an estimate for the same reason. Its
@@ -166,13 +180,13 @@ out.
    * - level
      - total
    * - channel, each
-     - 21.29 mW
+     - 20.98 mW
    * - top, with the four channels
-     - 94.62 mW
+     - 93.93 mW
    * - top's own cells (computed)
-     - 9.46 mW
+     - 9.99 mW
 
-The block therefore draws about 79 mA at 1.2 V (computed, an estimate).
+The block therefore draws about 78 mA at 1.2 V (computed, an estimate).
 
 Blockages
 ---------
@@ -218,54 +232,60 @@ The top's sign-off runs the kit's density rules on the filled GDS. The fill
 stage answers the kit's Metal fill macro with its minimum spacing of 0.42 um
 (under ``klayout -z``, where the macro asks for it in a dialog), and in
 release 1.1 every density rule passes, global and in every 800 um window.
+On the release 1.2 outline every 800 um window passes, but the global
+Metal2 and Metal3 densities read 30.36% and 31.87% against 35%, because the
+channels, whose routed fields take little fill, are now 80% of the die
+(runs record "Release 1.2 outline"). This is open.
 The chip's own fill cannot change the block's density, since the block is
 blocked on every layer. A first build of release 1.1 (2d2e3ae), filled at the
 macros' default spacing, left Metal2 to Metal5 at 24 to 29% (runs record
 "Metal density and fill").
 
-.. list-table:: Density of the filled top, release 1.1 (sign-off ``drc``)
+.. list-table:: Global density of the filled top (sign-off ``drc``)
    :header-rows: 1
 
    * - layer
-     - global density
+     - release 1.1
+     - release 1.2 outline
      - kit's limits
-     - 800 um windows outside the limits
    * - Activ
      - 39.11%
+     - 38.49%
      - 35 to 55%
-     - none
    * - GatPoly
      - 27.61%
+     - 24.97%
      - at least 15%
-     -
    * - Metal1
      - 42.52%
+     - 41.74%
      - 35 to 60%
-     - none
    * - Metal2
      - 37.59%
+     - 30.36%, under the limit
      - 35 to 60%
-     - none
    * - Metal3
      - 36.98%
+     - 31.87%, under the limit
      - 35 to 60%
-     - none
    * - Metal4
      - 55.15%
+     - 49.83%
      - 35 to 60%
-     - none
    * - Metal5
      - 46.72%
+     - 44.06%
      - 35 to 60%
-     - none
    * - TopMetal1
      - 32.16%
+     - 32.03%
      - 25 to 70%
-     - none
    * - TopMetal2
      - 30.61%
+     - 30.56%
      - 25 to 70%
-     - none
+
+No 800 um window lies outside the limits in either build.
 
 Antennas
 --------
@@ -551,10 +571,19 @@ mean, judged on the mean of the slow and fast skews
 lead the channels' mean register by about 0.07 ns at both corners (computed
 from the table).
 
+On the release 1.2 outline the channel's views give a mean register arrival
+of 1.798 ns at the slow corner and 0.841 ns at the fast corner
+(``jpe_channel_<corner>.clock``, clean build of 4a59834), against 2.036 ns
+and 0.931 ns in release 1.1, since its tree now spans 2.18 mm. The top's own
+``clk_core`` registers arrive at 3.490 ns on average at the slow corner
+(``make port-budgets``), within 0.106 ns of the channels' mean register
+(``make check-targets``).
+
 For the chip, the ``jpe_top`` rows are the ones that matter. The port
 budgets of the top count from the register nearest its register mean, about
 3.15 ns after the ``clk_core`` pin at the slow corner and 1.37 ns at the fast
-corner.
+corner in release 1.0, and about 3.49 ns at the slow corner on the release
+1.2 outline.
 
 Registers
 ---------
@@ -599,7 +628,7 @@ Hand-off views
 level, from one build. The corners are slow (1.08 V, 125 C), typical
 (1.20 V, 25 C) and fast (1.32 V). The kit characterizes the SRAM macros'
 fast corner at -55 C and the cells' at -40 C, and we pair the two. The sizes
-are those of the clean build of release 1.1.
+are those of the clean build of 4a59834 (release 1.2 outline).
 
 .. list-table::
    :header-rows: 1
@@ -611,12 +640,12 @@ are those of the clean build of release 1.1.
    * - ``LEVEL.gds`` (the top's filled, with the channels and SRAM macros
        merged)
      - the chip's GDS, DRC and LVS
-     - 52.1 MB
+     - 42.5 MB
      - 20.6 MB
    * - ``LEVEL.lef``, abstract with antenna figures
      - placement and routing of the chip
-     - 172 kB, 333 pins
-     - 93 kB, 224 pins
+     - 167 kB, 333 pins
+     - 92 kB, 224 pins
    * - ``LEVEL_CORNER.lib``, late view, one per corner
      - setup, and max analysis in general (``read_liberty -max``)
      - 309 kB each
@@ -627,16 +656,16 @@ are those of the clean build of release 1.1.
      - 190 kB each
    * - ``LEVEL.v``, netlist after routing
      - flat timing, simulation and LVS of the chip
-     - 0.69 MB
+     - 0.68 MB
      - 2.28 MB
    * - ``LEVEL_CORNER.spef``, one per corner (typical as extracted, slow with
        the capacitance 12% up, fast with it 12% down)
      - flat timing with the netlist
-     - 8.3 MB each
-     - 19.9 MB each
+     - 6.5 MB each
+     - 20.1 MB each
    * - ``LEVEL_MODE.sdc``, one per mode (``func``, ``mbist``, ``shift``)
      - the level's own constraints, for flat timing
-     - 140 kB each
+     - 132 to 133 kB each
      - 93 to 94 kB each
 
 With OpenSTA the two views of a corner are read together, so that setup takes
@@ -678,9 +707,10 @@ transition fails when more than 10 ps faster than the latest, an early-view
 one when more than 10 ps off the earliest. Every pin's capacitance is
 compared with its net in the layout (an output's without the load set on the
 port) and fails when more than 0.5 fF off.
-On the clean build of release 1.1 no item failed and no arc read late:
+On the clean build of 4a59834 (release 1.2 outline) no item failed and no
+arc read late:
 
-.. list-table:: View minus the level's own timing, release 1.1, worst item
+.. list-table:: View minus the level's own timing, release 1.2 outline, worst item
    :header-rows: 1
 
    * - level
@@ -692,42 +722,42 @@ On the clean build of release 1.1 no item failed and no arc read late:
      - pin capacitance
    * - ``jpe_channel``
      - slow
-     - -5.3 ps (``ld_rdata[9]``)
-     - -5.3 ps
-     - -3.8 ps (``ld_rdata[31]``)
+     - -4.6 ps (``ld_rdata[9]``)
+     - -4.6 ps
+     - -3.1 ps (``ld_rdata[8]``)
      - 0.01 ps
      - 0.05 fF
    * - ``jpe_channel``
      - typical
-     - -2.9 ps
-     - -2.9 ps
-     - -2.3 ps
+     - -2.5 ps
+     - -2.5 ps
+     - -1.8 ps
      - 0.01 ps
      - 0.05 fF
    * - ``jpe_channel``
      - fast
-     - -1.7 ps
-     - -1.7 ps
-     - -1.3 ps
+     - -1.4 ps
+     - -1.4 ps
+     - -1.1 ps
      - 0.01 ps
      - 0.05 fF
    * - ``jpe_top``
      - slow
-     - -1.9 ps (``scan_out[22]``)
-     - -1.9 ps
-     - -2.0 ps (``scan_out[22]``)
+     - -1.8 ps (``scan_out[4]``)
+     - -1.8 ps
+     - -2.0 ps (``scan_out[4]``)
      - 0.01 ps
      - 0.05 fF
    * - ``jpe_top``
      - typical
-     - -1.1 ps
-     - -1.1 ps
+     - -1.0 ps
+     - -1.0 ps
      - -1.2 ps
      - 0.01 ps
      - 0.05 fF
    * - ``jpe_top``
      - fast
-     - -0.7 ps
+     - -0.6 ps
      - -0.6 ps
      - -0.7 ps
      - 0.01 ps
@@ -745,11 +775,15 @@ Known limitations
   measured against the GDS. They leave out overlaps between shapes (counted
   twice) and take each router patch as the layer's minimum area.
 * In the kit's antenna deck read with only the diffusion joined at each
-  layer, one gate of the top's own logic reads a ratio of 215.7 against 200
-  (``_3305_`` in the west strip, runs record "Partition input antennas").
-  The kit's deck as sign-off runs it passes the layout.
+  layer, two gates read over the ratio of 200 on the release 1.2 outline,
+  214.4 and 204.5, the first gate behind ``scan_in[0]`` in channels 2 and 3
+  (release 1.1: one gate of the top's own logic at 215.7). The kit's deck as
+  sign-off runs it passes the layout.
+* The filled top of the release 1.2 outline misses the kit's global Metal2
+  and Metal3 density (section Fill and density).
 * The channel's release run leaves out the kit's extra DRC rules, as sign-off
   does for a release of over 10,000 cells; its record run ran them.
-* One write-data register drives the data pins of both tables (and one of
-  both banks), 370 um apart, and the channel's ECO buffers SRAM pins for it.
-  The RTL is frozen without a register per macro.
+* One write-data register drives the data pins of all four macros, up to
+  1,791 um away, and the channel's ECO buffers SRAM pins for it. The SRAM
+  input paths keep +5.9 ns, and the RTL is frozen without a register per
+  macro.

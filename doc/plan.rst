@@ -1028,7 +1028,10 @@ the partitions' pins, because the partition's abstract had no antenna
 values. From release 1.1 the abstract gives them, and the top's repair
 places 46 diodes. The top then routes 5,259 cells and the whole 89,055,
 1% under the plan (clean build of release 1.1, runs record "Release 1.1
-clean run"), so the plan stands.
+clean run"), so the plan stands. On the outline of release 1.2 a channel
+routes 20,961 cells and the top 5,088 with 61 antenna diodes, 88,932 in all
+and again 1% under the plan (clean build of release 1.2, runs record
+"Release 1.2 clean run").
 
 Risks
 -----

@@ -269,3 +269,23 @@ router's and the kit deck's markers, and area the standard-cell area.
      - 0, density passes; 1 gate at 215.7 in the stricter antenna reading
      - 0.319, 0.127 mm2
      - release_1_1, partition_antennas
+   * - O1, trial of the release 1.2 outline (4a59834), working build folder
+     - channel, top
+     - channel SIGNOFF PASS (record); top GDS and sign-off without ``drc`` and ``lvs``
+     - +1.053, +0.156 ns
+     - 0, 0
+     - +0.042, +0.038 ns
+     - 0
+     - 0 (router); the stricter antenna reading: 2 gates at 214.4 and 204.5
+     - 0.319, 0.125 mm2
+     - release_1_2_outline
+   * - K6, clean build of 4a59834, release 1.2 outline
+     - channel, top
+     - channel SIGNOFF PASS, record and release; top SIGNOFF FAIL on global Metal2 and Metal3 density
+     - +1.053, +0.156 ns (sign-off); +0.156 ns (flat)
+     - 0, 0
+     - +0.042, +0.038 ns
+     - 0
+     - top: M2.j 30.36%, M3.j 31.87% against 35%; no other marker
+     - 0.319, 0.125 mm2
+     - release_1_2_outline

@@ -36,14 +36,19 @@ partition's own metal on its inputs. On that one build:
   fails as it must (`make checks-bad`).
 
 **Main since release 1.1** holds the release 1.2 outline, which is not yet
-released: the channel is 2,180.6 x 430.9 um with table B mirrored on the
+released. The channel is 2,180.6 x 430.9 um with table B mirrored on the
 south edge under table A, and the top 2,461.0 x 1,905.1 um (4.69 mm2,
-1.292:1) against the new goal of 4.80 mm2 (plan, section Floorplan, and runs
-record "Release 1.2 outline"). Until release 1.2 is named here, the figures
-below are release 1.1's. Release 1.1 stays buildable: `git checkout 084765c`
-(tag `release-1.1`) and `make signoff`. Its sign-off compares with the
-limits of its day, so the locked die-area goal of release 1.2 is not one of
-its bars.
+1.292:1) against the new goal of 4.80 mm2 (plan, section Floorplan). A clean
+`make signoff` of 4a59834 (runs record "Release 1.2 outline") gave
+**SIGNOFF PASS** for the channel, record and release with the lock compared,
+and every own check passed. The top passed every check but `drc`, where the
+kit's global density of Metal2 (30.36%) and Metal3 (31.87%) on the filled
+GDS falls under 35%: the channels are now 80% of the die, and their routed
+fields take little fill. Both rules stand in `signoff/pending`. Until release
+1.2 is named here, the table below gives release 1.1's figures. Release 1.1
+stays buildable: `git checkout 084765c` (tag `release-1.1`) and `make
+signoff`. Its sign-off compares with the limits of its day, so the locked
+die-area goal of release 1.2 is not one of its bars.
 
 Two earlier builds of release 1.1 are superseded: 2d2e3ae, whose top was open
 on Metal2 to Metal5 density, and a1e0944, which passed at both levels but
@@ -96,9 +101,17 @@ Each is written down where it belongs.
 * The view check compares arcs and output transitions at one table load per
   output, and the LEFs' partial metal areas for presence only (integration
   notes, section Known limitations).
-* One write-data register drives the data pins of both tables (and one of
-  both banks), 370 um apart, and the ECO buffers SRAM pins for it. One
-  register per macro would remove them; the RTL is frozen without it.
+* The release 1.2 outline's top misses the kit's global Metal2 and Metal3
+  density (30.36% and 31.87% against 35%) on the filled GDS, in
+  `signoff/pending` (runs record "Release 1.2 outline"). The channels' own
+  Metal2 and Metal3 must rise to about 33% before release 1.2.
+* In the same build the stricter antenna reading (not part of sign-off)
+  finds two partition input gates over 200 (214.4 and 204.5, the first gate
+  behind `scan_in[0]` of channels 2 and 3), within the 220 that may stand.
+* One write-data register drives the data pins of all four macros, up to
+  1,791 um away in the release 1.2 outline, and the ECO buffers SRAM pins
+  for it. The SRAM input paths keep +5.9 ns, so the RTL stays frozen
+  without a register per macro.
 * Six mutants survive with written reasons (runs record "Mutant survivors and
   the channel netlist simulation").
 * The locked limits plan 36,000 cells for the channel and 22,000 for the top,
