@@ -8,8 +8,9 @@ the last column names the testbench run or the layout run that covers it.
 Rows R1 to R11 come from the first review and rows R12 to R17 from a second
 one. Rows R18 to R33 were found later, by the layout runs and the project's
 own checks, and name the run record or check that shows the fix. Row R34 is
-the outline of release 1.2, and rows R35 to R41 come from a review of its
-floorplan against the requirements before its first placement.
+the outline of release 1.2, rows R35 to R41 come from a review of its
+floorplan against the requirements before its first placement, and row R42
+from its first clean build.
 
 .. list-table::
    :header-rows: 1
@@ -367,6 +368,17 @@ floorplan against the requirements before its first placement.
      - low
      - Text corrected.
      - plan, sections Channel partition, Floorplan and Risks
+   * - R42
+     - With the channels at 80% of the release 1.2 die, the filled top of
+       the clean build of 4a59834 read 30.36% global Metal2 and 31.87%
+       Metal3 density against the kit's 35%. The kit's fill raster leaves
+       most gaps between the channels' routed wires empty, and the strips
+       that had lifted release 1.1 were gone.
+     - high
+     - A second fill pass fills every gap on Metal2 and Metal3 again with
+       fillers of the kit's minimum width on origins of their own.
+     - runs records "Release 1.2 outline" and "Release 1.2 clean run",
+       sign-off ``drc`` of the top
 
 The first review also recomputed these budgets and found them sound: the
 partition outline with its macro row of 2,467 um and 56% utilization, the top

@@ -10,16 +10,14 @@ east edge, nine core cycles later on every channel (bench run ``workload``).
 Registers are reached over a 10-bit ring on the north edge, and the test and
 BIST pins are on the south edge.
 
-The current hand-off is release 1.1 (README, commit 084765c, whose notes
-describe its 2,748.96 by 2,090.34 um outline). These notes describe the
-layout on main, the release 1.2 outline, which is not released yet because
-its filled top misses the kit's global Metal2 and Metal3 density (section
-Fill and density). Every figure below names the run or file that gave it.
-Figures of the release 1.2 outline come from the clean build of 4a59834
-(runs record "Release 1.2 outline"), those marked release 1.1 from the clean
-build of release 1.1 (runs record "Release 1.1 clean run"), and the
-remaining ones from the clean build of release 1.0 (runs record "One clean
-run"), whose grid and clock trees later builds keep.
+The current hand-off is release 1.2 (README). Every figure below names the
+run or file that gave it. Figures of release 1.2 come from its clean build
+(runs record "Release 1.2 clean run"), whose layout equals that of the clean
+build of 4a59834 (runs record "Release 1.2 outline") apart from the gap
+fill. Figures marked release 1.1 come from the clean build of release 1.1
+(runs record "Release 1.1 clean run"), and the remaining ones from the clean
+build of release 1.0 (runs record "One clean run"), whose grid and clock
+trees later builds keep.
 
 Outline and placements
 ----------------------
@@ -232,10 +230,14 @@ The top's sign-off runs the kit's density rules on the filled GDS. The fill
 stage answers the kit's Metal fill macro with its minimum spacing of 0.42 um
 (under ``klayout -z``, where the macro asks for it in a dialog), and in
 release 1.1 every density rule passes, global and in every 800 um window.
-On the release 1.2 outline every 800 um window passes, but the global
-Metal2 and Metal3 densities read 30.36% and 31.87% against 35%, because the
-channels, whose routed fields take little fill, are now 80% of the die
-(runs record "Release 1.2 outline"). This is open.
+From release 1.2 the channels are 80% of the die, and the kit's fill raster
+leaves most gaps between their routed wires empty: with the kit's fill alone
+the global Metal2 and Metal3 densities read 30.36% and 31.87% (runs record
+"Release 1.2 outline"). A second pass (``flow/scripts/fill_gaps.py``) then
+fills every gap on Metal2 and Metal3 with fillers of the kit's minimum width
+of 1 um, bars of 4.58 and 2.42 um and squares, each on an origin of its own,
+0.42 um from other metal and from each other and 1 um from TRANS. It adds
+0.245 mm2 on Metal2 and 0.277 mm2 on Metal3, and every density rule passes.
 The chip's own fill cannot change the block's density, since the block is
 blocked on every layer. A first build of release 1.1 (2d2e3ae), filled at the
 macros' default spacing, left Metal2 to Metal5 at 24 to 29% (runs record
@@ -246,7 +248,7 @@ macros' default spacing, left Metal2 to Metal5 at 24 to 29% (runs record
 
    * - layer
      - release 1.1
-     - release 1.2 outline
+     - release 1.2
      - kit's limits
    * - Activ
      - 39.11%
@@ -262,11 +264,11 @@ macros' default spacing, left Metal2 to Metal5 at 24 to 29% (runs record
      - 35 to 60%
    * - Metal2
      - 37.59%
-     - 30.36%, under the limit
+     - 35.59%
      - 35 to 60%
    * - Metal3
      - 36.98%
-     - 31.87%, under the limit
+     - 37.77%
      - 35 to 60%
    * - Metal4
      - 55.15%
@@ -571,9 +573,9 @@ mean, judged on the mean of the slow and fast skews
 lead the channels' mean register by about 0.07 ns at both corners (computed
 from the table).
 
-On the release 1.2 outline the channel's views give a mean register arrival
+In release 1.2 the channel's views give a mean register arrival
 of 1.798 ns at the slow corner and 0.841 ns at the fast corner
-(``jpe_channel_<corner>.clock``, clean build of 4a59834), against 2.036 ns
+(``jpe_channel_<corner>.clock``, clean build of release 1.2), against 2.036 ns
 and 0.931 ns in release 1.1, since its tree now spans 2.18 mm. The top's own
 ``clk_core`` registers arrive at 3.490 ns on average at the slow corner
 (``make port-budgets``), within 0.106 ns of the channels' mean register
@@ -582,8 +584,8 @@ and 0.931 ns in release 1.1, since its tree now spans 2.18 mm. The top's own
 For the chip, the ``jpe_top`` rows are the ones that matter. The port
 budgets of the top count from the register nearest its register mean, about
 3.15 ns after the ``clk_core`` pin at the slow corner and 1.37 ns at the fast
-corner in release 1.0, and about 3.49 ns at the slow corner on the release
-1.2 outline.
+corner in release 1.0, and about 3.49 ns at the slow corner in release
+1.2.
 
 Registers
 ---------
@@ -628,7 +630,7 @@ Hand-off views
 level, from one build. The corners are slow (1.08 V, 125 C), typical
 (1.20 V, 25 C) and fast (1.32 V). The kit characterizes the SRAM macros'
 fast corner at -55 C and the cells' at -40 C, and we pair the two. The sizes
-are those of the clean build of 4a59834 (release 1.2 outline).
+are those of the clean build of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -640,7 +642,7 @@ are those of the clean build of 4a59834 (release 1.2 outline).
    * - ``LEVEL.gds`` (the top's filled, with the channels and SRAM macros
        merged)
      - the chip's GDS, DRC and LVS
-     - 42.5 MB
+     - 51.6 MB
      - 20.6 MB
    * - ``LEVEL.lef``, abstract with antenna figures
      - placement and routing of the chip
@@ -707,10 +709,10 @@ transition fails when more than 10 ps faster than the latest, an early-view
 one when more than 10 ps off the earliest. Every pin's capacitance is
 compared with its net in the layout (an output's without the load set on the
 port) and fails when more than 0.5 fF off.
-On the clean build of 4a59834 (release 1.2 outline) no item failed and no
+On the clean build of release 1.2 no item failed and no
 arc read late:
 
-.. list-table:: View minus the level's own timing, release 1.2 outline, worst item
+.. list-table:: View minus the level's own timing, release 1.2, worst item
    :header-rows: 1
 
    * - level
@@ -775,12 +777,13 @@ Known limitations
   measured against the GDS. They leave out overlaps between shapes (counted
   twice) and take each router patch as the layer's minimum area.
 * In the kit's antenna deck read with only the diffusion joined at each
-  layer, two gates read over the ratio of 200 on the release 1.2 outline,
+  layer, two gates read over the ratio of 200 in release 1.2,
   214.4 and 204.5, the first gate behind ``scan_in[0]`` in channels 2 and 3
   (release 1.1: one gate of the top's own logic at 215.7). The kit's deck as
   sign-off runs it passes the layout.
-* The filled top of the release 1.2 outline misses the kit's global Metal2
-  and Metal3 density (section Fill and density).
+* The global Metal2 density of the filled top is 35.59% against the kit's
+  35%. Any change that removes fill from the top or the channels must be
+  read against it.
 * The channel's release run leaves out the kit's extra DRC rules, as sign-off
   does for a release of over 10,000 cells; its record run ran them.
 * One write-data register drives the data pins of all four macros, up to

@@ -813,6 +813,14 @@ arrival). The channel's port budgets give 55% of the period to the logic
 outside and 45% inside, which is 4.78 ns and 3.91 ns of the core period and
 22 ns and 18 ns of the ring period (computed).
 
+We derived the split again on the release 1.2 top (``make port-budgets``,
+routed top with the channels' slow views, func mode). The longest time
+outside a partition input is 2.04 ns (``ld_wdata`` from the loader) and
+outside an output 3.50 ns (``bist_fail`` of channel 3 to the MBIST
+controller in the south-east corner, 1.8 mm down the east strip), against
+4.78 ns. In release 1.1 they were 2.12 ns and 3.06 ns. The split of 55% and
+45% therefore stands, with at least 1.28 ns to spare outside.
+
 ``ring_clk`` has its own small trees, one for the ring master in the north
 strip and one for each channel's ring stop and handshake flops near its west
 pins. The ring runs from the top's stop down the west strip to channel 0 and
@@ -1045,6 +1053,9 @@ Risks
 * The fixed latency uses nine of the 14 allowed stages, so at most five spare
   stages can be added, equally on all channels.
 * The BIST bus shares the east strip with the 176-bit output bus.
+* The channels are 80% of the die, so the top's global Metal2 and Metal3
+  density follows theirs, about 27% with the kit's fill against the kit's
+  35%. A second fill pass must fill the gaps between their routed wires.
 * The port registers at both ends of a partition are 2.18 mm apart, and the
   tree must bring both into the port skew window.
 * The hold margin of the tables' ``A_DIN`` and ``A_BM`` is about 0.1 ns after

@@ -289,3 +289,13 @@ router's and the kit deck's markers, and area the standard-cell area.
      - top: M2.j 30.36%, M3.j 31.87% against 35%; no other marker
      - 0.319, 0.125 mm2
      - release_1_2_outline
+   * - K7, clean build of d7a598e, release 1.2
+     - channel, top
+     - both SIGNOFF PASS, record and release
+     - +1.053, +0.156 ns (sign-off); +0.156 ns (flat)
+     - 0, 0
+     - +0.042, +0.038 ns
+     - 0
+     - 0, density passes (Metal2 35.59%, Metal3 37.77%)
+     - 0.319, 0.125 mm2
+     - release_1_2, release_1_2_outline

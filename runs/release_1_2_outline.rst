@@ -208,13 +208,53 @@ figure. Now the channels are 80% of the die, so the global Metal2 and
 Metal3 densities follow the channels'. For 35.5% with the strips as they
 are, the channels need about 33% on both layers (computed).
 
-Tried. A pass after the kit's fill that filled every gap over the
-partitions again with a 1 um filler on an origin of its own (KLayout
-``fill_region`` per polygon, 185 s) placed 73,602 Metal2 and 38,550 Metal3
-fillers, 1.6 and 0.8 points of the die, so it was not kept.
+Gap fill
+--------
 
-The global densities stay open in ``signoff/pending`` with these figures.
-The fix must raise the channels' own Metal2 and Metal3, for example with
-supply straps on those layers over the logic fields, and must then be
-judged again at routing, since both layers carry 56% and 62% of the
-channel's routing.
+The kit's Metal fill places 2.42 um and then 1 um squares on one raster for
+the whole die. In the channels' fields most gaps of the needed 1.84 um are
+slots between routed wires that the raster misses. A second pass
+(``flow/scripts/fill_gaps.py``) now fills the gaps again in 250 um tiles,
+each free polygon on an origin of its own (KLayout ``fill_region``). Every
+filler is 1 um wide, the kit's minimum, and sits centred in a footprint
+0.42 um larger, so fillers keep 0.42 um from each other and from other metal
+and 1 um from TRANS, as the kit's filler rules ask. We judged each version
+on the filled top of the clean build of 4a59834 with the kit's density deck
+(``density.drc``, 15 minutes a run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - Metal2 added
+     - Metal3 added
+     - global Metal2, Metal3
+   * - none (kit's fill only)
+     -
+     -
+     - 30.36%, 31.87%
+   * - 1 um squares over the partitions only
+     - not counted
+     - not counted
+     - 33.53%, 35.05%
+   * - 1 um squares over the die, two passes
+     - 0.203 mm2
+     - 0.225 mm2
+     - 34.69%, 36.67%
+   * - bars of 4.58 and 2.42 um along and across the routing direction,
+       then squares, each on what the one before left (committed, d7a598e)
+     - 0.245 mm2
+     - 0.277 mm2
+     - 35.59%, 37.77% (sign-off ``drc`` passes, runs record "Release 1.2
+       clean run")
+
+The first square pass was counted wrongly (``fill_region`` places arrays)
+and is left without area figures. A version that dropped the polygons in
+which no filler of a size fitted (KLayout returns them apart from the
+remaining parts) added only 0.216 and 0.185 mm2. No window was outside the
+limits in any run. A trial of supply rails on Metal2 over the Metal1 rails,
+in a scratch copy of the channel, was dropped: it lowered the channel's
+Metal2 density with the kit's fill from 26.0% to 25.2%, since the router
+then left Metal2 and the fill lost the row interiors, and it cost the
+channel hold (-0.15 ns in the flow's report). Adding Metal3 stripes over
+every rail as well overflowed the channel's global route (33).
