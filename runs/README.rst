@@ -299,3 +299,13 @@ router's and the kit deck's markers, and area the standard-cell area.
      - 0, density passes (Metal2 35.59%, Metal3 37.77%)
      - 0.319, 0.125 mm2
      - release_1_2, release_1_2_outline
+   * - K8, clean build of 47c326d (the layout of d7a598e) on a new machine, signoff 1.6d
+     - channel, top
+     - both SIGNOFF PASS (record); release runs not finished
+     - +1.053 ns (channel, sign-off); +0.156 ns (top, sign-off)
+     - 0, 0
+     - +0.042 ns (channel); +0.038 ns (top)
+     - 0
+     - 0, density passes; ``make checks-bad`` every case fails; the stricter antenna reading: 2 gates at 214.4 and 204.5
+     - 0.319, 0.125 mm2
+     - release_1_2

@@ -206,7 +206,7 @@ Layout figures
 The strip figures come from ``make check-targets`` (cells without fill, by
 their centre). The strict antenna reading of ``signoff help closing`` (not
 part of sign-off) on the top's GDS of the trial, whose layout equals this
-one, found two gates over 200, at 214.4 and 204.5, the first gate behind
+one, and again on the repeat build below, found two gates over 200, at 214.4 and 204.5, the first gate behind
 ``scan_in[0]`` in channels 2 and 3 (release 1.1: one gate at 215.7).
 
 Own checks
@@ -223,4 +223,49 @@ Own checks
   jpe_top views, slow: 3310 items, 0 failed, 0 late by over 50 ps
 
 and the same for the layout items and the typical and fast corners.
-``make checks-bad`` was started on the same build after the release runs; its result is in the closing record of this release below.
+``make checks-bad`` was started on this build after the release runs, and
+the machine was replaced before its result was read, so the result is not
+known. The bad cases were run again on the repeat build below, where every
+one failed as it must.
+
+Repeat build on a new machine
+-----------------------------
+
+Commit 47c326d adds only this build's records and documents to d7a598e (no
+flow, constraint, RTL or bench file differs). ``make signoff`` ran again
+from an empty build folder on a fresh clone of it, with ``THREADS=8``, on a
+new machine of the same kind with ``signoff`` 1.6d. This machine ran every
+stage about twice as long: the channel to its views in 21 minutes (detailed
+route 475 s, ECO 456 s), the top's detailed route 507 s, the kit's fill
+5,418 s with the same peak of 19.1 GB, and the gap fill 415 s with 0.7 GB
+(0.2453 mm2 on Metal2 and 0.2771 mm2 on Metal3, as before).
+
+* The channel's ``--record`` run gave SIGNOFF PASS with 28 checks (the
+  clone's folder had no locked files beside it, so ``lock`` was not
+  applicable there), and the ``runs/signoff.csv`` it wrote equals the
+  committed one byte for byte: every recorded figure of the channel repeats.
+* The top's ``--record`` run gave SIGNOFF PASS with 30 checks, the lock
+  compared and the kit's density rules on the filled GDS (``drc`` 2,326 s,
+  ``lvs`` 979 s, ``ir`` 960 s); its figures in ``runs/signoff.csv`` again
+  equal the committed ones byte for byte (setup +0.156 ns, hold +0.038 ns,
+  93.93 mW).
+* ``make check-floorplan`` passed at both levels.
+* ``make checks-bad`` on this build (``THREADS=4``, 304 s, exit status 0):
+  every bad case failed as it must. The scan case (a chain taking its data
+  from the wrong net) failed four chains (44 to 52 of 96 bits wrong); the
+  reset case (mbist_done without a reset) read ``mbist_done``/``mbist_fail``
+  unknown on RTL and synthesized netlists; the short-period flat timing case
+  failed setup by 0.629 ns at the fast corner; the targets case failed the
+  top's chain of 1,001 flops; the view fault cases failed each altered arc,
+  transition, pin capacitance, pin shape, antenna entry and related ground.
+* The stricter antenna reading of ``signoff help closing`` (not part of
+  sign-off) on this build's unfilled top GDS (1,170 s, 2.4 GB) found the same
+  two gates over 200, at 214.4 and 204.5, the first gate behind
+  ``scan_in[0]`` of channels 2 and 3, within the 220 that may stand.
+* Continuous integration on 47c326d (``.ci/run`` on a fresh clone with an
+  empty home folder) passed in 418 s.
+
+``make checks`` and ``make handoff`` of this build and its ``--release``
+runs had not finished when these records were written, and they are not
+claimed here; the release runs of release 1.2 are those of the first clean
+build above.

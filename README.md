@@ -33,8 +33,13 @@ that the filled top keeps the kit's global density. On that one build:
   GDS and the lock compared;
 * the project's own checks pass: scan shift through all 23 chains, the
   four-state reset run, flat timing across both levels, the targets and both
-  levels' views at every corner (`make checks`), and each check's bad case
-  fails as it must (`make checks-bad`).
+  levels' views at every corner (`make checks`).
+
+The bad cases (`make checks-bad`) were run on a second clean build, of
+47c326d, which adds only records and documents to d7a598e, on a new
+machine: every one failed as it must. That build's channel sign-off
+recorded the same figures byte for byte, and its top's record run gave SIGNOFF PASS with the same figures (runs
+record "Release 1.2 clean run", section Repeat build on a new machine).
 
 Release 1.1 stays buildable: `git checkout 084765c` (tag `release-1.1`) and
 `make signoff`. Its sign-off compares with the limits of its day, so the
@@ -85,7 +90,8 @@ Each is written down where it belongs.
 * In the kit's antenna deck read with only the diffusion joined at each
   layer, which sign-off does not run, two partition input gates read over
   the ratio of 200, at 214.4 and 204.5 (the first gate behind `scan_in[0]`
-  of channels 2 and 3, on the trial build of the same layout), within the
+  of channels 2 and 3, on the trial build of the same layout and on the
+  repeat clean build of 47c326d), within the
   220 that may stand (release 1.1: one gate at 215.7). The kit's deck as
   sign-off runs it passes.
 * The view check compares arcs and output transitions at one table load per
