@@ -94,7 +94,7 @@ $(eval $(call STAGE,jpe_channel,5_scan,flow/scripts/scan_replace.tcl,$(BUILD)/jp
 $(eval $(call STAGE,jpe_channel,6_pdn,flow/jpe_channel/pdn.tcl,$(BUILD)/jpe_channel/5_scan.odb,pdn))
 $(eval $(call STAGE,jpe_channel,7_global_place,flow/scripts/global_place.tcl,$(BUILD)/jpe_channel/6_pdn.odb,global-place))
 $(eval $(call STAGE,jpe_channel,8_stitch,flow/scripts/scan_stitch.tcl,$(BUILD)/jpe_channel/7_global_place.odb,stitch))
-$(eval $(call STAGE,jpe_channel,9_place,flow/scripts/detail_place.tcl,$(BUILD)/jpe_channel/8_stitch.odb,place,flow/scripts/tie_share.tcl))
+$(eval $(call STAGE,jpe_channel,9_place,flow/scripts/detail_place.tcl,$(BUILD)/jpe_channel/8_stitch.odb,place,flow/scripts/tie_share.tcl flow/scripts/spares.tcl))
 $(eval $(call STAGE,jpe_channel,10_tree,flow/scripts/clock_tree.tcl,$(BUILD)/jpe_channel/9_place.odb,tree))
 $(eval $(call STAGE,jpe_channel,10_cts,flow/scripts/clock_repair.tcl,$(BUILD)/jpe_channel/10_tree.odb,cts))
 
@@ -106,7 +106,7 @@ $(eval $(call STAGE,jpe_top,5_scan,flow/scripts/scan_replace.tcl,$(BUILD)/jpe_to
 $(eval $(call STAGE,jpe_top,6_pdn,flow/jpe_top/pdn.tcl,$(BUILD)/jpe_top/5_scan.odb,pdn))
 $(eval $(call STAGE,jpe_top,7_global_place,flow/jpe_top/global_place.tcl,$(BUILD)/jpe_top/6_pdn.odb,global-place))
 $(eval $(call STAGE,jpe_top,8_stitch,flow/scripts/scan_stitch.tcl,$(BUILD)/jpe_top/7_global_place.odb,stitch))
-$(eval $(call STAGE,jpe_top,9_place,flow/scripts/detail_place.tcl,$(BUILD)/jpe_top/8_stitch.odb,place,flow/scripts/tie_share.tcl))
+$(eval $(call STAGE,jpe_top,9_place,flow/scripts/detail_place.tcl,$(BUILD)/jpe_top/8_stitch.odb,place,flow/scripts/tie_share.tcl flow/scripts/spares.tcl))
 
 # ROUTING AND FINAL VIEWS
 # final.odb and final.def are written before extraction. The GDS takes every
@@ -145,7 +145,7 @@ $(1)-gds: $(BUILD)/$(1)/final.gds
 endef
 
 $(eval $(call STAGE,jpe_channel,11_route,flow/scripts/route.tcl,$(BUILD)/jpe_channel/10_cts.odb,route))
-$(eval $(call FINAL,jpe_channel,12_eco))
+$(eval $(call FINAL,jpe_channel,12_eco2))
 $(eval $(call STAGE,jpe_top,10_tree,flow/jpe_top/clock_tree.tcl,$(BUILD)/jpe_top/9_place.odb,tree))
 $(eval $(call STAGE,jpe_top,10_cts,flow/scripts/clock_repair.tcl,$(BUILD)/jpe_top/10_tree.odb,cts))
 $(eval $(call STAGE,jpe_top,11_route,flow/jpe_top/route.tcl,$(BUILD)/jpe_top/10_cts.odb,route,flow/scripts/partition_antennas.tcl))
@@ -178,27 +178,36 @@ jpe_top-fill: $(BUILD)/jpe_top/filled.gds
 
 # ECO ON THE ROUTED PARTITION
 # The routed database is extracted in a session of its own, and the ECO stage
-# repairs on those wires and routes the nets that it changed.
-$(BUILD)/jpe_channel/12_eco.odb: $(BUILD)/jpe_channel/stamps/12_eco
+# repairs on those wires and routes the nets that it changed. The repair
+# judges the nets that it makes on estimated wires, and the first pass's
+# clock leaf buffers came out up to 0.3 ns later on extracted wires, which
+# broke hold into their registers; a second pass therefore repairs again on
+# the first pass's extracted wires.
+# $(1) database read, $(2) database written
+define CHANNEL_ECO
+$(BUILD)/jpe_channel/$(2).odb: $(BUILD)/jpe_channel/stamps/$(2)
 	@mkdir -p $(BUILD)/jpe_channel/logs $(BUILD)/jpe_channel/reports
-	@echo "jpe_channel: 12_eco"
-	@JPE_LEVEL=jpe_channel JPE_BUILD=$(abspath $(BUILD))/jpe_channel JPE_INPUT=11_route \
+	@echo "jpe_channel: $(2)"
+	@JPE_LEVEL=jpe_channel JPE_BUILD=$(abspath $(BUILD))/jpe_channel JPE_INPUT=$(1) \
 	  JPE_SLOW_LIBS="$(SLOW_LIBS_jpe_channel)" JPE_FAST_LIBS="$(FAST_LIBS_jpe_channel)" \
 	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit flow/scripts/extract.tcl \
-	    > $(BUILD)/jpe_channel/logs/12_extract.log 2>&1 \
-	  || { tail -n 20 $(BUILD)/jpe_channel/logs/12_extract.log; exit 1; }
-	@JPE_LEVEL=jpe_channel JPE_BUILD=$(abspath $(BUILD))/jpe_channel \
+	    > $(BUILD)/jpe_channel/logs/$(2)_extract.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/jpe_channel/logs/$(2)_extract.log; exit 1; }
+	@JPE_LEVEL=jpe_channel JPE_BUILD=$(abspath $(BUILD))/jpe_channel JPE_INPUT=$(1) JPE_OUTPUT=$(2) \
 	  JPE_SLOW_LIBS="$(SLOW_LIBS_jpe_channel)" JPE_FAST_LIBS="$(FAST_LIBS_jpe_channel)" \
 	  /usr/bin/time -f '%e s elapsed, %M KB peak' \
 	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit flow/scripts/eco.tcl \
-	    > $(BUILD)/jpe_channel/logs/12_eco.log 2>&1 \
-	  || { tail -n 20 $(BUILD)/jpe_channel/logs/12_eco.log; rm -f $@; exit 1; }
-	@! grep -E "STA-0366|STA-0471|unconstrained endpoint" $(BUILD)/jpe_channel/logs/12_eco.log || { rm -f $@; exit 1; }
-	@tail -n 1 $(BUILD)/jpe_channel/logs/12_eco.log
-$(BUILD)/jpe_channel/stamps/12_eco: $(BUILD)/jpe_channel/11_route.odb FORCE | $(BUILD)
-	@scripts/stamp.sh $@ $< flow/scripts/extract.tcl flow/scripts/eco.tcl $(COMMON_jpe_channel)
+	    > $(BUILD)/jpe_channel/logs/$(2).log 2>&1 \
+	  || { tail -n 20 $(BUILD)/jpe_channel/logs/$(2).log; rm -f $$@; exit 1; }
+	@! grep -E "STA-0366|STA-0471|unconstrained endpoint" $(BUILD)/jpe_channel/logs/$(2).log || { rm -f $$@; exit 1; }
+	@tail -n 1 $(BUILD)/jpe_channel/logs/$(2).log
+$(BUILD)/jpe_channel/stamps/$(2): $(BUILD)/jpe_channel/$(1).odb FORCE | $(BUILD)
+	@scripts/stamp.sh $$@ $$< flow/scripts/extract.tcl flow/scripts/eco.tcl $(COMMON_jpe_channel)
+endef
+$(eval $(call CHANNEL_ECO,11_route,12_eco))
+$(eval $(call CHANNEL_ECO,12_eco,12_eco2))
 .PHONY: jpe_channel-eco
-jpe_channel-eco: $(BUILD)/jpe_channel/12_eco.odb
+jpe_channel-eco: $(BUILD)/jpe_channel/12_eco2.odb
 
 # ECO ON THE ROUTED TOP
 # As for the partition, with the top's own repair script.
@@ -440,6 +449,7 @@ handoff: jpe_top-fill jpe_top-abstract jpe_channel-gds jpe_channel-abstract $(MO
 	    $(foreach corner,slow typ fast,$(BUILD)/$(level)/$(level)_$(corner).lib $(BUILD)/$(level)/$(level)_$(corner)_early.lib \
 	      $(BUILD)/$(level)/$(level)_$(corner).spef) \
 	    $(foreach mode,$(MODES),$(BUILD)/$(level)/$(level)_$(mode).sdc) $(HANDOFF)/$(level)/ &&) true
+	$(foreach level,$(HANDOFF_LEVELS),$(call SPARE_LIST,$(level),$(HANDOFF)/$(level)/$(level)_spares.csv) &&) true
 	ls -l $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
 
 # FULL REBUILD
@@ -581,7 +591,12 @@ check-xreset-bad: tests/cases/xreset_mbist_done_no_reset.patch $(BUILD)/jpe_chan
 FLAT_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS)
 FLAT_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_FAST_LIBS)
 FLAT_PARASITICS = $(if $(routed),extracted,estimated)
-flat_spef = $(if $(routed),$(BUILD)/$(1)/$(1)_$(2).spef,$(CHECKS)/$(1)_estimated.spef)
+# The rehearsal of a metal change times its changed channel in place of the
+# base's (FLAT_DIR_jpe_channel, FLAT_NETLIST_jpe_channel).
+FLAT_DIR_jpe_channel     ?= $(BUILD)/jpe_channel
+FLAT_DIR_jpe_top         ?= $(BUILD)/jpe_top
+FLAT_NETLIST_jpe_channel ?= $(CHECKS)/jpe_channel.v
+flat_spef = $(if $(routed),$(FLAT_DIR_$(1))/$(1)_$(2).spef,$(CHECKS)/$(1)_estimated.spef)
 FLAT_SPEFS = $(foreach corner,slow fast,$(call flat_spef,jpe_channel,$(corner)) $(call flat_spef,jpe_top,$(corner)))
 
 define ESTIMATED_SPEF
@@ -599,20 +614,20 @@ $(eval $(call ESTIMATED_SPEF,jpe_top))
 # found in a session that times the partitions through their views. Before
 # routing there are no views, and no reference before the tree.
 flat_reference = $(if $(routed),$(CHECKS)/flat/reference_$(1)_$(2).txt)
-REFERENCE_SESSION = JPE_LIBS="$(FLAT_LIBS_$(2))" JPE_CHANNEL_VIEW=$(BUILD)/jpe_channel/jpe_channel_$(2).lib \
+REFERENCE_SESSION = JPE_LIBS="$(FLAT_LIBS_$(2))" JPE_CHANNEL_VIEW=$(FLAT_DIR_jpe_channel)/jpe_channel_$(2).lib \
   JPE_TOP_NETLIST=$(CHECKS)/jpe_top.v JPE_TOP_SPEF=$(call flat_spef,jpe_top,$(2)) JPE_SDC=$(3) \
   JPE_TREE=$(call tree_built,jpe_top) JPE_RESULT=$(CHECKS)/flat/reference_$(1)_$(2).txt \
   sta -no_init -no_splash -threads $(THREADS) -exit scripts/port_reference.tcl > $(CHECKS)/flat/reference_$(1)_$(2).log 2>&1
 
 # $(1) mode, $(2) corner, $(3) SDC, $(4) run
 FLAT_SESSION = JPE_MODE=$(1) JPE_CORNER=$(2) JPE_LIBS="$(FLAT_LIBS_$(2))" JPE_SDC=$(3) \
-  JPE_CHANNEL_NETLIST=$(CHECKS)/jpe_channel.v JPE_TOP_NETLIST=$(CHECKS)/jpe_top.v \
+  JPE_CHANNEL_NETLIST=$(FLAT_NETLIST_jpe_channel) JPE_TOP_NETLIST=$(CHECKS)/jpe_top.v \
   JPE_CHANNEL_SPEF=$(call flat_spef,jpe_channel,$(2)) JPE_TOP_SPEF=$(call flat_spef,jpe_top,$(2)) \
   JPE_TREE=$(call tree_built,jpe_top) JPE_PARASITICS=$(FLAT_PARASITICS) JPE_RESULT=$(CHECKS)/flat/$(4).txt \
   JPE_REFERENCE=$(call flat_reference,$(1),$(2)) \
   sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $(CHECKS)/flat/$(4).log 2>&1
 
-check-flat-timing: $(CHECKS)/jpe_top.v $(CHECKS)/jpe_channel.v $(FLAT_SPEFS) $(if $(routed),$(CHANNEL_VIEWS))
+check-flat-timing: $(CHECKS)/jpe_top.v $(FLAT_NETLIST_jpe_channel) $(FLAT_SPEFS) $(if $(routed),$(CHANNEL_VIEWS))
 	@mkdir -p $(CHECKS)/flat
 	@echo "flat timing on $(notdir $(call latest_db,jpe_channel)) and $(notdir $(call latest_db,jpe_top)), $(FLAT_PARASITICS) parasitics"
 	@status=0; \
@@ -652,8 +667,10 @@ port-budgets: $(CHECKS)/jpe_top.v $(BUILD)/jpe_top/jpe_top.lef $(BUILD)/jpe_chan
 
 # TARGETS BEYOND SIGN-OFF
 # The channel's session leaves its counts and clock figures for the top's.
+# $(1) level, $(2) chain report, $(3) log, $(4) database (the latest unless given)
 BENCH_LOGS ?= $(shell grep -rlsI "FIGURE latency_cycles" $(BUILD)/signoff/jpe_top)
-TARGET_SESSION = JPE_LEVEL=$(1) JPE_CHECK_DB=$(call latest_db,$(1)) JPE_CHAINS=$(2) \
+TARGET_SESSION = JPE_LEVEL=$(1) JPE_CHECK_DB=$(or $(4),$(call latest_db,$(1))) JPE_CHAINS=$(2) \
+  JPE_SPARES=$(BUILD)/$(1)/reports/spares.txt \
   JPE_FLOORPLAN_DB=$(BUILD)/jpe_channel/2_floorplan.odb JPE_FIGURES=$(CHECKS)/jpe_channel_figures.txt \
   JPE_SLOW_LIBS="$(SLOW_LIBS_$(1))" JPE_SPEF="$(if $(routed),$(BUILD)/$(1)/$(1)_slow.spef)" JPE_BENCH_LOGS="$(BENCH_LOGS)" \
   $(OPENROAD) -no_init -no_splash -exit scripts/check_targets.tcl > $(CHECKS)/logs/$(3).log 2>&1
@@ -669,14 +686,24 @@ check-targets: $(TARGET_INPUTS)
 	grep -E "^(PASS|FAIL)  |^strip |^plain |^top: " $(CHECKS)/logs/targets_jpe_top.log || tail -n 5 $(CHECKS)/logs/targets_jpe_top.log; \
 	exit $$status
 
-# The case must fail on the chain length. Its pass would mean that a chain of
-# more than 1,000 flops goes unseen.
-check-targets-bad: tests/cases/jpe_top_long_chain.txt $(TARGET_INPUTS)
+# The top's case must fail on the chain length. Its pass would mean that a
+# chain of more than 1,000 flops goes unseen. The channel's case, its latest
+# database without the spare cluster nearest the core's centre, must fail on
+# the cluster count and on the distance from the cells around the gap to the
+# nearest cluster. Its pass would mean that a lost cluster goes unseen.
+check-targets-bad: tests/cases/jpe_top_long_chain.txt tests/cases/spare_cluster_removed.tcl $(TARGET_INPUTS)
 	@mkdir -p $(CHECKS)/logs
 	@rm -f $(CHECKS)/jpe_channel_figures.txt
 	@$(call TARGET_SESSION,jpe_channel,$(BUILD)/jpe_channel/reports/scan_chains.txt,targets_case_channel) || true
 	@! $(call TARGET_SESSION,jpe_top,$<,targets_case)
 	@grep "^FAIL  top scan chains" $(CHECKS)/logs/targets_case.log
+	@JPE_CHECK_DB=$(call latest_db,jpe_channel) JPE_CASE_DB=$(CHECKS)/jpe_channel_spare_cluster_removed.odb \
+	  $(OPENROAD) -no_init -no_splash -exit tests/cases/spare_cluster_removed.tcl > $(CHECKS)/logs/spare_case.log 2>&1 \
+	  || { tail -n 20 $(CHECKS)/logs/spare_case.log; exit 1; }
+	@tail -n 1 $(CHECKS)/logs/spare_case.log
+	@! $(call TARGET_SESSION,jpe_channel,$(BUILD)/jpe_channel/reports/scan_chains.txt,targets_spare_case,$(CHECKS)/jpe_channel_spare_cluster_removed.odb)
+	@grep "^FAIL  channel spare clusters [0-9]" $(CHECKS)/logs/targets_spare_case.log
+	@grep "^FAIL  channel worst distance to a spare cluster" $(CHECKS)/logs/targets_spare_case.log
 
 clean:
 	rm -rf $(BUILD)/jpe_channel $(BUILD)/jpe_top $(BUILD)/checks
@@ -690,3 +717,132 @@ FORCE:
 pin-tables:
 	JPE_TOP_DB=$(BUILD)/jpe_top/final.odb JPE_CHANNEL_DB=$(BUILD)/jpe_channel/final.odb JPE_DOC=doc \
 	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit scripts/pin_tables.tcl
+
+# SPARE LISTS
+# Every spare and revision cell of both routed layouts, with its kind and
+# place. Like the pin tables, the lists are read from final.odb, and the
+# target fails while either one is missing.
+# $(1) level, $(2) list
+SPARE_LIST = JPE_CHECK_DB=$(BUILD)/$(1)/final.odb JPE_SPARE_LIST=$(2) \
+  $(OPENROAD) -no_init -no_splash -exit scripts/spare_list.tcl
+.PHONY: spare-lists
+spare-lists:
+	$(call SPARE_LIST,jpe_channel,doc/spares_jpe_channel.csv)
+	$(call SPARE_LIST,jpe_top,doc/spares_jpe_top.csv)
+
+# METAL-ONLY CHANGE
+# A flow variant of its own beside the base build. The change script
+# ECO_CHANGE may only connect and disconnect pins of cells already in the
+# level's routed base, build/LEVEL/final.odb. The stage routes the changed
+# nets again and keeps every other wire, and its folder
+# build/eco/ECO/LEVEL then gets the final database, netlist, extraction, GDS
+# and views as the base does. The chip's fill lies in the top's GDS; at the
+# top the kit's fill is drawn again on the metal layers only, the base's
+# Activ and GatPoly fill is taken over unchanged, and the gap fill follows.
+# Integration notes, section Spare cells and the metal revision.
+ECO        ?= rehearsal
+ECO_LEVEL  ?= jpe_channel
+ECO_CHANGE ?= tests/eco/$(ECO)/change.tcl
+ECO_DIR     = $(BUILD)/eco/$(ECO)/$(ECO_LEVEL)
+ECO_BASE    = $(BUILD)/$(ECO_LEVEL)/final.odb
+ECO_ENV     = JPE_LEVEL=$(ECO_LEVEL) JPE_BUILD=$(abspath $(ECO_DIR)) \
+              JPE_SLOW_LIBS="$(SLOW_LIBS_$(ECO_LEVEL))" JPE_TYP_LIBS="$(TYP_LIBS_$(ECO_LEVEL))" \
+              JPE_FAST_LIBS="$(FAST_LIBS_$(ECO_LEVEL))" JPE_CELL_LEFS="$(CELL_LEFS_$(ECO_LEVEL))"
+
+$(ECO_DIR)/13_metal.odb: $(ECO_DIR)/stamps/13_metal
+	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	@echo "$(ECO_LEVEL): 13_metal ($(ECO))"
+	@$(ECO_ENV) JPE_BASE=$(abspath $(ECO_BASE)) JPE_CHANGE=$(abspath $(ECO_CHANGE)) \
+	  /usr/bin/time -f '%e s elapsed, %M KB peak' \
+	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit flow/scripts/metal_eco.tcl \
+	    > $(ECO_DIR)/logs/13_metal.log 2>&1 \
+	  || { tail -n 20 $(ECO_DIR)/logs/13_metal.log; rm -f $@; exit 1; }
+	@tail -n 1 $(ECO_DIR)/logs/13_metal.log
+$(ECO_DIR)/stamps/13_metal: $(ECO_BASE) $(ECO_CHANGE) FORCE | $(BUILD)
+	@scripts/stamp.sh $@ $(ECO_BASE) $(ECO_CHANGE) flow/scripts/metal_eco.tcl $(COMMON_$(ECO_LEVEL))
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/13_metal.odb flow/scripts/final.tcl
+	@echo "$(ECO_LEVEL): final ($(ECO))"
+	@$(ECO_ENV) JPE_INPUT=13_metal /usr/bin/time -f '%e s elapsed, %M KB peak' \
+	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit flow/scripts/final.tcl \
+	    > $(ECO_DIR)/logs/final.log 2>&1 \
+	  || { tail -n 20 $(ECO_DIR)/logs/final.log; rm -f $@; exit 1; }
+	@tail -n 1 $(ECO_DIR)/logs/final.log
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/scripts/stream.py $(GDS_$(ECO_LEVEL))
+	@echo "$(ECO_LEVEL): final.gds ($(ECO))"
+	@/usr/bin/time -f '%e s elapsed, %M KB peak' \
+	  klayout -zz -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd lef_files="$(abspath $(LEFS_$(ECO_LEVEL)))" -rd gds_files="$(abspath $(GDS_$(ECO_LEVEL)))" \
+	  -rd def_file=$(abspath $(ECO_DIR))/final.def -rd design=$(ECO_LEVEL) -rd out_file=$(abspath $@) \
+	  -r flow/scripts/stream.py > $(ECO_DIR)/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(ECO_DIR)/logs/gds.log; rm -f $@; exit 1; }
+	@tail -n 1 $(ECO_DIR)/logs/gds.log
+
+# Views, one corner a session, as for the base
+$(ECO_DIR)/$(ECO_LEVEL).lef: $(ECO_DIR)/final.odb flow/$(ECO_LEVEL)/abstract.tcl flow/scripts/views.tcl
+	@for corner in slow typ fast; do \
+	  echo "$(ECO_LEVEL): abstract $$corner ($(ECO))"; \
+	  $(ECO_ENV) JPE_VIEWS=$(abspath $(ECO_DIR)) JPE_CORNER=$$corner \
+	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit flow/$(ECO_LEVEL)/abstract.tcl \
+	    > $(ECO_DIR)/logs/abstract_$$corner.log 2>&1 \
+	  || { tail -n 20 $(ECO_DIR)/logs/abstract_$$corner.log; rm -f $@; exit 1; }; \
+	done
+
+# Top fill: metal only, with the base's front-end fill
+$(ECO_DIR)/kit_filled.gds: $(ECO_DIR)/final.gds $(BUILD)/jpe_top/kit_filled.gds flow/scripts/fill.py flow/scripts/base_fill.py
+	@echo "jpe_top: kit_filled.gds ($(ECO), metal only)"
+	@PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) /usr/bin/time -f '%e s elapsed, %M KB peak' \
+	  klayout -n sg13g2 -z -r flow/scripts/fill.py -rd in_file=$(abspath $<) -rd out_file=$(abspath $@).metal \
+	  -rd design=jpe_top -rd no_activ=1 $(abspath $<) > $(ECO_DIR)/logs/fill.log 2>&1 \
+	  || { tail -n 20 $(ECO_DIR)/logs/fill.log; rm -f $@; exit 1; }
+	@klayout -b -r flow/scripts/base_fill.py -rd in_file=$(abspath $@).metal -rd base_file=$(abspath $(BUILD))/jpe_top/kit_filled.gds \
+	  -rd out_file=$(abspath $@) -rd design=jpe_top > $(ECO_DIR)/logs/base_fill.log 2>&1 \
+	  || { tail -n 20 $(ECO_DIR)/logs/base_fill.log; rm -f $@; exit 1; }
+	@tail -n 1 $(ECO_DIR)/logs/base_fill.log
+$(ECO_DIR)/filled.gds: $(ECO_DIR)/kit_filled.gds flow/scripts/fill_gaps.py
+	@klayout -b -r flow/scripts/fill_gaps.py -rd in_file=$(abspath $<) -rd out_file=$(abspath $@) \
+	  -rd design=jpe_top > $(ECO_DIR)/logs/fill_gaps.log 2>&1 \
+	  || { tail -n 20 $(ECO_DIR)/logs/fill_gaps.log; rm -f $@; exit 1; }
+	@grep "mm2 of gap fill" $(ECO_DIR)/logs/fill_gaps.log
+
+# Wire added and removed per layer, and the nets whose wires changed, from
+# the base's and the changed DEF
+$(ECO_DIR)/reports/wire_change.txt: $(ECO_DIR)/final.odb scripts/wire_change.py
+	@python3 scripts/wire_change.py $(BUILD)/$(ECO_LEVEL)/final.def $(ECO_DIR)/final.def \
+	  $(ECO_DIR)/reports/changed_nets.txt > $@ || { cat $@; rm -f $@; exit 1; }
+	@cat $@
+
+.PHONY: metal-eco
+metal-eco: $(ECO_DIR)/final.gds $(ECO_DIR)/$(ECO_LEVEL).lef $(ECO_DIR)/reports/wire_change.txt \
+           $(if $(filter jpe_top,$(ECO_LEVEL)),$(ECO_DIR)/filled.gds)
+
+# REHEARSAL OF A METAL-ONLY CHANGE
+# Not released. The scratch RTL variant is the RTL with
+# tests/eco/rehearsal/rtl.patch, synthesized as the channel is; the change
+# script tests/eco/rehearsal/change.tcl runs on the routed base. Sign-off
+# judges the changed channel with signoff/jpe_channel_rehearsal.toml on the
+# frozen, equiv and rtl checks and the layout, decks and timing groups, and
+# flat timing takes the changed channel under the base's top. The bench is
+# not run, because the locked bench expects revision 0. The configuration
+# names build/, so the target runs with the default BUILD.
+REHEARSAL = $(BUILD)/eco/rehearsal
+.PHONY: rehearsal rehearsal-rtl
+rehearsal-rtl: tests/eco/rehearsal/rtl.patch designs/jpe_channel.json
+	rm -rf $(REHEARSAL)/rtl
+	mkdir -p $(REHEARSAL)
+	cp -r $(RTL_DIR) $(REHEARSAL)/rtl
+	patch -d $(REHEARSAL) -p1 < tests/eco/rehearsal/rtl.patch
+	sed 's|"rtl/|"$(REHEARSAL)/rtl/|' designs/jpe_channel.json > $(REHEARSAL)/jpe_channel.json
+	$(MAKE) --no-print-directory jpe_channel-synth BUILD=$(REHEARSAL)/synth RTL_DIR=$(REHEARSAL)/rtl
+
+rehearsal: rehearsal-rtl
+	@test "$(BUILD)" = build || { echo "make rehearsal runs with BUILD=build only"; exit 1; }
+	/usr/bin/time -f '%e s elapsed for the metal change stage' $(MAKE) --no-print-directory metal-eco ECO=rehearsal ECO_LEVEL=jpe_channel
+	status=0; \
+	signoff run signoff/jpe_channel_rehearsal.toml --only frozen,layout,decks,timing,equiv,rtl \
+	  --out $(REHEARSAL)/signoff || status=1; \
+	$(MAKE) --no-print-directory check-flat-timing CHECKS=$(REHEARSAL)/checks \
+	  FLAT_DIR_jpe_channel=$(REHEARSAL)/jpe_channel FLAT_NETLIST_jpe_channel=$(REHEARSAL)/jpe_channel/jpe_channel.v \
+	  || status=1; \
+	exit $$status

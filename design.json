@@ -6,6 +6,7 @@
     "rtl/jpe_clock_gate.sv",
     "rtl/jpe_sram_bank.sv",
     "rtl/jpe_sram_table.sv",
+    "rtl/jpe_metal_rev.sv",
     "rtl/jpe_ring_node.sv",
     "rtl/jpe_channel_regs.sv",
     "rtl/jpe_prefetch.sv",

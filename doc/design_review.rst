@@ -10,7 +10,13 @@ one. Rows R18 to R33 were found later, by the layout runs and the project's
 own checks, and name the run record or check that shows the fix. Row R34 is
 the outline of release 1.2, rows R35 to R41 come from a review of its
 floorplan against the requirements before its first placement, and row R42
-from its first clean build.
+from its first clean build. Row R43 is the reason for release 1.3 (spare
+cells and a metal revision), and rows R44 to R54 come from a review of its
+plan section Spare cells and metal changes against the requirements. That
+review read the section after a first trial placement of the channel with
+spares (used to size the clusters) and before any layout of release 1.3 was
+kept; it read the placed and routed trial channel and the top's stitched
+database, and ran no flow step.
 
 .. list-table::
    :header-rows: 1
@@ -379,6 +385,103 @@ from its first clean build.
        fillers of the kit's minimum width on origins of their own.
      - runs records "Release 1.2 outline" and "Release 1.2 clean run",
        sign-off ``drc`` of the top
+   * - R43
+     - Release 1.2 has no spare cells, and every node's ``ID`` is tied in
+       logic. A functional fix found after release would need every mask,
+       and software could not tell a metal revision from the base.
+     - high
+     - Spare-cell clusters in the base layers of both levels, and a metal
+       revision field in ``ID`` bits 7:4 from tie-cell pairs; a metal-only
+       change stage with its own sign-off configuration (plan, section Spare
+       cells and metal changes).
+     - ``make check-targets`` (spare lines), ``make rehearsal``; runs
+       records "Release 1.3 spare cells" and "Metal change rehearsal"
+   * - R44
+     - ``global_connect`` passes over ``dont_touch`` cells: in the trial
+       channel the 442 spare cells and 8 revision cells had no supply net on
+       their 900 VDD and VSS pins (ODB-0383 in the route and ECO logs), so
+       sign-off ``grid`` and ``lvs`` would fail.
+     - high
+     - The placement joins every spare and revision cell's supply pins to
+       VDD and VSS by odb, lifting ``dont_touch`` for the moment.
+     - ``make check-targets`` (supply line), sign-off ``grid`` and ``lvs``
+   * - R45
+     - The floorplan check counted the 68 spare flops as scan flops off the
+       chains (1,831 of 1,899), so CI's layout job would fail.
+     - high
+     - The check counts spare flops apart; the plan says that they are
+       outside the chains.
+     - ``make check-floorplan``, CI
+   * - R46
+     - At the top the cover took only the cells present at global
+       placement; the clock trunk's and port buffers, placed later along
+       the north and south strips, lay up to 950 um from a cluster against
+       250 um.
+     - high
+     - At the top every bin of free rows is covered, with or without cells.
+     - ``make check-targets`` (top distance line)
+   * - R47
+     - With spares the whole comes within 92 to 326 cells of the 91,300
+       that the targets check holds (10% over 83,000), less than the top's
+       change of 171 cells between releases 1.1 and 1.2.
+     - medium
+     - The count follows the radius rule, not 2%: the plan's size table
+       carries the spares, and the margin is stated.
+     - ``make check-targets`` (cell count lines)
+   * - R48
+     - Clusters are spread evenly, not denser where the logic is denser: in
+       the trial channel a cluster served 196 to 1,031 cells.
+     - medium
+     - Stated in the plan as a limit of this release: the radius and the
+       cell-count window set the count.
+     - open (README, Open items)
+   * - R49
+     - A spare flop sits on its own tree leaf and could capture up to 90 ps
+       after a register 146 um away at the fast corner; a metal change
+       cannot add a delay cell. A new bit of a gated register needs an
+       enable.
+     - medium
+     - Rules in the plan and the integration notes: read both leaves at the
+       fast corner, use the cluster's buffer or an inverter pair as delay,
+       the ``mux2`` as a recirculating enable.
+     - sign-off timing of the rehearsal
+   * - R50
+     - A non-zero revision fails the locked bench, which reads ``ID``
+       exactly, and the interface note lacked bits 7:4.
+     - medium
+     - Bits 7:4 in the interface note; the rehearsal does not run the
+       bench; a released metal revision needs the bench's expected ``ID``
+       changed with it (integration notes).
+     - interface note, section Registers
+   * - R51
+     - The flow repairs antennas only with diodes, which a metal change
+       cannot add; a changed net of about 330 um on one layer reaches the
+       ratio of 200.
+     - medium
+     - The change stage fails on any antenna violation, and a long changed
+       net is routed with a layer change near its gate.
+     - ``flow/scripts/metal_eco.tcl``, sign-off ``antenna`` of the rehearsal
+   * - R52
+     - The ``[frozen]`` start file was not named, and the top's Activ and
+       GatPoly fill lies only in the GDS, which ``[frozen]`` does not read.
+     - low
+     - The start is the level's released ``final.odb``; at the top the
+       change stage copies the base's Activ and GatPoly fill unchanged.
+     - ``signoff/jpe_channel_rehearsal.toml``; top path not yet run
+   * - R53
+     - No spare flop served the ring domain.
+     - low
+     - One spare flop of the channel, in the cluster nearest the ring stop,
+       is a ``ring_clk`` sink.
+     - ``make check-targets`` (spare inputs line)
+   * - R54
+     - Text and implementation differed: FIXED against FIRM, "smallest
+       drive" against ``buf_2``, a wrong flop count, a missing integration
+       section, and clusters that move after the cover is judged.
+     - low
+     - Text aligned; the distance is judged on the routed layout by the
+       targets check.
+     - ``make check-targets``
 
 The first review also recomputed these budgets and found them sound: the
 partition outline with its macro row of 2,467 um and 56% utilization, the top

@@ -449,6 +449,14 @@ Every node
      - ring
    * -
      -
+     - 7:4
+     - metal revision of the node's level, set by its revision cells
+       (0 in release 1.3; all four channels read the channel's)
+     - RO
+     - 0
+     - ring
+   * -
+     -
      - 2:0
      - kind (0 top, 1 channel)
      - RO
@@ -461,6 +469,11 @@ Every node
      - RO
      - 0
      - ring
+
+The metal revision field lets software tell a metal-only revision of a
+level from its base: each bit is joined in metal to a tie-low or a tie-high
+cell of its level (plan, section Spare cells and metal changes). It reads 0
+in release 1.3.
 
 Top, node 0
 ~~~~~~~~~~~

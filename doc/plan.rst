@@ -29,6 +29,10 @@ RTL freeze
 
 The RTL is frozen at commit 9feac46 (TAPS = 3). A later RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
+Release 1.3 changes the RTL once, for review row R43: every node's ``ID``
+takes its bits 7:4 from the level's metal revision cells (section Spare
+cells and metal changes), which read 0, so the function stays that of the
+freeze.
 
 Number formats
 --------------
@@ -1040,6 +1044,228 @@ clean run"), so the plan stands. On the outline of release 1.2 a channel
 routes 20,961 cells and the top 5,088 with 61 antenna diodes, 88,932 in all
 and again 1% under the plan (clean build of release 1.2, runs record
 "Release 1.2 clean run").
+
+Spare cells and metal changes
+-----------------------------
+
+A fix found after release must be possible in the metal layers alone, and
+software must be able to tell a metal revision from the base (review row
+R43). Both levels therefore carry spare cells in their base layers, and
+every node's ``ID`` carries a metal revision field. The next change we plan
+for is of the size of one more W1C flag in the channel's register file (a
+flop, its set and clear logic and its read-back bit) with a few gates at the
+top: about ten gates and one or two flops, anywhere in either level.
+
+Cluster contents
+~~~~~~~~~~~~~~~~
+
+Spares come in clusters of ten cells, all of the kit's smallest drive but
+the buffer, with three tie cells for their inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kit cell
+     - count
+     - reason
+   * - ``sg13g2_sdfrbp_1``
+     - 2
+     - a new register, with the asynchronous reset that every register of
+       the design has and the scan pins that let a change put it in a chain
+   * - ``sg13g2_inv_1``
+     - 2
+     - polarity, and a second inverter for a clear term or a buffer pair
+   * - ``sg13g2_nand2_1``
+     - 1
+     - AND terms (write strobe and data bit) and, with the NOR, wider decodes
+   * - ``sg13g2_nor2_1``
+     - 1
+     - OR terms and the second level of a decode
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - set and hold of a flag in one gate: ``!(q & !clear | set)``
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a select in a read-back or data path
+   * - ``sg13g2_xor2_1``
+     - 1
+     - a compare or a polarity that a register bit sets
+   * - ``sg13g2_buf_2``
+     - 1
+     - a long new wire, or a load that the change adds to a weak net
+   * - ``sg13g2_tielo``
+     - 3
+     - the inputs above, at most eight to a tie (the kit's fanout limit)
+
+From one cluster a metal change makes, for example:
+
+* a W1C flag: the flop holds the flag; the NAND forms
+  ``!clear = !(write & wdata[n])``, the A21OI ``!(q & !clear | set)``, and an
+  inverter restores the polarity into ``D``; ``RESET_B`` moves from the tie
+  to the domain's reset net;
+* a 4-input decode: two NAND2s are needed, so the decode takes the NAND of
+  one cluster and of its neighbour, and the NOR2 joins them (``a & b & c &
+  d = !(!(a & b) | !(c & d))``);
+* a read-back OR: the NOR2 and an inverter, or the A21OI with an inverter
+  where the bit is also gated, put into the read multiplexer's output bit.
+
+A change that needs more draws on a neighbouring cluster: with the spread
+below, every cell has a second cluster within about twice the radius.
+
+Count and spread
+~~~~~~~~~~~~~~~~
+
+Every standard cell of the level lies within 150 um (channel) or 250 um
+(top), Manhattan, of a cluster's centre. The flow places the clusters on
+the globally placed level (``flow/scripts/spares.tcl``): it bins the cells
+in 10 um squares, and covers every bin that holds a cell within the radius
+less 15 um (10 um for a cell's place in its bin, 5 um for legalization and
+the cells that repair adds later). In ``u = x + y``, ``v = x - y`` the
+Manhattan ball is a square, so a lattice of squares of twice that reach
+covers the plane; the lattice offset that needs the fewest clusters is
+taken, each cluster goes to the middle of its cells' extent and then to the
+nearest place where it fits, the rest is covered greedily, and clusters are
+then taken away one at a time, the one serving the fewest cells first,
+while a refinement keeps every bin within reach. At the top every bin of
+free rows is covered, with or without cells, because the clock trunk's
+buffers and the port and repair buffers come after global placement and
+land along stretches of the strips that held no cell before. Clusters keep
+20 um from every macro and partition edge beyond the halos, where the SRAM
+pins' wires leave and the ECO buffers SRAM pins.
+
+The radius, not the density, sets the count: the clusters are spread
+about evenly over the area, and where the cells are denser each cluster
+serves more of them (in the first trial of the channel, from about 200
+cells a cluster in the west band to about 1,000 around the reorder buffer
+and interpolator). The requirement that clusters sit denser where the logic
+is denser is therefore met only in that the denser blocks (the east block
+of the channel, the west and east strips of the top) hold most of the
+clusters, not per cell; a change there may draw on two or three clusters,
+which every cell has within about twice the radius. More clusters would
+take the whole past the cell-count window (section Planned size).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - spare cells (share of the level's routed cells)
+     - ties
+     - revision cells
+   * - channel
+     - 34
+     - 340 (1.6% of 21,411)
+     - 102
+     - 8
+   * - top
+     - TOP_CLUSTERS
+     - TOP_SPARES
+     - TOP_TIES
+     - 8
+
+The counts come from the first placement of release 1.3 (runs record
+"Release 1.3 spare cells"). In the channel, the 150 um rule needs 34
+clusters, 340 spare cells, just under the 2% (about 420) that a production
+block carries; a 2% count would have needed more clusters than the rule
+and would take the whole from 91,300 (10% over the estimate of 83,000,
+which ``make check-targets`` holds). At the top, the 250 um rule sets
+the count: its cells lie along 7.7 mm of strips, 160 and 120 um wide in the
+west and east and 60 um in the north and south.
+
+No cluster sits under a macro or a partition, in a macro halo (the
+placement blockages), in a plain channel between partitions (which has no
+rows), or over a fixed cell: the flow places each cluster in two free rows
+and checks it against all of them.
+
+Connections
+~~~~~~~~~~~
+
+* Every input of a spare gate or flop is tied low through the cluster's own
+  tie cells, never left floating. Each spare flop's ``RESET_B`` is tied low
+  too, so its output is 0 from power-up and it never toggles.
+* Outputs are unconnected.
+* Spare flops' clock pins are sinks of the ``clk_core`` tree, balanced with
+  the other registers, and one flop of the channel, in the cluster nearest
+  the ring stop, is a ``ring_clk`` sink for a change in the ring domain. A
+  change that uses a spare flop then finds it already at the tree's
+  latency: no clock wire is added and the tree stays as signed off. A
+  tied-off clock pin would have to be joined to a leaf net by the change
+  itself, which would change the leaf's load and arrival and could need
+  hold buffers that a metal-only change cannot add. The price is the clock
+  pin power of the spare flops, read in the power report against release
+  1.2.
+* Hold after a change is not simply that of the neighbours: a spare flop
+  sits on its own tree leaf, and in the first trial of the channel a spare
+  flop could capture up to 90 ps after a register 146 um away at the fast
+  corner. A change reads both leaves' arrivals at the fast corner before it
+  picks a spare, and puts the cluster's buffer or an inverter pair in the
+  ``D`` path where the capture comes later. A new bit of a register behind a
+  clock gate needs the cluster's ``mux2`` as a recirculating enable.
+* A diode would be a new cell, so a changed net that breaks the antenna
+  rule is routed with a layer change near its gate; the change stage fails
+  on an antenna violation.
+* Spare flops are outside the scan chains. Their outputs stay unconnected,
+  as above, and a chain through them would make every chain's length and
+  order depend on spares that a change may take. A change that uses a spare
+  flop can join it to a chain in metal (its ``SCD``, ``SCE`` and the next
+  flop's ``SCD``), or leave it unscanned: one or two flops of the 1,831 on
+  a channel's chains. The floorplan check counts the spare flops apart.
+
+Survival
+~~~~~~~~
+
+Clusters and revision cells are placed before any repair, at legal sites,
+with placement status FIRM, so that legalization, timing and design repair,
+the tree, antenna repair and filler insertion work around them. Their gates,
+tie cells and tie nets are ``dont_touch``, so no repair resizes, buffers or
+removes them. The spare flops are left free until the tree has taken them
+as sinks, because the tree builder stops on a ``dont_touch`` sink, and are
+``dont_touch`` from then on. ``make check-targets`` compares every spare
+cell of the routed layout with the list that the placement wrote (name,
+kind and place), and fails on a cell that is missing, resized or moved.
+``global_connect`` passes over ``dont_touch`` cells, so the placement joins
+the supply pins of every spare and revision cell to VDD and VSS itself, and
+the targets check reads them.
+
+Metal-programmable revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every node's ``ID`` gains a metal revision field in bits 7:4 (interface
+note, section Registers), which reads 0 in this release. Each bit comes
+from a pair of ``sg13g2_tielo`` and ``sg13g2_tiehi`` cells in
+``jpe_metal_rev``, placed side by side (two sites apart, the padding of
+every cell) and FIRM; the bit's net reaches the tie-low cell. A metal
+revision moves the net to the tie-high cell of the same pair, in metal and
+vias alone. The channel's cells serve its node (all four channels carry
+the same revision), and the top's serve node 0. The locked bench reads
+``ID`` exactly, and revision 0 keeps it passing.
+
+Base layers
+~~~~~~~~~~~
+
+A metal change leaves alone the layers that make the devices, named as in
+the kit's layer table (read here through the kit's KLayout DRC deck, whose
+layer definitions carry the names and GDS numbers): NWell (31), PWell
+(46), Activ (1), GatPoly (5), the implants nSD (7) and pSD (14),
+ThickGateOx (44), SalBlock (28), Cont (6), and the fill on any of them
+(Activ and GatPoly fill at the top). No cell is added, removed, moved,
+resized or swapped, fillers and decaps included. Metal1 to TopMetal2, the
+vias between them and their fill may change.
+
+How a changed layout is judged
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command judges a changed layout with a configuration of that
+level that adds a ``[frozen]`` section: its start is the base's routed
+database as released, ``final.odb`` of the level, and it keeps the base
+layers, ports, pins, pin order and outline. At the top the Activ and
+GatPoly fill lies only in the filled GDS, which ``[frozen]`` does not read:
+the change stage copies it from the base's filled GDS unchanged.
+Its ``equiv`` and ``rtl`` checks compare the changed layout with the
+synthesis of the changed RTL and with that RTL. The project writes no
+comparison of its own. The metal change stage, its rehearsal and the way a
+later release rebuilds this base are in the integration notes, section
+Spare cells and the metal revision.
 
 Risks
 -----

@@ -27,7 +27,8 @@ module jpe_ring_node #(
   localparam logic [3:0]  POSITION_LAST_DATA = 4'd11;
   localparam logic [3:0]  POSITION_STATUS = 4'd12;
   localparam logic [3:0]  POSITION_NONE = 4'd13;
-  localparam logic [31:0] ID_VALUE = {16'h4A50, 8'h01, 5'd0, KIND};
+  localparam logic [15:0] ID_IDENTIFIER = 16'h4A50;
+  localparam logic [7:0]  ID_VERSION = 8'h01;
   localparam logic [2:0]  READY_DELAY = 3'd7;
   localparam logic [7:0]  STATUS_ACK = 8'h01;
   localparam logic [7:0]  STATUS_NOT_READY = 8'h02;
@@ -251,7 +252,17 @@ module jpe_ring_node #(
     end
   end
 
-  assign local_value = frame_address[0] ? {31'd0, read_status_bit} : ID_VALUE;
+  // ID: identifier, version, the level's metal revision (bits 7:4, from its
+  // revision cells) and kind
+  logic [3:0]  metal_revision;
+  logic [31:0] id_value;
+
+  jpe_metal_rev u_metal_rev (
+    .revision (metal_revision)
+  );
+
+  assign id_value = {ID_IDENTIFIER, ID_VERSION, metal_revision, 1'b0, KIND};
+  assign local_value = frame_address[0] ? {31'd0, read_status_bit} : id_value;
   assign read_value = read_local ? local_value : (read_no_reg ? 32'd0 : held_rdata);
   assign read_byte = read_value[{~position[1:0], 3'd0} +: 8];   // most significant byte first
 

@@ -332,9 +332,14 @@ proc scan_loads {net} {
 
 set bits [dict get {jpe_channel {0 1 2 3 4} jpe_top {20 21 22}} $level]
 set stitched 0
+# Spare flops have their scan pins tied and stay outside the chains (plan,
+# section Spare cells and metal changes).
+proc spare_flop {inst} {
+  return [string match spare_*_ff* [$inst getName]]
+}
 foreach inst [$block getInsts] {
   set pin [$inst findITerm SCD]
-  if {$pin ne "NULL" && [$pin getNet] ne "NULL"} { set stitched 1; break }
+  if {$pin ne "NULL" && [$pin getNet] ne "NULL" && ![spare_flop $inst]} { set stitched 1; break }
 }
 if {!$stitched} {
   puts "NOT CHECKED  scan chains: this database is not stitched yet"
@@ -362,10 +367,17 @@ if {!$stitched} {
     result [expr {$ended && $length <= 1000}] "scan chain $bit runs from scan_in to scan_out with $length flops, at most 1000"
   }
   set scan_flops 0
+  set spare_flops 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} { incr scan_flops }
+    if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+    if {[spare_flop $inst]} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   }
-  result [expr {$on_chain == $scan_flops}] "every scan flop on a chain ($on_chain of $scan_flops)"
+  result [expr {$on_chain == $scan_flops}] \
+    "every scan flop on a chain ($on_chain of $scan_flops; $spare_flops spare flops outside the chains)"
 }
 
 if {$failures} {

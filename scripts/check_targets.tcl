@@ -34,6 +34,8 @@ proc physical_only {master} {
 proc kind {inst} {
   set master [[$inst getMaster] getName]
   set name [$inst getName]
+  if {[regexp {^spare_\d\d_} $name]} { return spares }
+  if {[regexp {u_metal_rev[./]rev\d_(lo|hi)$} $name]} { return revision }
   if {[string match sg13g2_tie* $master]} { return ties }
   if {[string match sg13g2_antenna* $master]} { return antenna }
   if {[regexp {^(clkbuf|clkload|clock_|early_clock|trunk_|strip_delay|partition_clock|partition_delay|delaybuf)} $name]} { return tree }
@@ -68,7 +70,7 @@ proc contents {block} {
 }
 
 proc breakdown {} {
-  return [join [lmap kind {synthesis ties tree hold repair antenna} {
+  return [join [lmap kind {synthesis ties tree hold repair antenna spares revision} {
     format "%s %d" $kind [expr {[dict exists $::kinds $kind] ? [dict get $::kinds $kind] : 0}]
   }] ", "]
 }
@@ -120,6 +122,29 @@ proc port_reach {net} {
     }
   }
   return $found
+}
+
+# The input port that a net reaches back through single-input cells (the
+# tree's buffers), or nothing where a tie or a gate drives it
+proc clock_source {net} {
+  for {set step 0} {$step < 20} {incr step} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inputs {}
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} { lappend inputs $iterm }
+    }
+    if {[llength $inputs] != 1} { return "" }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
+proc overlaps {box x0 y0 x1 y1} {
+  return [expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}]
 }
 
 # Clock arrival at a pin, midway between early and late
@@ -431,6 +456,291 @@ if {$level eq "jpe_channel"} {
     result [expr {abs($offset) <= 0.5}] [format "top registers balanced to the channels' registers: %+.3f ns apart, at most 0.5 ns (%s)" \
       $offset $where]
   }
+}
+
+# SPARE CELLS
+# Both levels are held to the list that the placement wrote, and the channel
+# also to its planned count.
+set label [expr {$level eq "jpe_channel" ? "channel" : "top"}]
+set channel_clusters 34   ;# plan, section Spare cells and metal changes
+set spare_recipe {
+  ff0 sg13g2_sdfrbp_1 ff1 sg13g2_sdfrbp_1 inv0 sg13g2_inv_1 inv1 sg13g2_inv_1 nand0 sg13g2_nand2_1
+  nor0 sg13g2_nor2_1 aoi0 sg13g2_a21oi_1 mux0 sg13g2_mux2_1 xor0 sg13g2_xor2_1 buf0 sg13g2_buf_2
+  tie0 sg13g2_tielo tie1 sg13g2_tielo tie2 sg13g2_tielo
+}
+
+# Placement's list
+set listed_cells [dict create]
+set listed_clusters {}
+set listed_revisions [dict create]
+set ring_flop ""
+if {[file exists $::env(JPE_SPARES)]} {
+  set file [open $::env(JPE_SPARES)]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^cluster (\S+)} $line -> cluster]} {
+      lappend listed_clusters $cluster
+    } elseif {[regexp {^  (\S+) (\S+) (\S+) (\S+)$} $line -> name master x y]} {
+      dict set listed_cells $name [list $master $x $y]
+    } elseif {[regexp {^revision (\S+) (\S+) (\S+) (\S+)$} $line -> bit net x y]} {
+      dict set listed_revisions $bit [list $net $x $y]
+    } elseif {[regexp {^ring (\S+) on ring_clk} $line -> ring_flop]} {
+    }
+  }
+  close $file
+} else {
+  result 0 "$label spare list: no [file tail $::env(JPE_SPARES)]"
+}
+
+# Clusters in the database
+set spare_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_\d\d)_([a-z]+\d)$} [$inst getName] -> cluster name]} {
+    dict lappend spare_cells $cluster [list $name $inst]
+  }
+}
+set spare_masters [dict create]
+set spare_count 0
+set tie_count 0
+dict for {cluster members} $spare_cells {
+  foreach member $members {
+    set master [[[lindex $member 1] getMaster] getName]
+    dict incr spare_masters $master
+    if {[string match sg13g2_tie* $master]} { incr tie_count } else { incr spare_count }
+  }
+}
+
+# Count and kinds
+set listed [llength $listed_clusters]
+set clusters [dict size $spare_cells]
+if {$level eq "jpe_channel"} {
+  set expected $channel_clusters
+  set counted [expr {$clusters == $channel_clusters && $listed == $channel_clusters}]
+} else {
+  set expected $listed
+  set counted [expr {$listed > 0 && $clusters == $listed}]
+}
+result $counted [format "%s spare clusters %d, planned %d (%d listed): %d spare cells, %.1f%% of the level's %d cells, and %d ties" \
+  $label $clusters $expected $listed $spare_count [expr {100.0 * $spare_count / max(1, $cells)}] $cells $tie_count]
+set kinds_ok 1
+set counts {}
+foreach master [lsort -unique [dict values $spare_recipe]] {
+  set want [expr {$expected * [llength [lsearch -all -exact [dict values $spare_recipe] $master]]}]
+  set have [expr {[dict exists $spare_masters $master] ? [dict get $spare_masters $master] : 0}]
+  if {$have != $want} { set kinds_ok 0 }
+  lappend counts "$master $have of $want"
+  dict unset spare_masters $master
+}
+dict for {master have} $spare_masters {
+  set kinds_ok 0
+  lappend counts "$master $have of 0"
+}
+result $kinds_ok "$label spare cells by kind: [join $counts {, }]"
+set recipe [lsort -stride 2 $spare_recipe]
+set uneven {}
+foreach cluster [lsort -unique [concat $listed_clusters [dict keys $spare_cells]]] {
+  set found {}
+  if {[dict exists $spare_cells $cluster]} {
+    foreach member [dict get $spare_cells $cluster] {
+      lappend found [lindex $member 0] [[[lindex $member 1] getMaster] getName]
+    }
+  }
+  if {[lsort -stride 2 $found] ne $recipe} { lappend uneven $cluster }
+}
+result [expr {[llength $uneven] == 0}] \
+  "$label spare clusters each with exactly their [dict size $spare_recipe] cells by name and kind: [llength $uneven] differ [lrange $uneven 0 3]"
+
+# Against the list
+# The list is written at placement, so a spare that a later step removed,
+# resized or moved shows here.
+set missing {}
+set resized {}
+set moved {}
+set unlisted {}
+dict for {name entry} $listed_cells {
+  lassign $entry master x y
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend missing $name
+    continue
+  }
+  if {[[$inst getMaster] getName] ne $master} { lappend resized "$name [[$inst getMaster] getName]" }
+  lassign [$inst getLocation] location_x location_y
+  if {abs([um $block $location_x] - $x) > 0.005 || abs([um $block $location_y] - $y) > 0.005} { lappend moved $name }
+}
+dict for {cluster members} $spare_cells {
+  foreach member $members {
+    if {![dict exists $listed_cells ${cluster}_[lindex $member 0]]} { lappend unlisted ${cluster}_[lindex $member 0] }
+  }
+}
+set differences [concat $missing $resized $moved $unlisted]
+result [expr {[dict size $listed_cells] > 0 && [llength $differences] == 0}] \
+  [format "%s spare cells against the placement's list: %d listed, %d missing, %d resized, %d moved, %d not listed %s" \
+    $label [dict size $listed_cells] [llength $missing] [llength $resized] [llength $moved] [llength $unlisted] \
+    [lrange $differences 0 3]]
+
+# Connections
+# Flops are dont_touch only once the tree has taken them as sinks.
+set tree [has_tree $block]
+set wrong {}
+set loose {}
+dict for {cluster members} $spare_cells {
+  foreach member $members {
+    lassign $member name inst
+    if {[string match tie* $name]} {
+      set net [[$inst findITerm L_LO] getNet]
+      if {![$inst isDoNotTouch]} { lappend loose [$inst getName] }
+      if {$net eq "NULL" || ![$net isDoNotTouch]} { lappend loose "[$inst getName]/L_LO" }
+      continue
+    }
+    if {![$inst isDoNotTouch] && ($tree || ![string match ff* $name])} { lappend loose [$inst getName] }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      switch -- [$iterm getIoType] {
+        OUTPUT {
+          if {$net ne "NULL"} { lappend wrong "[$inst getName]/$pin" }
+        }
+        INPUT {
+          if {$net eq "NULL"} {
+            lappend wrong "[$inst getName]/$pin"
+          } elseif {[string match ff* $name] && $pin eq "CLK"} {
+            # One flop, the one that the list names, is on the ring clock.
+            set clock [expr {[$inst getName] eq $ring_flop ? "ring_clk" : "clk_core"}]
+            if {[clock_source $net] ne $clock} { lappend wrong "[$inst getName]/$pin" }
+          } else {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match ${cluster}_tie* [[$driver getInst] getName]]} {
+              lappend wrong "[$inst getName]/$pin"
+            }
+          }
+        }
+      }
+    }
+  }
+}
+result [expr {[llength $wrong] == 0 && $ring_flop ne ""}] \
+  "$label spare inputs on their cluster's ties, flop clocks on the clk_core tree and $ring_flop on the ring_clk tree, outputs open: [llength $wrong] pins differ [lrange $wrong 0 3]"
+
+# Supplies: global_connect passes over dont_touch cells, so the flow joins
+# these cells itself.
+set unsupplied {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] && [kind $inst] ne "revision"} continue
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getName] ne [expr {$type eq "POWER" ? "VDD" : "VSS"}]} {
+      lappend unsupplied "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+result [expr {[llength $unsupplied] == 0}] \
+  "$label spare and revision cells on VDD and VSS: [llength $unsupplied] supply pins not [lrange $unsupplied 0 3]"
+result [expr {[llength $loose] == 0}] \
+  "$label spare gates[expr {$tree ? ", flops" : ""}], ties and tie nets dont_touch: [llength $loose] not [lrange $loose 0 3]"
+
+# Distance
+# From each cell's centre to the middle of each cluster as placed
+set centres {}
+dict for {cluster members} $spare_cells {
+  set boxes [lmap member $members {[lindex $member 1] getBBox}]
+  set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  lappend centres [list $cluster [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+}
+set radius [expr {$level eq "jpe_channel" ? 150.0 : 250.0}]
+set radius_db [expr {$radius * [$block getDbUnitsPerMicron]}]
+set farthest {-1 "" ""}
+set beyond 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [physical_only $master] || [regexp {^spare_\d\d_} [$inst getName]]} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set nearest {}
+  foreach centre $centres {
+    lassign $centre cluster cx cy
+    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+    if {$nearest eq {} || $distance < [lindex $nearest 0]} { set nearest [list $distance $cluster] }
+  }
+  if {$nearest eq {}} { set nearest {Inf none} }
+  if {[lindex $nearest 0] > $radius_db} { incr beyond }
+  if {[lindex $nearest 0] > [lindex $farthest 0]} { set farthest [list [lindex $nearest 0] [$inst getName] [lindex $nearest 1]] }
+}
+lassign $farthest distance name cluster
+set distance [um $block $distance]
+result [expr {$distance <= $radius}] [format "%s worst distance to a spare cluster centre %.1f um, from %s to %s, at most %.0f um (%d cells beyond)" \
+  $label $distance $name $cluster $radius $beyond]
+
+# Keep-outs
+# At the top, the plain channels lie between the partitions and have no rows.
+set keepouts {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  lappend keepouts [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  lappend keepouts [list blockage [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+if {$level eq "jpe_top"} {
+  lappend keepouts [list "plain channels" $column_x1 $column_y1 $column_x2 $column_y2]
+}
+set covered {}
+dict for {cluster members} $spare_cells {
+  foreach member $members {
+    set inst [lindex $member 1]
+    foreach keepout $keepouts {
+      if {[overlaps [$inst getBBox] {*}[lrange $keepout 1 4]]} { lappend covered "[$inst getName] on [lindex $keepout 0]" }
+    }
+  }
+}
+result [expr {[llength $covered] == 0}] \
+  "$label spare cells clear of macros, partitions, hard blockages[expr {$level eq "jpe_top" ? " and plain channels" : ""}]: [llength $covered] overlap [lrange $covered 0 1]"
+
+# REVISION CELLS
+# Revision 0 has each bit's net on the tie-low cell and the tie-high open.
+set revision_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(.*u_metal_rev[./])rev([0-3])_(lo|hi)$} [$inst getName] -> path bit side]} {
+    dict set revision_cells $bit $side [list $path $inst]
+  }
+}
+for {set bit 0} {$bit < 4} {incr bit} {
+  if {![dict exists $revision_cells $bit lo] || ![dict exists $revision_cells $bit hi]} {
+    result 0 "$label revision bit $bit: tie-low or tie-high cell missing"
+    continue
+  }
+  lassign [dict get $revision_cells $bit lo] path low
+  set high [lindex [dict get $revision_cells $bit hi] 1]
+  set low_box [$low getBBox]
+  set high_box [$high getBBox]
+  set row [expr {[$low_box yMin] == [$high_box yMin]}]
+  set gap [um $block [expr {[$high_box xMin] - [$low_box xMax]}]]
+  set net [[$low findITerm L_LO] getNet]
+  set loads 0
+  set net_name none
+  if {$net ne "NULL"} {
+    set net_name [$net getName]
+    set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+  }
+  set high_open [expr {[[$high findITerm L_HI] getNet] eq "NULL"}]
+  lassign [$low getLocation] location_x location_y
+  set as_listed 0
+  if {[dict exists $listed_revisions $path$bit]} {
+    lassign [dict get $listed_revisions $path$bit] listed_net listed_x listed_y
+    set as_listed [expr {$listed_net eq $net_name && abs([um $block $location_x] - $listed_x) <= 0.005
+                         && abs([um $block $location_y] - $listed_y) <= 0.005}]
+  }
+  result [expr {$row && $gap >= 0 && $gap <= 3.0 && $loads > 0 && $high_open && $as_listed}] \
+    [format "%s revision bit %d: %srev%d_lo and _hi %s, tie-high %.2f um right of the tie-low (at most 3 um), %s on L_LO, fanout %d, L_HI %s, %s" \
+      $label $bit $path $bit [expr {$row ? "in one row" : "in different rows"}] $gap $net_name $loads \
+      [expr {$high_open ? "open" : "connected"}] [expr {$as_listed ? "as listed" : "not as listed"}]]
 }
 
 if {$failures} {

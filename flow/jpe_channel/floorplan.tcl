@@ -9,6 +9,17 @@ link_design jpe_channel
 read_sdc $::env(JPE_ROOT)/constraints/jpe_channel/flow.sdc
 
 # NETLIST CLEANUP
+# The metal revision's tie cells keep their names, places and nets (plan,
+# section Spare cells and metal changes), so the tie repair leaves them alone.
+set revision_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {u_metal_rev[./]rev[0-3]_(lo|hi)$} [$inst getName]]} continue
+  $inst setDoNotTouch 1
+  set output [$inst getFirstOutput]
+  if {$output ne "NULL" && [$output getNet] ne "NULL"} { [$output getNet] setDoNotTouch 1 }
+  incr revision_cells
+}
+if {$revision_cells != 8} { error "expected eight revision tie cells, found $revision_cells" }
 repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tiehi/L_HI]
 remove_buffers

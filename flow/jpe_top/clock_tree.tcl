@@ -274,4 +274,16 @@ close $file
 puts [exec cat $::env(JPE_BUILD)/reports/clock_tree_build.txt]
 report_clock_skew
 
+# SPARE FLOPS
+# Now that the tree has taken them as sinks, they are held like the other
+# spare cells (plan, section Spare cells and metal changes).
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_*_ff* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "Spare flops set dont_touch: $spare_flops"
+
 write_db $::env(JPE_BUILD)/10_tree.odb

@@ -42,4 +42,16 @@ puts "Early clock pins: [llength $early_pins]"
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -buf_list sg13g2_buf_16 -root_buf sg13g2_buf_16 -repair_clock_nets -apply_ndr none
 
+# SPARE FLOPS
+# Now that the tree has taken them as sinks, they are held like the other
+# spare cells (plan, section Spare cells and metal changes).
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_*_ff* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "Spare flops set dont_touch: $spare_flops"
+
 write_db $::env(JPE_BUILD)/10_tree.odb

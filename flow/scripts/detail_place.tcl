@@ -7,6 +7,11 @@ if {$::env(JPE_LEVEL) eq "jpe_channel"} {
 } else {
   set_routing_layers -signal Metal2-TopMetal1
 }
+
+# SPARE CELLS AND REVISION CELLS
+# Placed and fixed before any repair, so that repair and legalization work
+# around them.
+source $::env(JPE_ROOT)/flow/scripts/spares.tcl
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR

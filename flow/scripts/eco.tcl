@@ -1,4 +1,7 @@
-set jpe_input 11_route
+# The first pass reads the routed database; a second pass reads the first's
+# (JPE_INPUT, JPE_OUTPUT).
+set jpe_input $::env(JPE_INPUT)
+set jpe_output $::env(JPE_OUTPUT)
 set ::clock_tree_built 1
 source $::env(JPE_ROOT)/flow/scripts/open.tcl
 
@@ -62,6 +65,8 @@ foreach pin [all_registers -clock_pins] {
     dict lappend groups [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
   }
 }
+# The second pass leaves the leaves as the first made them.
+if {$jpe_input ne "11_route"} { set groups [dict create] }
 dict for {net names} $groups {
   set x 0.0
   set y 0.0
@@ -186,4 +191,4 @@ filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 report_design_area
-write_db $::env(JPE_BUILD)/12_eco.odb
+write_db $::env(JPE_BUILD)/$jpe_output.odb
