@@ -41,6 +41,14 @@ machine: every one failed as it must. That build's channel sign-off
 recorded the same figures byte for byte, and its top's record run gave SIGNOFF PASS with the same figures (runs
 record "Release 1.2 clean run", section Repeat build on a new machine).
 
+**Work after release 1.2.** The commits after 47c326d prepare release 1.3:
+spare-cell clusters and a metal revision field in every node's `ID` (plan,
+section Spare cells and metal changes; review row R43), and a metal-only
+change stage. Until release 1.3 is named here, release 1.2 (d7a598e) is the
+release and the table below gives its figures; the head of the repository
+builds the release 1.3 layout. Release 1.2 stays buildable: `git checkout
+d7a598e` and `make signoff`.
+
 Release 1.1 stays buildable: `git checkout 084765c` (tag `release-1.1`) and
 `make signoff`. Its sign-off compares with the limits of its day, so the
 locked die-area goal of release 1.2 is not one of its bars. An earlier
@@ -145,6 +153,9 @@ redone when the content of its inputs changes.
 | `make signoff` | every level rebuilt from scratch to GDS, the top filled, then `signoff run --record` on each, the own checks and the hand-off |
 | `make release` | `signoff run --release` on each level of that build |
 | `make pin-tables` | the pin tables of the integration notes, from the routed layouts |
+| `make spare-lists` | the spare-cell lists of both levels (`doc/spares_*.csv`), from the routed layouts |
+| `make metal-eco ECO=NAME ECO_LEVEL=LEVEL ECO_CHANGE=SCRIPT` | a metal-only change on the level's routed base, in `build/eco/NAME/LEVEL/` (integration notes, section Spare cells and the metal revision) |
+| `make rehearsal` | the metal change rehearsal on the channel (not released) and its sign-off and flat timing |
 | `make port-budgets` | the time that the routed top takes outside each partition port group |
 
 Testing
