@@ -385,6 +385,64 @@ foreach offset_u {0 0.25 0.5 0.75} {
   }
 }
 lappend starts $best_lattice
+
+# At the top the points form a ring of strips around the partitions, and a
+# ring is covered best as a line: the points are ordered by their angle about
+# the die's centre, and from the first point not yet covered each pick is the
+# candidate that covers the longest unbroken run of points onwards.
+if {$spare_level eq "jpe_top"} {
+  set die [$block getDieArea]
+  set die_x [expr {([$die xMin] + [$die xMax]) / 2.0}]
+  set die_y [expr {([$die yMin] + [$die yMax]) / 2.0}]
+  set order {}
+  set index 0
+  foreach point $spare_points {
+    lassign $point px py
+    lappend order [list $index [expr {atan2($py - $die_y, $px - $die_x)}]]
+    incr index
+  }
+  set order [lmap entry [lsort -real -index 1 $order] {lindex $entry 0}]
+  set rank [dict create]
+  set position 0
+  foreach index $order {
+    dict set rank $index $position
+    incr position
+  }
+  # Candidates by the points that they cover, and each candidate's ranks
+  set covering [dict create]
+  set ranks {}
+  set candidate 0
+  foreach entry $spare_candidates {
+    set own [dict create]
+    foreach point [lindex $entry 2] {
+      dict lappend covering $point $candidate
+      dict set own [dict get $rank $point] 1
+    }
+    lappend ranks $own
+    incr candidate
+  }
+  set total [llength $order]
+  set covered_rank [lrepeat $total 0]
+  set ring {}
+  set first 0
+  while {1} {
+    while {$first < $total && [lindex $covered_rank $first]} { incr first }
+    if {$first >= $total} break
+    set point [lindex $order $first]
+    if {![dict exists $covering $point]} { error "no spare cluster can reach point $point" }
+    set best {}
+    foreach candidate [dict get $covering $point] {
+      set own [lindex $ranks $candidate]
+      set next $first
+      while {$next < $total && ([dict exists $own $next] || [lindex $covered_rank $next])} { incr next }
+      if {$best eq {} || $next > [lindex $best 0]} { set best [list $next $candidate] }
+    }
+    set candidate [lindex $best 1]
+    lappend ring $candidate
+    dict for {position -} [lindex $ranks $candidate] { lset covered_rank $position 1 }
+  }
+  lappend starts [list ring [llength $ring] $ring]
+}
 set chosen {}
 foreach start $starts {
   lassign $start name count centres
