@@ -132,7 +132,12 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(JPE_BUILD)/${jpe_input}_$corner.spef
 }
 unsuppress_message STA 1651
-repair_design -slew_margin 20 -cap_margin 20 -verbose
+# The second pass repairs timing only. On the trial channel its design
+# repair split one net for a load within the margin, and the new net's long
+# Metal3 run broke the antenna rule past three rounds of diodes.
+if {$jpe_input eq "11_route"} {
+  repair_design -slew_margin 20 -cap_margin 20 -verbose
+}
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
 report_tns -digits 3

@@ -60,13 +60,26 @@ proc eco_pin {inst_name pin_name} {
   if {$iterm eq "NULL"} { error "change script: cell $inst_name has no pin $pin_name" }
   return $iterm
 }
+# Spare, revision and tie cells and their nets are dont_touch, which bars
+# any connection (ODB-0369, ODB-0370); the flag is lifted for each edit and
+# set again.
+proc eco_edit {iterm net script} {
+  set inst [$iterm getInst]
+  set held_inst [$inst isDoNotTouch]
+  set held_net [expr {$net ne "NULL" && [$net isDoNotTouch]}]
+  $inst setDoNotTouch 0
+  if {$net ne "NULL"} { $net setDoNotTouch 0 }
+  uplevel 1 $script
+  $inst setDoNotTouch $held_inst
+  if {$net ne "NULL"} { $net setDoNotTouch $held_net }
+}
 # Takes a pin off its net
 proc eco_disconnect {inst_name pin_name} {
   set iterm [eco_pin $inst_name $pin_name]
   set net [$iterm getNet]
   if {$net eq "NULL"} { error "change script: $inst_name/$pin_name is not connected" }
   puts "ECO: disconnect $inst_name/$pin_name from [$net getName]"
-  $iterm disconnect
+  eco_edit $iterm $net {$iterm disconnect}
 }
 # Puts a pin on a net of the base, or on a new net of that name
 proc eco_connect {inst_name pin_name net_name} {
@@ -80,7 +93,7 @@ proc eco_connect {inst_name pin_name net_name} {
     puts "ECO: new net $net_name"
   }
   puts "ECO: connect $inst_name/$pin_name to $net_name"
-  $iterm connect $net
+  eco_edit $iterm $net {$iterm connect $net}
 }
 # The net on a pin, for scripts that move a net from one pin to another
 proc eco_net_of {inst_name pin_name} {
@@ -142,9 +155,18 @@ set route_report $::env(JPE_BUILD)/reports/metal_drc.rpt
 detailed_route -output_drc $route_report -verbose 1
 
 # The rerouted nets can break the antenna rule. A diode would be a new cell,
-# so the change fails here and must be routed another way.
-if {[check_antennas -report_file $::env(JPE_BUILD)/reports/antennas_metal.txt]} {
-  error "the changed nets break the antenna rule"
+# so the change fails here and must be routed another way. Nets that the
+# change did not touch are reported, and judged by sign-off, but do not stop
+# the stage.
+set broken {}
+foreach name $changed {
+  if {[$block findNet $name] eq "NULL"} continue
+  if {[check_antennas -net $name]} { lappend broken $name }
+}
+set others [check_antennas -report_file $::env(JPE_BUILD)/reports/antennas_metal.txt]
+puts "Antenna violations: [llength $broken] changed nets; $others nets in the whole level"
+if {[llength $broken] > 0} {
+  error "the changed nets [join $broken {, }] break the antenna rule"
 }
 global_connect
 check_placement -verbose
