@@ -101,6 +101,10 @@ proc eco_net_of {inst_name pin_name} {
   if {$net eq "NULL"} { error "change script: $inst_name/$pin_name is not connected" }
   return [$net getName]
 }
+# Incremental global routing starts before the change, so that it sees the
+# nets that the script creates and reconnects (a net made before it was left
+# without a route in the first rehearsal).
+global_route -start_incremental
 puts "Change script: $::env(JPE_CHANGE)"
 source $::env(JPE_CHANGE)
 
@@ -140,7 +144,6 @@ if {[llength $changed] == 0} { error "the change script changed no net" }
 # The global router routes only the nets without wires, and the detailed
 # router connects them to the wires that stay. A net left without a pin
 # loses its wires and is removed.
-global_route -start_incremental
 foreach name $changed {
   set net [$block findNet $name]
   set wire [$net getWire]
@@ -153,6 +156,15 @@ foreach name $changed {
 global_route -end_incremental -congestion_report_file $::env(JPE_BUILD)/reports/congestion_metal.rpt
 set route_report $::env(JPE_BUILD)/reports/metal_drc.rpt
 detailed_route -output_drc $route_report -verbose 1
+
+# Every changed net with two pins or more must have its wires again.
+foreach name $changed {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    error "changed net $name was not routed"
+  }
+}
 
 # The rerouted nets can break the antenna rule. A diode would be a new cell,
 # so the change fails here and must be routed another way. Nets that the
