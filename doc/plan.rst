@@ -1045,6 +1045,15 @@ routes 20,961 cells and the top 5,088 with 61 antenna diodes, 88,932 in all
 and again 1% under the plan (clean build of release 1.2, runs record
 "Release 1.2 clean run").
 
+Release 1.3 adds the spare and revision cells (section Spare cells and
+metal changes): 437 a channel (330 spares, 99 ties, 8 revision cells) and
+307 at the top (230, 69 and 8), 2,055 in all. The plan for release 1.3 is
+release 1.2's routed count with them, 88,932 + 2,055 = 90,987, rounded to
+**91,000 cells**; the targets check holds the routed count within 2% of it
+and within 10% of the estimate of 83,000 (91,300), which binds: the trial
+channel routed 21,439 cells, 41 more than release 1.2's with the spares,
+which puts the whole near 91,150, about 150 cells under that bar.
+
 Spare cells and metal changes
 -----------------------------
 
@@ -1153,24 +1162,28 @@ take the whole past the cell-count window (section Planned size).
      - ties
      - revision cells
    * - channel
-     - 34
-     - 340 (1.6% of 21,411)
-     - 102
+     - 33
+     - 330 (1.5% of 21,439)
+     - 99
      - 8
    * - top
-     - TOP_CLUSTERS
-     - TOP_SPARES
-     - TOP_TIES
+     - 23
+     - 230 (4.3% of about 5,400)
+     - 69
      - 8
 
-The counts come from the first placement of release 1.3 (runs record
-"Release 1.3 spare cells"). In the channel, the 150 um rule needs 34
-clusters, 340 spare cells, just under the 2% (about 420) that a production
-block carries; a 2% count would have needed more clusters than the rule
-and would take the whole from 91,300 (10% over the estimate of 83,000,
-which ``make check-targets`` holds). At the top, the 250 um rule sets
-the count: its cells lie along 7.7 mm of strips, 160 and 120 um wide in the
-west and east and 60 um in the north and south.
+The counts come from the trial placements of release 1.3 (runs record
+"Release 1.3 spare cells"; the channel's routed count from the trial, the
+top's from release 1.2's 5,088 with the spares added). In the channel the
+150 um rule needs 33 clusters, 330 spare cells, under the 2% (about 420)
+that a production block carries: more clusters would take the whole past
+91,300, 10% over the estimate of 83,000, which ``make check-targets``
+holds (section Planned size). At the top the 250 um rule sets the count,
+above 2%: its cells lie along 8.7 mm of strips around the partitions, 160
+and 120 um wide in the west and east and 60 um in the north and south, and
+the strips are covered as a ring (the points ordered by their angle about
+the die's centre, each pick the candidate with the longest unbroken run
+onwards), which needed 23 clusters where the greedy cover needed 31.
 
 No cluster sits under a macro or a partition, in a macro halo (the
 placement blockages), in a plain channel between partitions (which has no

@@ -393,7 +393,7 @@ if {$level eq "jpe_channel"} {
   set total_all [expr {4 * [dict get $channel all_cells] + $all_cells}]
   result [expr {abs($total - 83000) <= 8300}] \
     "cells as placed $total without fill and tap cells ($total_all with them), about 83000 (within 10%)"
-  set planned 89900
+  set planned 91000
   result [expr {abs($total - $planned) <= 0.02 * $planned}] \
     "cells as placed $total against the planned $planned (within 2%): channel [dict get $channel cells], top $cells"
 

@@ -12,12 +12,12 @@ synth = "build/eco/rehearsal/synth/jpe_channel/1_synth.v"
 odb = "build/eco/rehearsal/jpe_channel/final.odb"
 gds = "build/eco/rehearsal/jpe_channel/final.gds"
 
-# A metal-only change: the base's cells, places, clock tree, ports, pins,
-# pin order and outline stay, and only the metal and via layers may differ.
+# A metal-only change: the base's cells, places, clock tree, base layers,
+# ports, pins, pin order and outline stay. No metal or via layer is named:
+# those are the layers that the change may alter.
 [frozen]
 start = "build/jpe_channel/final.odb"
 keep = ["ports", "placement", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "Via1", "Via2", "Via3", "Via4", "TopVia1"]
 reason = "a metal-only change must leave every base layer, cell, port and pin of the routed base as it was"
 
 [[mode]]

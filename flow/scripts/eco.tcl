@@ -65,8 +65,9 @@ foreach pin [all_registers -clock_pins] {
     dict lappend groups [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
   }
 }
-# The second pass leaves the leaves as the first made them.
-if {$jpe_input ne "11_route"} { set groups [dict create] }
+# The second pass moves the pins that the first pass's buffers left over the
+# limit on extracted wires (one register at 229 ps at the typical corner on
+# the trial channel), each group to a buffer of its own beside it.
 dict for {net names} $groups {
   set x 0.0
   set y 0.0
