@@ -65,20 +65,45 @@ foreach pin [all_registers -clock_pins] {
     dict lappend groups [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
   }
 }
-# The second pass moves the pins that the first pass's buffers left over the
-# limit on extracted wires (one register at 229 ps at the typical corner on
-# the trial channel), each group to a buffer of its own beside it.
+# The registers of one group can lie far apart: on the trial channel seven
+# of them, spread over some 200 um, shared one buffer, whose net came to
+# 0.26 pF, 229 ps of slew at the typical corner and 0.3 ns of extra clock
+# delay. So each group is split into clusters of registers within 40 um of
+# the cluster's first register, taken west to east, each with a buffer at its
+# centroid. The second pass moves the pins that the first pass left over the
+# limit on extracted wires in the same way.
+set reach [expr {40.0 * $dbu}]
 dict for {net names} $groups {
-  set x 0.0
-  set y 0.0
+  set members {}
   foreach name $names {
     lassign [[sta::sta_to_db_inst [[get_pins $name] instance]] getLocation] inst_x inst_y
-    set x [expr {$x + $inst_x / double($dbu) / [llength $names]}]
-    set y [expr {$y + $inst_y / double($dbu) / [llength $names]}]
+    lappend members [list $name $inst_x $inst_y]
   }
-  puts [format "Clock leaf %s: %d registers moved to a buffer at (%.1f, %.1f)" $net [llength $names] $x $y]
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $names] -location [list $x $y] \
-    -buffer_name clock_leaf_buffer -net_name clock_leaf_net
+  set members [lsort -integer -index 1 $members]
+  while {[llength $members] > 0} {
+    lassign [lindex $members 0] - first_x first_y
+    set cluster {}
+    set rest {}
+    foreach member $members {
+      lassign $member name inst_x inst_y
+      if {abs($inst_x - $first_x) + abs($inst_y - $first_y) <= $reach} {
+        lappend cluster $member
+      } else {
+        lappend rest $member
+      }
+    }
+    set members $rest
+    set x 0.0
+    set y 0.0
+    foreach member $cluster {
+      lassign $member name inst_x inst_y
+      set x [expr {$x + $inst_x / double($dbu) / [llength $cluster]}]
+      set y [expr {$y + $inst_y / double($dbu) / [llength $cluster]}]
+    }
+    puts [format "Clock leaf %s: %d registers moved to a buffer at (%.1f, %.1f)" $net [llength $cluster] $x $y]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [lmap member $cluster {lindex $member 0}]] \
+      -location [list $x $y] -buffer_name clock_leaf_buffer -net_name clock_leaf_net
+  }
 }
 
 # SRAM DATA PINS
