@@ -274,6 +274,22 @@ close $file
 puts [exec cat $::env(JPE_BUILD)/reports/clock_tree_build.txt]
 report_clock_skew
 
+# OUTPUT BUFFERS
+# The placement locked each output buffer at its pin, one site clear of its
+# neighbours. With the spare clusters in the strips the buffers sit closer
+# together, and on the trial top the repair after the tree sized one up to
+# sg13g2_buf_8 into its locked neighbour, which the legalizer could not
+# resolve (DPL-0033). They are placed, not locked, from here on, so that
+# legalization may shift a resized buffer by a few sites.
+set unlocked 0
+foreach inst [$block getInsts] {
+  if {[string match output* [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+    incr unlocked
+  }
+}
+puts "Output buffers unlocked: $unlocked"
+
 # SPARE FLOPS
 # Now that the tree has taken them as sinks, they are held like the other
 # spare cells (plan, section Spare cells and metal changes).
