@@ -103,7 +103,32 @@ That pass also ran the design repair, which split one net for a load within
 its 20% margin; the new net ran on Metal3 (partial area ratio 579 against
 200) and three rounds of diodes did not clear it, so the trial's channel
 kept one antenna violation (``net7156``, into ``output6336/A``). The second
-pass now repairs timing only (a45ba93).
+pass now repairs timing only (a45ba93), and the trial channel then read
+setup +0.114 ns, hold +0.226 ns (slow) and +0.061 ns (fast), no antenna
+violation.
+
+Sign-off of the rehearsal on that trial base (below) then failed
+``clocks`` on the base itself: ``u_regs.base_a[18]`` at 228.6 ps of clock
+slew at the typical corner against 150 ps, one of the seven registers on
+the first pass's leaf buffer. A second pass that moved the pins over the
+limit again put the same seven registers on one new buffer at the same
+centroid. The registers lie some 200 um apart, so the clock leaf step now
+splits each group into clusters within 40 um, each with a buffer of its own
+(f9a7752); the clean build shows the result.
+
+The top's first trial past placement stopped in the tree's repair stage:
+
+::
+
+   [WARNING DPL-0005] Overlap check failed (1).
+    output529 (sg13g2_buf_4) overlaps output526 (sg13g2_buf_8)
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The output buffers are locked at their pins one site apart, the spare
+clusters in the strips leave them less room, and the repair sized
+``output526`` up into its locked neighbour. From the top's tree stage on,
+the output buffers are placed, not locked (e2d1c6c), and the trial top
+passed that stage.
 
 Setup
 -----
