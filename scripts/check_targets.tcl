@@ -125,9 +125,10 @@ proc port_reach {net} {
 }
 
 # The input port that a net reaches back through single-input cells (the
-# tree's buffers), or nothing where a tie or a gate drives it
+# tree's buffers and delay cells), or nothing where a tie or a gate drives
+# it. The top's clock passes some 30 cells from its port to a leaf.
 proc clock_source {net} {
-  for {set step 0} {$step < 20} {incr step} {
+  for {set step 0} {$step < 200} {incr step} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
     }
