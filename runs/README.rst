@@ -309,3 +309,33 @@ router's and the kit deck's markers, and area the standard-cell area.
      - 0, density passes; ``make checks-bad`` every case fails; the stricter antenna reading: 2 gates at 214.4 and 204.5
      - 0.319, 0.125 mm2
      - release_1_2
+   * - K9, trials of the release 1.3 layout (0a4c7b1 to a45ba93), own build folder
+     - channel, top
+     - channel to views, top to routing
+     - +0.098 to +0.147 ns (channel, flow)
+     - 0
+     - -0.238 ns, then +0.063 ns with the second ECO pass (channel, flow)
+     - 0
+     - ECO route: DRT crash at iteration 3 with the clusters against the banks' pin edge, clear with a 20 um keep-out; one antenna left by the second pass's design repair
+     - not recorded
+     - release_1_3_spares
+   * - K10, clean build of e2d1c6c (release 1.3 layout, not yet released)
+     - channel, top
+     - channel SIGNOFF PASS (record); top SIGNOFF FAIL (record): clocks, 4 spare flop clock pins at 175 ps against 150; checks and bad cases pass
+     - +0.069 ns (channel, sign-off); +0.222 ns (top, sign-off); +0.069 ns (flat)
+     - 0, 0
+     - +0.062 ns (channel, sign-off); +0.015 ns (top, sign-off); +0.015 ns (flat)
+     - 0
+     - 0 at both levels, the top's density passes
+     - 0.326 mm2 (channel)
+     - release_1_3_clean_run
+   * - R1, metal change rehearsal on the channel of K10, not released
+     - channel
+     - sign-off subset (frozen, equiv, rtl, layout, decks, timing): 20 of 20 pass
+     - +0.069 ns (sign-off); +0.069 ns (flat)
+     - 0, 0
+     - +0.062 ns (sign-off); +0.015 ns (flat)
+     - 0
+     - 0; 3 nets rerouted, no other
+     - 0.326 mm2
+     - metal_change_rehearsal

@@ -49,6 +49,20 @@ release and the table below gives its figures; the head of the repository
 builds the release 1.3 layout. Release 1.2 stays buildable: `git checkout
 d7a598e` and `make signoff`.
 
+The first clean build of the release 1.3 layout, of e2d1c6c (runs record
+"Release 1.3 clean run"), gives **SIGNOFF PASS** for the channel on its
+record run, with 33 spare clusters (330 spare cells, 1.5% of its 21,447
+cells) and channel setup and hold of +0.069 ns and +0.062 ns. The top's
+record run fails one check, `clocks`: four spare flop clock pins in the
+south strip read 175 ps of slew at the typical corner against 150 ps; every
+other check of the top passes, DRC with density on the filled top
+included, and so do the project's own checks and every bad case on that
+build. The whole is 91,250 cells.
+A metal change rehearsal on that channel (revision 1 and one spare gate
+into one spare flop) passed sign-off's `frozen`, `equiv`, `rtl`, layout,
+decks and timing checks, with three nets rerouted and no other wire changed
+(runs record "Metal change rehearsal").
+
 Release 1.1 stays buildable: `git checkout 084765c` (tag `release-1.1`) and
 `make signoff`. Its sign-off compares with the limits of its day, so the
 locked die-area goal of release 1.2 is not one of its bars. An earlier
@@ -95,14 +109,20 @@ Open items
 
 Each is written down where it belongs.
 
-* Release 1.3 is not named yet: its clean build (runs record "Release 1.3
-  clean run") has not had its release runs, `make checks-bad` or the
-  hand-off on that build.
+* Release 1.3 is not named yet: on its clean build (runs record "Release
+  1.3 clean run") the top's record run fails `clocks` (below), and the
+  release runs were not run.
 * Spare clusters are spread about evenly, as the 150 um and 250 um rules
   and the cell-count window set their count: 33 a channel (1.5% of its
   cells) and 23 at the top (4.2%); a cluster serves from about 200 to 1,000
   cells, so the clusters are not denser per cell where the logic is denser
   (plan, section Spare cells and metal changes; review row R48).
+* The top's sign-off fails `clocks` on the clean build of e2d1c6c: four
+  spare flop clock pins in the south strip at 175 ps of slew (typical)
+  against 150 ps. A clock leaf step in the top's ECO, tried by hand on that
+  build, moved them but left fast-corner hold at the `edge_out` outputs at
+  -0.014 ns in the flow's report; it is not in the flow yet (runs record
+  "Release 1.3 clean run").
 * The whole is 91,250 cells against the 91,300 (10% over the estimate of
   83,000) that the targets check holds: 50 cells of margin.
 * The channel's setup slack fell from +1.053 ns to +0.069 ns with the
