@@ -151,6 +151,68 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clust
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# FAR LEAVES
+# The north and south strips hold few registers besides the spare flops, so
+# the tree builder drives clusters up to 1.3 mm apart from one branch buffer.
+# On the release 1.3 clean build that wire gave 175 ps of clock-pin slew at
+# the typical corner on four south-strip spare flops (sign-off allows 150).
+# Read on that build's extracted typical corner, that net (1,316 um across its
+# registers) was the only one over 100 ps; the next, 832 um across, gave
+# 85 ps. On a clock net whose register sinks span more than 1,000 um, the
+# registers are split into groups within 40 um of the group's first register, taken
+# west to east, and each group more than 100 um from the net's driver gets a
+# buffer at its centroid. It is done here, before the balance and before the
+# repairs, so that every later stage times the tree as it will be built.
+set far_span [expr {1000.0 * $dbu}]
+set far_reach [expr {40.0 * $dbu}]
+set far_distance [expr {100.0 * $dbu}]
+set far_buffers 0
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [centre $driver] driver_x driver_y
+  set members {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getName] ne "CLK"} continue
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    lassign [centre $iterm] x y
+    lappend members [list $iterm [expr {$x * $dbu}] [expr {$y * $dbu}]]
+  }
+  if {[llength $members] < 2} continue
+  set xs [lmap member $members {lindex $member 1}]
+  set ys [lmap member $members {lindex $member 2}]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span <= $far_span} continue
+  set members [lsort -real -index 1 $members]
+  while {[llength $members] > 0} {
+    lassign [lindex $members 0] - first_x first_y
+    set group {}
+    set rest {}
+    foreach member $members {
+      lassign $member - x y
+      if {abs($x - $first_x) + abs($y - $first_y) <= $far_reach} {
+        lappend group $member
+      } else {
+        lappend rest $member
+      }
+    }
+    set members $rest
+    set x 0.0
+    set y 0.0
+    foreach member $group {
+      set x [expr {$x + [lindex $member 1] / $dbu / [llength $group]}]
+      set y [expr {$y + [lindex $member 2] / $dbu / [llength $group]}]
+    }
+    if {abs($x - $driver_x) * $dbu + abs($y - $driver_y) * $dbu <= $far_distance} continue
+    puts [format "Far leaf %s (span %.0f um): %d registers moved to a buffer at (%.1f, %.1f)" \
+      [$net getName] [expr {$span / $dbu}] [llength $group] $x $y]
+    drive sg13g2_buf_8 [lmap member $group {lindex $member 0}] $x $y far_leaf_[incr far_buffers]
+  }
+}
+puts "Far leaf buffers: $far_buffers"
+estimate_parasitics -placement
+
 # Strip of a point, as for the sinks above
 proc strip_of {x y} {
   if {$x < $::column_west} { return west }
