@@ -19,7 +19,15 @@ set_case_analysis 0 [get_ports {test_mode scan_en}]
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(JPE_BUILD)/${jpe_input}_$corner.spef
 }
+
+# PORT REFERENCE ON WIRES
+# As in the route stage: the constraints are read again on the extracted
+# wires, so that the port reference is chosen on them, as at sign-off.
+array unset ::clock_arrival::chosen
+read_sdc $::env(JPE_ROOT)/constraints/jpe_top/flow.sdc
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 set_propagated_clock [all_clocks]
+puts "Port references: [lsort [array names ::clock_arrival::chosen]]"
 report_tns -digits 3
 report_wns -digits 3
 report_worst_slack -min -digits 3

@@ -17,6 +17,19 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$top_layer 0.15
 global_route -congestion_iterations 50 -congestion_report_file $::env(JPE_BUILD)/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# PORT REFERENCE ON WIRES
+# The port budgets count from the register nearest the mean clock arrival
+# (interface constraints), and read_sdc chooses it from the timing that it
+# finds. Read before any wire, as the stage opens, that choice ignores the
+# wires: on the trial top of release 1.3 it fell on a spare flop at the far end
+# of a 1.3 mm clock wire, 0.44 ns behind the mean, and the route stage then
+# put 181 hold buffers on the edge outputs for it. The constraints are read
+# again on the wires, so that the reference is chosen on them, as at sign-off.
+array unset ::clock_arrival::chosen
+read_sdc $::env(JPE_ROOT)/constraints/jpe_top/flow.sdc
+set_propagated_clock [all_clocks]
+puts "Port references: [lsort [array names ::clock_arrival::chosen]]"
 report_tns -digits 3
 report_wns -digits 3
 report_worst_slack -min -digits 3

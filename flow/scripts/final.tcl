@@ -29,7 +29,15 @@ write_spef $::env(JPE_BUILD)/${level}_fast.spef
 # TIMING ON EXTRACTED WIRES
 read_spef -corner slow $::env(JPE_BUILD)/${level}_slow.spef
 read_spef -corner fast $::env(JPE_BUILD)/${level}_fast.spef
+# The port budgets count from the register nearest the mean clock arrival,
+# which read_sdc chooses from the timing that it finds; read above, before
+# any wire, the choice ignores the wires (on the trial top of release 1.3, a
+# spare flop 0.44 ns behind the mean). The constraints are read again on the
+# extracted wires, so that this report chooses on them, as sign-off does.
+array unset ::clock_arrival::chosen
+read_sdc $::env(JPE_ROOT)/constraints/$level/flow.sdc
 set_propagated_clock [all_clocks]
+puts "Port references: [lsort [array names ::clock_arrival::chosen]]"
 report_tns -digits 3
 report_wns -digits 3
 report_worst_slack -min -digits 3
