@@ -149,7 +149,7 @@ $(eval $(call FINAL,jpe_channel,12_eco2))
 $(eval $(call STAGE,jpe_top,10_tree,flow/jpe_top/clock_tree.tcl,$(BUILD)/jpe_top/9_place.odb,tree))
 $(eval $(call STAGE,jpe_top,10_cts,flow/scripts/clock_repair.tcl,$(BUILD)/jpe_top/10_tree.odb,cts))
 $(eval $(call STAGE,jpe_top,11_route,flow/jpe_top/route.tcl,$(BUILD)/jpe_top/10_cts.odb,route,flow/scripts/partition_antennas.tcl))
-$(eval $(call FINAL,jpe_top,12_eco))
+$(eval $(call FINAL,jpe_top,12_eco2))
 
 # TOP FILL
 # The kit's own fill macros add metal, top metal and, where no cell lies,
@@ -210,27 +210,36 @@ $(eval $(call CHANNEL_ECO,12_eco,12_eco2))
 jpe_channel-eco: $(BUILD)/jpe_channel/12_eco2.odb
 
 # ECO ON THE ROUTED TOP
-# As for the partition, with the top's own repair script.
-$(BUILD)/jpe_top/12_eco.odb: $(BUILD)/jpe_top/stamps/12_eco
+# As for the partition, with the top's own repair script, in two passes. On
+# the trial top of release 1.3 the first pass's hold buffer on one register
+# output took its load off the other branch of that net, whose hold path then
+# came out 74 ps faster on extracted wires than before and missed by 5 ps at
+# the fast corner; the second pass repairs on the first pass's extracted wires.
+# $(1) database read, $(2) database written
+define TOP_ECO
+$(BUILD)/jpe_top/$(2).odb: $(BUILD)/jpe_top/stamps/$(2)
 	@mkdir -p $(BUILD)/jpe_top/logs $(BUILD)/jpe_top/reports
-	@echo "jpe_top: 12_eco"
-	@JPE_LEVEL=jpe_top JPE_BUILD=$(abspath $(BUILD))/jpe_top JPE_INPUT=11_route \
+	@echo "jpe_top: $(2)"
+	@JPE_LEVEL=jpe_top JPE_BUILD=$(abspath $(BUILD))/jpe_top JPE_INPUT=$(1) \
 	  JPE_SLOW_LIBS="$(SLOW_LIBS_jpe_top)" JPE_FAST_LIBS="$(FAST_LIBS_jpe_top)" \
 	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit flow/scripts/extract.tcl \
-	    > $(BUILD)/jpe_top/logs/12_extract.log 2>&1 \
-	  || { tail -n 20 $(BUILD)/jpe_top/logs/12_extract.log; exit 1; }
-	@JPE_LEVEL=jpe_top JPE_BUILD=$(abspath $(BUILD))/jpe_top \
+	    > $(BUILD)/jpe_top/logs/$(2)_extract.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/jpe_top/logs/$(2)_extract.log; exit 1; }
+	@JPE_LEVEL=jpe_top JPE_BUILD=$(abspath $(BUILD))/jpe_top JPE_INPUT=$(1) JPE_OUTPUT=$(2) \
 	  JPE_SLOW_LIBS="$(SLOW_LIBS_jpe_top)" JPE_FAST_LIBS="$(FAST_LIBS_jpe_top)" JPE_MACRO_LEFS="$(MACRO_LEFS_jpe_top)" \
 	  /usr/bin/time -f '%e s elapsed, %M KB peak' \
 	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit flow/jpe_top/eco.tcl \
-	    > $(BUILD)/jpe_top/logs/12_eco.log 2>&1 \
-	  || { tail -n 20 $(BUILD)/jpe_top/logs/12_eco.log; rm -f $@; exit 1; }
-	@! grep -E "STA-0366|STA-0471|unconstrained endpoint" $(BUILD)/jpe_top/logs/12_eco.log || { rm -f $@; exit 1; }
-	@tail -n 1 $(BUILD)/jpe_top/logs/12_eco.log
-$(BUILD)/jpe_top/stamps/12_eco: $(BUILD)/jpe_top/11_route.odb FORCE | $(BUILD)
-	@scripts/stamp.sh $@ $< flow/scripts/extract.tcl flow/jpe_top/eco.tcl flow/scripts/partition_antennas.tcl $(COMMON_jpe_top)
+	    > $(BUILD)/jpe_top/logs/$(2).log 2>&1 \
+	  || { tail -n 20 $(BUILD)/jpe_top/logs/$(2).log; rm -f $$@; exit 1; }
+	@! grep -E "STA-0366|STA-0471|unconstrained endpoint" $(BUILD)/jpe_top/logs/$(2).log || { rm -f $$@; exit 1; }
+	@tail -n 1 $(BUILD)/jpe_top/logs/$(2).log
+$(BUILD)/jpe_top/stamps/$(2): $(BUILD)/jpe_top/$(1).odb FORCE | $(BUILD)
+	@scripts/stamp.sh $$@ $$< flow/scripts/extract.tcl flow/jpe_top/eco.tcl flow/scripts/partition_antennas.tcl $(COMMON_jpe_top)
+endef
+$(eval $(call TOP_ECO,11_route,12_eco))
+$(eval $(call TOP_ECO,12_eco,12_eco2))
 .PHONY: jpe_top-eco
-jpe_top-eco: $(BUILD)/jpe_top/12_eco.odb
+jpe_top-eco: $(BUILD)/jpe_top/12_eco2.odb
 
 # PARTITION VIEWS
 # Built from the routed partition with its extracted wires. Each corner's

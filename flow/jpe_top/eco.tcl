@@ -1,4 +1,7 @@
-set jpe_input 11_route
+# The first pass reads the routed database; a second pass reads the first's
+# (JPE_INPUT, JPE_OUTPUT).
+set jpe_input $::env(JPE_INPUT)
+set jpe_output $::env(JPE_OUTPUT)
 set ::clock_tree_built 1
 source $::env(JPE_ROOT)/flow/scripts/open.tcl
 
@@ -71,9 +74,52 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(JPE_BUILD)/${jpe_input}_$corner.spef
 }
 unsuppress_message STA 1651
-repair_design -verbose
+# The second pass repairs timing only: the first has met the design rules on
+# extracted wires, and a second design repair would only add cells to a
+# count with little margin (plan, section Size).
+if {$jpe_input eq "11_route"} {
+  repair_design -verbose
+}
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
+
+# HOLD ON EXTRACTED WIRES
+# repair_timing estimates wires again as it works. On the trial top of
+# release 1.3 the second pass read u_sequencer.decide_count[30] at -0.005 ns
+# (fast corner) on the first pass's extracted wires, while repair_timing saw
+# +0.036 ns there and changed nothing. The extracted wires are therefore read
+# again, and each register data pin still under the margin gets a buffer in
+# front of it, a delay cell where its setup slack allows one.
+suppress_message STA 1651
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(JPE_BUILD)/${jpe_input}_$corner.spef
+}
+unsuppress_message STA 1651
+set dbu [$block getDbUnitsPerMicron]
+# The endpoints are listed first, since an insertion ends the paths found.
+set hold_pins {}
+foreach path [find_timing_paths -path_delay min -slack_max 0.03 -group_path_count 100 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  if {[llength [get_ports -quiet [get_full_name $pin]]]} continue
+  lappend hold_pins [list [get_full_name $pin] [get_property $path slack]]
+}
+set hold_fixes 0
+foreach entry $hold_pins {
+  lassign $entry name slack
+  set pin [sta::find_pin $name]
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[$inst isDoNotTouch]} continue
+  set setup [get_property $pin slack_max]
+  set cell [expr {$setup > 1.0 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_1"}]
+  lassign [$inst getLocation] x y
+  set net [get_full_name [get_nets -of_objects $pin]]
+  puts [format "Hold on extracted wires: %s at %.3f ns (setup %.3f ns), %s in front" $name $slack $setup $cell]
+  insert_buffer -buffer_cell $cell -net $net -load_pins [list $pin] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name hold_extracted -net_name hold_extracted_net
+  incr hold_fixes
+}
+puts "Hold buffers on extracted wires: $hold_fixes"
 report_tns -digits 3
 report_wns -digits 3
 report_worst_slack -min -digits 3
@@ -133,4 +179,4 @@ filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 report_design_area
-write_db $::env(JPE_BUILD)/12_eco.odb
+write_db $::env(JPE_BUILD)/$jpe_output.odb
