@@ -339,3 +339,13 @@ router's and the kit deck's markers, and area the standard-cell area.
      - 0; 3 nets rerouted, no other
      - 0.326 mm2
      - metal_change_rehearsal
+   * - K11, trials of the top on copies of K10 (9603a76 to bae8b33), own build folders
+     - top
+     - routed, sign-off ``--only clocks,slack,electrical``: pass
+     - +0.218 ns (sign-off)
+     - 0
+     - -0.005 ns with one ECO pass; +0.036 ns with two (sign-off)
+     - 0
+     - router 0; the kit's deck not run
+     - not recorded
+     - release_1_3_top_clocks
