@@ -132,8 +132,8 @@ block. Every full TopMetal2 strap ends on both the west and the east edge,
 and the chip grid must join them there (25 VDD straps and 25 VSS straps, see
 the supply table above). pdngen also drew one shorter VDD strap in the south
 strip, 2,270.2 um long at y = 30.0 um, which ends inside the outline. It is
-joined to the grid inside the block and needs no connection, and we have not
-traced why pdngen added it. The layout also lists the ends of the strips' Metal1
+joined to the grid inside the block and needs no connection; why pdngen added it has not
+been traced. The layout also lists the ends of the strips' Metal1
 rails on the west and east edges as pin shapes. They are fed through the
 TopMetal1 straps and need no connection.
 
@@ -629,7 +629,7 @@ Hand-off views
 ``make handoff`` collects the views under ``build/handoff/``, one folder per
 level, from one build. The corners are slow (1.08 V, 125 C), typical
 (1.20 V, 25 C) and fast (1.32 V). The kit characterizes the SRAM macros'
-fast corner at -55 C and the cells' at -40 C, and we pair the two. The sizes
+fast corner at -55 C and the cells' at -40 C, and the two are paired. The sizes
 are those of the clean build of release 1.2.
 
 .. list-table::

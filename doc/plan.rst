@@ -205,7 +205,7 @@ corrupt the contents. With ``test_mode`` high the synchronizers are bypassed
 and the pins act directly, so that scan controls every reset.
 
 What a reset of one domain alone does at the ports is defined in the
-Thyone-JPE interface note, section Clocks and resets. We build it as
+Thyone-JPE interface note, section Clocks and resets. It is built as
 follows:
 
 * each reset is brought into the other domain through a synchronizer and is
@@ -674,7 +674,7 @@ straps. Top signals route up to TopMetal1, in the strips and channels.
 
 The static IR-drop limit is 3% per rail. A cell in a partition sees the top
 grid's drop at the partition's pins plus the partition's own drop, because
-the drops add. We therefore share the limit as 2.0% inside the partition and
+the drops add. The limit is therefore shared as 2.0% inside the partition and
 1.0% in the top grid. The partition gets the larger share because its current
 reaches the cells through Metal5 and the thin lower layers.
 
@@ -717,7 +717,7 @@ places in the partition of release 1.2, read from its floorplan.
      - 1,260.6 um
      - 64.2 um
 
-**SRAM figures.** We read the macros' timing from the kit's slow
+**SRAM figures.** The macros' timing is read from the kit's slow
 (1.08 V, 125 C) and fast (1.32 V, -55 C) Liberty views. Each figure is at the
 table's first entry (8 ps on both slews), and the figure in parentheses is at
 a clock slew of 0.107 ns, nearer to a built tree. Hold is the largest of rise
@@ -804,6 +804,22 @@ partitions, and legalization would later move those buffers by hundreds of
 microns. Delay cells at the heads of the shorter routes bring every strip to
 the east strip's arrival at the slow corner.
 
+From release 1.3 the north and south strips hold spare flops spread along
+their length with few other registers, and the tree builder drove groups of
+them over 1 mm apart from one branch buffer (175 ps of clock-pin slew at the
+typical corner, against sign-off's 150 ps). After the tree is built, a clock
+net whose registers span more than 1,000 um therefore gets a buffer beside
+each group of registers (within 40 um) that lies more than 100 um from its
+driver, ahead of the balance and the repairs (runs record "Release 1.3: the
+top's spare flop clocks, port reference and hold").
+
+The port budgets count from the register nearest the mean clock arrival,
+which the constraints choose when they are read. The layout stages after
+the tree read them again once wires are estimated or extracted, because a
+choice made before any wire can fall on a register far from the mean on the
+wires (on a trial top, a spare flop 0.44 ns late, which cost 181 hold
+buffers on the edge outputs).
+
 The four partition clock pins have their own branch in the west strip. A
 partition register sees the edge at its clock pin plus the insertion delay of
 the partition's own tree, which each corner's timing view gives. The branch is
@@ -817,7 +833,7 @@ arrival). The channel's port budgets give 55% of the period to the logic
 outside and 45% inside, which is 4.78 ns and 3.91 ns of the core period and
 22 ns and 18 ns of the ring period (computed).
 
-We derived the split again on the release 1.2 top (``make port-budgets``,
+The split was derived again on the release 1.2 top (``make port-budgets``,
 routed top with the channels' slow views, func mode). The longest time
 outside a partition input is 2.04 ns (``ld_wdata`` from the loader) and
 outside an output 3.50 ns (``bist_fail`` of channel 3 to the MBIST
@@ -906,7 +922,7 @@ C- (10N) on solid data and then MATS+ (5N) on a checkerboard.
 
 **Entry and exit.** The kit's datasheet allows no read or write for one cycle
 before and after a change of ``A_BIST_EN``, with ``A_MEN`` and
-``A_BIST_MEN`` low. We meet it in this order:
+``A_BIST_MEN`` low. It is met in this order:
 
 #. The synchronized ``mbist_en`` stops and disarms every channel and blocks
    the loader. A load in flight completes first.
@@ -953,7 +969,7 @@ the placed count comes nearest to 83,000. The partition's outline then
 follows from 56% utilization and the top's 1.3:1 aspect ratio with strips
 sized by their contents (section Floorplan).
 
-We set TAPS to 3 from the first placements (runs record "TAPS from the first
+TAPS is set to 3 from the first placements (runs record "TAPS from the first
 placement"). The counts are instances in the placed databases, before the
 clock tree, with the SRAMs and tie cells included.
 
@@ -1060,7 +1076,7 @@ Spare cells and metal changes
 A fix found after release must be possible in the metal layers alone, and
 software must be able to tell a metal revision from the base (review row
 R43). Both levels therefore carry spare cells in their base layers, and
-every node's ``ID`` carries a metal revision field. The next change we plan
+every node's ``ID`` carries a metal revision field. The next change planned
 for is of the size of one more W1C flag in the channel's register file (a
 flop, its set and clear logic and its read-back bit) with a few gates at the
 top: about ten gates and one or two flops, anywhere in either level.
@@ -1206,7 +1222,12 @@ Connections
   itself, which would change the leaf's load and arrival and could need
   hold buffers that a metal-only change cannot add. The price is the clock
   pin power of the spare flops, read in the power report against release
-  1.2.
+  1.2. The tree balances them with the other registers only as closely as
+  their place allows: on the trial top of release 1.3, read with extracted
+  wires, the top's spare flops arrive from 0.30 ns before to 0.35 ns after
+  the mean of its other registers at the slow corner (0.16 ns before to
+  0.15 ns after at the fast corner); the five behind the south strip's far-leaf
+  buffers (section Clock plan) are among them, at +0.13 to +0.22 ns slow.
 * Hold after a change is not simply that of the neighbours: a spare flop
   sits on its own tree leaf, and in the first trial of the channel a spare
   flop could capture up to 90 ps after a register 146 um away at the fast
@@ -1284,7 +1305,7 @@ Risks
 -----
 
 * Utilization of 56% around four macros whose pins face into the logic,
-  feeding 2*TAPS multipliers (six at TAPS = 3). We judge it at global placement with the
+  feeding 2*TAPS multipliers (six at TAPS = 3). It is judged at global placement with the
   congestion map.
 * The reorder buffer's pointer and window select, and the guard's reference
   update, each close a loop within one cycle. Both are written for timing

@@ -1,8 +1,8 @@
 Metal density and fill
 ======================
 
-We ran the kit's density rules (``run_drc.py --density_only``, the deck
-``density.drc``) on both levels' GDS of release 1.0, as they were delivered,
+The kit's density rules (``run_drc.py --density_only``, the deck
+``density.drc``) were run on both levels' GDS of release 1.0, as they were delivered,
 without fill. The deck reads the die outline from layer 189/0, which the
 flow's GDS does not draw, so it measured each level over its extent:
 5,747,264 um2 for the top and 942,661 um2 for the channel. The runs took
@@ -160,7 +160,7 @@ Denser fill from the same macro
 
 The Metal macro asks for its five spacings in a dialog when KLayout runs with
 a main window, and keeps its defaults (1.5 um on Metal1 and Metal2, 2.0 um on
-Metal3 to Metal5) in batch mode. We ran it once by hand on the first 1.1
+Metal3 to Metal5) in batch mode. It was run once, outside the flow, on the first 1.1
 build's unfilled top GDS (``build/jpe_top/final.gds`` of the clean build) with
 ``klayout -z`` under ``QT_QPA_PLATFORM=offscreen``, a ``QTimer`` answering the
 dialog with the kit's minimum of 0.42 um on every layer, and the same

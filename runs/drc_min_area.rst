@@ -84,9 +84,8 @@ partitions show the M2.d and M4.d markers. The top's wires run past them at
 different places.
 
 The markers are not real. In the full layout, with the vias, each piece
-measures 0.1459 or 0.1469 um2. We clipped x = 140 to 185 um and
-y = 245 to 1,845 um and ran the kit's full deck (extra rules included, flat)
-on both layouts. Markers on the clip's border were left out.
+measures 0.1459 or 0.1469 um2. The kit's full deck (extra rules included, flat) was run on a clip of
+x = 140 to 185 um and y = 245 to 1,845 um of both layouts. Markers on the clip's border were left out.
 
 .. list-table::
    :header-rows: 1
@@ -114,7 +113,7 @@ them. Note that ``produce_net_names = False``, the name from the ``.lyt``,
 is accepted without an error and does nothing, so the result was checked in
 the written GDS.
 
-We streamed both levels of 6b4ef6d again from the unchanged ``final.def`` files.
+Both levels of 6b4ef6d were streamed again from the unchanged ``final.def`` files.
 Every layer is the same as before at both levels. Shapes with properties
 fell from 169,198 to 52 in the channel and from 229,231 to 53 in the top,
 and those left are the kit's cell boundaries. The channel then passed the

@@ -15,7 +15,7 @@ pattern registers behind ``pat_in``.
 Diagnosis
 ---------
 
-We timed ``u_sequencer.ready_seen[3]`` (from ``u_ch3/ready``) three ways at the
+``u_sequencer.ready_seen[3]`` (from ``u_ch3/ready``) was timed three ways at the
 fast corner on the same netlists and SPEF: flat as the script read it, flat
 with the SPEF order reversed, and with the partitions as their fast view. The
 lines that differ (early derate 0.95 applied)::

@@ -78,7 +78,8 @@ Sign-off
 --------
 
 ``SIGNOFF PARTIAL jpe_channel_rehearsal (not signed off): 20 passed``, the
-checks not asked for left out (``runs/rehearsal/signoff.txt``). Each check
+checks not asked for left out (``runs/rehearsal/signoff.txt`` holds the same
+lines from the repeat on the release build, below). Each check
 run passed: frozen (ports, placement, clock tree, base layers, pins, pin
 order and outline, each "0 changes"), equiv and rtl against the scratch
 RTL and its synthesis, placement, macros, grid, routing, antenna, power,
@@ -87,15 +88,14 @@ constrained and exceptions.
 
 ``[frozen]`` figures: cells_added 1, cells_removed 1, cells_resized 0,
 cells_moved 0, nets_rerouted 3. The placement and base layer items find no
-change, so no cell was added or removed in the layout. We read the added
-and removed cell as the netlist's view of the revision pair, whose tie-high
+change, so no cell was added or removed in the layout. The added and
+removed cell are read here as the netlist's view of the revision pair, whose tie-high
 gains its first connection and whose tie-low loses its only one; the
 command does not name them, and this reading was not checked further.
 
 Timing of the changed channel (sign-off ``slack``): setup +0.069 ns
 (slow), hold +0.224 ns (slow) and +0.062 ns (fast), as on the base. Flat
-timing with the changed channel under the base's top
-(``runs/rehearsal/flat_timing.txt``): setup +0.069 ns (func and mbist,
+timing with the changed channel under the base's top: setup +0.069 ns (func and mbist,
 slow), +2.657 ns (fast), +6.706 ns (shift, slow); hold +0.132 ns (slow) and
 +0.015 ns (fast), every mode passes.
 

@@ -99,7 +99,7 @@ The gate left at 215.7 is ``_3305_`` (``sg13g2_a221oi_1``) in the top's west
 strip, on a net of the top's own. The deck's limit is 200. The sign-off
 tool's notes (``signoff help closing``, ihp-sg13g2) let a ratio up to 220
 stand in this stricter reading, and the kit's deck as sign-off runs it passes
-this layout. We leave it and list it as open.
+this layout. It is left as it is and listed as open.
 
 The clean run of 084765c
 ------------------------

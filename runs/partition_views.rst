@@ -14,7 +14,7 @@ corner, all of them clock-to-output arcs of ``ld_rdata``, ``ring_out``,
 Cause
 -----
 
-We put one arc of each port group beside the channel's own path, in the
+One arc of each port group was put beside the channel's own path, in the
 session that writes the views (no derates, the view's load of 1 fF on the
 port). The clock insertion, the launching flop and its wire to the output
 buffer are the same in both. Only the output buffer's stage differs.

@@ -47,7 +47,7 @@ loads on IHP.
      - 200
      - technology LEF
 
-We share one tie among at most 6 loads, which leaves two pins of the limit of
+One tie is shared among at most 6 loads, which leaves two pins of the limit of
 8 for the antenna diodes that routing may add. Every load must lie within
 40 um (Manhattan) of the tie's position before legalization, so a net holds
 at most 6 x 40 = 240 um of wire as a star. This gives:

@@ -1,7 +1,7 @@
 Top views and their check
 =========================
 
-We built the top's own hand-off views from the routed top
+The top's own hand-off views were built from the routed top
 (``build/jpe_top/final.odb`` with ``jpe_top_<corner>.spef``), with the channels
 timed by ``jpe_channel_<corner>.lib``. Each corner ran in an openroad session
 of its own with ``flow/jpe_top/abstract.tcl``, and the LEF came from the slow
@@ -176,7 +176,7 @@ Notes and open points
   the same session and 6.353 ns in a fresh one. The check sets its loads
   before the first timing, and both orders agreed in fresh sessions.
 * The views hold only the latest clock-to-output of each output, so hold at
-  the chip's level is judged against that arc. We did not check it.
+  the chip's level is judged against that arc. This was not checked.
 * Supply pins are written as plain inputs, without ``pg_pin`` groups, in both
   levels' views.
 * Not compared: the clock-tree path arcs, the output transition tables, pin
