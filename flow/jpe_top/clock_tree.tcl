@@ -338,19 +338,24 @@ report_clock_skew
 
 # OUTPUT BUFFERS
 # The placement locked each output buffer at its pin, one site clear of its
-# neighbours. With the spare clusters in the strips the buffers sit closer
-# together, and on the trial top the repair after the tree sized one up to
-# sg13g2_buf_8 into its locked neighbour, which the legalizer could not
-# resolve (DPL-0033). They are placed, not locked, from here on, so that
-# legalization may shift a resized buffer by a few sites.
-set unlocked 0
+# neighbours. The top's views hold the arc to the buffer with little of the
+# wire beyond it, so a buffer must stay at its pin: on the clean build of
+# bae8b33, with the buffers free after the tree, the repairs' legalization
+# had moved those of ring_out[0] to ring_out[2] 37 to 51 um away, and
+# ring_out[2] read 10.6 ps early in the slow view against the layout, over
+# the views' 10 ps. They stay locked. On the trial top of e2d1c6c the repair
+# after the tree sized one locked buffer up to sg13g2_buf_8 into its locked
+# neighbour, which the legalizer could not resolve (DPL-0033), so they are
+# also dont_touch through that repair; the route stage lifts the flag and
+# frees for legalization only a buffer that its repair resizes.
+set held 0
 foreach inst [$block getInsts] {
   if {[string match output* [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-    incr unlocked
+    $inst setDoNotTouch 1
+    incr held
   }
 }
-puts "Output buffers unlocked: $unlocked"
+puts "Output buffers held at their pins: $held"
 
 # SPARE FLOPS
 # Now that the tree has taken them as sinks, they are held like the other

@@ -128,6 +128,15 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # PLACEMENT OF NEW AND RESIZED CELLS
 # Cells that kept their master are locked, so that only new and resized cells
 # move and the rest of the routing stays valid.
+# An output buffer is locked at its pin (tree stage); one that this repair
+# resized is freed, so that legalization can move it by a few sites.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match output* $name] && [$inst getPlacementStatus] eq "LOCKED"
+      && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -7,6 +7,30 @@ set top_layer TopMetal1
 set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
 set_propagated_clock [all_clocks]
 set_placement_padding -global -left 1 -right 1
+
+# OUTPUT BUFFERS
+# Locked at their pins since placement and dont_touch through the repair
+# after the tree (tree stage). Here repair may size them again; one that it
+# resizes is freed before each legalization, so that it can move by a few
+# sites, and the rest stay locked.
+set output_masters [dict create]
+foreach inst [$block getInsts] {
+  if {[string match output* [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setDoNotTouch 0
+    dict set output_masters [$inst getName] [[$inst getMaster] getName]
+  }
+}
+proc free_resized_outputs {} {
+  set freed 0
+  dict for {name master} $::output_masters {
+    set inst [$::block findInst $name]
+    if {[[$inst getMaster] getName] ne $master && [$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+      incr freed
+    }
+  }
+  puts "Resized output buffers freed for legalization: $freed"
+}
 set diode sg13g2_antennanp
 
 # GLOBAL ROUTE
@@ -43,11 +67,13 @@ report_worst_slack -min -digits 3
 # unbuffered at 0.42 pF against the 0.3 pF limit, so long wires are split too.
 repair_design -slew_margin 40 -cap_margin 50 -max_wire_length 800
 global_route -start_incremental
+free_resized_outputs
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(JPE_BUILD)/reports/congestion_repair.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.2 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations -verbose
+free_resized_outputs
 detailed_placement
 
 # An incremental route after the timing repair ran for over 18 minutes in
