@@ -6,7 +6,7 @@ top's sign-off on one check. This record covers the trials that followed,
 each in a build folder of its own that started as a copy of that build's
 channel and top (``make jpe_top-final``, then ``signoff run
 signoff/jpe_top.toml --only ...`` with an ``--out`` of its own), and the
-three flow changes that came of them (9603a76, a96f16c, bae8b33).
+flow changes that came of them (9603a76, a96f16c, bae8b33, aa86060).
 
 The failure
 -----------
@@ -136,6 +136,48 @@ is most of the change in the top's count. With the channel's 21,447 cells the
 whole is 91,295 on the last trial, 5 under the 91,300 that the targets check
 holds (plan, section Planned size).
 
+Clean build of bae8b33
+----------------------
+
+``make signoff THREADS=8`` from a fresh clone of bae8b33 (runs table row
+K12) reproduced the last trial: the top routed 5,507 cells, setup +0.218 ns
+and hold +0.036 ns. Both record runs gave **SIGNOFF PASS** with the lock
+compared (channel 29 checks, top 30), and every own check passed but one:
+``make check-views`` failed the top's slow view on ``ring_out[2]``::
+
+    ring_out[2]    slow  late ring_clk rise to rise @0.00100    1.61514   1.62569  -0.01055  FAIL
+    ring_out[2]    slow  late ring_clk rising_edge transition @0.00100 rise   0.03575   0.04680  -0.01105  FAIL
+
+The view's arc and transition came out 10.6 and 11.1 ps under the layout's,
+against the 10 ps that the views are held to. The buffers of ``ring_out[0]``
+to ``ring_out[2]`` stood 51.4, 37.1 and 42.6 um from their pins (the others
+at most 14.8 um): placement locks each output buffer beside its pin, but
+e2d1c6c had freed them after the tree, and the repairs' legalization had
+moved them (``output509``: locked at (151.68, 1893.78) um, then (132.00,
+1890.00) after the repair that follows the tree and (121.44, 1893.78) after
+the route stage; its pin is at (153.50, 1904.32)). The view models the arc
+to the buffer with little of the wire beyond it: the other two read 9.5
+and 8.1 ps early, just inside the bar.
+
+Change 4: output buffers held at their pins (aa86060)
+-----------------------------------------------------
+
+Putting the buffers back in the ECO was tried and dropped: the sites at the
+pins had filled with the tree's and the repairs' cells, and the legalizer
+put the three buffers 30 to 40 um away again, even with the cells within 15
+um of each pin left free, while setup fell from +0.218 to +0.143 ns.
+
+The tree stage now leaves the output buffers locked and makes them
+``dont_touch`` through the repair after the tree (whose resizing of a locked
+buffer into its neighbour caused the DPL-0033 that e2d1c6c had answered);
+the route stage lifts the flag, and the route stage and the ECO free for
+legalization only a buffer that their repair resizes (none on the trial).
+On the trial (``THREADS=8``, from the tree stage): 211 buffers held, the
+farthest 12.4 um from its pin; the top's views against the layout within
+2.1 ps at every corner (``ring_out[0]`` to ``[2]`` within 1.1 ps); 5,503
+cells; sign-off ``--only clocks,slack,electrical`` passes with setup
++0.144 ns and hold +0.053 ns.
+
 The sign-off runs on the trials were ``--only clocks,slack`` and ``--only
-clocks,slack,electrical``; no other check was run on them. The clean build of
-bae8b33 that follows is recorded in "Release 1.3 clean run".
+clocks,slack,electrical``; no other check was run on them. The release
+build, of aa86060, is recorded in "Release 1.3".
