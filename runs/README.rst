@@ -354,7 +354,7 @@ router's and the kit deck's markers, and area the standard-cell area.
      - both SIGNOFF PASS (record); ``make checks``: check-views fails the top's slow view at ``ring_out[2]`` (10.6 ps against 10); rehearsal passes
      - +0.069 ns (channel, sign-off); +0.218 ns (top, sign-off); +0.069 ns (flat)
      - 0, 0
-     - +0.062 ns (channel, sign-off); +0.036 ns (top, sign-off); +0.036 ns (flat, with the rehearsal's channel)
+     - +0.062 ns (channel, sign-off); +0.036 ns (top, sign-off); +0.036 ns (flat)
      - 0
      - 0 at both levels, the top's density passes; the stricter antenna reading: 2 gates at 230.4 and 226.9
      - 0.326, 0.132 mm2
