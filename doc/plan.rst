@@ -1069,6 +1069,12 @@ release 1.2's routed count with them, 88,932 + 2,055 = 90,987, rounded to
 and within 10% of the estimate of 83,000 (91,300), which binds: the trial
 channel routed 21,439 cells, 41 more than release 1.2's with the spares,
 which puts the whole near 91,150, about 150 cells under that bar.
+On the release build of release 1.3 (runs record "Release 1.3") a channel
+routes 21,447 cells and the top 5,503, 91,291 in all: 0.3% over the plan
+and 9 cells under 91,300. The top's antenna diodes move with its routing
+(49 to 86 on the builds and trials of release 1.3) and make most of its
+spread, so a change that adds cells at the top must be read against that
+bar.
 
 Spare cells and metal changes
 -----------------------------

@@ -99,28 +99,45 @@ timing with the changed channel under the base's top: setup +0.069 ns (func and 
 slow), +2.657 ns (fast), +6.706 ns (shift, slow); hold +0.132 ns (slow) and
 +0.015 ns (fast), every mode passes.
 
-On the release 1.3 build
-------------------------
+On the later clean builds
+-------------------------
 
-The rehearsal was run again on the clean build of bae8b33 (runs record
-"Release 1.3", the release build), in one command in that build's
-checkout, after the channel's layout and while the top's fill ran::
+The rehearsal was run again, each time in one command in the build's own
+checkout after the channel's layout and while the top's fill ran::
 
    make rehearsal THREADS=4
 
-The channel of that build is the channel above: its ``final.def`` is the
-same file byte for byte as that of e2d1c6c's build (``cmp``), and its
-sign-off figures are the same. The results repeat those above: the same
-three nets changed, no other net rerouted, the same wire per layer and via
-counts; 20 of 20 sign-off checks pass, ``frozen`` finds 0 changes in each
-kept item, and its figures are cells_added 1, cells_removed 1,
-cells_resized 0, cells_moved 0, nets_rerouted 3; setup +0.069 ns, hold
-+0.062 ns. Flat timing with the changed channel under the release build's
-top passes in every mode: setup +0.069 ns (func and mbist, slow), +2.649 ns
-(fast), +7.384 ns (shift, slow), +15.062 ns (shift, fast); hold +0.224 ns
-(slow) and +0.036 ns (fast). Run time: 1,054 s for ``make rehearsal``, of
-which the change stage 220 s, ``make metal-eco`` 292 s and the sign-off's
-DRC 603 s. ``runs/rehearsal/*.txt`` are the excerpts of this run.
+on the clean build of bae8b33 (runs table row K12) and on the release
+build of aa86060 (runs record "Release 1.3"). The channel of both is the
+channel above: their ``final.def`` files are the same file byte for byte as
+that of e2d1c6c's build (``cmp``), and their sign-off figures are the same.
+Both repeat the results above: the same three nets changed, no other net
+rerouted, the same wire per layer and via counts; 20 of 20 sign-off checks
+pass, ``frozen`` finds 0 changes in each kept item, and its figures are
+cells_added 1, cells_removed 1, cells_resized 0, cells_moved 0,
+nets_rerouted 3; setup +0.069 ns, hold +0.062 ns. Flat timing, with the
+changed channel under each build's own top, passes in every mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flat timing
+     - build of bae8b33
+     - release build (aa86060)
+   * - setup, func and mbist, slow / fast
+     - +0.069 / +2.649 ns
+     - +0.069 / +2.559 ns
+   * - setup, shift, slow / fast
+     - +7.384 / +15.062 ns
+     - +7.467 / +15.059 ns
+   * - hold, every mode, slow / fast
+     - +0.224 / +0.036 ns
+     - +0.223 / +0.050 ns
+   * - ``make rehearsal`` (change stage, ``make metal-eco``, sign-off DRC)
+     - 1,054 s (220, 292, 603 s)
+     - 1,299 s (299, 390, 727 s), beside the top's fill and the channel's release run
+
+``runs/rehearsal/*.txt`` are the excerpts of the run on the release build.
 
 First rehearsals
 ----------------
