@@ -359,3 +359,13 @@ router's and the kit deck's markers, and area the standard-cell area.
      - 0 at both levels, the top's density passes; the stricter antenna reading: 2 gates at 230.4 and 226.9
      - 0.326, 0.132 mm2
      - release_1_3_top_clocks
+   * - K13, release build of aa86060 (release 1.3), signoff 1.6d
+     - channel, top
+     - both SIGNOFF PASS, record and release; ``make checks``, ``make checks-bad`` (every case fails), hand-off and rehearsal pass
+     - +0.069 ns (channel, sign-off); +0.144 ns (top, sign-off); +0.069 ns slow, +2.559 ns fast (flat)
+     - 0, 0
+     - +0.062 ns (channel, sign-off); +0.053 ns (top, sign-off); +0.050 ns (flat)
+     - 0
+     - 0 at both levels, the top's density passes (Metal2 35.39%); the stricter antenna reading: 226.9 (SRAM gate, each channel) and 213.8
+     - 0.326, 0.132 mm2
+     - release_1_3

@@ -158,7 +158,16 @@ The hand-off (``build/handoff``) was written, with each level's spare list.
 Release runs
 ------------
 
-RELEASE_RUNS
+On the same build, after the record runs, each in its own output folder:
+
+* ``signoff run signoff/jpe_channel.toml --release --out
+  build/release/jpe_channel``: **SIGNOFF PASS jpe_channel**, 30 checks
+  passed, the ``record`` check comparing 19 figures with the record run's;
+* ``signoff run signoff/jpe_top.toml --release --out build/release/jpe_top``:
+  **SIGNOFF PASS jpe_top**, 31 checks passed (``drc`` with density 1,171
+  s), ``record`` 19 of 19.
+
+``runs/signoff.csv`` holds the figures of this build's record runs.
 
 Bad cases
 ---------
