@@ -415,7 +415,8 @@ Registers
 
 Every register is 32 bits wide. Unlisted bits read 0 and are ignored on a
 write. RO registers ignore writes (the status is ``ACK``), WO registers read
-0, and W1C bits clear where a 1 is written. The reset value is that of the
+0, and W1C bits clear where a 1 is written. A W1C bit that is set in the
+cycle in which a write clears it stays set. The reset value is that of the
 field after a reset of its domain. Registers of the ring domain are ``ID``
 and ``RING_STATUS`` at every node, and every other register is in the core
 domain.
@@ -451,7 +452,7 @@ Every node
      -
      - 7:4
      - metal revision of the node's level, set by its revision cells
-       (0 in release 1.3; all four channels read the channel's)
+       (1 from release 1.4; all four channels read the channel's)
      - RO
      - 0
      - ring
@@ -472,8 +473,11 @@ Every node
 
 The metal revision field lets software tell a metal-only revision of a
 level from its base: each bit is joined in metal to a tie-low or a tie-high
-cell of its level (plan, section Spare cells and metal changes). It reads 0
-in release 1.3.
+cell of its level (plan, section Spare cells and metal changes). It read 0
+in release 1.3. Release 1.4 is metal revision 1 of both levels, and the
+field reads 1 at every node, the top and all four channels. The top is
+rerouted in metal for the channels' new layout in any case, so its revision
+moves with the channel's and software needs to read only one node.
 
 Top, node 0
 ~~~~~~~~~~~
@@ -722,6 +726,12 @@ next arming. A read returns the value written, not the one in use.
      -
      - 2
      - loop refused
+     - W1C
+     - 0
+   * -
+     -
+     - 3
+     - an edge time was clamped (from metal revision 1)
      - W1C
      - 0
 

@@ -89,6 +89,19 @@ the deskew, and the position of the pattern code:
 
 where sat20 clamps to 0..1,048,575.
 
+**Clamp flag.** From metal revision 1, an enabled edge (see below) whose
+sum base + deskew + (position << 4) + offset lies below 0 or above 1,048,575
+before sat20 sets ``CH_FLAGS`` bit 3. An edge whose pattern enable is clear,
+or whose vector is not played, never sets it, whatever its sum. The bit is
+set as the edge's vector enters the edge accumulator (stage 4 below), so for
+the vector on the top's ``pat_in`` in cycle n it reads 1 from cycle n+4, two
+cycles before the guard's flags of the same vector. What the guard then does
+with the edge, a delay or a drop, has no effect on bit 3. No vector is played
+in MBIST mode, so the SRAM march never sets it. A vector played before MBIST
+mode began is still processed when it reaches stage 4 in the mode's first
+cycles, as at any stop, and its clamp sets the bit although its ``edge_out``
+bits are zero.
+
 **Played vectors.** An edge is enabled when its pattern enable bit is set and
 its vector is played. The enables of vectors that are not played are cleared
 ahead of the guard, so they never move the guard's reference.
