@@ -16,7 +16,13 @@ plan section Spare cells and metal changes against the requirements. That
 review read the section after a first trial placement of the channel with
 spares (used to size the clusters) and before any layout of release 1.3 was
 kept; it read the placed and routed trial channel and the top's stitched
-database, and ran no flow step.
+database, and ran no flow step. Rows R55 and R56 are the reasons for release
+1.4 (metal revision 1), and rows R57 to R62 come from a review of its
+specification change and gate-level plan (plan, section Metal revision 1)
+against the requirements, before the change script was written. That review
+read the release 1.3 netlist and layout, proved the tapped nets and the
+gates against the changed RTL with a SAT solver, and simulated the changed
+RTL; it ran no flow step.
 
 .. list-table::
    :header-rows: 1
@@ -482,6 +488,73 @@ database, and ran no flow step.
      - Text aligned; the distance is judged on the routed layout by the
        targets check.
      - ``make check-targets``
+   * - R55
+     - A waveform that runs past either end of the 20-bit edge time is
+       played distorted: ``sat20`` clamps the edge and nothing tells the
+       software.
+     - medium
+     - Release 1.4, metal revision 1: ``CH_FLAGS`` bit 3 (plan, section Edge
+       processing, clamp flag), built from spare cells in metal.
+     - bench runs of the clamp flag, sign-off ``equiv`` and ``rtl``
+   * - R56
+     - In the kit's antenna deck read with only the diffusion joined at each
+       layer, ``u_table_a``'s ``A_ADDR[5]`` gate reads 226.9 in every channel,
+       over the 220 that may stand: a 125.8 um Metal3 run reaches it before
+       the driver, which joins only through a Metal4 hop.
+     - medium
+     - The net is routed again in metal with a Metal4 jumper down to the
+       pin (``eco_jumper`` of the change stage).
+     - the stricter reading on the release 1.4 top GDS
+   * - R57
+     - MBIST mode stops the channels as a stop does, so the vectors on
+       ``pat_in`` up to cycle k+7 (k the mode's first cycle) are still
+       played and their clamps can set bit 3 up to cycle k+11. The first
+       text said that no vector is played in MBIST mode. The channel has no
+       MBIST mode input that a metal change could use to mask them.
+     - high
+     - The specification states the window exactly, and that nothing in
+       MBIST mode sets the bit from cycle k+12 on.
+     - bench run of the flag after MBIST mode
+   * - R58
+     - The first text put bit 3 two cycles ahead of the guard's flags; the
+       guard's flags of the same vector are seen from n+7, three cycles
+       after bit 3 (n+4).
+     - medium
+     - Text corrected.
+     - bench runs of the clamps, which check the first cycle of bit 3
+   * - R59
+     - The first plan left the flag's flop unscanned, against full scan: its
+       cone had no scan test, and the scanned ``bus_rdata[3]`` could capture
+       its uncontrolled state. Chain 3 had 434 flops, one fewer than chains
+       0 to 2, and one of its links passes the cluster.
+     - medium
+     - The flop joins a chain in metal, chain 2 beside the cluster (chain
+       3's link there is a long net that broke the antenna rule when routed
+       again); the change stage traces every chain and writes the changed
+       layout's chain report.
+     - ``make check-scan`` on the changed layout
+   * - R60
+     - The changed RTL failed the bench as it stood: the model had three
+       flag bits, the bench cleared flags by writing 7, and ``ID`` was
+       expected at revision 0.
+     - medium
+     - The bench patch of release 1.4 gives the model four flag bits, clears
+       with 0xF, expects revision 1 at every node and adds the clamp flag's
+       runs.
+     - the bench on the changed RTL and both final netlists
+   * - R61
+     - The hold reasoning named registers that do not launch into the new
+       flop; the adders' registers arrive up to 13 ps earlier than it.
+     - low
+     - The launching registers and their arrivals are named.
+     - sign-off hold at the fast corner
+   * - R62
+     - The plan called ``_05957_`` the read value of all other registers; it
+       holds bit 3 of three of them, and did not say which pin feeds the
+       flag into ``spare_22_aoi0``.
+     - low
+     - Wording and pins corrected.
+     - sign-off ``equiv`` and ``rtl``
 
 The first review also recomputed these budgets and found them sound: the
 partition outline with its macro row of 2,467 um and 56% utilization, the top

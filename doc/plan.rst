@@ -94,13 +94,17 @@ sum base + deskew + (position << 4) + offset lies below 0 or above 1,048,575
 before sat20 sets ``CH_FLAGS`` bit 3. An edge whose pattern enable is clear,
 or whose vector is not played, never sets it, whatever its sum. The bit is
 set as the edge's vector enters the edge accumulator (stage 4 below), so for
-the vector on the top's ``pat_in`` in cycle n it reads 1 from cycle n+4, two
-cycles before the guard's flags of the same vector. What the guard then does
-with the edge, a delay or a drop, has no effect on bit 3. No vector is played
-in MBIST mode, so the SRAM march never sets it. A vector played before MBIST
-mode began is still processed when it reaches stage 4 in the mode's first
-cycles, as at any stop, and its clamp sets the bit although its ``edge_out``
-bits are zero.
+the vector on the top's ``pat_in`` in cycle n it reads 1 from cycle n+4,
+three cycles before the guard's flags of the same vector (n+7). What the
+guard then does with the edge, a delay or a drop, has no effect on bit 3.
+
+MBIST mode stops the channels as a ``SEQ_STOP`` does, so the vectors already
+on their way are still played: with k the first cycle of MBIST mode, those
+on the top's ``pat_in`` up to cycle k+7. Their clamps can set bit 3 up to
+cycle k+11, although their ``edge_out`` bits are zero. From cycle k+12 on no
+vector is played, and nothing in MBIST mode sets the bit, the SRAM march
+included, which starts at k+12 or later. The channel has no MBIST mode
+input that a metal change could use to mask the first cycles.
 
 **Played vectors.** An edge is enabled when its pattern enable bit is set and
 its vector is played. The enables of vectors that are not played are cleared
@@ -1319,6 +1323,116 @@ synthesis of the changed RTL and with that RTL. The project writes no
 comparison of its own. The metal change stage, its rehearsal and the way a
 later release rebuilds this base are in the integration notes, section
 Spare cells and the metal revision.
+
+Metal revision 1
+~~~~~~~~~~~~~~~~
+
+Release 1.4 is metal revision 1 of both levels. It adds ``CH_FLAGS`` bit 3
+(section Edge processing, clamp flag) in the channel from spare cells, sets
+revision bit 0 at both levels, and moves one SRAM input net of the channel
+for the stricter antenna reading (integration notes, section Metal revision
+1). The changed RTL is the base RTL with one patch, and synthesizes to the
+same registers as the layout: one more flop, ``u_regs.flags[3]``, set from
+the edge accumulator's stage-3 signals and cleared and read as bits 0 to 2.
+
+The flag needs the two clamp conditions of each edge, which are bits 21 and
+20 of the 22-bit sum ahead of ``sat20``. The sum lies between -65,536 and
+1,118,189, so it is below 0 when bit 21 is set and above 1,048,575 when bit
+21 is clear and bit 20 set, and an edge clamps when either bit is set. The
+base netlist has both bits of both sums as nets that drive the saturation
+gates of ``time_a`` and ``time_b``, each with copies behind placement
+buffers. The change taps the copies that have room under the fanout limit
+of 8. The flop sits at the east end beside the accumulator, so that the
+sum's path stays short, and the clear and the read-back cross the partition
+to the register file at the west end, on paths with over 3.8 ns of slack in
+the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare cell
+     - function
+     - inputs (base nets)
+   * - ``spare_22_nor0``
+     - edge A in range: not (bit 21 or bit 20)
+     - ``net4735`` (bit 21 of sum A), ``net4744`` (bit 20 of sum A)
+   * - ``spare_22_mux0``
+     - edge A clamp term: enable and out of range
+     - ``S``: ``spare_22_nor0``; ``A0``: ``_00053_`` (``u_edge_acc.en_a``'s
+       ``D``, the edge enable and played); ``A1``: its tie-low
+   * - ``spare_31_nor0``
+     - edge B in range
+     - ``net4725`` (bit 21 of sum B), ``net4737`` (bit 20 of sum B)
+   * - ``spare_31_mux0``
+     - edge B clamp term
+     - ``S``: ``spare_31_nor0``; ``A0``: ``_00054_`` (``u_edge_acc.en_b``'s
+       ``D``); ``A1``: its tie-low
+   * - ``spare_22_inv0``
+     - edge B term inverted
+     - ``spare_31_mux0``
+   * - ``spare_22_aoi0``
+     - not ((flag and kept) or edge A term)
+     - ``A1``: ``spare_22_ff0/Q``; ``A2``: kept (``spare_09_buf0``);
+       ``B1``: edge A term
+   * - ``spare_22_nand0``
+     - next state
+     - ``spare_22_aoi0``, ``spare_22_inv0``
+   * - ``spare_22_ff0``
+     - the flag, ``u_regs.flags[3]``
+     - ``D``: ``spare_22_nand0``; ``RESET_B``: ``net5303`` (the core reset);
+       ``CLK``: its own ``clk_core`` leaf; ``SCD``, ``SCE``: scan chain 3
+   * - ``spare_22_buf0``
+     - the flag, driven west
+     - ``spare_22_ff0/Q``
+   * - ``spare_09_inv0``
+     - a write to ``CH_FLAGS``
+     - ``_05853_`` (not a write to address 0x19)
+   * - ``spare_09_nand0``
+     - kept: not (write and data bit 3)
+     - ``spare_09_inv0``, ``bus_wdata[3]``
+   * - ``spare_09_buf0``
+     - kept, driven east
+     - ``spare_09_nand0``
+   * - ``spare_09_inv1``
+     - bit 3 of ``RATE``, ``BASE_B`` and ``MIN_PULSE`` as read
+     - ``_05957_`` (their inverted read terms)
+   * - ``spare_09_aoi0``
+     - the same, with the flag at address 0x19, inverted
+     - ``A1``: the flag (``spare_22_buf0``); ``A2``: ``_05851_`` (address
+       0x19); ``B1``: ``spare_09_inv1``; drives ``_29327_/A1`` in place of
+       ``_05957_``
+
+The next state is (flag and not (write and data bit 3)) or the edge A term
+or the edge B term, so a set in the clearing cycle wins, as for bits 0 to 2.
+``_29327_`` forms ``bus_rdata[3]``'s next value from a read strobe and two
+inverted groups of read terms, ``_05957_`` on ``A1`` and ``_05958_`` (bit 3
+of ``LOOP`` and ``BASE_A``) on ``A2``; the flag's term joins the first group.
+The edge terms come from the enables as ``u_edge_acc.en_a`` and ``en_b``
+take them, which already hold the played state, so a disabled edge or a
+vector that is not played never sets the flag.
+
+**Clock leaves.** At the fast corner the early clock arrivals on the base
+are 0.803 ns at ``spare_22_ff0`` (leaf ``clknet_leaf_111``), 0.807 ns at
+``play_delay[7]``, 0.805 and 0.806 ns at ``u_edge_acc.enable_a`` and
+``enable_b``, and 0.790 to 0.856 ns at the 76 registers of the two sums,
+which launch through the 22-bit adders. The flop's own loop holds two gates.
+The capture is at most 13 ps later than any launch, so no buffer is put in
+its ``D`` path; hold is read on the changed layout at the fast corner.
+
+**Scan.** The design has full scan, so the flag's flop joins chain 2 in
+metal, between ``u_interp.sum_taps_b[28]`` and ``u_interp.sum_taps_b[27]``,
+which lie beside the cluster on a short link: its ``SCD`` takes the first
+flop's output, its ``SCE`` a nearby copy of ``scan_en`` with room under the
+fanout limit, and the second flop's ``SCD`` its output. Chain 2 grows from
+435 to 436 flops. Chain 3's link past the cluster was tried first; it runs
+on ``sram_bist_addr[2]``, a long net to the memories, which broke the
+antenna rule at Metal3 (a ratio of 211.6) once the change stage routed it
+again. The change stage traces every chain on the changed layout and writes
+its chain report, which the scan shift check reads.
+
+**Revision.** At each level, ``u_metal_rev``'s bit 0 net moves from
+``rev0_lo/L_LO`` to ``rev0_hi/L_HI``. The top is changed only there and in
+the channels' new views and GDS.
 
 Risks
 -----
