@@ -17,6 +17,28 @@ export QT_QPA_PLATFORM ?= offscreen
 .PHONY: all place abstract signoff check-floorplan check-floorplan-bad ci ci-bench ci-layout ci-early port-budgets clean FORCE
 all: place
 
+# LAYOUT UNDER CHECK
+# The checks, the view checks, the hand-off, the spare lists and the pin
+# tables read each level's layout from its folder LAYOUT_LEVEL and the
+# synthesized netlist from SYNTH_LEVEL, and expect metal revision REVISION
+# at both levels. A metal revision points them at its own folders with their
+# own chain reports, and keeps the base's floorplan database and spare list,
+# which a metal change leaves valid.
+LAYOUT_jpe_channel ?= $(BUILD)/jpe_channel
+LAYOUT_jpe_top     ?= $(BUILD)/jpe_top
+SYNTH_jpe_channel  ?= $(BUILD)/jpe_channel/1_synth.v
+SYNTH_jpe_top      ?= $(BUILD)/jpe_top/1_synth.v
+REVISION           ?= 0
+
+# The stage variables below name the base's channel views. The checks take
+# the channel's views from its layout folder instead.
+from_layout = $(patsubst $(BUILD)/jpe_channel/%,$(LAYOUT_jpe_channel)/%,$(1))
+
+# Only a check of the base itself names the base's floorplan database as a
+# prerequisite, so that a check of a metal revision never rebuilds a base
+# stage.
+on_base = $(if $(filter $(BUILD)/jpe_channel,$(LAYOUT_jpe_channel)),$(1))
+
 # LIBRARIES BY LEVEL
 CHANNEL_VIEWS = $(BUILD)/jpe_channel/jpe_channel.lef $(BUILD)/jpe_channel/jpe_channel_slow.lib \
                 $(BUILD)/jpe_channel/jpe_channel_typ.lib $(BUILD)/jpe_channel/jpe_channel_fast.lib \
@@ -301,38 +323,41 @@ abstract: jpe_top-abstract
 # Each level's views against its own layout: the LEF against the database
 # and the GDS pins in one session, the late and early Liberty in one session
 # per corner. Every session runs, and any failure fails the target at the end.
-VIEW_CHECKS = $(BUILD)/checks/views
-HANDOFF_GDS_jpe_top     = $(BUILD)/jpe_top/filled.gds
-HANDOFF_GDS_jpe_channel = $(BUILD)/jpe_channel/final.gds
+VIEW_CHECKS = $(CHECKS)/views
+HANDOFF_GDS_jpe_top     = $(LAYOUT_jpe_top)/filled.gds
+HANDOFF_GDS_jpe_channel = $(LAYOUT_jpe_channel)/final.gds
 VIEW_LEVELS = jpe_channel jpe_top
 VIEW_RUNS   = layout slow typ fast
-VIEW_LEF    = $(BUILD)/$(1)/$(1).lef
-VIEW_LIB    = $(BUILD)/$(1)/$(1)_$(2).lib
-VIEW_EARLY  = $(BUILD)/$(1)/$(1)_$(2)_early.lib
-GDS_PINS    = $(VIEW_CHECKS)/$(1)_gds_pins.txt
-VIEW_FILES  = $(CHANNEL_VIEWS) $(CHANNEL_EARLY) $(TOP_VIEWS) $(foreach level,$(VIEW_LEVELS),$(call GDS_PINS,$(level)))
+VIEW_LEF    = $(LAYOUT_$(1))/$(1).lef
+VIEW_LIB    = $(LAYOUT_$(1))/$(1)_$(2).lib
+VIEW_EARLY  = $(LAYOUT_$(1))/$(1)_$(2)_early.lib
+GDS_PINS    = $(LAYOUT_$(1))/$(1)_gds_pins.txt
+VIEW_FILES  = $(foreach level,$(VIEW_LEVELS),$(call VIEW_LEF,$(level)) $(call GDS_PINS,$(level)) \
+                $(foreach corner,slow typ fast,$(call VIEW_LIB,$(level),$(corner)) $(call VIEW_EARLY,$(level),$(corner)))) \
+              $(foreach corner,slow fast,$(LAYOUT_jpe_channel)/jpe_channel_$(corner).clock)
 
 # $(1) level, $(2) LEF, $(3) run
-VIEW_LAYOUT = JPE_LEVEL=$(1) JPE_DB=$(BUILD)/$(1)/final.odb JPE_VIEW_LEF=$(2) JPE_GDS_PINS=$(call GDS_PINS,$(1)) \
+VIEW_LAYOUT = JPE_LEVEL=$(1) JPE_DB=$(LAYOUT_$(1))/final.odb JPE_VIEW_LEF=$(2) JPE_GDS_PINS=$(call GDS_PINS,$(1)) \
   JPE_RESULT=$(VIEW_CHECKS)/$(3).txt \
   $(OPENROAD) -no_init -no_splash -exit scripts/check_views.tcl > $(VIEW_CHECKS)/$(3).log 2>&1
 # $(1) level, $(2) corner, $(3) late Liberty, $(4) early Liberty, $(5) run
-VIEW_TIMING = JPE_LEVEL=$(1) JPE_CORNER=$(2) JPE_LIBS="$($(call upper,$(2))_LIBS_$(1))" JPE_DB=$(BUILD)/$(1)/final.odb \
-  JPE_SPEF=$(BUILD)/$(1)/$(1)_$(2).spef JPE_VIEW_LIB=$(3) JPE_VIEW_EARLY=$(4) JPE_RESULT=$(VIEW_CHECKS)/$(5).txt \
+VIEW_TIMING = JPE_LEVEL=$(1) JPE_CORNER=$(2) JPE_LIBS="$(call from_layout,$($(call upper,$(2))_LIBS_$(1)))" \
+  JPE_DB=$(LAYOUT_$(1))/final.odb JPE_SPEF=$(LAYOUT_$(1))/$(1)_$(2).spef JPE_VIEW_LIB=$(3) JPE_VIEW_EARLY=$(4) JPE_RESULT=$(VIEW_CHECKS)/$(5).txt \
   $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit scripts/check_views.tcl > $(VIEW_CHECKS)/$(5).log 2>&1
 upper = $(if $(filter slow,$(1)),SLOW,$(if $(filter typ,$(1)),TYP,FAST))
 
 define GDS_PIN_LIST
 $(call GDS_PINS,$(1)): $(HANDOFF_GDS_$(1)) scripts/gds_pins.py
-	@mkdir -p $$(@D)
+	@mkdir -p $(LAYOUT_$(1))/logs
 	@klayout -zz -rd gds_file=$$(abspath $$<) -rd design=$(1) -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
-	  -rd out_file=$$(abspath $$@) -r scripts/gds_pins.py > $(VIEW_CHECKS)/$(1)_gds_pins.log 2>&1 \
-	  || { tail -n 20 $(VIEW_CHECKS)/$(1)_gds_pins.log; rm -f $$@; exit 1; }
+	  -rd out_file=$$(abspath $$@) -r scripts/gds_pins.py > $(LAYOUT_$(1))/logs/gds_pins.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT_$(1))/logs/gds_pins.log; rm -f $$@; exit 1; }
 endef
 $(foreach level,$(VIEW_LEVELS),$(eval $(call GDS_PIN_LIST,$(level))))
 
 .PHONY: check-views check-views-bad
 check-views: $(VIEW_FILES)
+	@mkdir -p $(VIEW_CHECKS)
 	@rm -f $(foreach level,$(VIEW_LEVELS),$(foreach run,$(VIEW_RUNS),$(VIEW_CHECKS)/$(level)_$(run).txt))
 	@status=0; \
 	$(foreach level,$(VIEW_LEVELS),\
@@ -416,11 +441,13 @@ check-floorplan-bad: tests/cases/jpe_channel_bad_floorplan.def
 # to the floorplan and scan targets, and each level's constraints before routing
 ci: ci-bench ci-layout ci-early
 
-# Coverage and mutants at both levels, the channel as tested in place.
-# Coverage joined at the RTL freeze.
-ci-bench:
+# Coverage and mutants at both levels, the channel as tested in place, on
+# the base and on metal revision 1. Coverage joined at the RTL freeze.
+ci-bench: rev1-src
 	signoff run signoff/jpe_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/jpe_top
 	signoff run signoff/jpe_channel.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/jpe_channel
+	signoff run signoff/jpe_top_rev1.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/jpe_top_rev1
+	signoff run signoff/jpe_channel_rev1.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/jpe_channel_rev1
 
 ci-layout: jpe_channel-place
 	JPE_LEVEL=jpe_channel JPE_CHECK_DB=$(BUILD)/jpe_channel/9_place.odb \
@@ -434,30 +461,31 @@ ci-early: $(BUILD)/jpe_channel/9_place.odb $(BUILD)/jpe_top/1_synth.v
 # HAND-OFF VIEWS
 # One folder per level with its GDS, LEF, late and early Liberty and SPEF by
 # corner, netlist and SDC by mode.
-HANDOFF        = $(BUILD)/handoff
+HANDOFF       ?= $(BUILD)/handoff
 HANDOFF_LEVELS = jpe_top jpe_channel
 
 # Mode constraints as read on the routed level, with the port delays resolved
 # to their reference registers, so that they need no sign-off helper.
 define MODE_SDC
-$(BUILD)/$(1)/$(1)_$(2).sdc: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/$(1)_slow.spef constraints/$(1)/$(2).sdc \
-    constraints/$(1)/interface.sdc constraints/clocks.sdc flow/scripts/write_mode_sdc.tcl $(VIEWS_$(1))
-	@JPE_LEVEL=$(1) JPE_MODE=$(2) JPE_BUILD=$(abspath $(BUILD))/$(1) JPE_SLOW_LIBS="$(SLOW_LIBS_$(1))" \
-	  $(OPENROAD) -no_init -no_splash -exit flow/scripts/write_mode_sdc.tcl > $(BUILD)/$(1)/logs/sdc_$(2).log 2>&1 \
-	  || { tail -n 20 $(BUILD)/$(1)/logs/sdc_$(2).log; rm -f $$@; exit 1; }
+$(LAYOUT_$(1))/$(1)_$(2).sdc: $(LAYOUT_$(1))/final.odb $(LAYOUT_$(1))/$(1)_slow.spef constraints/$(1)/$(2).sdc \
+    constraints/$(1)/interface.sdc constraints/clocks.sdc flow/scripts/write_mode_sdc.tcl $(call from_layout,$(VIEWS_$(1)))
+	@mkdir -p $(LAYOUT_$(1))/logs
+	@JPE_LEVEL=$(1) JPE_MODE=$(2) JPE_BUILD=$(abspath $(LAYOUT_$(1))) JPE_SLOW_LIBS="$(call from_layout,$(SLOW_LIBS_$(1)))" \
+	  $(OPENROAD) -no_init -no_splash -exit flow/scripts/write_mode_sdc.tcl > $(LAYOUT_$(1))/logs/sdc_$(2).log 2>&1 \
+	  || { tail -n 20 $(LAYOUT_$(1))/logs/sdc_$(2).log; rm -f $$@; exit 1; }
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(MODES),$(eval $(call MODE_SDC,$(level),$(mode)))))
-MODE_SDCS = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(MODES),$(BUILD)/$(level)/$(level)_$(mode).sdc))
+MODE_SDCS = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(MODES),$(LAYOUT_$(level))/$(level)_$(mode).sdc))
 
 .PHONY: handoff
-handoff: jpe_top-fill jpe_top-abstract jpe_channel-gds jpe_channel-abstract $(MODE_SDCS)
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_GDS_$(level)) $(call VIEW_LEF,$(level))) $(MODE_SDCS)
 	rm -rf $(HANDOFF)
 	mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
 	$(foreach level,$(HANDOFF_LEVELS),cp $(HANDOFF_GDS_$(level)) $(HANDOFF)/$(level)/$(level).gds && \
-	  cp $(BUILD)/$(level)/$(level).lef $(BUILD)/$(level)/$(level).v \
-	    $(foreach corner,slow typ fast,$(BUILD)/$(level)/$(level)_$(corner).lib $(BUILD)/$(level)/$(level)_$(corner)_early.lib \
-	      $(BUILD)/$(level)/$(level)_$(corner).spef) \
-	    $(foreach mode,$(MODES),$(BUILD)/$(level)/$(level)_$(mode).sdc) $(HANDOFF)/$(level)/ &&) true
+	  cp $(LAYOUT_$(level))/$(level).lef $(LAYOUT_$(level))/$(level).v \
+	    $(foreach corner,slow typ fast,$(LAYOUT_$(level))/$(level)_$(corner).lib $(LAYOUT_$(level))/$(level)_$(corner)_early.lib \
+	      $(LAYOUT_$(level))/$(level)_$(corner).spef) \
+	    $(foreach mode,$(MODES),$(LAYOUT_$(level))/$(level)_$(mode).sdc) $(HANDOFF)/$(level)/ &&) true
 	$(foreach level,$(HANDOFF_LEVELS),$(call SPARE_LIST,$(level),$(HANDOFF)/$(level)/$(level)_spares.csv) &&) true
 	ls -l $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
 
@@ -465,45 +493,52 @@ handoff: jpe_top-fill jpe_top-abstract jpe_channel-gds jpe_channel-abstract $(MO
 LAYOUT_TARGETS = jpe_channel-place jpe_channel-cts jpe_channel-route jpe_channel-eco jpe_channel-gds jpe_channel-abstract \
                  jpe_top-place jpe_top-cts jpe_top-route jpe_top-eco jpe_top-gds jpe_top-fill jpe_top-abstract
 
-# Both sign-off runs and the checks below always run, and any failure fails
-# the target at the end.
-# The runs record their figures in runs/signoff.csv, which a release run
-# then compares with, so the release is a run of its own on the same build.
-# The channel's run goes alongside the top's layout, which needs only the
-# channel's views, and the top's run waits for it.
+# The base is that of release 1.3, whose stages are redone only when their
+# inputs' content changes, and the release is its metal revision 1 (section
+# METAL REVISION 1 below). Both sign-off runs judge the revision, and they
+# and the checks always run; any failure fails the target at the end. The
+# runs record their figures in runs/signoff.csv, which a release run then
+# compares with, so the release is a run of its own on the same build. The
+# channel's run goes alongside the top's layout, and the top's run waits for
+# it. The base's fill and the revision's metal fill run side by side.
 CHANNEL_LAYOUT = $(filter jpe_channel-%,$(LAYOUT_TARGETS))
 TOP_LAYOUT     = $(filter jpe_top-%,$(LAYOUT_TARGETS))
 signoff:
-	rm -rf $(BUILD)/jpe_channel $(BUILD)/jpe_top $(BUILD)/checks $(BUILD)/handoff
-	$(MAKE) $(CHANNEL_LAYOUT)
+	@test "$(BUILD)" = build || { echo "make signoff runs with BUILD=build only"; exit 1; }
+	rm -rf $(BUILD)/checks $(BUILD)/handoff $(REV1) $(BUILD)/release
+	$(MAKE) $(CHANNEL_LAYOUT) rev1-channel
 	status=0; \
-	signoff run signoff/jpe_channel.toml --record > $(BUILD)/signoff_jpe_channel.log 2>&1 & channel=$$!; \
-	$(MAKE) $(TOP_LAYOUT) check-floorplan || status=1; \
+	signoff run signoff/jpe_channel_rev1.toml --record > $(BUILD)/signoff_jpe_channel_rev1.log 2>&1 & channel=$$!; \
+	{ $(MAKE) $(filter-out jpe_top-fill,$(TOP_LAYOUT)) check-floorplan && \
+	  { $(MAKE) jpe_top-fill > $(BUILD)/jpe_top_fill.log 2>&1 & fill=$$!; \
+	    $(MAKE) rev1-top-metal; metal=$$?; wait $$fill; filled=$$?; cat $(BUILD)/jpe_top_fill.log; \
+	    test $$metal = 0 && test $$filled = 0; } && \
+	  $(MAKE) rev1-top; } || status=1; \
 	wait $$channel || status=1; \
-	cat $(BUILD)/signoff_jpe_channel.log; \
-	signoff run signoff/jpe_top.toml --record || status=1; \
-	$(MAKE) -k checks handoff || status=1; \
+	cat $(BUILD)/signoff_jpe_channel_rev1.log; \
+	signoff run signoff/jpe_top_rev1.toml --record || status=1; \
+	$(MAKE) -k rev1-checks rev1-handoff || status=1; \
 	exit $$status
 
 # The partition first, because the top's run reads its verdict.
 .PHONY: release
-release:
-	status=0; \
-	signoff run signoff/jpe_channel.toml --release --out $(BUILD)/release/jpe_channel || status=1; \
-	signoff run signoff/jpe_top.toml --release --out $(BUILD)/release/jpe_top || status=1; \
-	exit $$status
+release: rev1-release
 
 # OWN CHECKS
 # Scan shift, four-state reset, flat timing and the targets that sign-off does
-# not measure. Each reads the newest database of a level, final.odb or a
-# numbered stage.
-CHECKS      = $(BUILD)/checks
+# not measure. Each reads the newest database in a level's layout folder,
+# final.odb or a numbered stage.
+CHECKS     ?= $(BUILD)/checks
 CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SIM_MODELS  = $(CHECKS)/cells/sg13g2_stdcell.v $(CELL_MODELS)/sg13g2_udp.v $(sort $(wildcard tb/models/*.sv))
 PRE_TREE    = 2_floorplan 3_macros 4_pins 5_scan 6_pdn 7_global_place 8_stitch 9_place
-latest_db   = $(or $(firstword $(shell ls -t $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/[0-9]*_*.odb 2>/dev/null)),$(BUILD)/$(1)/9_place.odb)
+latest_db   = $(or $(firstword $(shell ls -t $(LAYOUT_$(1))/final.odb $(LAYOUT_$(1))/[0-9]*_*.odb 2>/dev/null)),$(LAYOUT_$(1))/9_place.odb)
 tree_built  = $(if $(filter $(PRE_TREE),$(basename $(notdir $(call latest_db,$(1))))),0,1)
 routed      = $(and $(filter %/final.odb,$(call latest_db,jpe_channel)),$(filter %/final.odb,$(call latest_db,jpe_top)))
+
+# A metal change that joins a flop to a chain writes the changed layout's own
+# chain report, so the chains are read from the layout folder.
+chain_report = $(LAYOUT_$(1))/reports/scan_chains.txt
 
 .PHONY: checks checks-bad check-scan check-scan-bad check-xreset check-xreset-bad \
         check-flat-timing check-flat-timing-bad check-targets check-targets-bad
@@ -539,18 +574,29 @@ $(eval $(call NETLIST,jpe_channel))
 $(eval $(call NETLIST,jpe_top))
 
 # SCAN SHIFT
-SCAN_REPORTS = +channel_chains=$(BUILD)/jpe_channel/reports/scan_chains.txt \
-               +top_chains=$(BUILD)/jpe_top/reports/scan_chains.txt
-check-scan: $(CHECKS)/jpe_top.v $(CHECKS)/jpe_channel.v $(SIM_MODELS)
+SCAN_REPORTS = +channel_chains=$(call chain_report,jpe_channel) \
+               +top_chains=$(call chain_report,jpe_top)
+
+# Flops outside the chains, found in the same netlists that the shift runs on
+# $(1) channel netlist, $(2) run
+SCAN_FLOPS = JPE_LEFS="$(LEFS_jpe_channel)" JPE_CHANNEL_NETLIST=$(1) JPE_TOP_NETLIST=$(CHECKS)/jpe_top.v \
+  JPE_RESULT=$(CHECKS)/sim/$(2)_flops.txt \
+  $(OPENROAD) -no_init -no_splash -exit scripts/scan_flops.tcl > $(CHECKS)/sim/$(2)_flops.log 2>&1
+
+check-scan: $(CHECKS)/jpe_top.v $(CHECKS)/jpe_channel.v $(SIM_MODELS) scripts/scan_flops.tcl
 	$(call SIMULATE,scan,scan_tb,tests/scan/scan_tb.sv $(CHECKS)/jpe_top.v $(CHECKS)/jpe_channel.v $(SIM_MODELS),$(SCAN_REPORTS))
-	@grep "^SCAN" $(CHECKS)/sim/scan.log
+	@$(call SCAN_FLOPS,$(CHECKS)/jpe_channel.v,scan) || { tail -n 20 $(CHECKS)/sim/scan_flops.log; exit 1; }
+	@grep -h "^SCAN" $(CHECKS)/sim/scan.log $(CHECKS)/sim/scan_flops.log
 	@grep -q "^SCAN PASS" $(CHECKS)/sim/scan.log
+	@grep -q "^SCAN flops" $(CHECKS)/sim/scan_flops.log
+	@! grep -q "^SCAN FAIL" $(CHECKS)/sim/scan_flops.log
 
 # The case must fail. Its pass would mean that the shift no longer sees a chain
-# one flop shorter than its report.
-check-scan-bad: $(call latest_db,jpe_channel) $(CHECKS)/jpe_top.v $(SIM_MODELS)
+# one flop shorter than its report, or that the flop left out of the chain
+# goes uncounted.
+check-scan-bad: $(call latest_db,jpe_channel) $(CHECKS)/jpe_top.v $(SIM_MODELS) scripts/scan_flops.tcl
 	@mkdir -p $(CHECKS)/logs
-	@JPE_CHECK_DB=$< JPE_CHAIN_REPORT=$(BUILD)/jpe_channel/reports/scan_chains.txt \
+	@JPE_CHECK_DB=$< JPE_CHAIN_REPORT=$(call chain_report,jpe_channel) \
 	  JPE_NETLIST=$(CHECKS)/jpe_channel_skipped_flop.v \
 	  $(OPENROAD) -no_init -no_splash -exit tests/cases/scan_skipped_flop.tcl > $(CHECKS)/logs/scan_case.log 2>&1 \
 	  || { tail -n 20 $(CHECKS)/logs/scan_case.log; exit 1; }
@@ -558,14 +604,16 @@ check-scan-bad: $(call latest_db,jpe_channel) $(CHECKS)/jpe_top.v $(SIM_MODELS)
 	$(call SIMULATE,scan_case,scan_tb,tests/scan/scan_tb.sv $(CHECKS)/jpe_top.v $(CHECKS)/jpe_channel_skipped_flop.v $(SIM_MODELS),$(SCAN_REPORTS))
 	@grep "^SCAN FAIL" $(CHECKS)/sim/scan_case.log
 	@! grep -q "^SCAN PASS" $(CHECKS)/sim/scan_case.log
+	@$(call SCAN_FLOPS,$(CHECKS)/jpe_channel_skipped_flop.v,scan_case) || { tail -n 20 $(CHECKS)/sim/scan_case_flops.log; exit 1; }
+	@grep "^SCAN FAIL" $(CHECKS)/sim/scan_case_flops.log
 
 # FOUR-STATE RESET
 # The bench runs on the RTL, on both levels' synthesized netlists and on the
 # netlists of the latest databases.
 XRESET_SOURCES = tests/xreset/xreset_tb.sv $(SIM_MODELS)
-check-xreset: $(BUILD)/jpe_top/1_synth.v $(BUILD)/jpe_channel/1_synth.v $(CHECKS)/jpe_top.v $(CHECKS)/jpe_channel.v $(SIM_MODELS)
+check-xreset: $(SYNTH_jpe_top) $(SYNTH_jpe_channel) $(CHECKS)/jpe_top.v $(CHECKS)/jpe_channel.v $(SIM_MODELS)
 	$(call SIMULATE,xreset_rtl,xreset_tb,$(XRESET_SOURCES) $(RTL_FILES))
-	$(call SIMULATE,xreset_synth,xreset_tb,$(XRESET_SOURCES) $(BUILD)/jpe_top/1_synth.v $(BUILD)/jpe_channel/1_synth.v)
+	$(call SIMULATE,xreset_synth,xreset_tb,$(XRESET_SOURCES) $(SYNTH_jpe_top) $(SYNTH_jpe_channel))
 	$(call SIMULATE,xreset_layout,xreset_tb,$(XRESET_SOURCES) $(CHECKS)/jpe_top.v $(CHECKS)/jpe_channel.v)
 	@status=0; \
 	for run in rtl synth layout; do \
@@ -579,14 +627,14 @@ check-xreset: $(BUILD)/jpe_top/1_synth.v $(BUILD)/jpe_channel/1_synth.v $(CHECKS
 # would mean that an output register without reset goes unseen. Only the top is
 # synthesized again, because the patch touches no channel module.
 XRESET_CASE = $(CHECKS)/xreset_case
-check-xreset-bad: tests/cases/xreset_mbist_done_no_reset.patch $(BUILD)/jpe_channel/1_synth.v $(SIM_MODELS)
+check-xreset-bad: tests/cases/xreset_mbist_done_no_reset.patch $(SYNTH_jpe_channel) $(SIM_MODELS)
 	@rm -rf $(XRESET_CASE)
 	@mkdir -p $(XRESET_CASE)
 	@cp -r $(RTL_DIR) $(XRESET_CASE)/rtl
 	patch -d $(XRESET_CASE) -p1 < $<
 	@$(MAKE) --no-print-directory jpe_top-synth BUILD=$(XRESET_CASE) RTL_DIR=$(XRESET_CASE)/rtl
 	$(call SIMULATE,xreset_case_rtl,xreset_tb,$(XRESET_SOURCES) $(XRESET_CASE)/rtl/*.sv)
-	$(call SIMULATE,xreset_case_synth,xreset_tb,$(XRESET_SOURCES) $(XRESET_CASE)/jpe_top/1_synth.v $(BUILD)/jpe_channel/1_synth.v)
+	$(call SIMULATE,xreset_case_synth,xreset_tb,$(XRESET_SOURCES) $(XRESET_CASE)/jpe_top/1_synth.v $(SYNTH_jpe_channel))
 	@for run in rtl synth; do \
 	  echo "$$run: $$(grep -m 1 '^XRESET FAIL' $(CHECKS)/sim/xreset_case_$$run.log)"; \
 	  ! grep -q '^XRESET PASS' $(CHECKS)/sim/xreset_case_$$run.log || exit 1; \
@@ -602,17 +650,17 @@ FLAT_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_F
 FLAT_PARASITICS = $(if $(routed),extracted,estimated)
 # The rehearsal of a metal change times its changed channel in place of the
 # base's (FLAT_DIR_jpe_channel, FLAT_NETLIST_jpe_channel).
-FLAT_DIR_jpe_channel     ?= $(BUILD)/jpe_channel
-FLAT_DIR_jpe_top         ?= $(BUILD)/jpe_top
+FLAT_DIR_jpe_channel     ?= $(LAYOUT_jpe_channel)
+FLAT_DIR_jpe_top         ?= $(LAYOUT_jpe_top)
 FLAT_NETLIST_jpe_channel ?= $(CHECKS)/jpe_channel.v
 flat_spef = $(if $(routed),$(FLAT_DIR_$(1))/$(1)_$(2).spef,$(CHECKS)/$(1)_estimated.spef)
 FLAT_SPEFS = $(foreach corner,slow fast,$(call flat_spef,jpe_channel,$(corner)) $(call flat_spef,jpe_top,$(corner)))
 
 define ESTIMATED_SPEF
-$(CHECKS)/$(1)_estimated.spef: $(call latest_db,$(1)) $(VIEWS_$(1))
+$(CHECKS)/$(1)_estimated.spef: $(call latest_db,$(1)) $(call from_layout,$(VIEWS_$(1)))
 	@mkdir -p $(CHECKS)/logs
 	@echo "$(1): parasitics estimated from $$(notdir $$<)"
-	@JPE_CHECK_DB=$$< JPE_SPEF=$$@ JPE_SLOW_LIBS="$(SLOW_LIBS_$(1))" \
+	@JPE_CHECK_DB=$$< JPE_SPEF=$$@ JPE_SLOW_LIBS="$(call from_layout,$(SLOW_LIBS_$(1)))" \
 	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit scripts/estimate_spef.tcl \
 	  > $(CHECKS)/logs/$(1)_estimated_spef.log 2>&1 || { tail -n 20 $(CHECKS)/logs/$(1)_estimated_spef.log; exit 1; }
 endef
@@ -636,7 +684,8 @@ FLAT_SESSION = JPE_MODE=$(1) JPE_CORNER=$(2) JPE_LIBS="$(FLAT_LIBS_$(2))" JPE_SD
   JPE_REFERENCE=$(call flat_reference,$(1),$(2)) \
   sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $(CHECKS)/flat/$(4).log 2>&1
 
-check-flat-timing: $(CHECKS)/jpe_top.v $(FLAT_NETLIST_jpe_channel) $(FLAT_SPEFS) $(if $(routed),$(CHANNEL_VIEWS))
+check-flat-timing: $(CHECKS)/jpe_top.v $(FLAT_NETLIST_jpe_channel) $(FLAT_SPEFS) \
+    $(if $(routed),$(foreach corner,slow fast,$(FLAT_DIR_jpe_channel)/jpe_channel_$(corner).lib))
 	@mkdir -p $(CHECKS)/flat
 	@echo "flat timing on $(notdir $(call latest_db,jpe_channel)) and $(notdir $(call latest_db,jpe_top)), $(FLAT_PARASITICS) parasitics"
 	@status=0; \
@@ -666,53 +715,68 @@ check-flat-timing-bad: tests/cases/jpe_top_short_period.sdc $(CHECKS)/jpe_top.v 
 # PORT BUDGETS
 # The time that the routed top takes outside each partition port group, at
 # the slow corner in func mode, against the partition's 55% outside budget.
-port-budgets: $(CHECKS)/jpe_top.v $(BUILD)/jpe_top/jpe_top.lef $(BUILD)/jpe_channel/jpe_channel.lef
+port-budgets: $(CHECKS)/jpe_top.v $(LAYOUT_jpe_top)/jpe_top.lef $(LAYOUT_jpe_channel)/jpe_channel.lef
+	@mkdir -p $(CHECKS)/logs
 	@JPE_CELL_LIB=$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	  JPE_CHANNEL_LIB=$(BUILD)/jpe_channel/jpe_channel_slow.lib JPE_TOP_NETLIST=$(CHECKS)/jpe_top.v \
-	  JPE_TOP_SPEF=$(BUILD)/jpe_top/jpe_top_slow.spef \
+	  JPE_CHANNEL_LIB=$(LAYOUT_jpe_channel)/jpe_channel_slow.lib JPE_TOP_NETLIST=$(CHECKS)/jpe_top.v \
+	  JPE_TOP_SPEF=$(LAYOUT_jpe_top)/jpe_top_slow.spef \
 	  sta -no_init -no_splash -exit scripts/port_budgets.tcl > $(CHECKS)/logs/port_budgets.log 2>&1 \
 	  || { tail -n 5 $(CHECKS)/logs/port_budgets.log; exit 1; }
 	@grep -E "^(top|input|output) " $(CHECKS)/logs/port_budgets.log
 
 # TARGETS BEYOND SIGN-OFF
 # The channel's session leaves its counts and clock figures for the top's.
-# $(1) level, $(2) chain report, $(3) log, $(4) database (the latest unless given)
+# $(1) level, $(2) chain report, $(3) log, $(4) database (the latest unless given),
+# $(5) expected revision (REVISION unless given)
 BENCH_LOGS ?= $(shell grep -rlsI "FIGURE latency_cycles" $(BUILD)/signoff/jpe_top)
+FLOORPLAN_DB = $(BUILD)/jpe_channel/2_floorplan.odb
 TARGET_SESSION = JPE_LEVEL=$(1) JPE_CHECK_DB=$(or $(4),$(call latest_db,$(1))) JPE_CHAINS=$(2) \
-  JPE_SPARES=$(BUILD)/$(1)/reports/spares.txt \
-  JPE_FLOORPLAN_DB=$(BUILD)/jpe_channel/2_floorplan.odb JPE_FIGURES=$(CHECKS)/jpe_channel_figures.txt \
-  JPE_SLOW_LIBS="$(SLOW_LIBS_$(1))" JPE_SPEF="$(if $(routed),$(BUILD)/$(1)/$(1)_slow.spef)" JPE_BENCH_LOGS="$(BENCH_LOGS)" \
+  JPE_SPARES=$(BUILD)/$(1)/reports/spares.txt JPE_REVISION=$(or $(5),$(REVISION)) \
+  JPE_FLOORPLAN_DB=$(FLOORPLAN_DB) JPE_FIGURES=$(CHECKS)/jpe_channel_figures.txt \
+  JPE_SLOW_LIBS="$(call from_layout,$(SLOW_LIBS_$(1)))" JPE_SPEF="$(if $(routed),$(LAYOUT_$(1))/$(1)_slow.spef)" \
+  JPE_BENCH_LOGS="$(BENCH_LOGS)" \
   $(OPENROAD) -no_init -no_splash -exit scripts/check_targets.tcl > $(CHECKS)/logs/$(3).log 2>&1
-TARGET_INPUTS = $(call latest_db,jpe_channel) $(call latest_db,jpe_top) $(BUILD)/jpe_channel/2_floorplan.odb
+TARGET_INPUTS = $(call latest_db,jpe_channel) $(call latest_db,jpe_top) $(call on_base,$(FLOORPLAN_DB))
 
 check-targets: $(TARGET_INPUTS)
 	@mkdir -p $(CHECKS)/logs
 	@rm -f $(CHECKS)/jpe_channel_figures.txt
 	@status=0; \
-	$(call TARGET_SESSION,jpe_channel,$(BUILD)/jpe_channel/reports/scan_chains.txt,targets_jpe_channel) || status=1; \
-	grep -E "^(PASS|FAIL)  " $(CHECKS)/logs/targets_jpe_channel.log || tail -n 5 $(CHECKS)/logs/targets_jpe_channel.log; \
-	$(call TARGET_SESSION,jpe_top,$(BUILD)/jpe_top/reports/scan_chains.txt,targets_jpe_top) || status=1; \
-	grep -E "^(PASS|FAIL)  |^strip |^plain |^top: " $(CHECKS)/logs/targets_jpe_top.log || tail -n 5 $(CHECKS)/logs/targets_jpe_top.log; \
+	$(call TARGET_SESSION,jpe_channel,$(call chain_report,jpe_channel),targets_jpe_channel) || status=1; \
+	grep -E "^(PASS|FAIL)  |^channel spares used" $(CHECKS)/logs/targets_jpe_channel.log || tail -n 5 $(CHECKS)/logs/targets_jpe_channel.log; \
+	$(call TARGET_SESSION,jpe_top,$(call chain_report,jpe_top),targets_jpe_top) || status=1; \
+	grep -E "^(PASS|FAIL)  |^strip |^plain |^top: |^top spares used" $(CHECKS)/logs/targets_jpe_top.log || tail -n 5 $(CHECKS)/logs/targets_jpe_top.log; \
 	exit $$status
 
 # The top's case must fail on the chain length. Its pass would mean that a
 # chain of more than 1,000 flops goes unseen. The channel's case, its latest
 # database without the spare cluster nearest the core's centre, must fail on
 # the cluster count and on the distance from the cells around the gap to the
-# nearest cluster. Its pass would mean that a lost cluster goes unseen.
-check-targets-bad: tests/cases/jpe_top_long_chain.txt tests/cases/spare_cluster_removed.tcl $(TARGET_INPUTS)
+# nearest cluster. Its pass would mean that a lost cluster goes unseen. The
+# channel's second case uses one spare with an input left open and is judged
+# against the other value of revision bit 0, so it must fail on both.
+OTHER_REVISION = $(shell echo $$(($(REVISION) ^ 1)))
+check-targets-bad: tests/cases/jpe_top_long_chain.txt tests/cases/spare_cluster_removed.tcl tests/cases/spare_used_open.tcl \
+    $(TARGET_INPUTS)
 	@mkdir -p $(CHECKS)/logs
 	@rm -f $(CHECKS)/jpe_channel_figures.txt
-	@$(call TARGET_SESSION,jpe_channel,$(BUILD)/jpe_channel/reports/scan_chains.txt,targets_case_channel) || true
+	@$(call TARGET_SESSION,jpe_channel,$(call chain_report,jpe_channel),targets_case_channel) || true
 	@! $(call TARGET_SESSION,jpe_top,$<,targets_case)
 	@grep "^FAIL  top scan chains" $(CHECKS)/logs/targets_case.log
 	@JPE_CHECK_DB=$(call latest_db,jpe_channel) JPE_CASE_DB=$(CHECKS)/jpe_channel_spare_cluster_removed.odb \
 	  $(OPENROAD) -no_init -no_splash -exit tests/cases/spare_cluster_removed.tcl > $(CHECKS)/logs/spare_case.log 2>&1 \
 	  || { tail -n 20 $(CHECKS)/logs/spare_case.log; exit 1; }
 	@tail -n 1 $(CHECKS)/logs/spare_case.log
-	@! $(call TARGET_SESSION,jpe_channel,$(BUILD)/jpe_channel/reports/scan_chains.txt,targets_spare_case,$(CHECKS)/jpe_channel_spare_cluster_removed.odb)
+	@! $(call TARGET_SESSION,jpe_channel,$(call chain_report,jpe_channel),targets_spare_case,$(CHECKS)/jpe_channel_spare_cluster_removed.odb)
 	@grep "^FAIL  channel spare clusters [0-9]" $(CHECKS)/logs/targets_spare_case.log
 	@grep "^FAIL  channel worst distance to a spare cluster" $(CHECKS)/logs/targets_spare_case.log
+	@JPE_CHECK_DB=$(call latest_db,jpe_channel) JPE_CASE_DB=$(CHECKS)/jpe_channel_spare_used_open.odb \
+	  $(OPENROAD) -no_init -no_splash -exit tests/cases/spare_used_open.tcl > $(CHECKS)/logs/spare_used_case.log 2>&1 \
+	  || { tail -n 20 $(CHECKS)/logs/spare_used_case.log; exit 1; }
+	@tail -n 1 $(CHECKS)/logs/spare_used_case.log
+	@! $(call TARGET_SESSION,jpe_channel,$(call chain_report,jpe_channel),targets_used_case,$(CHECKS)/jpe_channel_spare_used_open.odb,$(OTHER_REVISION))
+	@grep "^FAIL  channel used spares [0-9]* with every input connected: 1 inputs open" $(CHECKS)/logs/targets_used_case.log
+	@grep "^FAIL  channel revision $(OTHER_REVISION) bit 0" $(CHECKS)/logs/targets_used_case.log
 
 clean:
 	rm -rf $(BUILD)/jpe_channel $(BUILD)/jpe_top $(BUILD)/checks
@@ -724,15 +788,15 @@ FORCE:
 # The target builds no layout, so it fails while either one is missing.
 .PHONY: pin-tables
 pin-tables:
-	JPE_TOP_DB=$(BUILD)/jpe_top/final.odb JPE_CHANNEL_DB=$(BUILD)/jpe_channel/final.odb JPE_DOC=doc \
+	JPE_TOP_DB=$(LAYOUT_jpe_top)/final.odb JPE_CHANNEL_DB=$(LAYOUT_jpe_channel)/final.odb JPE_DOC=doc \
 	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit scripts/pin_tables.tcl
 
 # SPARE LISTS
-# Every spare and revision cell of both routed layouts, with its kind and
-# place. Like the pin tables, the lists are read from final.odb, and the
+# Every spare and revision cell of both routed layouts, with its kind, place
+# and use. Like the pin tables, the lists are read from final.odb, and the
 # target fails while either one is missing.
 # $(1) level, $(2) list
-SPARE_LIST = JPE_CHECK_DB=$(BUILD)/$(1)/final.odb JPE_SPARE_LIST=$(2) \
+SPARE_LIST = JPE_CHECK_DB=$(LAYOUT_$(1))/final.odb JPE_SPARE_LIST=$(2) \
   $(OPENROAD) -no_init -no_splash -exit scripts/spare_list.tcl
 .PHONY: spare-lists
 spare-lists:
@@ -754,9 +818,29 @@ ECO_LEVEL  ?= jpe_channel
 ECO_CHANGE ?= tests/eco/$(ECO)/change.tcl
 ECO_DIR     = $(BUILD)/eco/$(ECO)/$(ECO_LEVEL)
 ECO_BASE    = $(BUILD)/$(ECO_LEVEL)/final.odb
+
+# A changed top takes the same change's channel: its views for timing and its
+# GDS for the stream.
+ECO_CHANNEL             = $(BUILD)/eco/$(ECO)/jpe_channel
+ECO_VIEWS_jpe_channel   =
+ECO_VIEWS_jpe_top       = $(ECO_CHANNEL)/jpe_channel.lef $(ECO_CHANNEL)/final.gds
+ECO_SLOW_LIBS_jpe_channel = $(SLOW_LIBS_jpe_channel)
+ECO_TYP_LIBS_jpe_channel  = $(TYP_LIBS_jpe_channel)
+ECO_FAST_LIBS_jpe_channel = $(FAST_LIBS_jpe_channel)
+ECO_CELL_LEFS_jpe_channel = $(CELL_LEFS_jpe_channel)
+ECO_LEFS_jpe_channel      = $(LEFS_jpe_channel)
+ECO_GDS_jpe_channel       = $(GDS_jpe_channel)
+ECO_SLOW_LIBS_jpe_top     = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ECO_CHANNEL)/jpe_channel_slow.lib
+ECO_TYP_LIBS_jpe_top      = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ECO_CHANNEL)/jpe_channel_typ.lib
+ECO_FAST_LIBS_jpe_top     = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ECO_CHANNEL)/jpe_channel_fast.lib
+ECO_CELL_LEFS_jpe_top     = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ECO_CHANNEL)/jpe_channel.lef
+ECO_LEFS_jpe_top          = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                            $(ECO_CHANNEL)/jpe_channel.lef
+ECO_GDS_jpe_top           = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(ECO_CHANNEL)/final.gds
+
 ECO_ENV     = JPE_LEVEL=$(ECO_LEVEL) JPE_BUILD=$(abspath $(ECO_DIR)) \
-              JPE_SLOW_LIBS="$(SLOW_LIBS_$(ECO_LEVEL))" JPE_TYP_LIBS="$(TYP_LIBS_$(ECO_LEVEL))" \
-              JPE_FAST_LIBS="$(FAST_LIBS_$(ECO_LEVEL))" JPE_CELL_LEFS="$(CELL_LEFS_$(ECO_LEVEL))"
+              JPE_SLOW_LIBS="$(ECO_SLOW_LIBS_$(ECO_LEVEL))" JPE_TYP_LIBS="$(ECO_TYP_LIBS_$(ECO_LEVEL))" \
+              JPE_FAST_LIBS="$(ECO_FAST_LIBS_$(ECO_LEVEL))" JPE_CELL_LEFS="$(ECO_CELL_LEFS_$(ECO_LEVEL))"
 
 $(ECO_DIR)/13_metal.odb: $(ECO_DIR)/stamps/13_metal
 	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
@@ -770,7 +854,7 @@ $(ECO_DIR)/13_metal.odb: $(ECO_DIR)/stamps/13_metal
 $(ECO_DIR)/stamps/13_metal: $(ECO_BASE) $(ECO_CHANGE) FORCE | $(BUILD)
 	@scripts/stamp.sh $@ $(ECO_BASE) $(ECO_CHANGE) flow/scripts/metal_eco.tcl $(COMMON_$(ECO_LEVEL))
 
-$(ECO_DIR)/final.odb: $(ECO_DIR)/13_metal.odb flow/scripts/final.tcl
+$(ECO_DIR)/final.odb: $(ECO_DIR)/13_metal.odb flow/scripts/final.tcl $(filter %.lef,$(ECO_VIEWS_$(ECO_LEVEL)))
 	@echo "$(ECO_LEVEL): final ($(ECO))"
 	@$(ECO_ENV) JPE_INPUT=13_metal /usr/bin/time -f '%e s elapsed, %M KB peak' \
 	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit flow/scripts/final.tcl \
@@ -778,18 +862,19 @@ $(ECO_DIR)/final.odb: $(ECO_DIR)/13_metal.odb flow/scripts/final.tcl
 	  || { tail -n 20 $(ECO_DIR)/logs/final.log; rm -f $@; exit 1; }
 	@tail -n 1 $(ECO_DIR)/logs/final.log
 
-$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/scripts/stream.py $(GDS_$(ECO_LEVEL))
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/scripts/stream.py $(ECO_GDS_$(ECO_LEVEL))
 	@echo "$(ECO_LEVEL): final.gds ($(ECO))"
 	@/usr/bin/time -f '%e s elapsed, %M KB peak' \
 	  klayout -zz -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
-	  -rd lef_files="$(abspath $(LEFS_$(ECO_LEVEL)))" -rd gds_files="$(abspath $(GDS_$(ECO_LEVEL)))" \
+	  -rd lef_files="$(abspath $(ECO_LEFS_$(ECO_LEVEL)))" -rd gds_files="$(abspath $(ECO_GDS_$(ECO_LEVEL)))" \
 	  -rd def_file=$(abspath $(ECO_DIR))/final.def -rd design=$(ECO_LEVEL) -rd out_file=$(abspath $@) \
 	  -r flow/scripts/stream.py > $(ECO_DIR)/logs/gds.log 2>&1 \
 	  || { tail -n 20 $(ECO_DIR)/logs/gds.log; rm -f $@; exit 1; }
 	@tail -n 1 $(ECO_DIR)/logs/gds.log
 
 # Views, one corner a session, as for the base
-$(ECO_DIR)/$(ECO_LEVEL).lef: $(ECO_DIR)/final.odb flow/$(ECO_LEVEL)/abstract.tcl flow/scripts/views.tcl
+$(ECO_DIR)/$(ECO_LEVEL).lef: $(ECO_DIR)/final.odb flow/$(ECO_LEVEL)/abstract.tcl flow/scripts/views.tcl \
+    $(ECO_VIEWS_$(ECO_LEVEL))
 	@for corner in slow typ fast; do \
 	  echo "$(ECO_LEVEL): abstract $$corner ($(ECO))"; \
 	  $(ECO_ENV) JPE_VIEWS=$(abspath $(ECO_DIR)) JPE_CORNER=$$corner \
@@ -798,14 +883,17 @@ $(ECO_DIR)/$(ECO_LEVEL).lef: $(ECO_DIR)/final.odb flow/$(ECO_LEVEL)/abstract.tcl
 	  || { tail -n 20 $(ECO_DIR)/logs/abstract_$$corner.log; rm -f $@; exit 1; }; \
 	done
 
-# Top fill: metal only, with the base's front-end fill
-$(ECO_DIR)/kit_filled.gds: $(ECO_DIR)/final.gds $(BUILD)/jpe_top/kit_filled.gds flow/scripts/fill.py flow/scripts/base_fill.py
-	@echo "jpe_top: kit_filled.gds ($(ECO), metal only)"
+# Top fill: metal only, with the base's front-end fill. The metal fill does
+# not wait for the base's fill, so that both can run side by side.
+$(ECO_DIR)/metal_filled.gds: $(ECO_DIR)/final.gds flow/scripts/fill.py
+	@echo "jpe_top: metal_filled.gds ($(ECO), metal only)"
 	@PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) /usr/bin/time -f '%e s elapsed, %M KB peak' \
-	  klayout -n sg13g2 -z -r flow/scripts/fill.py -rd in_file=$(abspath $<) -rd out_file=$(abspath $@).metal \
+	  klayout -n sg13g2 -z -r flow/scripts/fill.py -rd in_file=$(abspath $<) -rd out_file=$(abspath $@) \
 	  -rd design=jpe_top -rd no_activ=1 $(abspath $<) > $(ECO_DIR)/logs/fill.log 2>&1 \
 	  || { tail -n 20 $(ECO_DIR)/logs/fill.log; rm -f $@; exit 1; }
-	@klayout -b -r flow/scripts/base_fill.py -rd in_file=$(abspath $@).metal -rd base_file=$(abspath $(BUILD))/jpe_top/kit_filled.gds \
+	@tail -n 1 $(ECO_DIR)/logs/fill.log
+$(ECO_DIR)/kit_filled.gds: $(ECO_DIR)/metal_filled.gds $(BUILD)/jpe_top/kit_filled.gds flow/scripts/base_fill.py
+	@klayout -b -r flow/scripts/base_fill.py -rd in_file=$(abspath $<) -rd base_file=$(abspath $(BUILD))/jpe_top/kit_filled.gds \
 	  -rd out_file=$(abspath $@) -rd design=jpe_top > $(ECO_DIR)/logs/base_fill.log 2>&1 \
 	  || { tail -n 20 $(ECO_DIR)/logs/base_fill.log; rm -f $@; exit 1; }
 	@tail -n 1 $(ECO_DIR)/logs/base_fill.log
@@ -855,3 +943,106 @@ rehearsal: rehearsal-rtl
 	  FLAT_DIR_jpe_channel=$(REHEARSAL)/jpe_channel FLAT_NETLIST_jpe_channel=$(REHEARSAL)/jpe_channel/jpe_channel.v \
 	  || status=1; \
 	exit $$status
+
+# METAL REVISION 1
+# Release 1.4: the base above, built from the release 1.3 RTL and flow, with
+# a metal-only change at each level. The changed RTL and bench are the base's
+# with the patches in eco/rev1/, applied to a copy, and the change scripts
+# there run on the routed bases. The sign-off configurations
+# signoff/jpe_channel_rev1.toml and signoff/jpe_top_rev1.toml name build/,
+# so these targets run with the default BUILD.
+REV1     = $(BUILD)/eco/rev1
+REV1_SRC = $(REV1)/src
+REV1_MAKE = $(MAKE) --no-print-directory ECO=rev1
+.PHONY: rev1-src rev1-synth rev1-channel rev1-top-metal rev1-top rev1 rev1-signoff rev1-release
+
+$(REV1_SRC)/stamp: eco/rev1/rtl.patch eco/rev1/bench.patch $(RTL_FILES) $(wildcard tb/*.sv model/*.sv) \
+    design.json designs/jpe_channel.json
+	rm -rf $(REV1_SRC)
+	mkdir -p $(REV1_SRC)/designs
+	cp -r $(RTL_DIR) tb model design.json $(REV1_SRC)/
+	cp designs/jpe_channel.json $(REV1_SRC)/designs/
+	patch -s -d $(REV1_SRC) -p1 < eco/rev1/rtl.patch
+	patch -s -d $(REV1_SRC) -p1 < eco/rev1/bench.patch
+	sed -i -e 's#"\(rtl\|tb\|model\)/#"$(REV1_SRC)/\1/#' $(REV1_SRC)/design.json $(REV1_SRC)/designs/jpe_channel.json
+	touch $@
+rev1-src: $(REV1_SRC)/stamp
+
+rev1-synth: rev1-src
+	$(MAKE) --no-print-directory jpe_channel-synth jpe_top-synth BUILD=$(REV1)/synth RTL_DIR=$(REV1_SRC)/rtl
+
+rev1-channel: rev1-synth
+	$(REV1_MAKE) metal-eco ECO_LEVEL=jpe_channel ECO_CHANGE=eco/rev1/jpe_channel.tcl
+
+# The top up to its metal fill, which need not wait for the base's fill
+REV1_TOP = $(REV1)/jpe_top
+rev1-top-metal: rev1-channel
+	$(REV1_MAKE) ECO_LEVEL=jpe_top ECO_CHANGE=eco/rev1/jpe_top.tcl \
+	  $(REV1_TOP)/metal_filled.gds $(REV1_TOP)/jpe_top.lef $(REV1_TOP)/reports/wire_change.txt
+
+rev1-top: rev1-top-metal
+	$(REV1_MAKE) metal-eco ECO_LEVEL=jpe_top ECO_CHANGE=eco/rev1/jpe_top.tcl
+
+rev1: rev1-top
+
+# Own checks, bad cases, hand-off and spare lists on the revision's layout
+REV1_LAYOUT = LAYOUT_jpe_channel=$(REV1)/jpe_channel LAYOUT_jpe_top=$(REV1)/jpe_top \
+  SYNTH_jpe_channel=$(REV1)/synth/jpe_channel/1_synth.v SYNTH_jpe_top=$(REV1)/synth/jpe_top/1_synth.v \
+  RTL_DIR=$(REV1_SRC)/rtl REVISION=1 CHECKS=$(REV1)/checks HANDOFF=$(REV1)/handoff
+.PHONY: rev1-checks rev1-checks-bad rev1-handoff rev1-spare-lists
+rev1-checks:
+	status=0; \
+	$(MAKE) --no-print-directory -k checks $(REV1_LAYOUT) || status=1; \
+	$(MAKE) --no-print-directory antenna-strict || status=1; \
+	exit $$status
+rev1-checks-bad:
+	status=0; \
+	$(MAKE) --no-print-directory -k checks-bad $(REV1_LAYOUT) || status=1; \
+	$(MAKE) --no-print-directory antenna-strict-bad || status=1; \
+	exit $$status
+rev1-handoff:
+	$(MAKE) --no-print-directory handoff $(REV1_LAYOUT)
+rev1-spare-lists:
+	$(MAKE) --no-print-directory spare-lists $(REV1_LAYOUT)
+
+rev1-signoff:
+	@test "$(BUILD)" = build || { echo "the rev1 sign-off runs with BUILD=build only"; exit 1; }
+	status=0; \
+	signoff run signoff/jpe_channel_rev1.toml --record || status=1; \
+	signoff run signoff/jpe_top_rev1.toml --record || status=1; \
+	exit $$status
+
+rev1-release:
+	status=0; \
+	signoff run signoff/jpe_channel_rev1.toml --release --out $(BUILD)/release/jpe_channel_rev1 || status=1; \
+	signoff run signoff/jpe_top_rev1.toml --release --out $(BUILD)/release/jpe_top_rev1 || status=1; \
+	exit $$status
+
+# STRICTER ANTENNA READING
+# Outside sign-off: the kit's antenna deck in a run-time copy that counts a
+# driver only where its diffusion is joined at the layer read, on the top's
+# unfilled GDS. Every gate over a ratio of 200 is listed, and a gate over 220
+# (the most that may stand) fails the target.
+STRICT_GDS ?= $(REV1)/jpe_top/final.gds
+STRICT_DIR ?= $(REV1)/checks/antenna
+KIT_DRC     = $(KIT_KLAYOUT)/tech/drc/rule_decks
+.PHONY: antenna-strict antenna-strict-bad
+antenna-strict: $(STRICT_GDS) scripts/antenna_strict.py
+	@mkdir -p $(STRICT_DIR)
+	@sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC)'|" $(KIT_DRC)/antenna.drc > $(STRICT_DIR)/strict.drc
+	@grep -q '"d" => diode' $(STRICT_DIR)/strict.drc || { echo "the kit's antenna deck no longer takes the stricter edit"; exit 1; }
+	@echo "stricter antenna reading of $(STRICT_GDS)"
+	@/usr/bin/time -f '%e s elapsed, %M KB peak' klayout -b -r $(STRICT_DIR)/strict.drc -rd input=$(abspath $(STRICT_GDS)) \
+	  -rd topcell=jpe_top -rd report=$(abspath $(STRICT_DIR))/strict.lyrdb > $(STRICT_DIR)/strict.log 2>&1 \
+	  || { tail -n 20 $(STRICT_DIR)/strict.log; exit 1; }
+	@tail -n 1 $(STRICT_DIR)/strict.log
+	@python3 scripts/antenna_strict.py $(STRICT_DIR)/strict.lyrdb 200 220
+
+# The case must fail: the base top of release 1.3, whose table A address gate
+# reads 226.9 in every channel. Its pass would mean that the reading no longer
+# sees a gate over 220.
+antenna-strict-bad: $(BUILD)/jpe_top/final.gds
+	! $(MAKE) --no-print-directory antenna-strict STRICT_GDS=$< STRICT_DIR=$(REV1)/checks/antenna_base
+
+# METAL REVISIONS

@@ -580,10 +580,15 @@ result [expr {[dict size $listed_cells] > 0 && [llength $differences] == 0}] \
     [lrange $differences 0 3]]
 
 # Connections
-# Flops are dont_touch only once the tree has taken them as sinks.
+# A spare whose output drives a net is used by a metal change, and every
+# input of it must then be connected. An unused spare keeps its inputs on its
+# cluster's ties and its outputs open. Flops are dont_touch only once the
+# tree has taken them as sinks.
 set tree [has_tree $block]
 set wrong {}
 set loose {}
+set used {}
+set open_inputs {}
 dict for {cluster members} $spare_cells {
   foreach member $members {
     lassign $member name inst
@@ -594,33 +599,44 @@ dict for {cluster members} $spare_cells {
       continue
     }
     if {![$inst isDoNotTouch] && ($tree || ![string match ff* $name])} { lappend loose [$inst getName] }
+    set driving 0
     foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} { set driving 1 }
+    }
+    if {$driving} {
+      lappend used [list [$inst getName] [[$inst getMaster] getName]]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] eq "NULL"} {
+          lappend open_inputs "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
       set pin [[$iterm getMTerm] getName]
       set net [$iterm getNet]
-      switch -- [$iterm getIoType] {
-        OUTPUT {
-          if {$net ne "NULL"} { lappend wrong "[$inst getName]/$pin" }
-        }
-        INPUT {
-          if {$net eq "NULL"} {
-            lappend wrong "[$inst getName]/$pin"
-          } elseif {[string match ff* $name] && $pin eq "CLK"} {
-            # One flop, the one that the list names, is on the ring clock.
-            set clock [expr {[$inst getName] eq $ring_flop ? "ring_clk" : "clk_core"}]
-            if {[clock_source $net] ne $clock} { lappend wrong "[$inst getName]/$pin" }
-          } else {
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL" || ![string match ${cluster}_tie* [[$driver getInst] getName]]} {
-              lappend wrong "[$inst getName]/$pin"
-            }
-          }
+      if {$net eq "NULL"} {
+        lappend wrong "[$inst getName]/$pin"
+      } elseif {[string match ff* $name] && $pin eq "CLK"} {
+        # One flop, the one that the list names, is on the ring clock.
+        set clock [expr {[$inst getName] eq $ring_flop ? "ring_clk" : "clk_core"}]
+        if {[clock_source $net] ne $clock} { lappend wrong "[$inst getName]/$pin" }
+      } else {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match ${cluster}_tie* [[$driver getInst] getName]]} {
+          lappend wrong "[$inst getName]/$pin"
         }
       }
     }
   }
 }
+set used [lsort -dictionary -index 0 $used]
+puts "$label spares used: [llength $used][expr {[llength $used] ? ", [join $used {, }]" : ""}]"
 result [expr {[llength $wrong] == 0 && $ring_flop ne ""}] \
-  "$label spare inputs on their cluster's ties, flop clocks on the clk_core tree and $ring_flop on the ring_clk tree, outputs open: [llength $wrong] pins differ [lrange $wrong 0 3]"
+  "$label unused spare inputs on their cluster's ties, flop clocks on the clk_core tree and $ring_flop on the ring_clk tree, outputs open: [llength $wrong] pins differ [lrange $wrong 0 3]"
+result [expr {[llength $open_inputs] == 0}] \
+  "$label used spares [llength $used] with every input connected: [llength $open_inputs] inputs open [lrange $open_inputs 0 3]"
 
 # Supplies: global_connect passes over dont_touch cells, so the flow joins
 # these cells itself.
@@ -705,7 +721,13 @@ result [expr {[llength $covered] == 0}] \
   "$label spare cells clear of macros, partitions, hard blockages[expr {$level eq "jpe_top" ? " and plain channels" : ""}]: [llength $covered] overlap [lrange $covered 0 1]"
 
 # REVISION CELLS
-# Revision 0 has each bit's net on the tie-low cell and the tie-high open.
+# Bit n of the revision has its net on the tie-high cell where bit n of the
+# expected value is set and on the tie-low cell where it is clear, and the
+# other cell of the pair is open.
+set revision [expr {[info exists ::env(JPE_REVISION)] ? $::env(JPE_REVISION) : 0}]
+if {![string is integer -strict $revision] || $revision < 0 || $revision > 15} {
+  error "JPE_REVISION $revision is not a revision from 0 to 15"
+}
 set revision_cells [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^(.*u_metal_rev[./])rev([0-3])_(lo|hi)$} [$inst getName] -> path bit side]} {
@@ -723,14 +745,21 @@ for {set bit 0} {$bit < 4} {incr bit} {
   set high_box [$high getBBox]
   set row [expr {[$low_box yMin] == [$high_box yMin]}]
   set gap [um $block [expr {[$high_box xMin] - [$low_box xMax]}]]
-  set net [[$low findITerm L_LO] getNet]
+  if {($revision >> $bit) & 1} {
+    set tied [$high findITerm L_HI]
+    set untied [$low findITerm L_LO]
+  } else {
+    set tied [$low findITerm L_LO]
+    set untied [$high findITerm L_HI]
+  }
+  set net [$tied getNet]
   set loads 0
   set net_name none
   if {$net ne "NULL"} {
     set net_name [$net getName]
     set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
   }
-  set high_open [expr {[[$high findITerm L_HI] getNet] eq "NULL"}]
+  set other_open [expr {[$untied getNet] eq "NULL"}]
   lassign [$low getLocation] location_x location_y
   set as_listed 0
   if {[dict exists $listed_revisions $path$bit]} {
@@ -738,10 +767,11 @@ for {set bit 0} {$bit < 4} {incr bit} {
     set as_listed [expr {$listed_net eq $net_name && abs([um $block $location_x] - $listed_x) <= 0.005
                          && abs([um $block $location_y] - $listed_y) <= 0.005}]
   }
-  result [expr {$row && $gap >= 0 && $gap <= 3.0 && $loads > 0 && $high_open && $as_listed}] \
-    [format "%s revision bit %d: %srev%d_lo and _hi %s, tie-high %.2f um right of the tie-low (at most 3 um), %s on L_LO, fanout %d, L_HI %s, %s" \
-      $label $bit $path $bit [expr {$row ? "in one row" : "in different rows"}] $gap $net_name $loads \
-      [expr {$high_open ? "open" : "connected"}] [expr {$as_listed ? "as listed" : "not as listed"}]]
+  result [expr {$row && $gap >= 0 && $gap <= 3.0 && $loads > 0 && $other_open && $as_listed}] \
+    [format "%s revision %d bit %d: %srev%d_lo and _hi %s, tie-high %.2f um right of the tie-low (at most 3 um), %s on %s, fanout %d, %s %s, %s" \
+      $label $revision $bit $path $bit [expr {$row ? "in one row" : "in different rows"}] $gap $net_name \
+      [[$tied getMTerm] getName] $loads [[$untied getMTerm] getName] [expr {$other_open ? "open" : "connected"}] \
+      [expr {$as_listed ? "as listed" : "not as listed"}]]
 }
 
 if {$failures} {
