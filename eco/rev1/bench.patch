@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index baae95f..86fb0cd 100644
+index baae95f..97a8a5c 100644
 --- a/design.json
 +++ b/design.json
 @@ -66,15 +66,15 @@
@@ -18,12 +18,12 @@ index baae95f..86fb0cd 100644
 -      "+test=ring_order"
 +      "+test=start,ring_order",
 +      "+test=clamp_edges,clamp_bounds,clamp_masked,clamp_flags,clamp_reset,clamp_mbist",
-+      "+test=clamp_timing"
++      "+test=clamp_timing,clamp_mbist_entry"
      ]
    },
    "spec": "doc/interface.rst",
 diff --git a/designs/jpe_channel.json b/designs/jpe_channel.json
-index eb8938f..4e202e7 100644
+index eb8938f..cff155f 100644
 --- a/designs/jpe_channel.json
 +++ b/designs/jpe_channel.json
 @@ -66,15 +66,15 @@
@@ -42,7 +42,7 @@ index eb8938f..4e202e7 100644
 -      "+test=ring_order"
 +      "+test=start,ring_order",
 +      "+test=clamp_edges,clamp_bounds,clamp_masked,clamp_flags,clamp_reset,clamp_mbist",
-+      "+test=clamp_timing"
++      "+test=clamp_timing,clamp_mbist_entry"
      ],
      "instance": "dut.u_ch0"
    },
@@ -194,7 +194,7 @@ index bc7abad..1301489 100644
          model.deskew = play.deskew_new;
        if (model.play(pattern_of(play.channel, at)) != edge_of(play.channel, at + LATENCY) || at > play.stop_high) begin
 diff --git a/tb/jpe_tb.sv b/tb/jpe_tb.sv
-index d2a7b1d..6b99499 100644
+index d2a7b1d..03732a1 100644
 --- a/tb/jpe_tb.sv
 +++ b/tb/jpe_tb.sv
 @@ -503,9 +503,9 @@ module jpe_tb;
@@ -210,7 +210,7 @@ index d2a7b1d..6b99499 100644
    endtask
  
    task automatic expect_stopped(string name);
-@@ -1664,33 +1664,665 @@ module jpe_tb;
+@@ -1664,33 +1664,737 @@ module jpe_tb;
      expect_stopped("start");
    endtask
  
@@ -335,8 +335,8 @@ index d2a7b1d..6b99499 100644
 +
 +  // SETTINGS FOR THE FLAG TESTS
 +  // Zero offsets, BASE_A 1044000, BASE_B 1048575 and MIN_PULSE 4095. Edge B at position 0 sits
-+  // exactly on the limit and clamps from position 1 on. The five flag vectors, the last in cycle n,
-+  // give a delay in cycle n-3, a drop in cycle n-1 and a clamp in cycle n.
++  // exactly on the limit and clamps from position 1 on. The six flag vectors, the last in cycle n,
++  // give a delay in cycle n-4, a drop in cycle n-2 and a clamp in cycle n.
 +  localparam bit [19:0] CLAMP_VECTOR = {1'b1, 1'b1, 8'd1, 10'd0};   // edge B at position 1
 +
 +  task automatic place_flag_vectors(bit [3:0] mask, longint last);
@@ -345,10 +345,11 @@ index d2a7b1d..6b99499 100644
 +                {10'd0, code(1, 0, 0)},
 +                20'd0,
 +                {code(1, 1, 0), code(1, 0, 255)},
++                20'd0,
 +                CLAMP_VECTOR};
 +    for (int c = 0; c < CHANNELS; c++)
 +      if (mask[c])
-+        driver.place(c, last - 4, vectors);
++        driver.place(c, last - 5, vectors);
 +  endtask
 +
 +  task automatic prepare_flag_playback(bit [3:0] mask);
@@ -519,7 +520,7 @@ index d2a7b1d..6b99499 100644
 +    localparam int TRIALS = 100;
 +    localparam int SETTLED = 16;
 +    longint start;
-+    int lead = 2;
++    int lead = 3;
 +    int delay = 20;
 +    int step = 8;
 +    int direction = 0;
@@ -734,12 +735,82 @@ index d2a7b1d..6b99499 100644
 +    end
 +  endtask
 +
++  // ENTRY INTO MBIST MODE
++  // With k the first cycle of MBIST mode, the vectors up to cycle k+7 are still played. Channels 0
++  // and 2 get a single clamping vector in cycle k+7, and channels 1 and 3 one in every cycle from
++  // k+8 on, into the SRAM march. k is found at the pins: every played vector has edge A enabled, so
++  // edge_out is nonzero up to cycle k and all zero from k+1.
++  task automatic test_clamp_mbist_entry();
++    localparam bit [19:0] PLAIN_VECTOR = {10'd0, 1'b1, 1'b0, 8'd0};   // edge A at BASE_A
++    localparam int VECTORS = 600;
++    localparam int SEARCH_CYCLES = 20;
++    longint start;
++    longint rise;
++    longint entered = -1;
++
++    prepare_flag_playback(4'hF);
++    arm_and_start(4'hF, "clamp_mbist_entry", start);
++    place_repeated(4'hF, start, VECTORS, PLAIN_VECTOR);
++    wait_until(start + 40);
++
++    mbist_en = 1'b1;
++    rise = cycle;
++    cut_playbacks(rise - LATENCY, rise + STOP_CYCLES);
++    for (int c = 0; c < CHANNELS; c++)
++      channel_model[c].forget_memory();
++
++    // first cycle of MBIST mode
++    for (int i = 0; i < SEARCH_CYCLES && entered < 0; i++) begin
++      int quiet = 0;
++      wait_cycles(1);
++      for (int c = 0; c < CHANNELS; c++)
++        if (edge_out[44*c +: 44] === 44'd0)
++          quiet++;
++      if (quiet == CHANNELS)
++        entered = cycle - 1;
++      else if (quiet != 0)
++        fail($sformatf("clamp_mbist_entry: edge_out of %0d channels fell to zero in cycle %0d, of the others not", quiet, cycle));
++    end
++    if (entered < 0) begin
++      fail($sformatf("clamp_mbist_entry: edge_out is not all zero within %0d cycles of the rise of mbist_en", SEARCH_CYCLES));
++      mbist_en = 1'b0;
++      return;
++    end
++    if (entered < rise + 2)
++      fail($sformatf("clamp_mbist_entry: MBIST mode began in cycle %0d, ahead of the synchronized mbist_en (pin raised in cycle %0d)",
++                     entered, rise));
++    $display("clamp_mbist_entry: MBIST mode began in cycle %0d, %0d cycles after mbist_en rose", entered, entered - rise);
++
++    place_repeated(4'b0101, entered + 7, 1, CLAMP_VECTOR);
++    place_repeated(4'b1010, entered + 8, VECTORS, CLAMP_VECTOR);
++    wait_until(entered + 12);
++    judge();
++    for (int c = 0; c < CHANNELS; c++) begin
++      expect_model_flags(c, '0, "clamp_mbist_entry, vectors seen at edge_out");
++      channel_model[c].flags = c[0] ? '0 : CLAMPED;
++      expect_flags(c, channel_model[c].flags, "clamp_mbist_entry, after cycle k+11");
++    end
++
++    wait_cycles(200);
++    for (int c = 0; c < CHANNELS; c++)
++      expect_flags(c, channel_model[c].flags, "clamp_mbist_entry, during the march");
++
++    // aborted run
++    mbist_en = 1'b0;
++    wait_cycles(40);
++    for (int c = 0; c < CHANNELS; c++)
++      expect_flags(c, channel_model[c].flags, "clamp_mbist_entry, after MBIST mode");
++    expect_stopped("clamp_mbist_entry");
++    judge();
++  endtask
++
 +  // CYCLE OF THE FLAG
 +  // A ring read samples CH_FLAGS in one cycle somewhere between its header and its first data byte,
-+  // so bit 3 is timed against the guard's flags, which it leads by two cycles. With the flag vectors
++  // so bit 3 is timed against the guard's flags, which it leads by three cycles. With the flag vectors
 +  // ending in cycle n, a read sampled in cycle s gives bit 0 from s = n+3, bit 3 from n+4 and bit 1
 +  // from n+5, so it can only read 0000, 0001, 1001 or 1011. The test moves n against the read until
-+  // it has seen both 0001 and 1001, which fixes bit 3 to cycle n+4 against the guard.
++  // it has seen both 0001 and 1001, which fixes bit 3 to cycle n+4 against the guard. A lead of two
++  // cycles never reads 1001, and one of four never reads 0001.
 +  task automatic test_clamp_timing();
 +    localparam int TRIALS = 60;
 +    longint start;
@@ -799,9 +870,9 @@ index d2a7b1d..6b99499 100644
 +      wait_cycles(4);
 +    end
 +    if (!seen_before)
-+      fail("clamp_timing: no read gave 0001, so bit 3 leads the guard's flags of its own vector by three cycles or more, not two");
++      fail("clamp_timing: no read gave 0001, so bit 3 leads the guard's flags of its own vector by four cycles or more, not three");
 +    if (!seen_first)
-+      fail("clamp_timing: no read gave 1001, so bit 3 leads the guard's flags of its own vector by one cycle or less, not two");
++      fail("clamp_timing: no read gave 1001, so bit 3 leads the guard's flags of its own vector by two cycles or less, not three");
 +    if (!(seen_before && seen_first))
 +      $display("clamp_timing: reads gave 0000 %0d times, 0001 %0d, 1001 %0d, 1011 %0d", seen[0], seen[1], seen[9], seen[11]);
 +    stop_channels(4'b0001);
@@ -815,26 +886,27 @@ index d2a7b1d..6b99499 100644
 +  // starts from power-on.
 +  task automatic run_test(string name);
 +    case (name)
-+      "workload":     test_workload();
-+      "mbist":        test_mbist(0);
-+      "mbist_fault":  test_mbist(1);
-+      "loops":        test_loops();
-+      "rates":        test_rates();
-+      "guard":        test_guard();
-+      "loads":        test_loads();
-+      "core_reset":   test_core_reset();
-+      "ring_reset":   test_ring_reset();
-+      "mbist_play":   test_mbist_play();
-+      "start":        test_start();
-+      "ring_order":   test_ring_order();
-+      "clamp_edges":  test_clamp_edges();
-+      "clamp_bounds": test_clamp_bounds();
-+      "clamp_masked": test_clamp_masked();
-+      "clamp_flags":  test_clamp_flags();
-+      "clamp_reset":  test_clamp_reset();
-+      "clamp_mbist":  test_clamp_mbist();
-+      "clamp_timing": test_clamp_timing();
-+      default:        fail($sformatf("no test named %s", name));
++      "workload":          test_workload();
++      "mbist":             test_mbist(0);
++      "mbist_fault":       test_mbist(1);
++      "loops":             test_loops();
++      "rates":             test_rates();
++      "guard":             test_guard();
++      "loads":             test_loads();
++      "core_reset":        test_core_reset();
++      "ring_reset":        test_ring_reset();
++      "mbist_play":        test_mbist_play();
++      "start":             test_start();
++      "ring_order":        test_ring_order();
++      "clamp_edges":       test_clamp_edges();
++      "clamp_bounds":      test_clamp_bounds();
++      "clamp_masked":      test_clamp_masked();
++      "clamp_flags":       test_clamp_flags();
++      "clamp_reset":       test_clamp_reset();
++      "clamp_mbist":       test_clamp_mbist();
++      "clamp_timing":      test_clamp_timing();
++      "clamp_mbist_entry": test_clamp_mbist_entry();
++      default:             fail($sformatf("no test named %s", name));
 +    endcase
 +  endtask
 +
