@@ -1046,3 +1046,21 @@ antenna-strict-bad: $(BUILD)/jpe_top/final.gds
 	! $(MAKE) --no-print-directory antenna-strict STRICT_GDS=$< STRICT_DIR=$(REV1)/checks/antenna_base
 
 # METAL REVISIONS
+
+# RECORDS OF A REVISION BUILD
+# The pictures of the changed nets and the three worst setup (slow) and hold
+# (fast) paths of the record runs, in func mode, written into runs/rev1/.
+.PHONY: rev1-records
+rev1-records:
+	@mkdir -p runs/rev1
+	python3 scripts/net_picture.py $(REV1)/jpe_channel/final.def $(REV1)/jpe_channel/reports/changed_nets.txt \
+	  runs/rev1/jpe_channel_nets.png 1.0 $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
+	python3 scripts/net_picture.py $(REV1)/jpe_top/final.def $(REV1)/jpe_top/reports/changed_nets.txt \
+	  runs/rev1/jpe_top_nets.png 2.0 $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(REV1)/jpe_channel/jpe_channel.lef
+	for level in jpe_channel jpe_top; do \
+	  python3 scripts/path_excerpt.py $(BUILD)/signoff/$${level}_rev1/timing/func/slow_1p08V_125C/setup.rpt 3 \
+	    > runs/rev1/$${level}_setup_slow.txt || exit 1; \
+	  python3 scripts/path_excerpt.py $(BUILD)/signoff/$${level}_rev1/timing/func/fast_1p32V_m40C/hold.rpt 3 \
+	    > runs/rev1/$${level}_hold_fast.txt || exit 1; \
+	  cp $(REV1)/$$level/reports/wire_change.txt runs/rev1/$${level}_wire_change.txt; \
+	done

@@ -116,4 +116,5 @@ def main():
           f"{len(revision)} revision cells")
 
 
-main()
+if __name__ == "__main__":
+    main()
