@@ -728,7 +728,10 @@ port-budgets: $(CHECKS)/jpe_top.v $(LAYOUT_jpe_top)/jpe_top.lef $(LAYOUT_jpe_cha
 # The channel's session leaves its counts and clock figures for the top's.
 # $(1) level, $(2) chain report, $(3) log, $(4) database (the latest unless given),
 # $(5) expected revision (REVISION unless given)
-BENCH_LOGS ?= $(shell grep -rlsI "FIGURE latency_cycles" $(BUILD)/signoff/jpe_top)
+# The latency comes from the bench logs of the top's sign-off run, named
+# after its configuration.
+SIGNOFF_TOP ?= $(BUILD)/signoff/jpe_top
+BENCH_LOGS  ?= $(shell grep -rlsI "FIGURE latency_cycles" $(SIGNOFF_TOP))
 FLOORPLAN_DB = $(BUILD)/jpe_channel/2_floorplan.odb
 TARGET_SESSION = JPE_LEVEL=$(1) JPE_CHECK_DB=$(or $(4),$(call latest_db,$(1))) JPE_CHAINS=$(2) \
   JPE_SPARES=$(BUILD)/$(1)/reports/spares.txt JPE_REVISION=$(or $(5),$(REVISION)) \
@@ -988,7 +991,8 @@ rev1: rev1-top
 # Own checks, bad cases, hand-off and spare lists on the revision's layout
 REV1_LAYOUT = LAYOUT_jpe_channel=$(REV1)/jpe_channel LAYOUT_jpe_top=$(REV1)/jpe_top \
   SYNTH_jpe_channel=$(REV1)/synth/jpe_channel/1_synth.v SYNTH_jpe_top=$(REV1)/synth/jpe_top/1_synth.v \
-  RTL_DIR=$(REV1_SRC)/rtl REVISION=1 CHECKS=$(REV1)/checks HANDOFF=$(REV1)/handoff
+  RTL_DIR=$(REV1_SRC)/rtl REVISION=1 CHECKS=$(REV1)/checks HANDOFF=$(REV1)/handoff \
+  SIGNOFF_TOP=$(BUILD)/signoff/jpe_top_rev1
 .PHONY: rev1-checks rev1-checks-bad rev1-handoff rev1-spare-lists
 rev1-checks:
 	status=0; \
