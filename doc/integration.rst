@@ -249,45 +249,57 @@ macros' default spacing, left Metal2 to Metal5 at 24 to 29% (runs record
    * - layer
      - release 1.1
      - release 1.2
+     - release 1.4
      - kit's limits
    * - Activ
      - 39.11%
      - 38.49%
+     - 38.47%
      - 35 to 55%
    * - GatPoly
      - 27.61%
      - 24.97%
+     - 24.74%
      - at least 15%
    * - Metal1
      - 42.52%
      - 41.74%
+     - 41.63%
      - 35 to 60%
    * - Metal2
      - 37.59%
      - 35.59%
+     - 35.39%
      - 35 to 60%
    * - Metal3
      - 36.98%
      - 37.77%
+     - 37.68%
      - 35 to 60%
    * - Metal4
      - 55.15%
      - 49.83%
+     - 49.71%
      - 35 to 60%
    * - Metal5
      - 46.72%
      - 44.06%
+     - 44.08%
      - 35 to 60%
    * - TopMetal1
      - 32.16%
      - 32.03%
+     - 32.02%
      - 25 to 70%
    * - TopMetal2
      - 30.61%
      - 30.56%
+     - 30.56%
      - 25 to 70%
 
-No 800 um window lies outside the limits in either build.
+No 800 um window lies outside the limits in any of these builds. Release
+1.3's figures equal release 1.4's but for Metal4 (49.75%) and Metal3
+(37.69%).
 
 Antennas
 --------
@@ -964,13 +976,16 @@ Known limitations
   measured against the GDS. They leave out overlaps between shapes (counted
   twice) and take each router patch as the layer's minimum area.
 * In the kit's antenna deck read with only the diffusion joined at each
-  layer, two gates read over the ratio of 200 in release 1.2,
-  214.4 and 204.5, the first gate behind ``scan_in[0]`` in channels 2 and 3
-  (release 1.1: one gate of the top's own logic at 215.7). The kit's deck as
-  sign-off runs it passes the layout.
-* The global Metal2 density of the filled top is 35.59% against the kit's
-  35%. Any change that removes fill from the top or the channels must be
-  read against it.
+  layer (``make antenna-strict``), one gate reads over the ratio of 200 in
+  release 1.4: the first gate behind channel 0's ``ld_wdata[18]``, at
+  213.8, under the 220 that may stand. Release 1.3 also had ``u_table_a``'s
+  ``A_ADDR[5]`` gate at 226.9 in every channel, which release 1.4's Metal4
+  jumper brought down; release 1.2 had 214.4 and 204.5 behind
+  ``scan_in[0]`` in channels 2 and 3. The kit's deck as sign-off runs it
+  passes the layout.
+* The global Metal2 density of the filled top is 35.39% against the kit's
+  35% in releases 1.3 and 1.4 (35.59% in release 1.2). Any change that
+  removes fill from the top or the channels must be read against it.
 * The channel's release run leaves out the kit's extra DRC rules, as sign-off
   does for a release of over 10,000 cells; its record run ran them.
 * One write-data register drives the data pins of all four macros, up to
