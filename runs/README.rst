@@ -369,3 +369,23 @@ router's and the kit deck's markers, and area the standard-cell area.
      - 0 at both levels, the top's density passes (Metal2 35.39%); the stricter antenna reading: 226.9 (SRAM gate, each channel) and 213.8
      - 0.326, 0.132 mm2
      - release_1_3
+   * - M1, trials of metal revision 1 on the release 1.3 build of aa86060 (base databases held by ``make -o``), 4 to 6 threads
+     - channel, top
+     - change stage; sign-off ``--only logic,timing,layout,decks``: 23 of 23 at each level
+     - +0.066 ns (channel, flow report); +0.144 ns (top)
+     - 0, 0
+     - +0.059 ns (channel, flow report)
+     - 0
+     - router 0; the first channel trial stopped on an antenna violation of a rerouted scan link (211.6 at Metal3)
+     - unchanged
+     - release_1_4
+   * - K14, release build of metal revision 1 (release 1.4): base at be631eb, ``make signoff`` at 064d57b, checks at 790da13 and 545119e, signoff 1.6d
+     - channel, top
+     - both SIGNOFF PASS, record and release, ``frozen`` 0 changes in every kept item; ``make rev1-checks`` pass, ``make rev1-checks-bad`` (every case fails); hand-off
+     - +0.066 ns (channel, sign-off); +0.144 ns (top, sign-off); +0.066 ns slow, +2.562 ns fast (flat)
+     - 0, 0
+     - +0.061 ns (channel, sign-off); +0.053 ns (top, sign-off); +0.050 ns (flat)
+     - 0
+     - 0 at both levels, the top's density passes (Metal2 35.39%); the stricter antenna reading: 213.8 only (none over 220)
+     - 0.326, 0.132 mm2
+     - release_1_4
