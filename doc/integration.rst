@@ -823,8 +823,8 @@ are outside the scan chains.
   antenna violation of the changed nets.
 * A metal revision moves bit *n*'s net from ``rev<n>_lo/L_LO`` to
   ``rev<n>_hi/L_HI`` of the same ``u_metal_rev`` pair, in the level whose
-  revision changes. The locked bench reads ``ID`` with revision 0; a
-  released metal revision needs the bench's expected ``ID`` changed with it.
+  revision changes. The bench reads ``ID`` exactly, so a released metal
+  revision changes the bench's expected ``ID`` with it, in its bench patch.
 
 **The change stage.** ``make metal-eco ECO=NAME ECO_LEVEL=LEVEL
 ECO_CHANGE=SCRIPT`` reads the level's routed base, ``build/LEVEL/final.odb``,
@@ -922,7 +922,7 @@ cluster's first flop, with the RTL of a scratch variant changed to match
 (``tests/eco/rehearsal/``). It runs the change stage, then sign-off with
 ``--only frozen,layout,decks,timing,equiv,rtl`` and its own ``--out``, and
 flat timing with the changed channel under the base's top. The bench is not
-run, because the locked bench expects revision 0. Its figures are in the
+run, because the bench of release 1.3 expects revision 0. Its figures are in the
 runs record "Metal change rehearsal".
 
 Metal revision 1

@@ -1288,14 +1288,15 @@ Metal-programmable revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every node's ``ID`` gains a metal revision field in bits 7:4 (interface
-note, section Registers), which reads 0 in this release. Each bit comes
+note, section Registers), which reads 0 in release 1.3. Each bit comes
 from a pair of ``sg13g2_tielo`` and ``sg13g2_tiehi`` cells in
 ``jpe_metal_rev``, placed side by side (two sites apart, the padding of
 every cell) and FIRM; the bit's net reaches the tie-low cell. A metal
 revision moves the net to the tie-high cell of the same pair, in metal and
 vias alone. The channel's cells serve its node (all four channels carry
-the same revision), and the top's serve node 0. The locked bench reads
-``ID`` exactly, and revision 0 keeps it passing.
+the same revision), and the top's serve node 0. The bench reads ``ID``
+exactly, so a released revision comes with its bench patch, as release 1.4
+(revision 1) does.
 
 Base layers
 ~~~~~~~~~~~
