@@ -290,6 +290,14 @@ Thyone-JPE integration notes, section Partition abstract.
      - east
      - ``clk_core``
      - sticky fail flag per macro
+   * - ``mbist_mode``
+     - in
+     - 1
+     - east
+     - ``clk_core``
+     - the top's MBIST mode, high from MBIST mode's first cycle (from
+       release 1.5). The edges of the vector on ``pat_in`` in cycle p set
+       ``CH_FLAGS`` bit 3 only if this port is low in cycle p+7.
 
 Clocks and resets
 -----------------
@@ -444,15 +452,15 @@ Every node
    * -
      -
      - 15:8
-     - version
+     - version of the base layers (0x02 from release 1.5)
      - RO
-     - 0x01
+     - 0x02
      - ring
    * -
      -
      - 7:4
      - metal revision of the node's level, set by its revision cells
-       (1 from release 1.4; all four channels read the channel's)
+       (all four channels read the channel's)
      - RO
      - 0
      - ring
@@ -471,13 +479,36 @@ Every node
      - 0
      - ring
 
-The metal revision field lets software tell a metal-only revision of a
-level from its base: each bit is joined in metal to a tie-low or a tie-high
-cell of its level (plan, section Spare cells and metal changes). It read 0
-in release 1.3. Release 1.4 is metal revision 1 of both levels, and the
-field reads 1 at every node, the top and all four channels. The top is
-rerouted in metal for the channels' new layout in any case, so its revision
-moves with the channel's and software needs to read only one node.
+The version field names the base layers and the metal revision field a
+metal-only revision of that base. Each revision bit is joined in metal to a
+tie-low or a tie-high cell of its level (plan, section Spare cells and metal
+changes), and a new base starts again at revision 0 with every bit on its
+tie-low. Software reads the pair at any node, since the top moves with the
+channel in every revision so far:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - version
+     - metal revision
+     - ``CH_FLAGS`` bit 3
+   * - 1.3
+     - 0x01
+     - 0
+     - not present, reads 0
+   * - 1.4
+     - 0x01
+     - 1
+     - set by every clamped enabled edge that is played, MBIST mode's first
+       vectors included
+   * - 1.5
+     - 0x02
+     - 0
+     - set only by a clamped edge that is driven on ``edge_out``
+
+A later metal revision of base 2 reads version 0x02 with a revision of 1 or
+more. Version 0x01 with revision 1 is release 1.4 alone.
 
 Top, node 0
 ~~~~~~~~~~~
@@ -731,7 +762,8 @@ next arming. A read returns the value written, not the one in use.
    * -
      -
      - 3
-     - an edge time was clamped (from metal revision 1)
+     - an edge time was clamped on an edge driven on ``edge_out`` (plan,
+       section Edge processing)
      - W1C
      - 0
 

@@ -34,6 +34,22 @@ takes its bits 7:4 from the level's metal revision cells (section Spare
 cells and metal changes), which read 0, so the function stays that of the
 freeze.
 
+Release 1.5 is base 2, an all-layer release, and changes the RTL for these
+reasons only:
+
+* ``CH_FLAGS`` bit 3, added in metal by release 1.4, moves into the RTL and
+  is qualified by the top's MBIST mode (review rows R57 and R63), through a
+  new channel port ``mbist_mode``.
+* ``ID`` reads version 0x02 and metal revision 0 (interface, section Every
+  node).
+* The reorder buffer registers its advance in copies (section Channel
+  partition), because one gate drove 382 loads and a 12-deep buffer chain on
+  the channel's worst path in release 1.4 (runs record "Release 1.3: the
+  channel's buffer chain").
+* The loader and the sequencer register their decoded writes (section Top),
+  because the top's worst path in release 1.4 ran from the ring node's
+  address register through 15 gate levels into ``ld_req``.
+
 Number formats
 --------------
 
@@ -89,22 +105,31 @@ the deskew, and the position of the pattern code:
 
 where sat20 clamps to 0..1,048,575.
 
-**Clamp flag.** From metal revision 1, an enabled edge (see below) whose
-sum base + deskew + (position << 4) + offset lies below 0 or above 1,048,575
-before sat20 sets ``CH_FLAGS`` bit 3. An edge whose pattern enable is clear,
-or whose vector is not played, never sets it, whatever its sum. The bit is
-set as the edge's vector enters the edge accumulator (stage 4 below), so for
-the vector on the top's ``pat_in`` in cycle n it reads 1 from cycle n+4,
-three cycles before the guard's flags of the same vector (n+7). What the
-guard then does with the edge, a delay or a drop, has no effect on bit 3.
+**Clamp flag.** An enabled edge (see below) whose sum
+base + deskew + (position << 4) + offset lies below 0 or above 1,048,575
+before sat20 sets ``CH_FLAGS`` bit 3, but only if the edge is driven on the
+top's ``edge_out``. An edge whose pattern enable is clear, or whose vector is
+not played, never sets it, whatever its sum. What the guard then does with
+the edge, a delay or a drop, has no effect on bit 3.
+
+The clamp is found as the vector enters the edge accumulator (stage 4 below)
+and then travels beside the vector's edges. The top's output register drives
+the edges of the vector on its ``pat_in`` in cycle n in cycle n+9, unless the
+top is in MBIST mode in cycle n+8, when it drives zeros instead. The channel
+takes the top's ``mbist_mode`` on a port of its own, registers it next to the
+pin, and qualifies the clamp with it: the vector's clamp sets bit 3 only if
+``mbist_mode`` is low in cycle n+8. Bit 3 then reads 1 from cycle n+10, one
+cycle after the edges are on ``edge_out`` and three cycles after the guard's
+flags of the same vector (n+7).
 
 MBIST mode stops the channels as a ``SEQ_STOP`` does, so the vectors already
 on their way are still played: with k the first cycle of MBIST mode, those
-on the top's ``pat_in`` up to cycle k+7. Their clamps can set bit 3 up to
-cycle k+11, although their ``edge_out`` bits are zero. From cycle k+12 on no
-vector is played, and nothing in MBIST mode sets the bit, the SRAM march
-included, which starts at k+12 or later. The channel has no MBIST mode
-input that a metal change could use to mask the first cycles.
+on the top's ``pat_in`` up to cycle k+7. The top forces ``edge_out`` to zero
+from cycle k+1, so the vectors of cycles k-8 to k+7 are played but never
+driven, and none of them sets bit 3. From cycle k+12 on no vector is played
+at all, and the SRAM march, which starts at k+12 or later, sets nothing
+either. A vector of cycle k-9 or earlier is driven whole and sets the bit as
+in functional mode.
 
 **Played vectors.** An edge is enabled when its pattern enable bit is set and
 its vector is played. The enables of vectors that are not played are cleared
@@ -342,7 +367,12 @@ The units follow the data flow.
   granularity and presents a window of TAPS+1 consecutive records anchored at
   edge A's record, which is the pointer plus edge A's carry. The pointer
   advances by 0, 1 or 2 records a cycle. The pointer update and the window
-  select close one loop within a cycle.
+  select close one loop within a cycle. The advance (``consume``) is
+  registered straight from the carry and the step, in one copy for the
+  prefetch and the queue's clock gate and one copy for each pair of queue
+  entries, so that no gate drives the whole queue. The copies have the same
+  inputs and reset, so they are equal in every cycle, and the testbench
+  asserts that they are.
 * ``jpe_interp`` holds the 32-bit phase accumulator, addresses each table
   with its edge's phase, and forms for each edge the sum of TAPS products of
   a record and a coefficient, rounded and saturated to a 16-bit offset. It has
@@ -415,6 +445,13 @@ Top
   channel's ``arm`` level and ``start`` pulse. Only a channel that is ready 16
   cycles before the start cycle starts. One that is not ready then is
   disarmed and gets its start-missed flag.
+* The loader and the sequencer register the decoded writes of the core
+  register bus and act on them one cycle after the bus cycle. The address
+  compare and the access or arm decision then each have a cycle, so that the
+  ring node's address register no longer reaches ``ld_req`` through 15 gate
+  levels in one cycle. The bus data is held by the ring node until its next
+  access, which lies many cycles later behind the four-phase handshake.
+  Reads are answered as before, in the cycle after the bus cycle.
 * ``jpe_deskew`` holds the signed deskew register of each channel and drives
   the value to the channel's ``deskew`` port. It changes no latency.
 * ``jpe_out_format`` orders the 176 output bits in vernier order, forces a
