@@ -22,7 +22,11 @@ specification change and gate-level plan (plan, section Metal revision 1)
 against the requirements, before the change script was written. That review
 read the release 1.3 netlist and layout, proved the tapped nets and the
 gates against the changed RTL with a SAT solver, and simulated the changed
-RTL; it ran no flow step.
+RTL; it ran no flow step. Rows R63 to R68 come from a review of base 2
+(release 1.5): its specification change, its RTL and the plan of its two
+timing fixes, read against the requirements before the first trial layout
+was kept. That review ran the project's synthesis set-up and small
+simulations, and no layout step.
 
 .. list-table::
    :header-rows: 1
@@ -555,6 +559,59 @@ RTL; it ran no flow step.
      - low
      - Wording and pins corrected.
      - sign-off ``equiv`` and ``rtl``
+   * - R63
+     - The copies of the reorder buffer's advance were merged back into one
+       register by synthesis, because a keep attribute on the variables
+       does not stop the merge of equal registers. ``consume_port[1]`` then
+       drove 398 loads, the net of release 1.3's chain. Release 1.3 had
+       merged ``step_queue`` into ``play_delay[2]`` the same way.
+     - high
+     - The keep attribute sits on each copy's process, and all 16 registers
+       survive synthesis. The fanout trees of the placement stage take any
+       net over 48 loads that remains.
+     - ``1_synth.v`` of the trial and release builds, the placement stage's
+       tree report, and the bench's assertion that the copies agree
+   * - R64
+     - The floorplan check expected every channel pin outside ``edge_out``
+       and ``bist_*`` on the west edge, so the new ``mbist_mode`` pin on the
+       east edge failed it.
+     - medium
+     - The check takes ``mbist_mode`` on the east edge.
+     - ``make check-floorplan`` and ``ci-layout``, with
+       ``check-floorplan-bad`` still failing
+   * - R65
+     - The added registers (the copies, the clamp delay, the registered
+       writes) put the estimated whole about 60 cells over the bar of
+       91,300, before any repair cells, and the planned size was not
+       derived again.
+     - medium
+     - The planned size is taken again from the release build's routed
+       count (plan, section Planned size).
+     - ``make check-targets`` on the release build
+   * - R66
+     - The interface said that bit 3 is set only by a clamped edge driven
+       on ``edge_out``, while the plan, the model and the RTL set it also
+       for a clamped edge that the guard then drops (edge B clamped to
+       1,048,575 and dropped behind edge A at 1,048,080 with a minimum pulse
+       of 4,095 reads ``CH_FLAGS`` 1010).
+     - medium
+     - The interface now says that the top must drive the vector rather
+       than MBIST mode's zeros, whatever the guard does with the edge.
+     - bench ``clamp_flags``
+   * - R67
+     - A run of MBIST mode that ends within its first eight cycles drives
+       the vectors of cycles k to k+7 after the mode has ended, and their
+       clamps set bit 3, although the plan said that none of them does.
+     - low
+     - The plan ties the rule to the level of MBIST mode in each vector's
+       cycle n+8 and names the early end.
+     - bench ``clamp_mbist_entry``
+   * - R68
+     - The integration notes' budget table, the plan's partition pin table
+       and the MBIST bus description left out the new port.
+     - low
+     - Tables taken again from the release build.
+     - ``make pin-tables`` and ``make port-budgets`` on the release build
 
 The first review also recomputed these budgets and found them sound: the
 partition outline with its macro row of 2,467 um and 56% utilization, the top

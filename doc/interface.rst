@@ -505,7 +505,8 @@ channel in every revision so far:
    * - 1.5
      - 0x02
      - 0
-     - set only by a clamped edge that is driven on ``edge_out``
+     - set only by a clamped edge of a vector that the top drives on
+       ``edge_out``, not by one that MBIST mode replaces with zeros
 
 A later metal revision of base 2 reads version 0x02 with a revision of 1 or
 more. Version 0x01 with revision 1 is release 1.4 alone.
@@ -762,8 +763,10 @@ next arming. A read returns the value written, not the one in use.
    * -
      -
      - 3
-     - an edge time was clamped on an edge driven on ``edge_out`` (plan,
-       section Edge processing)
+     - an enabled edge of a played vector was clamped, and the top drove
+       that vector on ``edge_out`` rather than MBIST mode's zeros, whether
+       the guard then emitted, delayed or dropped the edge (plan, section
+       Edge processing)
      - W1C
      - 0
 

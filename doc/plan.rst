@@ -107,10 +107,11 @@ where sat20 clamps to 0..1,048,575.
 
 **Clamp flag.** An enabled edge (see below) whose sum
 base + deskew + (position << 4) + offset lies below 0 or above 1,048,575
-before sat20 sets ``CH_FLAGS`` bit 3, but only if the edge is driven on the
-top's ``edge_out``. An edge whose pattern enable is clear, or whose vector is
-not played, never sets it, whatever its sum. What the guard then does with
-the edge, a delay or a drop, has no effect on bit 3.
+before sat20 sets ``CH_FLAGS`` bit 3, but only if the top drives the
+vector on ``edge_out`` rather than the zeros of MBIST mode. An edge whose
+pattern enable is clear, or whose vector is not played, never sets it,
+whatever its sum. What the guard then does with the edge, a delay or a drop,
+has no effect on bit 3.
 
 The clamp is found as the vector enters the edge accumulator (stage 4 below)
 and then travels beside the vector's edges. The top's output register drives
@@ -125,11 +126,14 @@ flags of the same vector (n+7).
 MBIST mode stops the channels as a ``SEQ_STOP`` does, so the vectors already
 on their way are still played: with k the first cycle of MBIST mode, those
 on the top's ``pat_in`` up to cycle k+7. The top forces ``edge_out`` to zero
-from cycle k+1, so the vectors of cycles k-8 to k+7 are played but never
+from cycle k+1, so the vectors of cycles k-8 to k+7 are played but not
 driven, and none of them sets bit 3. From cycle k+12 on no vector is played
 at all, and the SRAM march, which starts at k+12 or later, sets nothing
 either. A vector of cycle k-9 or earlier is driven whole and sets the bit as
-in functional mode.
+in functional mode. The rule follows the level of MBIST mode in each
+vector's cycle n+8, so a run that ends within its first eight cycles (an
+``mbist_en`` pulse that the controller drops while it settles) drives the
+vectors of cycles k to k+7 after all, and their clamps then set the bit.
 
 **Played vectors.** An edge is enabled when its pattern enable bit is set and
 its vector is played. The enables of vectors that are not played are cleared
