@@ -13,6 +13,8 @@ package jpe_model_pkg;
   localparam int FLAG_DELAYED      = 0;
   localparam int FLAG_DROPPED      = 1;
   localparam int FLAG_LOOP_REFUSED = 2;
+  localparam int FLAG_CLAMPED      = 3;
+  localparam int FLAGS             = 4;
 
   function automatic longint clamp(longint value, longint low, longint high);
     if (value < low)
@@ -38,7 +40,7 @@ package jpe_model_pkg;
     bit [19:0] base_a;
     bit [19:0] base_b;
     bit [11:0] min_pulse;
-    bit [2:0]  flags;
+    bit [FLAGS-1:0] flags;
 
     // TOP DESKEW
     shortint deskew;
@@ -74,7 +76,7 @@ package jpe_model_pkg;
       base_a     = 20'd0;
       base_b     = 20'd0;
       min_pulse  = 12'd0;
-      flags      = 3'b000;
+      flags      = '0;
     endfunction
 
     // REGISTER IMAGES
@@ -192,13 +194,19 @@ package jpe_model_pkg;
     endfunction
 
     // EDGE ACCUMULATOR
-    function longint edge_time(longint unsigned step, bit edge_b, bit [7:0] position);
+    function longint edge_sum(longint unsigned step, bit edge_b, bit [7:0] position);
       longint base = edge_b ? longint'(play_base_b) : longint'(play_base_a);
-      return clamp(base + longint'(deskew) + (longint'(position) << 4) + offset(step, edge_b), 0, TIME_MAX);
+      return base + longint'(deskew) + (longint'(position) << 4) + offset(step, edge_b);
+    endfunction
+
+    function longint edge_time(longint unsigned step, bit edge_b, bit [7:0] position);
+      return clamp(edge_sum(step, edge_b, position), 0, TIME_MAX);
     endfunction
 
     // GUARD AND OUTPUT
-    function bit [43:0] play(bit [19:0] pattern);
+    // driven is 0 for a played vector whose edges the top replaces by zeros, which is one that
+    // reaches the edge accumulator while MBIST mode begins. Its clamps leave bit 3 as it is.
+    function bit [43:0] play(bit [19:0] pattern, bit driven = 1);
       bit [43:0] result = '0;
       if (vector_index > 0)
         reference = (reference - CYCLE < -CYCLE) ? -CYCLE : reference - CYCLE;
@@ -206,9 +214,12 @@ package jpe_model_pkg;
         bit [9:0] code = pattern[10*e +: 10];
         longint unsigned step = 2 * longint'(vector_index) + 1 + e;
         if (code[9]) begin
-          longint t = edge_time(step, e[0], code[7:0]);
+          longint sum = edge_sum(step, e[0], code[7:0]);
+          longint t = clamp(sum, 0, TIME_MAX);
           longint earliest = reference + longint'(play_min_pulse);
           longint g = (t > earliest) ? t : earliest;
+          if (driven && (sum < 0 || sum > TIME_MAX))
+            flags[FLAG_CLAMPED] = 1;
           if (g > TIME_MAX) begin
             flags[FLAG_DROPPED] = 1;
           end else begin
@@ -227,8 +238,9 @@ package jpe_model_pkg;
     function string explain(int unsigned m, bit edge_b, bit [7:0] position);
       longint unsigned step = 2 * longint'(m) + 1 + edge_b;
       longint unsigned product = step_product(step);
-      return $sformatf("step %0d record pointer %0d phase %0d offset %0d time %0d (before the guard)",
-                       step, product >> 32, product[31:26], offset(step, edge_b), edge_time(step, edge_b, position));
+      return $sformatf("step %0d record pointer %0d phase %0d offset %0d sum %0d time %0d (before the guard)",
+                       step, product >> 32, product[31:26], offset(step, edge_b), edge_sum(step, edge_b, position),
+                       edge_time(step, edge_b, position));
     endfunction
 
   endclass

@@ -45,7 +45,7 @@ module jpe_model_test;
     result = model.play({pattern_code(1, 0, 0), pattern_code(1, 0, 200)});
     expect_value("order edge A", result[21:0], edge_code(1, 0, 4500));
     expect_value("order edge B", result[43:22], edge_code(1, 0, 4500));
-    expect_value("order flags", model.flags, 3'b001);
+    expect_value("order flags", model.flags, 4'b0001);
 
     // LOOP WRAP
     // Loop 3 to 10 (8 records): index 8 is record 3 again, index 9 record 4.
@@ -118,7 +118,7 @@ module jpe_model_test;
     result = model.play({pattern_code(1, 1, 128), pattern_code(1, 1, 0)});
     expect_value("saturated edge A", result[21:0], edge_code(1, 1, 1048575));
     expect_value("dropped edge B", result[43:22], 0);
-    expect_value("drop flags", model.flags, 3'b010);
+    expect_value("drop flags", model.flags, 4'b0010);
 
     // EMPTY CYCLES
     // Five empty vectors hold R at -4096, so A at 0 with MIN_PULSE 4095 leaves at 0 + base.
@@ -139,6 +139,57 @@ module jpe_model_test;
     result = model.play({pattern_code(1, 0, 5), pattern_code(1, 1, 7)});
     expect_value("low deskew A", result[21:0], edge_code(1, 1, 0));
     expect_value("low deskew B", result[43:22], edge_code(1, 0, 4095));
+    expect_value("low deskew flags", model.flags, 4'b1011);
+
+    // CLAMP BOUNDS
+    // Records {0, 1000} give A no offset and B 1000. With deskew -1000, BASE_A 1000 and BASE_B
+    // 1048575, both edges at position 0 sum exactly to the limits, 0 and 1048575, and one step of 16
+    // further on B is clamped.
+    for (int w = 0; w < 8; w++)
+      model.write_word(w, {16'd0, 16'd1000});
+    model.base_a = 20'd1000;
+    model.base_b = 20'd1048575;
+    model.min_pulse = 12'd0;
+    model.deskew = -1000;
+    model.flags = '0;
+    void'(model.arm());
+    result = model.play({pattern_code(1, 1, 0), pattern_code(1, 0, 0)});
+    expect_value("edge A at 0", result[21:0], edge_code(1, 0, 0));
+    expect_value("edge B at 1048575", result[43:22], edge_code(1, 1, 1048575));
+    expect_value("flags on the limits", model.flags, 4'b0000);
+    result = model.play({pattern_code(0, 1, 1), 10'd0});
+    expect_value("flags with a disabled edge past the limit", model.flags, 4'b0000);
+    result = model.play({pattern_code(1, 1, 1), 10'd0});
+    expect_value("edge B one step past the limit", result[43:22], edge_code(1, 1, 1048575));
+    expect_value("flags one step past the limit", model.flags, 4'b1000);
+
+    // One below 0 on edge A, from an offset of -1
+    for (int w = 0; w < 8; w++)
+      model.write_word(w, {16'hFFFF, 16'd1000});
+    model.flags = '0;
+    void'(model.arm());
+    result = model.play({10'd0, pattern_code(1, 0, 0)});
+    expect_value("edge A at -1", result[21:0], edge_code(1, 0, 0));
+    expect_value("flags at -1", model.flags, 4'b1000);
+
+    // UNDRIVEN VECTORS
+    // The same records played with edges that the top does not drive: clamps set nothing, the
+    // guard still delays and sets bit 0, and the first driven clamp sets bit 3.
+    model.flags = '0;
+    model.min_pulse = 12'd4095;
+    void'(model.arm());
+    result = model.play({10'd0, pattern_code(1, 0, 0)}, 0);
+    expect_value("undriven edge A at -1", result[21:0], edge_code(1, 0, 0));
+    expect_value("undriven flags", model.flags, 4'b0000);
+    result = model.play({pattern_code(1, 1, 255), 10'd0}, 0);
+    expect_value("undriven edge B past the limit", result[43:22], edge_code(1, 1, 1048575));
+    expect_value("undriven flags past the limit", model.flags, 4'b0000);
+    result = model.play({10'd0, pattern_code(1, 0, 0)}, 0);
+    expect_value("undriven edge A delayed", result[21:0], edge_code(1, 0, 1048574));
+    expect_value("undriven flags with a delay", model.flags, 4'b0001);
+    result = model.play({10'd0, pattern_code(1, 0, 0)});
+    expect_value("driven edge A delayed", result[21:0], edge_code(1, 0, 1048573));
+    expect_value("driven flags", model.flags, 4'b1001);
 
     if (errors == 0)
       $display("MODEL PASS");
