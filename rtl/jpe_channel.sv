@@ -37,7 +37,8 @@ module jpe_channel #(
   input  logic [8:0]  bist_addr,
   input  logic [1:0]  bist_bg,
   input  logic        bist_clr,
-  output logic [3:0]  bist_fail
+  output logic [3:0]  bist_fail,
+  input  logic        mbist_mode
 );
 
   // RESETS
@@ -71,6 +72,7 @@ module jpe_channel #(
   logic [31:0] ld_wdata_input;
   logic        arm_input;
   logic        start_input;
+  logic        mbist_input;
 
   always_ff @(posedge clk_core) begin
     pattern_input <= pat_in;
@@ -86,10 +88,12 @@ module jpe_channel #(
       ld_req_input <= 1'b0;
       arm_input <= 1'b0;
       start_input <= 1'b0;
+      mbist_input <= 1'b0;
     end else begin
       ld_req_input <= ld_req;
       arm_input <= arm;
       start_input <= start;
+      mbist_input <= mbist_mode;
     end
   end
 
@@ -163,6 +167,7 @@ module jpe_channel #(
   logic        delayed_pulse;
   logic        dropped_pulse;
   logic        loop_refused;
+  logic        set_clamped;
 
   jpe_channel_regs u_regs (
     .clk_core         (clk_core),
@@ -186,7 +191,8 @@ module jpe_channel #(
     .playing          (playing),
     .set_delayed      (delayed_pulse),
     .set_dropped      (dropped_pulse),
-    .set_loop_refused (loop_refused)
+    .set_loop_refused (loop_refused),
+    .set_clamped      (set_clamped)
   );
 
   // MEMORIES
@@ -463,6 +469,7 @@ module jpe_channel #(
   logic        first_q;
   logic [21:0] edge_a;
   logic [21:0] edge_b;
+  logic        clamped;
 
   jpe_edge_acc u_edge_acc (
     .clk_core   (clk_core),
@@ -482,7 +489,8 @@ module jpe_channel #(
     .en_b       (en_b),
     .level_b    (level_b),
     .time_b     (time_b),
-    .first_q    (first_q)
+    .first_q    (first_q),
+    .clamped    (clamped)
   );
 
   jpe_edge_guard u_edge_guard (
@@ -501,6 +509,23 @@ module jpe_channel #(
     .delayed_pulse (delayed_pulse),
     .dropped_pulse (dropped_pulse)
   );
+
+  // CLAMP FLAG
+  // The clamp of the vector on pat_in in cycle p travels beside its edges and
+  // is qualified in cycle p+8 by mbist_mode of cycle p+7, the level on which
+  // the top's output register decides whether the edges reach edge_out.
+  // Edges that MBIST mode forces to zero at the top so never set the flag.
+  logic [4:0] clamp_delay;
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      clamp_delay <= '0;
+    end else begin
+      clamp_delay <= {clamp_delay[3:0], clamped};
+    end
+  end
+
+  assign set_clamped = clamp_delay[4] && !mbist_input;
 
   // OUTPUT REGISTER
   always_ff @(posedge clk_core or negedge core_rst_n) begin

@@ -21,7 +21,8 @@ module jpe_channel_regs (
   input  logic        playing,
   input  logic        set_delayed,
   input  logic        set_dropped,
-  input  logic        set_loop_refused
+  input  logic        set_loop_refused,
+  input  logic        set_clamped
 );
 
   localparam logic [7:0] ADDR_RATE      = 8'h10;
@@ -168,12 +169,12 @@ module jpe_channel_regs (
   end
 
   // FLAGS
-  logic [2:0] flags;
-  logic [2:0] flags_set;
-  logic [2:0] flags_clear;
+  logic [3:0] flags;
+  logic [3:0] flags_set;
+  logic [3:0] flags_clear;
 
-  assign flags_set = {set_loop_refused, set_dropped, set_delayed};
-  assign flags_clear = write_flags ? bus_wdata[2:0] : 3'd0;
+  assign flags_set = {set_clamped, set_loop_refused, set_dropped, set_delayed};
+  assign flags_clear = write_flags ? bus_wdata[3:0] : 4'd0;
 
   // a set in the same cycle as its clear wins
   always_ff @(posedge clk_core or negedge core_rst_n) begin
@@ -198,7 +199,7 @@ module jpe_channel_regs (
       ADDR_BASE_B:    read_value = {12'd0, base_b_written};
       ADDR_MIN_PULSE: read_value = {20'd0, min_pulse_written};
       ADDR_STATUS:    read_value = {29'd0, playing, ready, armed};
-      ADDR_FLAGS:     read_value = {29'd0, flags};
+      ADDR_FLAGS:     read_value = {28'd0, flags};
       default:        address_hit = 1'b0;
     endcase
   end

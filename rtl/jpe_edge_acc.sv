@@ -17,7 +17,8 @@ module jpe_edge_acc (
   output logic        en_b,
   output logic        level_b,
   output logic [19:0] time_b,
-  output logic        first_q
+  output logic        first_q,
+  output logic        clamped        // an enabled edge left 0..1,048,575, stage 4 timing
 );
 
   // TRANSPORT STAGE
@@ -56,6 +57,16 @@ module jpe_edge_acc (
     end
   endfunction
 
+  // the two clamp conditions of edge_time, bits 21 and 20 of the sum
+  function automatic logic out_of_range(
+    input logic signed [21:0] nominal,
+    input logic [15:0]        offset
+  );
+    logic signed [21:0] sum;
+    sum = nominal + $signed({{6{offset[15]}}, offset});
+    out_of_range = sum[21] || sum[20];
+  endfunction
+
   // ACCUMULATOR STAGE
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -66,6 +77,7 @@ module jpe_edge_acc (
       level_b <= 1'b0;
       time_b <= '0;
       first_q <= 1'b0;
+      clamped <= 1'b0;
     end else begin
       en_a <= enable_a && played;
       level_a <= level_transport_a;
@@ -74,6 +86,8 @@ module jpe_edge_acc (
       level_b <= level_transport_b;
       time_b <= edge_time(nominal_b, offset_b);
       first_q <= first;
+      clamped <= (enable_a && played && out_of_range(nominal_a, offset_a))
+              || (enable_b && played && out_of_range(nominal_b, offset_b));
     end
   end
 

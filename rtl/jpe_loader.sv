@@ -30,26 +30,43 @@ module jpe_loader (
   // access stays busy for seven cycles after ld_req and is read on the last.
   localparam logic [2:0] ACCESS_CYCLES = 3'd7;
 
+  // BUS REQUESTS
+  // Writes are decoded into registers and act one cycle after the bus cycle,
+  // so that the ring node's address register does not reach the access
+  // decision and ld_req in the same cycle. The bus data is held until the next
+  // access, which is many cycles away behind the ring handshake.
+  logic address_write;
+  logic write_request;
+  logic read_request;
+  logic refused_clear;
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      address_write <= 1'b0;
+      write_request <= 1'b0;
+      read_request <= 1'b0;
+      refused_clear <= 1'b0;
+    end else begin
+      address_write <= bus_valid && bus_write && bus_addr == ADDR_ADDRESS;
+      write_request <= bus_valid && bus_write && bus_addr == ADDR_WDATA;
+      read_request <= bus_valid && bus_write && bus_addr == ADDR_CMD;
+      refused_clear <= bus_valid && bus_write && bus_addr == ADDR_STATUS && bus_wdata[8];
+    end
+  end
+
   // LD_ADDR
   logic [9:0] address;
   logic [1:0] select;
   logic [1:0] channel;
   logic       broadcast;
-  logic       address_write;
-
-  assign address_write = bus_valid && bus_write && bus_addr == ADDR_ADDRESS;
 
   // ACCESS DECISION
-  logic       write_request;
-  logic       read_request;
   logic [3:0] targets;
   logic [3:0] channel_bit;
   logic       refuse;
   logic       issue;
   logic       busy;
 
-  assign write_request = bus_valid && bus_write && bus_addr == ADDR_WDATA;
-  assign read_request = bus_valid && bus_write && bus_addr == ADDR_CMD;
   assign channel_bit = 4'd1 << channel;
   assign targets = (write_request && broadcast) ? 4'b1111 : channel_bit;
   assign refuse = mbist_mode || busy || (channel_active & targets) != 4'd0;
@@ -154,9 +171,6 @@ module jpe_loader (
 
   // LD_STATUS
   logic refused;
-  logic refused_clear;
-
-  assign refused_clear = bus_valid && bus_write && bus_addr == ADDR_STATUS && bus_wdata[8];
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin

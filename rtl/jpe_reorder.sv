@@ -29,21 +29,47 @@ module jpe_reorder #(
   // one cycle later, in the cycle the tables read.
   logic       carry_a_queue;
   logic [1:0] carry_b_queue;
-  logic       step_queue;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       carry_a_queue <= 1'b0;
       carry_b_queue <= '0;
-      step_queue <= 1'b0;
     end else begin
       carry_a_queue <= carry_a;
       carry_b_queue <= carry_b;
-      step_queue <= step;
     end
   end
 
-  assign consume = step_queue ? carry_b_queue : 2'd0;
+  // CONSUMED RECORDS
+  // The shift select is registered from the carry and the step, one copy for
+  // the prefetch and the queue's clock gate and one for each pair of entries,
+  // so that no gate drives the whole queue. The copies are equal by
+  // construction. Synthesis merges equal registers, and only a keep attribute
+  // on the process itself stops it; one on the variables does not.
+  localparam int GROUPS = (DEPTH + 1) / 2;
+
+  logic [1:0] consume_port;
+  logic [1:0] consume_group [GROUPS];
+
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      consume_port <= '0;
+    end else begin
+      consume_port <= step ? carry_b : 2'd0;
+    end
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_consume
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        consume_group[g] <= '0;
+      end else begin
+        consume_group[g] <= step ? carry_b : 2'd0;
+      end
+    end
+  end
+
+  assign consume = consume_port;
 
   // QUEUE
   // Entry 0 is the record at the pointer. Each cycle the queue shifts by the
@@ -62,16 +88,19 @@ module jpe_reorder #(
     logic [15:0] shifted;
     logic [15:0] filling;
     logic        filled_here;
+    logic [1:0]  shift;
+
+    assign shift = consume_group[i / 2];
 
     if (i + 2 < DEPTH) begin : g_two
-      assign shifted = consume[1] ? entry[i + 2] : (consume[0] ? entry[i + 1] : entry[i]);
-      assign kept[i] = consume[1] ? occupied[i + 2] : (consume[0] ? occupied[i + 1] : occupied[i]);
+      assign shifted = shift[1] ? entry[i + 2] : (shift[0] ? entry[i + 1] : entry[i]);
+      assign kept[i] = shift[1] ? occupied[i + 2] : (shift[0] ? occupied[i + 1] : occupied[i]);
     end else if (i + 1 < DEPTH) begin : g_one
-      assign shifted = consume[0] ? entry[i + 1] : entry[i];
-      assign kept[i] = consume[0] ? occupied[i + 1] : (!consume[1] && occupied[i]);
+      assign shifted = shift[0] ? entry[i + 1] : entry[i];
+      assign kept[i] = shift[0] ? occupied[i + 1] : (!shift[1] && occupied[i]);
     end else begin : g_none
       assign shifted = entry[i];
-      assign kept[i] = consume == 2'd0 && occupied[i];
+      assign kept[i] = shift == 2'd0 && occupied[i];
     end
 
     if (i == 0) begin : g_head

@@ -28,7 +28,7 @@ module jpe_ring_node #(
   localparam logic [3:0]  POSITION_STATUS = 4'd12;
   localparam logic [3:0]  POSITION_NONE = 4'd13;
   localparam logic [15:0] ID_IDENTIFIER = 16'h4A50;
-  localparam logic [7:0]  ID_VERSION = 8'h01;
+  localparam logic [7:0]  ID_VERSION = 8'h02;
   localparam logic [2:0]  READY_DELAY = 3'd7;
   localparam logic [7:0]  STATUS_ACK = 8'h01;
   localparam logic [7:0]  STATUS_NOT_READY = 8'h02;

@@ -32,6 +32,10 @@ module jpe_sequencer (
   localparam logic [2:0]  LAUNCH_WAIT = 3'd6;
 
   // ADDRESS DECODE
+  // Writes are decoded into registers and act one cycle after the bus cycle,
+  // so that the ring node's address register does not reach the arm and start
+  // logic in the same cycle. The bus data is held until the next access, which
+  // is many cycles away behind the ring handshake.
   logic       write_access;
   logic       write_start;
   logic [3:0] arm_write;
@@ -39,10 +43,20 @@ module jpe_sequencer (
   logic [7:0] flags_clear;
 
   assign write_access = bus_valid && bus_write;
-  assign write_start = write_access && (bus_addr == ADDR_START);
-  assign arm_write = (write_access && (bus_addr == ADDR_ARM)) ? bus_wdata[3:0] : 4'd0;
-  assign stop_write = (write_access && (bus_addr == ADDR_STOP)) ? bus_wdata[3:0] : 4'd0;
-  assign flags_clear = (write_access && (bus_addr == ADDR_FLAGS)) ? bus_wdata[7:0] : 8'd0;
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      write_start <= 1'b0;
+      arm_write <= '0;
+      stop_write <= '0;
+      flags_clear <= '0;
+    end else begin
+      write_start <= write_access && (bus_addr == ADDR_START);
+      arm_write <= (write_access && (bus_addr == ADDR_ARM)) ? bus_wdata[3:0] : 4'd0;
+      stop_write <= (write_access && (bus_addr == ADDR_STOP)) ? bus_wdata[3:0] : 4'd0;
+      flags_clear <= (write_access && (bus_addr == ADDR_FLAGS)) ? bus_wdata[7:0] : 8'd0;
+    end
+  end
 
   // CHANNEL PIN REGISTERS
   logic [3:0] ready_seen;

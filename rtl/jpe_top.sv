@@ -241,7 +241,8 @@ module jpe_top (
     .bist_addr  (bist_addr),
     .bist_bg    (bist_bg),
     .bist_clr   (bist_clr),
-    .bist_fail  (bist_fail[3:0])
+    .bist_fail  (bist_fail[3:0]),
+    .mbist_mode (mbist_mode)
   );
 
   jpe_channel u_ch1 (
@@ -276,7 +277,8 @@ module jpe_top (
     .bist_addr  (bist_addr),
     .bist_bg    (bist_bg),
     .bist_clr   (bist_clr),
-    .bist_fail  (bist_fail[7:4])
+    .bist_fail  (bist_fail[7:4]),
+    .mbist_mode (mbist_mode)
   );
 
   jpe_channel u_ch2 (
@@ -311,7 +313,8 @@ module jpe_top (
     .bist_addr  (bist_addr),
     .bist_bg    (bist_bg),
     .bist_clr   (bist_clr),
-    .bist_fail  (bist_fail[11:8])
+    .bist_fail  (bist_fail[11:8]),
+    .mbist_mode (mbist_mode)
   );
 
   jpe_channel u_ch3 (
@@ -346,7 +349,8 @@ module jpe_top (
     .bist_addr  (bist_addr),
     .bist_bg    (bist_bg),
     .bist_clr   (bist_clr),
-    .bist_fail  (bist_fail[15:12])
+    .bist_fail  (bist_fail[15:12]),
+    .mbist_mode (mbist_mode)
   );
 
   // OUTPUT
