@@ -235,7 +235,7 @@ if {$level eq "jpe_channel"} {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     set name [$bterm getName]
     set side [pin_side $bterm]
-    set expected [expr {[regexp {^(edge_out|bist_)} $name] ? "east" : "west"}]
+    set expected [expr {[regexp {^(edge_out|bist_|mbist_mode$)} $name] ? "east" : "west"}]
     if {$side ne $expected} { lappend wrong "$name ($side)" }
     if {[string match edge_out* $name]} { lappend east_pins [list [bit_of $name] [pin_centre_y $bterm]] }
   }

@@ -11,7 +11,7 @@ set_load 0.010 [all_outputs]
 
 # CORE PORTS
 set core_inputs [get_ports {pat_in* deskew* ld_req ld_we ld_sel* ld_addr* ld_wdata* arm start
-                            bist_en bist_men* bist_we bist_re bist_cmp bist_addr* bist_bg* bist_clr
+                            bist_en bist_men* bist_we bist_re bist_cmp bist_addr* bist_bg* bist_clr mbist_mode
                             scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set core_outputs [get_ports {ld_rdata* ready playing edge_out* bist_fail*
                              scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]

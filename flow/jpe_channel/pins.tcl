@@ -41,9 +41,9 @@ set west [ports_in_order $block {
 place_column $west 0.0 10.0 $west_limit
 
 # EAST EDGE
-# Edges in vernier order from the south, then the BIST port.
+# Edges in vernier order from the south, then the BIST port and MBIST mode.
 set east [ports_in_order $block {
-  edge_out* bist_en bist_men* bist_we bist_re bist_cmp bist_addr* bist_bg* bist_clr bist_fail*
+  edge_out* bist_en bist_men* bist_we bist_re bist_cmp bist_addr* bist_bg* bist_clr bist_fail* mbist_mode
 }]
 place_column $east $width 10.0 $east_limit
 

@@ -1,6 +1,7 @@
 set jpe_input 3_macros
 source $::env(JPE_ROOT)/flow/scripts/open.tcl
 source $::env(JPE_ROOT)/flow/scripts/ports.tcl
+source $::env(JPE_ROOT)/flow/scripts/outline.tcl
 
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -62,8 +63,23 @@ proc place_row {names y x_start} {
   }
 }
 place_row [ports_in_order $block {ring_rst_n ring_clk ring_in* ring_out*}] $height 120.0
-place_row [ports_in_order $block {test_mode scan_en scan_in* scan_out* mbist_en mbist_done mbist_fail}] 0 \
-  [expr {round($width / 2 / 0.48) * 0.48}]
+
+# The channels' chains enter and leave on their partitions' west edges, so
+# their top pins sit at the west end of the south edge, below the west strip,
+# each chain's input beside its output. From the middle of the edge, channel
+# 3's func-mode scan_out path in release 1.4 crossed 1.3 mm of strip behind
+# four wire buffers. The top's own chains and the test and BIST pins stay at
+# the middle, beside the MBIST controller.
+set channel_chains {}
+for {set bit 0} {$bit < 20} {incr bit} {
+  lappend channel_chains "scan_in\[$bit\]" "scan_out\[$bit\]"
+}
+place_row $channel_chains 0 [expr {round(($::west_strip - 2.4 * [llength $channel_chains]) / 2 / 0.48) * 0.48}]
+set middle_pins [lmap name [ports_in_order $block {test_mode scan_en scan_in* scan_out* mbist_en mbist_done mbist_fail}] {
+  if {$name in $channel_chains} continue
+  set name
+}]
+place_row $middle_pins 0 [expr {round($width / 2 / 0.48) * 0.48}]
 
 set placed 0
 foreach bterm [$block getBTerms] {

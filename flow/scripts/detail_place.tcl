@@ -15,9 +15,12 @@ source $::env(JPE_ROOT)/flow/scripts/spares.tcl
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
-# Port buffers isolate the pins, and repair_design then splits the scan enable
-# and reset fanout that stitching and the netlist leave.
+# Port buffers isolate the pins. Nets of many loads, the scan enable and the
+# resets among them, get balanced trees by place (fanout_trees.tcl), and
+# repair_design then sizes the drivers and mends slew and capacitance.
 buffer_ports
+source $::env(JPE_ROOT)/flow/scripts/fanout_trees.tcl
+estimate_parasitics -placement
 repair_design
 
 # LEGALIZATION
@@ -143,9 +146,12 @@ detailed_placement -max_displacement $displacement
 # SETUP REPAIR
 # The pattern crosses the partition from its west pins to the edge accumulator
 # at the east end, and its long wires need buffers and larger drivers before
-# the tree is built.
+# the tree is built. Paths lost about 0.5 ns from this estimate to the routed
+# extraction in release 1.3 (0.48 ns on the channel's buffer chain, 0.546 ns
+# on its whole path), so the repair aims 0.6 ns above zero while cells can
+# still move.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin 0.6 -repair_tns 100
 detailed_placement -max_displacement $displacement
 check_placement -verbose
 check_power_grid -net VDD

@@ -15,7 +15,13 @@ set_placement_padding -global -left 1 -right 1
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(JPE_BUILD)/${jpe_input}_$corner.spef
 }
+
+# PORT REFERENCE ON WIRES
+# As in the route stage, on the extracted wires
+array unset ::clock_arrival::chosen
+read_sdc $::env(JPE_ROOT)/constraints/$::env(JPE_LEVEL)/flow.sdc
 set_propagated_clock [all_clocks]
+puts "Port references: [lsort [array names ::clock_arrival::chosen]]"
 report_tns -digits 3
 report_wns -digits 3
 report_worst_slack -min -digits 3
@@ -201,6 +207,18 @@ dict for {name pins} $pins_after {
 }
 puts "Nets to route again: $changed"
 global_route -end_incremental -congestion_report_file $::env(JPE_BUILD)/reports/congestion_eco.rpt
+
+# Every net is routed again on its guides. On the channel of release 1.5 the
+# incremental route around the moved cells came to about 60 shorts west of
+# the table field and then stalled in one worker for over 20 minutes, while
+# a whole detailed route on the guides takes about four.
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
 set route_options [list -output_drc $::env(JPE_BUILD)/reports/eco_drc.rpt -verbose 1]
 detailed_route {*}$route_options
 

@@ -9,7 +9,13 @@ if {$::env(JPE_LEVEL) eq "jpe_channel"} {
 }
 
 # GLOBAL PLACEMENT
-global_placement -density 0.62 -timing_driven -routability_driven -pad_left 1 -pad_right 1
+# The timing-driven placer repairs the design partway through, at an overflow
+# near 0.6, and kept those buffers to the end: release 1.3 took a twelve-deep
+# chain of buf_1 from one such repair. Its repair is made virtual here, so that
+# it only weights the critical nets, and the placement stage builds the trees
+# on the legal placement.
+global_placement -density 0.62 -timing_driven -routability_driven -keep_resize_below_overflow 0 \
+  -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 
 # REPORTS

@@ -21,6 +21,16 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$top_layer 0.15
 global_route -congestion_iterations 50 -congestion_report_file $::env(JPE_BUILD)/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# PORT REFERENCE ON WIRES
+# The port budgets count from the register nearest the mean clock arrival,
+# and read_sdc chooses it from the timing that it finds. The constraints are
+# read again once wires exist, so that the choice is made on them, as at
+# sign-off, and not on the tree's estimate.
+array unset ::clock_arrival::chosen
+read_sdc $::env(JPE_ROOT)/constraints/$::env(JPE_LEVEL)/flow.sdc
+set_propagated_clock [all_clocks]
+puts "Port references: [lsort [array names ::clock_arrival::chosen]]"
 report_tns -digits 3
 report_wns -digits 3
 report_worst_slack -min -digits 3

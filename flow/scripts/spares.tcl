@@ -451,6 +451,67 @@ foreach start $starts {
   if {$chosen eq {} || [llength $reduced] < [llength $chosen]} { set chosen $reduced }
 }
 set spare_greedy_count [llength $greedy]
+
+# DENSITY
+# The cover fixes the count and spreads the clusters evenly. Each centre then
+# moves toward the cell-weighted middle of the bins that it serves, the whole
+# way, half or a quarter of it, and a move stands only while every bin stays
+# within reach. Clusters so gather where the logic is dense, as far as the
+# reach allows.
+proc spare_served {centres} {
+  lassign [spare_assign $centres] worst groups
+  set counts {}
+  for {set index 0} {$index < [llength $centres]} {incr index} {
+    set cells 0
+    if {[dict exists $groups $index]} {
+      foreach point [dict get $groups $index] { incr cells [lindex $point 4] }
+    }
+    lappend counts $cells
+  }
+  return [lsort -integer $counts]
+}
+proc spare_gather {centres} {
+  for {set round 0} {$round < 8} {incr round} {
+    lassign [spare_assign $centres] worst groups
+    set moves 0
+    for {set index 0} {$index < [llength $centres]} {incr index} {
+      if {![dict exists $groups $index]} continue
+      set total 0
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach point [dict get $groups $index] {
+        lassign $point px py - - weight
+        set total [expr {$total + $weight}]
+        set sum_x [expr {$sum_x + $weight * $px}]
+        set sum_y [expr {$sum_y + $weight * $py}]
+      }
+      if {$total == 0} continue
+      lassign [lindex $::spare_candidates [lindex $centres $index]] cx cy
+      foreach share {1.0 0.5 0.25} {
+        set x [expr {$cx + $share * ($sum_x / $total - $cx)}]
+        set y [expr {$cy + $share * ($sum_y / $total - $cy)}]
+        set target [spare_snap $x $y]
+        if {$target == [lindex $centres $index] || $target in $centres} continue
+        set trial [lreplace $centres $index $index $target]
+        if {[lindex [spare_assign $trial] 0] <= $::spare_reach_db} {
+          set centres $trial
+          incr moves
+          break
+        }
+      }
+    }
+    if {$moves == 0} break
+  }
+  return $centres
+}
+set served [spare_served $chosen]
+puts [format "Spare clusters: cells served per cluster before gathering, least %d, median %d, most %d" \
+  [lindex $served 0] [lindex $served [expr {[llength $served] / 2}]] [lindex $served end]]
+set chosen [spare_gather $chosen]
+set served [spare_served $chosen]
+puts [format "Spare clusters: cells served per cluster after gathering, least %d, median %d, most %d" \
+  [lindex $served 0] [lindex $served [expr {[llength $served] / 2}]] [lindex $served end]]
+
 lassign [spare_assign $chosen] worst groups
 if {$worst > $spare_reach_db} { error "spare clusters leave bins with cells beyond the reach" }
 puts [format "Spare clusters: %d, every bin with cells within %.1f um of a centre" \
