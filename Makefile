@@ -116,19 +116,19 @@ $(eval $(call STAGE,jpe_channel,5_scan,flow/scripts/scan_replace.tcl,$(BUILD)/jp
 $(eval $(call STAGE,jpe_channel,6_pdn,flow/jpe_channel/pdn.tcl,$(BUILD)/jpe_channel/5_scan.odb,pdn))
 $(eval $(call STAGE,jpe_channel,7_global_place,flow/scripts/global_place.tcl,$(BUILD)/jpe_channel/6_pdn.odb,global-place))
 $(eval $(call STAGE,jpe_channel,8_stitch,flow/scripts/scan_stitch.tcl,$(BUILD)/jpe_channel/7_global_place.odb,stitch))
-$(eval $(call STAGE,jpe_channel,9_place,flow/scripts/detail_place.tcl,$(BUILD)/jpe_channel/8_stitch.odb,place,flow/scripts/tie_share.tcl flow/scripts/spares.tcl))
+$(eval $(call STAGE,jpe_channel,9_place,flow/scripts/detail_place.tcl,$(BUILD)/jpe_channel/8_stitch.odb,place,flow/scripts/tie_share.tcl flow/scripts/spares.tcl flow/scripts/fanout_trees.tcl))
 $(eval $(call STAGE,jpe_channel,10_tree,flow/scripts/clock_tree.tcl,$(BUILD)/jpe_channel/9_place.odb,tree))
 $(eval $(call STAGE,jpe_channel,10_cts,flow/scripts/clock_repair.tcl,$(BUILD)/jpe_channel/10_tree.odb,cts))
 
 $(eval $(call SYNTH,jpe_top))
 $(eval $(call STAGE,jpe_top,2_floorplan,flow/jpe_top/floorplan.tcl,$(BUILD)/jpe_top/1_synth.v,floorplan,flow/scripts/outline.tcl))
 $(eval $(call STAGE,jpe_top,3_macros,flow/jpe_top/macros.tcl,$(BUILD)/jpe_top/2_floorplan.odb,macros,flow/scripts/outline.tcl))
-$(eval $(call STAGE,jpe_top,4_pins,flow/jpe_top/pins.tcl,$(BUILD)/jpe_top/3_macros.odb,pins))
+$(eval $(call STAGE,jpe_top,4_pins,flow/jpe_top/pins.tcl,$(BUILD)/jpe_top/3_macros.odb,pins,flow/scripts/outline.tcl))
 $(eval $(call STAGE,jpe_top,5_scan,flow/scripts/scan_replace.tcl,$(BUILD)/jpe_top/4_pins.odb,scan))
 $(eval $(call STAGE,jpe_top,6_pdn,flow/jpe_top/pdn.tcl,$(BUILD)/jpe_top/5_scan.odb,pdn))
 $(eval $(call STAGE,jpe_top,7_global_place,flow/jpe_top/global_place.tcl,$(BUILD)/jpe_top/6_pdn.odb,global-place))
 $(eval $(call STAGE,jpe_top,8_stitch,flow/scripts/scan_stitch.tcl,$(BUILD)/jpe_top/7_global_place.odb,stitch))
-$(eval $(call STAGE,jpe_top,9_place,flow/scripts/detail_place.tcl,$(BUILD)/jpe_top/8_stitch.odb,place,flow/scripts/tie_share.tcl flow/scripts/spares.tcl))
+$(eval $(call STAGE,jpe_top,9_place,flow/scripts/detail_place.tcl,$(BUILD)/jpe_top/8_stitch.odb,place,flow/scripts/tie_share.tcl flow/scripts/spares.tcl flow/scripts/fanout_trees.tcl))
 
 # ROUTING AND FINAL VIEWS
 # final.odb and final.def are written before extraction. The GDS takes every
@@ -441,13 +441,11 @@ check-floorplan-bad: tests/cases/jpe_channel_bad_floorplan.def
 # to the floorplan and scan targets, and each level's constraints before routing
 ci: ci-bench ci-layout ci-early
 
-# Coverage and mutants at both levels, the channel as tested in place, on
-# the base and on metal revision 1. Coverage joined at the RTL freeze.
-ci-bench: rev1-src
+# Coverage and mutants at both levels, the channel as tested in place.
+# Coverage joined at the RTL freeze.
+ci-bench:
 	signoff run signoff/jpe_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/jpe_top
 	signoff run signoff/jpe_channel.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/jpe_channel
-	signoff run signoff/jpe_top_rev1.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/jpe_top_rev1
-	signoff run signoff/jpe_channel_rev1.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/jpe_channel_rev1
 
 ci-layout: jpe_channel-place
 	JPE_LEVEL=jpe_channel JPE_CHECK_DB=$(BUILD)/jpe_channel/9_place.odb \
@@ -493,36 +491,34 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_GDS_$(level)) $(call VIEW_L
 LAYOUT_TARGETS = jpe_channel-place jpe_channel-cts jpe_channel-route jpe_channel-eco jpe_channel-gds jpe_channel-abstract \
                  jpe_top-place jpe_top-cts jpe_top-route jpe_top-eco jpe_top-gds jpe_top-fill jpe_top-abstract
 
-# The base is that of release 1.3, whose stages are redone only when their
-# inputs' content changes, and the release is its metal revision 1 (section
-# METAL REVISION 1 below). Both sign-off runs judge the revision, and they
-# and the checks always run; any failure fails the target at the end. The
-# runs record their figures in runs/signoff.csv, which a release run then
-# compares with, so the release is a run of its own on the same build. The
-# channel's run goes alongside the top's layout, and the top's run waits for
-# it. The base's fill and the revision's metal fill run side by side.
+# Every level is rebuilt from an empty build folder. The channel's sign-off
+# run goes alongside the top's layout, and the top's run waits for it. Both
+# runs, the checks, the hand-off and the stricter antenna reading always run,
+# the last three side by side, and any failure fails the target at the end.
+# The runs record their figures in runs/signoff.csv, which a release run then
+# compares with, so the release is a run of its own on the same build.
 CHANNEL_LAYOUT = $(filter jpe_channel-%,$(LAYOUT_TARGETS))
 TOP_LAYOUT     = $(filter jpe_top-%,$(LAYOUT_TARGETS))
 signoff:
 	@test "$(BUILD)" = build || { echo "make signoff runs with BUILD=build only"; exit 1; }
-	rm -rf $(BUILD)/checks $(BUILD)/handoff $(REV1) $(BUILD)/release
-	$(MAKE) $(CHANNEL_LAYOUT) rev1-channel
+	rm -rf $(BUILD)/jpe_channel $(BUILD)/jpe_top $(BUILD)/checks $(BUILD)/handoff $(BUILD)/release
+	$(MAKE) $(CHANNEL_LAYOUT)
 	status=0; \
-	signoff run signoff/jpe_channel_rev1.toml --record > $(BUILD)/signoff_jpe_channel_rev1.log 2>&1 & channel=$$!; \
-	{ $(MAKE) $(filter-out jpe_top-fill,$(TOP_LAYOUT)) check-floorplan && \
-	  { $(MAKE) jpe_top-fill > $(BUILD)/jpe_top_fill.log 2>&1 & fill=$$!; \
-	    $(MAKE) rev1-top-metal; metal=$$?; wait $$fill; filled=$$?; cat $(BUILD)/jpe_top_fill.log; \
-	    test $$metal = 0 && test $$filled = 0; } && \
-	  $(MAKE) rev1-top; } || status=1; \
+	signoff run signoff/jpe_channel.toml --record > $(BUILD)/signoff_jpe_channel.log 2>&1 & channel=$$!; \
+	$(MAKE) $(TOP_LAYOUT) check-floorplan || status=1; \
 	wait $$channel || status=1; \
-	cat $(BUILD)/signoff_jpe_channel_rev1.log; \
-	signoff run signoff/jpe_top_rev1.toml --record || status=1; \
-	$(MAKE) -k rev1-checks rev1-handoff || status=1; \
+	cat $(BUILD)/signoff_jpe_channel.log; \
+	signoff run signoff/jpe_top.toml --record || status=1; \
+	$(MAKE) -k -j3 checks handoff antenna-strict || status=1; \
 	exit $$status
 
 # The partition first, because the top's run reads its verdict.
 .PHONY: release
-release: rev1-release
+release:
+	status=0; \
+	signoff run signoff/jpe_channel.toml --release --out $(BUILD)/release/jpe_channel || status=1; \
+	signoff run signoff/jpe_top.toml --release --out $(BUILD)/release/jpe_top || status=1; \
+	exit $$status
 
 # OWN CHECKS
 # Scan shift, four-state reset, flat timing and the targets that sign-off does
@@ -541,9 +537,9 @@ routed      = $(and $(filter %/final.odb,$(call latest_db,jpe_channel)),$(filter
 chain_report = $(LAYOUT_$(1))/reports/scan_chains.txt
 
 .PHONY: checks checks-bad check-scan check-scan-bad check-xreset check-xreset-bad \
-        check-flat-timing check-flat-timing-bad check-targets check-targets-bad
-checks: check-scan check-xreset check-flat-timing check-targets check-views
-checks-bad: check-scan-bad check-xreset-bad check-flat-timing-bad check-targets-bad check-views-bad
+        check-flat-timing check-flat-timing-bad check-targets check-targets-bad check-repeaters check-repeaters-bad
+checks: check-scan check-xreset check-flat-timing check-targets check-views check-repeaters
+checks-bad: check-scan-bad check-xreset-bad check-flat-timing-bad check-targets-bad check-views-bad check-repeaters-bad antenna-strict-bad
 
 # Icarus rejects the kit models' ifnone conditions on edge-sensitive paths, so
 # those lines are dropped. Flop and latch outputs get 100 ps, because a flop
@@ -781,6 +777,29 @@ check-targets-bad: tests/cases/jpe_top_long_chain.txt tests/cases/spare_cluster_
 	@grep "^FAIL  channel used spares [0-9]* with every input connected: 1 inputs open" $(CHECKS)/logs/targets_used_case.log
 	@grep "^FAIL  channel revision $(OTHER_REVISION) bit 0" $(CHECKS)/logs/targets_used_case.log
 
+# REPEATERS IN SERIES
+# The 100 worst setup paths of each routed level, slow corner and func mode.
+# $(1) level, $(2) log, $(3) test case sourced into the session
+REPEATER_SESSION = JPE_LEVEL=$(1) JPE_CHECK_DB=$(call latest_db,$(1)) \
+  JPE_SLOW_LIBS="$(call from_layout,$(SLOW_LIBS_$(1)))" JPE_SPEF="$(if $(routed),$(LAYOUT_$(1))/$(1)_slow.spef)" \
+  $(if $(3),JPE_CASE=$(3)) $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit scripts/repeater_series.tcl \
+  > $(CHECKS)/logs/$(2).log 2>&1
+
+check-repeaters: $(call latest_db,jpe_channel) $(call latest_db,jpe_top) scripts/repeater_series.tcl
+	@mkdir -p $(CHECKS)/logs
+	@status=0; \
+	$(foreach level,jpe_channel jpe_top,$(call REPEATER_SESSION,$(level),repeaters_$(level)) || status=1; \
+	  grep -E "^(PASS|FAIL)  |^worst series" $(CHECKS)/logs/repeaters_$(level).log || tail -n 5 $(CHECKS)/logs/repeaters_$(level).log;) \
+	exit $$status
+
+# The case must fail on its own five buffers in front of the channel's worst
+# endpoint. Its pass would mean that a series of five goes uncounted.
+check-repeaters-bad: tests/cases/repeater_five_buffers.tcl $(call latest_db,jpe_channel) scripts/repeater_series.tcl
+	@mkdir -p $(CHECKS)/logs
+	@! $(call REPEATER_SESSION,jpe_channel,repeaters_case,$<)
+	@grep "^FAIL  jpe_channel repeater series on the 100 worst setup paths" $(CHECKS)/logs/repeaters_case.log
+	@grep -E "^over  5 repeaters to .*: (repeater_case_[0-9]+ ){4}repeater_case_[0-9]+$$" $(CHECKS)/logs/repeaters_case.log
+
 clean:
 	rm -rf $(BUILD)/jpe_channel $(BUILD)/jpe_top $(BUILD)/checks
 
@@ -947,88 +966,19 @@ rehearsal: rehearsal-rtl
 	  || status=1; \
 	exit $$status
 
-# METAL REVISION 1
-# Release 1.4: the base above, built from the release 1.3 RTL and flow, with
-# a metal-only change at each level. The changed RTL and bench are the base's
-# with the patches in eco/rev1/, applied to a copy, and the change scripts
-# there run on the routed bases. The sign-off configurations
-# signoff/jpe_channel_rev1.toml and signoff/jpe_top_rev1.toml name build/,
-# so these targets run with the default BUILD.
-REV1     = $(BUILD)/eco/rev1
-REV1_SRC = $(REV1)/src
-REV1_MAKE = $(MAKE) --no-print-directory ECO=rev1
-.PHONY: rev1-src rev1-synth rev1-channel rev1-top-metal rev1-top rev1 rev1-signoff rev1-release
-
-$(REV1_SRC)/stamp: eco/rev1/rtl.patch eco/rev1/bench.patch $(RTL_FILES) $(wildcard tb/*.sv model/*.sv) \
-    design.json designs/jpe_channel.json
-	rm -rf $(REV1_SRC)
-	mkdir -p $(REV1_SRC)/designs
-	cp -r $(RTL_DIR) tb model design.json $(REV1_SRC)/
-	cp designs/jpe_channel.json $(REV1_SRC)/designs/
-	patch -s -d $(REV1_SRC) -p1 < eco/rev1/rtl.patch
-	patch -s -d $(REV1_SRC) -p1 < eco/rev1/bench.patch
-	sed -i -e 's#"\(rtl\|tb\|model\)/#"$(REV1_SRC)/\1/#' $(REV1_SRC)/design.json $(REV1_SRC)/designs/jpe_channel.json
-	touch $@
-rev1-src: $(REV1_SRC)/stamp
-
-rev1-synth: rev1-src
-	$(MAKE) --no-print-directory jpe_channel-synth jpe_top-synth BUILD=$(REV1)/synth RTL_DIR=$(REV1_SRC)/rtl
-
-rev1-channel: rev1-synth
-	$(REV1_MAKE) metal-eco ECO_LEVEL=jpe_channel ECO_CHANGE=eco/rev1/jpe_channel.tcl
-
-# The top up to its metal fill, which need not wait for the base's fill
-REV1_TOP = $(REV1)/jpe_top
-rev1-top-metal: rev1-channel
-	$(REV1_MAKE) ECO_LEVEL=jpe_top ECO_CHANGE=eco/rev1/jpe_top.tcl \
-	  $(REV1_TOP)/metal_filled.gds $(REV1_TOP)/jpe_top.lef $(REV1_TOP)/reports/wire_change.txt
-
-rev1-top: rev1-top-metal
-	$(REV1_MAKE) metal-eco ECO_LEVEL=jpe_top ECO_CHANGE=eco/rev1/jpe_top.tcl
-
-rev1: rev1-top
-
-# Own checks, bad cases, hand-off and spare lists on the revision's layout
-REV1_LAYOUT = LAYOUT_jpe_channel=$(REV1)/jpe_channel LAYOUT_jpe_top=$(REV1)/jpe_top \
-  SYNTH_jpe_channel=$(REV1)/synth/jpe_channel/1_synth.v SYNTH_jpe_top=$(REV1)/synth/jpe_top/1_synth.v \
-  RTL_DIR=$(REV1_SRC)/rtl REVISION=1 CHECKS=$(REV1)/checks HANDOFF=$(REV1)/handoff \
-  SIGNOFF_TOP=$(BUILD)/signoff/jpe_top_rev1
-.PHONY: rev1-checks rev1-checks-bad rev1-handoff rev1-spare-lists
-rev1-checks:
-	status=0; \
-	$(MAKE) --no-print-directory -k checks $(REV1_LAYOUT) || status=1; \
-	$(MAKE) --no-print-directory antenna-strict || status=1; \
-	exit $$status
-rev1-checks-bad:
-	status=0; \
-	$(MAKE) --no-print-directory -k checks-bad $(REV1_LAYOUT) || status=1; \
-	$(MAKE) --no-print-directory antenna-strict-bad || status=1; \
-	exit $$status
-rev1-handoff:
-	$(MAKE) --no-print-directory handoff $(REV1_LAYOUT)
-rev1-spare-lists:
-	$(MAKE) --no-print-directory spare-lists $(REV1_LAYOUT)
-
-rev1-signoff:
-	@test "$(BUILD)" = build || { echo "the rev1 sign-off runs with BUILD=build only"; exit 1; }
-	status=0; \
-	signoff run signoff/jpe_channel_rev1.toml --record || status=1; \
-	signoff run signoff/jpe_top_rev1.toml --record || status=1; \
-	exit $$status
-
-rev1-release:
-	status=0; \
-	signoff run signoff/jpe_channel_rev1.toml --release --out $(BUILD)/release/jpe_channel_rev1 || status=1; \
-	signoff run signoff/jpe_top_rev1.toml --release --out $(BUILD)/release/jpe_top_rev1 || status=1; \
-	exit $$status
+# RELEASE 1.4
+# Release 1.4 is metal revision 1 of release 1.3's base. Its RTL and bench
+# patches, change scripts and sign-off configurations are in commit 545119e,
+# where make signoff builds the base and the revision and signs off the
+# revision. Base 2 takes its function into the RTL, so they are not kept here.
 
 # STRICTER ANTENNA READING
 # Outside sign-off: the kit's antenna deck in a run-time copy that counts a
 # driver only where its diffusion is joined at the layer read, on the top's
 # unfilled GDS. Every gate over a ratio of 200 is listed, and a gate over 220
 # (the most that may stand) fails the target.
-STRICT_GDS ?= $(REV1)/jpe_top/final.gds
-STRICT_DIR ?= $(REV1)/checks/antenna
+STRICT_GDS ?= $(BUILD)/jpe_top/final.gds
+STRICT_DIR ?= $(CHECKS)/antenna
 KIT_DRC     = $(KIT_KLAYOUT)/tech/drc/rule_decks
 .PHONY: antenna-strict antenna-strict-bad
 antenna-strict: $(STRICT_GDS) scripts/antenna_strict.py
@@ -1043,31 +993,39 @@ antenna-strict: $(STRICT_GDS) scripts/antenna_strict.py
 	@tail -n 1 $(STRICT_DIR)/strict.log
 	@python3 scripts/antenna_strict.py $(STRICT_DIR)/strict.lyrdb 200 220
 
-# The case must fail: the base top of release 1.3, whose table A address gate
-# reads 226.9 in every channel. Its pass would mean that the reading no longer
-# sees a gate over 220.
-antenna-strict-bad: $(BUILD)/jpe_top/final.gds
-	! $(MAKE) --no-print-directory antenna-strict STRICT_GDS=$< STRICT_DIR=$(REV1)/checks/antenna_base
+# The case must fail on its first gate, which reads 401.5 on a long Metal2 and
+# Metal3 run, and list its second, which reads 209.2. A pass, or a failure
+# without that gate, would mean that the reading no longer sees a gate over 220.
+ANTENNA_BAD = $(CHECKS)/antenna_bad
+antenna-strict-bad: tests/cases/antenna_long_wire.py scripts/antenna_strict.py
+	@mkdir -p $(ANTENNA_BAD)
+	klayout -b -r $< -rd out_file=$(abspath $(ANTENNA_BAD))/antenna_long_wire.gds
+	! $(MAKE) --no-print-directory antenna-strict STRICT_GDS=$(ANTENNA_BAD)/antenna_long_wire.gds \
+	  STRICT_DIR=$(ANTENNA_BAD) > $(ANTENNA_BAD)/strict.txt 2>&1 || { cat $(ANTENNA_BAD)/strict.txt; exit 1; }
+	@cat $(ANTENNA_BAD)/strict.txt
+	@grep -E "^ +401\.5  jpe_top  .*m3 246\.2" $(ANTENNA_BAD)/strict.txt
+	@grep -E "^ +209\.2  jpe_top  " $(ANTENNA_BAD)/strict.txt
+	@grep -F "ANTENNA FAIL: 2 gates over 200, 1 over 220" $(ANTENNA_BAD)/strict.txt
 
-# METAL REVISIONS
-
-# RECORDS OF A REVISION BUILD
-# The pictures of the changed nets and the three worst setup (slow) and hold
-# (fast) paths of the record runs, in func mode, written into runs/rev1/.
-.PHONY: rev1-records
-rev1-records:
-	@mkdir -p runs/rev1
-	python3 scripts/net_picture.py $(REV1)/jpe_channel/final.def $(REV1)/jpe_channel/reports/changed_nets.txt \
-	  runs/rev1/jpe_channel_nets.png 1.0 $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
-	python3 scripts/net_picture.py $(REV1)/jpe_top/final.def $(REV1)/jpe_top/reports/changed_nets.txt \
-	  runs/rev1/jpe_top_nets.png 2.0 $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(REV1)/jpe_channel/jpe_channel.lef
+# RECORDS OF A RELEASE BUILD
+# The layout and spare pictures of both levels and the three worst setup
+# (slow) and hold (fast) paths of the record runs, in func mode, written into
+# runs/release/.
+RECORDS = runs/release
+.PHONY: records
+records:
+	@mkdir -p $(RECORDS)
+	cp $(BUILD)/jpe_channel/reports/layout.png runs/jpe_channel_routed.png
+	cp $(BUILD)/jpe_top/reports/layout.png runs/jpe_top_routed.png
+	python3 scripts/spare_picture.py $(BUILD)/jpe_channel/final.def runs/jpe_channel_spares.png 1.0 \
+	  $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
+	python3 scripts/spare_picture.py $(BUILD)/jpe_top/final.def runs/jpe_top_spares.png 2.0 \
+	  $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(BUILD)/jpe_channel/jpe_channel.lef
 	for level in jpe_channel jpe_top; do \
 	  for check in setup:slow_1p08V_125C:slow hold:fast_1p32V_m40C:fast; do \
-	    report=$(BUILD)/signoff/$${level}_rev1/timing/func/$$(echo $$check | cut -d: -f2)/$${check%%:*}.rpt; \
-	    out=runs/rev1/$${level}_$${check%%:*}_$${check##*:}.txt; \
-	    { echo "# generated by scripts/path_excerpt.py (make rev1-records) from $$report"; \
+	    report=$(BUILD)/signoff/$${level}/timing/func/$$(echo $$check | cut -d: -f2)/$${check%%:*}.rpt; \
+	    out=$(RECORDS)/$${level}_$${check%%:*}_$${check##*:}.txt; \
+	    { echo "# generated by scripts/path_excerpt.py (make records) from $$report"; \
 	      python3 scripts/path_excerpt.py $$report 3; } > $$out || exit 1; \
 	  done; \
-	  { echo "# generated by scripts/wire_change.py in the change stage (make rev1-records copies it)"; \
-	    cat $(REV1)/$$level/reports/wire_change.txt; } > runs/rev1/$${level}_wire_change.txt; \
 	done
