@@ -66,15 +66,15 @@
       "+test=workload",
       "+test=mbist",
       "+test=mbist_fault +sram_fault=u_ch2.u_table_b",
-      "+test=loops",
-      "+test=rates",
+      "+test=loops,rates",
       "+test=guard",
       "+test=loads",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=mbist_play",
-      "+test=start",
-      "+test=ring_order"
+      "+test=start,ring_order",
+      "+test=clamp_edges,clamp_bounds,clamp_masked,clamp_flags,clamp_reset,clamp_mbist",
+      "+test=clamp_timing,clamp_mbist_entry"
     ]
   },
   "spec": "doc/interface.rst",

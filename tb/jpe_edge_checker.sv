@@ -63,10 +63,10 @@ module jpe_edge_checker (
   function automatic longint first_mismatch(jpe_playback play, jpe_channel_model model, longint deskew_switch);
     longint at;
     for (at = play.start; at + LATENCY < play.window_end; at++) begin
-      bit [2:0] flags = model.flags;
+      bit [FLAGS-1:0] flags = model.flags;
       if (play.deskew_change && at == deskew_switch)
         model.deskew = play.deskew_new;
-      if (model.play(pattern_of(play.channel, at)) != edge_of(play.channel, at + LATENCY) || at > play.stop_high) begin
+      if (model.play(pattern_of(play.channel, at), at < play.driven_end) != edge_of(play.channel, at + LATENCY) || at > play.stop_high) begin
         model.flags = flags;
         return at;
       end

@@ -503,9 +503,9 @@ module jpe_tb;
     expect_register(channel + 1, REG_CH_FLAGS, 32'(channel_model[channel].flags), $sformatf("CH_FLAGS of channel %0d", channel));
   endtask
 
-  task automatic clear_channel_flags(int channel);
-    write_register(channel + 1, REG_CH_FLAGS, 32'd7);
-    channel_model[channel].flags = 3'd0;
+  task automatic clear_channel_flags(int channel, bit [FLAGS-1:0] mask = '1);
+    write_register(channel + 1, REG_CH_FLAGS, 32'(mask));
+    channel_model[channel].flags &= ~mask;
   endtask
 
   task automatic expect_stopped(string name);
@@ -1664,33 +1664,816 @@ module jpe_tb;
     expect_stopped("start");
   endtask
 
+  // CLAMP FLAG
+  localparam bit [FLAGS-1:0] CLAMPED = 4'b1000;
+
+  // For the vector on pat_in in cycle n, the guard's flags are seen from cycle n+7 and bit 3 from
+  // n+10, and bit 3 is set only if the top is not in MBIST mode in cycle n+8.
+  localparam int GUARD_FLAGS_SEEN = 7;
+  localparam int CLAMP_FLAG_SEEN  = 10;
+  localparam int DRIVEN_DECISION  = 8;
+  localparam int LAST_PLAYED      = 7;    // MBIST mode from cycle k still plays the vectors up to k+7
+
+  // One setting of a channel, played in every vector: every record of the case's loop holds the
+  // same two offsets, so that at rate 1 with the unity row each edge gets its own offset.
+  typedef struct {
+    string    name;
+    int       base_a;
+    int       base_b;
+    int       deskew;
+    int       offset_a;
+    int       offset_b;
+    bit [9:0] code_a;
+    bit [9:0] code_b;
+    bit       clamps;
+  } clamp_case_t;
+
+  task automatic script_patterns(bit [3:0] mask);
+    for (int c = 0; c < CHANNELS; c++)
+      if (mask[c]) begin
+        driver.mode[c] = PATTERN_SCRIPT;
+        driver.clear(c);
+      end
+  endtask
+
+  task automatic place_repeated(bit [3:0] mask, longint from, int count, bit [19:0] vector);
+    for (int c = 0; c < CHANNELS; c++)
+      if (mask[c])
+        for (int i = 0; i < count; i++)
+          driver.place(c, from + i, '{vector});
+  endtask
+
+  task automatic expect_flags(int channel, bit [FLAGS-1:0] expected, string name);
+    expect_register(channel + 1, REG_CH_FLAGS, 32'(expected), $sformatf("%s: CH_FLAGS of channel %0d", name, channel));
+  endtask
+
+  // The model's flags after a playback against what the test built the playback to give
+  function automatic void expect_model_flags(int channel, bit [FLAGS-1:0] expected, string name);
+    if (channel_model[channel].flags != expected)
+      fail($sformatf("%s: the model gives channel %0d the flags %b, the test expects %b", name, channel,
+                     channel_model[channel].flags, expected));
+  endfunction
+
+  // Case k takes records 8k to 8k+7 with its two offsets, and row 0 is the unity row.
+  task automatic load_clamp_records(clamp_case_t cases[$]);
+    bit [31:0] words [$];
+    bit [63:0] rows [$];
+    foreach (cases[k])
+      repeat (4)
+        words.push_back({16'(cases[k].offset_a), 16'(cases[k].offset_b)});
+    load(0, 1, SELECT_RECORDS, 0, words);
+    rows.push_back(unity_row());
+    load_rows(1, 0, 0, rows);
+  endtask
+
+  // Every channel plays every case once, starting at another case, so channel 0 meets all of them.
+  task automatic play_clamp_cases(string name, clamp_case_t cases[$]);
+    localparam int VECTORS = 16;
+    longint start;
+
+    load_clamp_records(cases);
+    script_patterns(4'hF);
+    for (int phase = 0; phase < cases.size(); phase++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        int k = (phase + c) % cases.size();
+        configure(c, 32'hFFFF_FFFF, 8 * k, 8 * k + 7, cases[k].base_a, cases[k].base_b, 0);
+        set_deskew(c, cases[k].deskew);
+        driver.clear(c);
+      end
+      arm_and_start(4'hF, $sformatf("%s, round %0d", name, phase), start);
+      for (int c = 0; c < CHANNELS; c++) begin
+        int k = (phase + c) % cases.size();
+        place_repeated(4'(1 << c), start, VECTORS, {cases[k].code_b, cases[k].code_a});
+      end
+      wait_until(start + VECTORS + 4);
+      stop_channels(4'hF);
+      judge();
+
+      for (int c = 0; c < CHANNELS; c++) begin
+        int k = (phase + c) % cases.size();
+        string what = $sformatf("%s, %s", name, cases[k].name);
+        expect_model_flags(c, cases[k].clamps ? CLAMPED : '0, what);
+        expect_flags(c, channel_model[c].flags, what);
+        if (channel_model[c].flags != 0) begin
+          clear_channel_flags(c);
+          expect_flags(c, 0, $sformatf("%s, after clearing", what));
+        end
+      end
+    end
+  endtask
+
+  // CLAMPS ABOVE AND BELOW
+  // Base, deskew, position and offset each decide one case. The partner edge stays within the
+  // cycle of the clamped one, or is disabled, so that the guard neither delays nor drops an edge.
+  task automatic test_clamp_edges();
+    clamp_case_t cases [$];
+    cases.push_back('{"edge A above by its offset", 1040000, 500000, 2000, 6000, 0, code(1, 0, 255), code(0, 1, 0), 1});
+    cases.push_back('{"edge A below by the deskew", 3000, 5000, -5000, 0, 0, code(1, 1, 10), code(1, 0, 100), 1});
+    cases.push_back('{"edge B above by its position", 1046000, 1048000, 0, 0, 0, code(1, 0, 0), code(1, 1, 40), 1});
+    cases.push_back('{"edge B below by its offset", 0, 0, 1000, 0, -3000, code(0, 0, 0), code(1, 1, 0), 1});
+    cases.push_back('{"edge A at the largest sum", 1048575, 1015808, 32767, 32767, 0, code(1, 1, 255), code(1, 0, 0), 1});
+    cases.push_back('{"edge B at the smallest sum", 0, 0, -32768, 0, -32768, code(0, 1, 0), code(1, 0, 0), 1});
+    play_clamp_cases("clamp_edges", cases);
+  endtask
+
+  // EDGES ON THE LIMITS
+  // Sums of exactly 0 and 1048575 set nothing, some of them from a nominal time beyond the limit
+  // that the offset brings back. One step further on either side sets the flag.
+  task automatic test_clamp_bounds();
+    clamp_case_t cases [$];
+    cases.push_back('{"both edges at 0", 2000, 3000, -3000, 1000, 0, code(1, 0, 0), code(1, 1, 0), 0});
+    cases.push_back('{"both edges at 1048575", 1046575, 1048575, 2000, 0, -2000, code(1, 1, 0), code(1, 0, 0), 0});
+    cases.push_back('{"edge A at -1", 0, 0, 0, -1, 0, code(1, 0, 0), code(1, 1, 0), 1});
+    cases.push_back('{"edge B at 1048576", 1048575, 1048560, 0, 0, 0, code(1, 0, 0), code(1, 1, 1), 1});
+    cases.push_back('{"edge B at -1", 0, 0, -1, 0, 0, code(0, 1, 0), code(1, 0, 0), 1});
+    cases.push_back('{"edge A at 1048576", 1048575, 0, 1, 0, 0, code(1, 1, 0), code(0, 0, 0), 1});
+    play_clamp_cases("clamp_bounds", cases);
+  endtask
+
+  // SETTINGS FOR THE FLAG TESTS
+  // Zero offsets, BASE_A 1044000, BASE_B 1048575 and MIN_PULSE 4095. Edge B at position 0 sits
+  // exactly on the limit and clamps from position 1 on. The five flag vectors, the first in cycle n,
+  // give a clamp in cycle n, a delay in cycle n+2 and a drop in cycle n+4, so bits 0, 3 and 1 are
+  // first seen in cycles n+9, n+10 and n+11.
+  localparam bit [19:0] CLAMP_VECTOR = {1'b1, 1'b1, 8'd1, 10'd0};   // edge B at position 1
+
+  task automatic place_flag_vectors(bit [3:0] mask, longint first);
+    bit [19:0] vectors [$];
+    vectors = '{CLAMP_VECTOR,
+                20'd0,
+                {10'd0, code(1, 0, 0)},
+                20'd0,
+                {code(1, 1, 0), code(1, 0, 255)}};
+    for (int c = 0; c < CHANNELS; c++)
+      if (mask[c])
+        driver.place(c, first, vectors);
+  endtask
+
+  task automatic prepare_flag_playback(bit [3:0] mask);
+    bit [63:0] rows [$];
+    load(0, 1, SELECT_RECORDS, 0, '{32'd0, 32'd0, 32'd0, 32'd0});
+    rows.push_back(unity_row());
+    load_rows(1, 0, 0, rows);
+    for (int c = 0; c < CHANNELS; c++)
+      if (mask[c])
+        configure(c, 32'hFFFF_FFFF, 0, 7, 1044000, 1048575, 4095);
+    script_patterns(mask);
+  endtask
+
+  // ENABLES
+  // Clamping codes with the enable set reach the channel while it is idle, while it is armed up to
+  // the vector before its start, and after its stop. Played vectors clamp only in the disabled edge.
+  task automatic test_clamp_masked();
+    bit [63:0] rows [$];
+    bit [19:0] clamping;
+    bit [19:0] played [3];
+    longint start;
+
+    load(0, 1, SELECT_RECORDS, 0, '{32'd0, 32'd0, 32'd0, 32'd0});
+    rows.push_back(unity_row());
+    load_rows(1, 0, 0, rows);
+    for (int c = 0; c < CHANNELS; c++)
+      configure(c, 32'hFFFF_FFFF, 0, 7, 1048000, 1048000, 0);
+    script_patterns(4'hF);
+
+    // Both edges clamp from position 36 on.
+    clamping  = {code(1, 1, 255), code(1, 0, 255)};
+    played[0] = {code(0, 1, 255), code(1, 0, 20)};
+    played[1] = {code(1, 1, 30), code(0, 0, 255)};
+    played[2] = {code(1, 1, 10), code(1, 0, 0)};
+
+    place_repeated(4'hF, cycle + 1, 6 * arm_lead(), clamping);
+    wait_cycles(100);
+    for (int c = 0; c < CHANNELS; c++)
+      expect_flags(c, 0, "clamp_masked, idle channel");
+
+    extra_lead = 200;
+    arm_and_start(4'hF, "clamp_masked", start);
+    extra_lead = 0;
+    for (int i = 0; i < 30; i++)
+      place_repeated(4'hF, start + i, 1, played[i % 3]);
+    place_repeated(4'hF, start + 30, 2 * arm_lead(), played[2]);
+    expect_flags(0, 0, "clamp_masked, armed before the start");
+    if (cycle >= start)
+      fail("clamp_masked: the read of an armed channel came after its start");
+    wait_until(start + 40);
+    stop_channels(4'hF);
+    place_repeated(4'hF, playing[0].stop_high + 1, 200, clamping);
+    wait_until(playing[0].stop_high + 150);
+    for (int c = 0; c < CHANNELS; c++)
+      expect_flags(c, 0, "clamp_masked, after the stop");
+    judge();
+    for (int c = 0; c < CHANNELS; c++) begin
+      expect_model_flags(c, 0, "clamp_masked");
+      expect_channel_flags(c);
+    end
+
+    // The same codes set the flag once they are played.
+    script_patterns(4'hF);
+    arm_and_start(4'hF, "clamp_masked, played", start);
+    place_repeated(4'hF, start, 4, clamping);
+    wait_until(start + 20);
+    stop_channels(4'hF);
+    judge();
+    for (int c = 0; c < CHANNELS; c++) begin
+      expect_model_flags(c, CLAMPED, "clamp_masked, played clamping codes");
+      expect_channel_flags(c);
+    end
+  endtask
+
+  // WRITE ONE TO CLEAR
+  task automatic test_clamp_flags();
+    longint start;
+
+    for (int c = 0; c < CHANNELS; c++)
+      expect_flags(c, 0, "clamp_flags, reset value");
+    prepare_flag_playback(4'hF);
+
+    // loop refused, bit 2
+    for (int c = 0; c < CHANNELS; c++)
+      configure(c, 32'hFFFF_FFFF, 0, 6, 1044000, 1048575, 4095);
+    arm_and_start(4'hF, "clamp_flags, loop refused", start);
+    wait_until(start + 20);
+    expect_seq_flags("clamp_flags");
+
+    // delay, drop and clamp, bits 0, 1 and 3
+    for (int c = 0; c < CHANNELS; c++)
+      configure(c, 32'hFFFF_FFFF, 0, 7, 1044000, 1048575, 4095);
+    arm_and_start(4'hF, "clamp_flags, every flag", start);
+    place_flag_vectors(4'hF, start + 10);
+    wait_until(start + 30);
+    stop_channels(4'hF);
+    judge();
+    for (int c = 0; c < CHANNELS; c++) begin
+      expect_model_flags(c, 4'b1111, "clamp_flags, every flag");
+      expect_channel_flags(c);
+    end
+
+    // bit 3 alone
+    for (int c = 0; c < CHANNELS; c++) begin
+      clear_channel_flags(c, CLAMPED);
+      expect_flags(c, 4'b0111, "clamp_flags, 1 written to bit 3");
+      clear_channel_flags(c, 0);
+      expect_flags(c, 4'b0111, "clamp_flags, 0 written");
+    end
+    arm_and_start(4'hF, "clamp_flags, clamp again", start);
+    place_repeated(4'hF, start, 8, CLAMP_VECTOR);
+    wait_until(start + 20);
+    stop_channels(4'hF);
+    judge();
+    for (int c = 0; c < CHANNELS; c++) begin
+      expect_model_flags(c, 4'b1111, "clamp_flags, clamp again");
+      expect_channel_flags(c);
+      clear_channel_flags(c, 4'b0111);
+      expect_flags(c, CLAMPED, "clamp_flags, 1 written to bits 0 to 2");
+      write_register(c + 1, REG_CH_FLAGS, 32'hFFFF_FFF0);
+      expect_flags(c, CLAMPED, "clamp_flags, 1 written to bits 31 to 4");
+    end
+
+    // A clear while clamps go on leaves bit 3 set and clears bit 0 of the same write.
+    arm_and_start(4'hF, "clamp_flags, clear while clamping", start);
+    place_flag_vectors(4'hF, start + 10);
+    place_repeated(4'hF, start + 20, 6 * arm_lead(), CLAMP_VECTOR);
+    wait_until(start + 40);
+    for (int c = 0; c < CHANNELS; c++) begin
+      expect_flags(c, 4'b1011, "clamp_flags, before a clear while clamping");
+      write_register(c + 1, REG_CH_FLAGS, 32'(4'b1001));
+      expect_flags(c, 4'b1010, "clamp_flags, bits 0 and 3 cleared while clamping");
+    end
+    stop_channels(4'hF);
+    judge();
+    for (int c = 0; c < CHANNELS; c++) begin
+      expect_model_flags(c, 4'b1011, "clamp_flags, clear while clamping");
+      channel_model[c].flags = 4'b1010;
+      clear_channel_flags(c, CLAMPED);
+      expect_flags(c, 4'b0010, "clamp_flags, bit 3 cleared after the stop");
+      clear_channel_flags(c);
+      expect_channel_flags(c);
+    end
+
+    same_cycle_clear();
+  endtask
+
+  // SET AND CLEAR IN ONE CYCLE
+  // A clamp in cycle first and a delay in cycle first+lag set bits 3 and 0 in one cycle when lag is
+  // the number of cycles by which bit 3 follows the guard's flags of its own vector.
+  localparam int CLAMP_LAG = CLAMP_FLAG_SEEN - GUARD_FLAGS_SEEN;
+
+  task automatic place_paired_vectors(longint first, int lag);
+    driver.place(0, first, '{CLAMP_VECTOR});
+    driver.place(0, first + lag - 1, '{{10'd0, code(1, 0, 255)}, {10'd0, code(1, 0, 0)}});
+  endtask
+
+  // Moves delay by step towards the boundary, and halves the step at every turn.
+  function automatic void walk(inout int delay, inout int step, inout int direction, input int towards);
+    if (direction != 0 && towards != direction && step > 1)
+      step /= 2;
+    direction = towards;
+    delay += towards * step;
+  endfunction
+
+  // The lag is first found from reads alone: with the wrong lag, a read near the rise of the two
+  // bits sees one without the other. Then a W1C write of both bits is moved across their set, and
+  // both must always end alike, so that in the cycle in which they meet bit 3 stays set like bit 0.
+  task automatic same_cycle_clear();
+    localparam int TRIALS = 100;
+    localparam int SETTLED = 16;
+    longint start;
+    int lag = CLAMP_LAG;
+    int delay = 20;
+    int step = 8;
+    int direction = 0;
+    int settled = 0;
+    bit broken = 0;
+    bit [1:0] seen = 2'b00;
+    bit [FLAGS-1:0] value;
+    ring_frame_t result;
+    ring_frame_t frames [$];
+
+    arm_and_start(4'b0001, "clamp_flags, set and clear in one cycle", start);
+    wait_until(start + 4);
+    for (int trial = 0; trial < TRIALS && settled < SETTLED; trial++) begin
+      access(1, 1, REG_CH_FLAGS, 32'(4'b1001), result);
+      wait_cycles(RESPONSE_CYCLES);
+      @(negedge ring_clk);
+      place_paired_vectors(cycle + delay, lag);
+      access(1, 0, REG_CH_FLAGS, 0, result);
+      value = result.read_data[FLAGS-1:0];
+      case ({value[3], value[0]})
+        2'b00: begin
+          seen[0] = 1;
+          walk(delay, step, direction, -1);
+        end
+        2'b11: begin
+          seen[1] = 1;
+          walk(delay, step, direction, 1);
+        end
+        2'b10: begin
+          lag--;
+          seen = 2'b00;
+          settled = 0;
+        end
+        default: begin
+          lag++;
+          seen = 2'b00;
+          settled = 0;
+        end
+      endcase
+      if (seen == 2'b11)
+        settled++;
+
+      // A lag of 1 would place the delay's first vector on the clamp.
+      if (lag < 2 || lag > 5) begin
+        fail($sformatf("clamp_flags: no lag from 2 to 5 cycles sets bit 0 and bit 3 in one cycle (CH_FLAGS %b)", value));
+        broken = 1;
+        break;
+      end
+    end
+    if (!broken && settled < SETTLED) begin
+      fail("clamp_flags: the reads did not settle on one cycle for bits 0 and 3");
+      broken = 1;
+    end
+    if (!broken)
+      $display("clamp_flags: bit 3 follows the guard's flags of its own vector by %0d cycles", lag);
+    if (!broken && lag != CLAMP_LAG)
+      fail($sformatf("clamp_flags: bit 3 follows the guard's flags of its own vector by %0d cycles, expected %0d", lag, CLAMP_LAG));
+
+    delay = 64;
+    step = 8;
+    direction = 0;
+    seen = 2'b00;
+    settled = 0;
+    for (int trial = 0; trial < TRIALS && settled < SETTLED && !broken; trial++) begin
+      access(1, 1, REG_CH_FLAGS, 32'(4'b1001), result);
+      wait_cycles(RESPONSE_CYCLES);
+      @(negedge ring_clk);
+      place_paired_vectors(cycle + delay, lag);
+      frames.delete();
+      frames.push_back(write_frame(1, REG_CH_FLAGS, 32'(4'b1001)));
+      frames.push_back(read_frame(1, REG_CH_FLAGS));
+      frames[1].gap = 8;
+      exchange(frames);
+      if (frames[0].status != STATUS_ACK || frames[1].status != STATUS_ACK) begin
+        fail($sformatf("clamp_flags: W1C write and read have status %h and %h", frames[0].status, frames[1].status));
+        broken = 1;
+        break;
+      end
+      value = frames[1].read_data[FLAGS-1:0];
+      case ({value[3], value[0]})
+        2'b00: begin
+          seen[0] = 1;
+          walk(delay, step, direction, 1);
+        end
+        2'b11: begin
+          seen[1] = 1;
+          walk(delay, step, direction, -1);
+        end
+        default: begin
+          fail($sformatf("clamp_flags: bits 0 and 3, set in one cycle and cleared by one write, read %b and %b",
+                         value[0], value[3]));
+          broken = 1;
+          break;
+        end
+      endcase
+      if (seen == 2'b11)
+        settled++;
+    end
+    if (!broken && settled < SETTLED)
+      fail("clamp_flags: the W1C write never met the set of bits 0 and 3");
+    stop_channels(4'b0001);
+    judge();
+    expect_model_flags(0, 4'b1001, "clamp_flags, set and clear in one cycle");
+    if (!broken) begin
+      channel_model[0].flags = value;
+      expect_channel_flags(0);
+    end
+  endtask
+
+  // CORE AND RING RESETS
+  task automatic test_clamp_reset();
+    longint start;
+    longint entered;
+    ring_frame_t result;
+
+    for (int c = 0; c < CHANNELS; c++)
+      expect_flags(c, 0, "clamp_reset, after power-on");
+    prepare_flag_playback(4'hF);
+    arm_and_start(4'hF, "clamp_reset, clamping", start);
+    place_repeated(4'hF, start, 3 * arm_lead(), CLAMP_VECTOR);
+    wait_until(start + 40);
+    for (int c = 0; c < CHANNELS; c++)
+      expect_flags(c, CLAMPED, "clamp_reset, while clamping");
+    stop_channels(4'hF);
+    judge();
+    for (int c = 0; c < CHANNELS; c++) begin
+      expect_model_flags(c, CLAMPED, "clamp_reset, clamping");
+      expect_channel_flags(c);
+    end
+
+    // A ring reset alone keeps the flag, and the first frame after it is served.
+    wait_ring(4);
+    ring_rst_n = 1'b0;
+    wait_ring(6);
+    ring_rst_n = 1'b1;
+    @(posedge ring_clk);
+    @(posedge ring_clk);
+    for (int c = 0; c < CHANNELS; c++)
+      expect_channel_flags(c);
+
+    // A core reset in mid-playback clears it, with clamping codes still arriving.
+    script_patterns(4'hF);
+    arm_and_start(4'hF, "clamp_reset, until a core reset", start);
+    place_repeated(4'hF, start, 6 * arm_lead(), CLAMP_VECTOR);
+    wait_until(start + 40);
+    assert_core_reset(entered);
+    cut_playbacks(entered - LATENCY, entered - LATENCY);
+    wait_cycles(30);
+    release_core_reset();
+    access(1, 0, REG_CH_FLAGS, 0, result);
+    if (result.status == STATUS_ACK)
+      expect_value("clamp_reset: CH_FLAGS of channel 0 read right after the core reset", result.read_data, 0);
+    else if (result.status != (STATUS_ACK | STATUS_NOT_READY))
+      fail($sformatf("clamp_reset: CH_FLAGS read right after the core reset has status %h", result.status));
+    wait_ring(8);
+    for (int c = 0; c < CHANNELS; c++)
+      expect_flags(c, 0, "clamp_reset, after the core reset");
+    wait_cycles(100);
+    for (int c = 0; c < CHANNELS; c++)
+      expect_flags(c, 0, "clamp_reset, stopped with clamping codes");
+    judge();
+    forget_settings();
+  endtask
+
+  // MEMORY BIST
+  // Channels 1 and 3 enter MBIST mode with the flag set and channels 0 and 2 with it clear. Clamping
+  // codes with the enable set arrive on every channel through the whole run.
+  task automatic test_clamp_mbist();
+    longint start;
+    longint rise;
+    longint done_at;
+    bit [63:0] rows [$];
+
+    prepare_flag_playback(4'hF);
+    arm_and_start(4'b1010, "clamp_mbist, before MBIST", start);
+    place_repeated(4'b1010, start, 8, CLAMP_VECTOR);
+    wait_until(start + 20);
+    stop_channels(4'b1010);
+    judge();
+    for (int c = 0; c < CHANNELS; c++) begin
+      expect_model_flags(c, c[0] ? CLAMPED : '0, "clamp_mbist, before MBIST");
+      expect_channel_flags(c);
+    end
+
+    script_patterns(4'hF);
+    place_repeated(4'hF, cycle + 1, MBIST_TIMEOUT, CLAMP_VECTOR);
+    mbist_en = 1'b1;
+    rise = cycle;
+    for (int c = 0; c < CHANNELS; c++)
+      channel_model[c].forget_memory();
+    wait_cycles(200);
+    for (int c = 0; c < CHANNELS; c++)
+      expect_flags(c, channel_model[c].flags, "clamp_mbist, while the run goes on");
+    wait_mbist_done(rise, done_at);
+    expect_value("clamp_mbist: mbist_fail", mbist_fail, 0);
+    for (int c = 0; c < CHANNELS; c++)
+      expect_flags(c, channel_model[c].flags, "clamp_mbist, run done");
+    mbist_en = 1'b0;
+    wait_cycles(40);
+    for (int c = 0; c < CHANNELS; c++)
+      expect_flags(c, channel_model[c].flags, "clamp_mbist, after MBIST mode");
+    judge();
+
+    // The flag works again once records and coefficients are loaded again.
+    for (int c = 0; c < CHANNELS; c++)
+      clear_channel_flags(c);
+    prepare_flag_playback(4'hF);
+    arm_and_start(4'hF, "clamp_mbist, after MBIST", start);
+    place_repeated(4'hF, start, 8, CLAMP_VECTOR);
+    wait_until(start + 20);
+    stop_channels(4'hF);
+    judge();
+    for (int c = 0; c < CHANNELS; c++) begin
+      expect_model_flags(c, CLAMPED, "clamp_mbist, after MBIST");
+      expect_channel_flags(c);
+    end
+  endtask
+
+  // ENTRY INTO MBIST MODE
+  // With k the first cycle of MBIST mode, the vectors up to cycle k+7 are still played, but the top
+  // drives zeros from cycle k+1, so only a clamp of cycle k-9 or earlier sets bit 3. k is found at
+  // the pins: every vector has edge A enabled and the guard never moves an edge, so edge_out is
+  // nonzero up to cycle k and all zero from k+1.
+  localparam bit [19:0] PLAIN_VECTOR    = {10'd0, 1'b1, 1'b0, 8'd255};                  // edge A at 1048080
+  localparam bit [19:0] CLAMPING_VECTOR = {1'b1, 1'b1, 8'd1, 1'b1, 1'b0, 8'd255};      // and edge B clamped
+
+  task automatic prepare_entry_playback();
+    bit [63:0] rows [$];
+    load(0, 1, SELECT_RECORDS, 0, '{32'd0, 32'd0, 32'd0, 32'd0});
+    rows.push_back(unity_row());
+    load_rows(1, 0, 0, rows);
+    for (int c = 0; c < CHANNELS; c++)
+      configure(c, 32'hFFFF_FFFF, 0, 7, 1044000, 1048575, 0);
+    script_patterns(4'hF);
+  endtask
+
+  task automatic find_mbist_entry(longint rise, output longint entered);
+    localparam int SEARCH_CYCLES = 20;
+    entered = -1;
+    for (int i = 0; i < SEARCH_CYCLES && entered < 0; i++) begin
+      int quiet = 0;
+      wait_cycles(1);
+      for (int c = 0; c < CHANNELS; c++)
+        if (edge_out[44*c +: 44] === 44'd0)
+          quiet++;
+      if (quiet == CHANNELS)
+        entered = cycle - 1;
+      else if (quiet != 0)
+        fail($sformatf("clamp_mbist_entry: edge_out of %0d channels fell to zero in cycle %0d, of the others not", quiet, cycle));
+    end
+    if (entered < 0)
+      fail($sformatf("clamp_mbist_entry: edge_out is not all zero within %0d cycles of the rise of mbist_en", SEARCH_CYCLES));
+    else if (entered < rise + 2)
+      fail($sformatf("clamp_mbist_entry: MBIST mode began in cycle %0d, ahead of the synchronized mbist_en (pin raised in cycle %0d)",
+                     entered, rise));
+  endtask
+
+  // A first entry measures k against the rise of mbist_en. Each later entry places one clamp per
+  // channel around the boundary, and the four roles turn over the channels from entry to entry:
+  // cycle k-9, the last driven vector, sets bit 3; cycle k-8, the first undriven one, cycle k+7,
+  // the last played one, and every cycle from k-8 on, into the SRAM march, leave it clear.
+  localparam int ENTRY_VECTORS = 600;
+
+  task automatic place_entry_clamps(int channel, int role, longint boundary);
+    case (role)
+      0:       place_repeated(4'(1 << channel), boundary - DRIVEN_DECISION - 1, 1, CLAMPING_VECTOR);
+      1:       place_repeated(4'(1 << channel), boundary - DRIVEN_DECISION, 1, CLAMPING_VECTOR);
+      2:       place_repeated(4'(1 << channel), boundary + LAST_PLAYED, 1, CLAMPING_VECTOR);
+      default: place_repeated(4'(1 << channel), boundary - DRIVEN_DECISION, ENTRY_VECTORS, CLAMPING_VECTOR);
+    endcase
+  endtask
+
+  task automatic test_clamp_mbist_entry();
+    longint start;
+    longint rise;
+    longint entered;
+    longint boundary;
+    int     entry_delay;
+
+    prepare_entry_playback();
+    arm_and_start(4'hF, "clamp_mbist_entry, first entry", start);
+    place_repeated(4'hF, start, ENTRY_VECTORS, PLAIN_VECTOR);
+    wait_until(start + 40);
+    mbist_en = 1'b1;
+    rise = cycle;
+    cut_playbacks(rise - LATENCY, rise + STOP_CYCLES);
+    for (int c = 0; c < CHANNELS; c++)
+      channel_model[c].forget_memory();
+    find_mbist_entry(rise, entered);
+    if (entered < 0) begin
+      mbist_en = 1'b0;
+      return;
+    end
+    entry_delay = int'(entered - rise);
+    $display("clamp_mbist_entry: MBIST mode began in cycle %0d, %0d cycles after mbist_en rose", entered, entry_delay);
+
+    // Held past cycle k+15, so that no played vector leaves after an early abort.
+    wait_cycles(40);
+    mbist_en = 1'b0;
+    wait_cycles(40);
+    judge();
+    for (int c = 0; c < CHANNELS; c++) begin
+      expect_model_flags(c, '0, "clamp_mbist_entry, first entry");
+      expect_channel_flags(c);
+    end
+
+    for (int round = 0; round < CHANNELS; round++) begin
+      string name = $sformatf("clamp_mbist_entry, round %0d", round);
+      prepare_entry_playback();
+      arm_and_start(4'hF, name, start);
+      place_repeated(4'hF, start, ENTRY_VECTORS, PLAIN_VECTOR);
+      rise = start + 40;
+      boundary = rise + entry_delay;
+      for (int c = 0; c < CHANNELS; c++)
+        place_entry_clamps(c, (c + round) % CHANNELS, boundary);
+      wait_until(rise);
+      mbist_en = 1'b1;
+      cut_playbacks(rise - LATENCY, rise + STOP_CYCLES);
+      for (int c = 0; c < CHANNELS; c++)
+        channel_model[c].forget_memory();
+      find_mbist_entry(rise, entered);
+      if (entered != boundary) begin
+        fail($sformatf("%s: MBIST mode began in cycle %0d, %0d cycles after mbist_en rose, against %0d on the first entry", name,
+                       entered, entered - rise, entry_delay));
+        mbist_en = 1'b0;
+        return;
+      end
+      for (int c = 0; c < CHANNELS; c++)
+        playing[c].driven_end = boundary - DRIVEN_DECISION;
+      wait_until(boundary + CLAMP_FLAG_SEEN + 2);
+      judge();
+      for (int c = 0; c < CHANNELS; c++) begin
+        expect_model_flags(c, (c + round) % CHANNELS == 0 ? CLAMPED : '0, $sformatf("%s, vectors seen at edge_out", name));
+        expect_flags(c, channel_model[c].flags, $sformatf("%s, after the played vectors", name));
+      end
+
+      wait_cycles(200);
+      for (int c = 0; c < CHANNELS; c++)
+        expect_flags(c, channel_model[c].flags, $sformatf("%s, during the march", name));
+
+      // aborted run
+      mbist_en = 1'b0;
+      wait_cycles(40);
+      for (int c = 0; c < CHANNELS; c++)
+        expect_flags(c, channel_model[c].flags, $sformatf("%s, after MBIST mode", name));
+      expect_stopped(name);
+      judge();
+      for (int c = 0; c < CHANNELS; c++)
+        clear_channel_flags(c);
+    end
+  endtask
+
+  // CYCLE OF THE FLAG
+  // A ring read samples CH_FLAGS in one cycle somewhere between its header and its first data byte,
+  // and the guard's flags of the flag vectors fix that cycle. With the flag vectors starting in cycle
+  // n, a read sampled in cycle s gives bit 0 from s = n+9 and bit 1 from n+11, so bit 3 from n+10
+  // lets it read only 0000, 0001, 1001 or 1011, and 1001 only when s is n+10. The test moves n
+  // against the read until it has seen both 0001 and 1001. Bit 3 from n+9 or earlier never reads
+  // 0001, and from n+11 or later never reads 1001.
+  task automatic test_clamp_timing();
+    localparam int TRIALS = 60;
+    longint start;
+    longint first;
+    longint frame_start;
+    int     delay = 20;
+    int     step = 8;
+    int     direction = 0;
+    bit     seen_before = 0;
+    bit     seen_first = 0;
+    int     seen [2**FLAGS];
+    ring_frame_t result;
+
+    prepare_flag_playback(4'b0001);
+    arm_and_start(4'b0001, "clamp_timing", start);
+    wait_until(start + 4);
+    for (int trial = 0; trial < TRIALS && !(seen_before && seen_first); trial++) begin
+      bit [FLAGS-1:0] value;
+      access(1, 1, REG_CH_FLAGS, 32'(4'b1011), result);
+      if (result.status != STATUS_ACK)
+        fail($sformatf("clamp_timing: CH_FLAGS clear has status %h", result.status));
+      wait_cycles(RESPONSE_CYCLES);
+
+      @(negedge ring_clk);
+      frame_start = cycle;
+      first = frame_start + delay;
+      place_flag_vectors(4'b0001, first);
+      access(1, 0, REG_CH_FLAGS, 0, result);
+      value = result.read_data[FLAGS-1:0];
+      seen[value]++;
+      if (result.status != STATUS_ACK || result.read_data[31:FLAGS] != 0) begin
+        fail($sformatf("clamp_timing: CH_FLAGS read has status %h and value %h", result.status, result.read_data));
+        break;
+      end
+      case (value)
+        4'b0000: walk(delay, step, direction, -1);
+        4'b0001: begin
+          seen_before = 1;
+          walk(delay, step, direction, -1);
+        end
+        4'b1001: begin
+          seen_first = 1;
+
+          // from the header at node 1 to the status word
+          if (first + CLAMP_FLAG_SEEN < result.status_cycle - int'(11 * RING_PERIOD / core_period) - 2 ||
+              first + CLAMP_FLAG_SEEN > result.status_cycle)
+            fail($sformatf("clamp_timing: a read whose status word entered in cycle %0d sampled cycle %0d", result.status_cycle,
+                           first + CLAMP_FLAG_SEEN));
+          walk(delay, step, direction, 1);
+        end
+        4'b1011: walk(delay, step, direction, 1);
+        default: begin
+          fail($sformatf("clamp_timing: CH_FLAGS reads %b with the flag vectors starting %0d cycles after the read was sent, %s",
+                         value, delay, "expected 0000, 0001, 1001 or 1011"));
+          break;
+        end
+      endcase
+      wait_cycles(4);
+    end
+    if (!seen_before)
+      fail("clamp_timing: no read gave 0001, so bit 3 of a clamp in cycle n is seen before cycle n+10");
+    if (!seen_first)
+      fail("clamp_timing: no read gave 1001, so bit 3 of a clamp in cycle n is seen after cycle n+10");
+    if (!(seen_before && seen_first))
+      $display("clamp_timing: reads gave 0000 %0d times, 0001 %0d, 1001 %0d, 1011 %0d", seen[0], seen[1], seen[9], seen[11]);
+    stop_channels(4'b0001);
+    judge();
+    expect_model_flags(0, 4'b1011, "clamp_timing");
+    expect_channel_flags(0);
+  endtask
+
   // RUN
+  // +test takes a list such as "loops,rates", since the sign-off bench allows twelve runs. Each test
+  // starts from power-on.
+  task automatic run_test(string name);
+    case (name)
+      "workload":          test_workload();
+      "mbist":             test_mbist(0);
+      "mbist_fault":       test_mbist(1);
+      "loops":             test_loops();
+      "rates":             test_rates();
+      "guard":             test_guard();
+      "loads":             test_loads();
+      "core_reset":        test_core_reset();
+      "ring_reset":        test_ring_reset();
+      "mbist_play":        test_mbist_play();
+      "start":             test_start();
+      "ring_order":        test_ring_order();
+      "clamp_edges":       test_clamp_edges();
+      "clamp_bounds":      test_clamp_bounds();
+      "clamp_masked":      test_clamp_masked();
+      "clamp_flags":       test_clamp_flags();
+      "clamp_reset":       test_clamp_reset();
+      "clamp_mbist":       test_clamp_mbist();
+      "clamp_timing":      test_clamp_timing();
+      "clamp_mbist_entry": test_clamp_mbist_entry();
+      default:             fail($sformatf("no test named %s", name));
+    endcase
+  endtask
+
+  function automatic int all_errors();
+    return errors + host.errors + edge_check.errors;
+  endfunction
+
   initial begin
+    string names [$];
+    int    from = 0;
+
     if (!$value$plusargs("test=%s", test))
       test = "workload";
-    power_on();
-    case (test)
-      "workload":    test_workload();
-      "mbist":       test_mbist(0);
-      "mbist_fault": test_mbist(1);
-      "loops":       test_loops();
-      "rates":       test_rates();
-      "guard":       test_guard();
-      "loads":       test_loads();
-      "core_reset":  test_core_reset();
-      "ring_reset":  test_ring_reset();
-      "mbist_play":  test_mbist_play();
-      "start":       test_start();
-      "ring_order":  test_ring_order();
-      default:       fail($sformatf("no test named %s", test));
-    endcase
-    judge();
-    errors += host.errors + edge_check.errors;
+    for (int i = 0; i <= test.len(); i++)
+      if (i == test.len() || test[i] == ",") begin
+        names.push_back(test.substr(from, i - 1));
+        from = i + 1;
+      end
+
+    foreach (names[t]) begin
+      int errors_before = all_errors();
+      if (t > 0) begin
+        script_patterns(4'hF);
+        for (int c = 0; c < CHANNELS; c++)
+          driver.mode[c] = PATTERN_ZERO;
+        extra_lead = 0;
+      end
+      power_on();
+      run_test(names[t]);
+      judge();
+      if (names.size() > 1)
+        $display("TEST %s %s", names[t], all_errors() == errors_before ? "PASS" : "FAIL");
+    end
     $display("FIGURE cycles %0d", cycle);
-    if (errors == 0)
+    if (all_errors() == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL %0d errors in %s", errors, test);
+      $display("BENCH FAIL %0d errors in %s", all_errors(), test);
     $finish;
   end
 

@@ -51,7 +51,9 @@ package jpe_tb_pkg;
   localparam bit [31:0] LD_REFUSED      = 32'h0000_0100;
   localparam bit [31:0] LD_BUSY         = 32'h0000_0001;
 
-  localparam bit [31:0] ID_VALUE = 32'h4A50_0100;
+  localparam bit [7:0]  BASE_VERSION   = 8'h02;
+  localparam bit [3:0]  METAL_REVISION = 4'd0;
+  localparam bit [31:0] ID_VALUE = {16'h4A50, BASE_VERSION, METAL_REVISION, 4'h0};
   localparam bit [31:0] KIND_TOP     = 32'd0;
   localparam bit [31:0] KIND_CHANNEL = 32'd1;
 
@@ -113,6 +115,7 @@ package jpe_tb_pkg;
     longint           start;        // cycle of the first played vector
     longint           stop_low;     // the first vector that is not played lies in this range
     longint           stop_high;
+    longint           driven_end;   // first vector whose edges the top replaces by zeros (MBIST mode)
     longint           window_begin; // output cycles judged
     longint           window_end;
 
@@ -126,7 +129,7 @@ package jpe_tb_pkg;
     longint           stop;
     longint           first_output;
     int               edges;
-    bit [2:0]         flags;        // the model's flags once the playback has ended
+    bit [FLAGS-1:0]   flags;        // the model's flags once the playback has ended
     bit               every_edge;   // every played vector had both edges enabled
 
     function new(int channel, string name, jpe_channel_model model, longint start);
@@ -136,6 +139,7 @@ package jpe_tb_pkg;
       this.start         = start;
       this.stop_low      = start;
       this.stop_high     = longint'(1) << 40;
+      this.driven_end    = longint'(1) << 40;
       this.window_begin  = 0;
       this.window_end    = 0;
       this.deskew_change = 0;
