@@ -71,6 +71,18 @@ module jpe_reorder #(
 
   assign consume = consume_port;
 
+  // Simulation stops on the first cycle in which a copy differs.
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        assert (consume_group[g] == consume_port)
+          else $fatal(1, "reorder advance copy %0d is %b, the port copy %b", g, consume_group[g], consume_port);
+      end
+    end
+  end
+`endif
+
   // QUEUE
   // Entry 0 is the record at the pointer. Each cycle the queue shifts by the
   // consumed records and the fetched records are written behind the survivors.
