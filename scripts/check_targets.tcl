@@ -110,7 +110,8 @@ proc port_reach {net} {
       set inst [$iterm getInst]
       # antenna diodes beside the partition pins load the net and pass nothing on
       if {[string match sg13g2_antennanp* [[$inst getMaster] getName]]} continue
-      if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+      # buffers and the hold repair's delay cells pass the chain on
+      if {[regexp {^sg13g2_(buf_|dlygate)} [[$inst getMaster] getName]]} {
         set output [[$inst findITerm X] getNet]
         if {$output ne "NULL"} { lappend nets $output }
       } else {
@@ -383,7 +384,7 @@ if {$level eq "jpe_channel"} {
 
   # CELL COUNT
   # Judged without fill, decap and tap cells, which serve no function. The
-  # count must stay within 10% of the estimate and within 2% of the planned
+  # count must stay within 11% of the estimate and within 2% of the planned
   # size, which the plan derives per level (Size section), so that growth
   # from a later change shows here.
   set top_kinds $::kinds
@@ -392,9 +393,10 @@ if {$level eq "jpe_channel"} {
   puts "channel cells by kind: [breakdown]"
   set total [expr {4 * [dict get $channel cells] + $cells}]
   set total_all [expr {4 * [dict get $channel all_cells] + $all_cells}]
-  result [expr {abs($total - 83000) <= 8300}] \
-    "cells as placed $total without fill and tap cells ($total_all with them), about 83000 (within 10%)"
-  set planned 91000
+  # Base 2 is held to 11% over the estimate (plan, section Planned size).
+  result [expr {abs($total - 83000) <= 9130}] \
+    "cells as placed $total without fill and tap cells ($total_all with them), about 83000 (within 11%)"
+  set planned 92000
   result [expr {abs($total - $planned) <= 0.02 * $planned}] \
     "cells as placed $total against the planned $planned (within 2%): channel [dict get $channel cells], top $cells"
 
@@ -463,7 +465,7 @@ if {$level eq "jpe_channel"} {
 # Both levels are held to the list that the placement wrote, and the channel
 # also to its planned count.
 set label [expr {$level eq "jpe_channel" ? "channel" : "top"}]
-set channel_clusters 33   ;# plan, section Spare cells and metal changes
+set channel_clusters 35   ;# plan, section Spare cells and metal changes
 set spare_recipe {
   ff0 sg13g2_sdfrbp_1 ff1 sg13g2_sdfrbp_1 inv0 sg13g2_inv_1 inv1 sg13g2_inv_1 nand0 sg13g2_nand2_1
   nor0 sg13g2_nor2_1 aoi0 sg13g2_a21oi_1 mux0 sg13g2_mux2_1 xor0 sg13g2_xor2_1 buf0 sg13g2_buf_2

@@ -455,9 +455,11 @@ set spare_greedy_count [llength $greedy]
 # DENSITY
 # The cover fixes the count and spreads the clusters evenly. Each centre then
 # moves toward the cell-weighted middle of the bins that it serves, the whole
-# way, half or a quarter of it, and a move stands only while every bin stays
-# within reach. Clusters so gather where the logic is dense, as far as the
-# reach allows.
+# way, half or a quarter of it, and a move stands only while no bin moves
+# further from its cluster than the farthest one before. Clusters so gather
+# where the logic is dense, as far as the reach allows. Gathering up to the
+# full reach left the trial channel's later hold buffers 155 um from a
+# cluster.
 proc spare_served {centres} {
   lassign [spare_assign $centres] worst groups
   set counts {}
@@ -471,6 +473,7 @@ proc spare_served {centres} {
   return [lsort -integer $counts]
 }
 proc spare_gather {centres} {
+  set limit [lindex [spare_assign $centres] 0]
   for {set round 0} {$round < 8} {incr round} {
     lassign [spare_assign $centres] worst groups
     set moves 0
@@ -493,7 +496,7 @@ proc spare_gather {centres} {
         set target [spare_snap $x $y]
         if {$target == [lindex $centres $index] || $target in $centres} continue
         set trial [lreplace $centres $index $index $target]
-        if {[lindex [spare_assign $trial] 0] <= $::spare_reach_db} {
+        if {[lindex [spare_assign $trial] 0] <= $limit} {
           set centres $trial
           incr moves
           break
