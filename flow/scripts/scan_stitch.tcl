@@ -110,7 +110,10 @@ foreach inst [$block getInsts] {
 # In the partition each chain sweeps one horizontal band, east along its upper
 # half and back west along its lower half, so that it starts and ends at the
 # west pins. At the top the flops sit in strips around the partitions, and each
-# chain takes one arc of them, counted around the die centre from the south pins.
+# chain takes every n-th of them in their order around the die centre from the
+# south pins, so that it runs once round the ring and starts and ends beside
+# those pins. Chains of one arc each ended up to 1.9 mm from their pins, and
+# the port paths took six repeaters in series (release 1.5 trial).
 set die [$block getDieArea]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0}]
 set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0}]
@@ -135,7 +138,14 @@ dict for {domain bits} $chain_bits {
     set sorted [lsort -real -index 3 $keyed]
   }
   for {set index 0} {$index < $count} {incr index} {
-    set group [lrange $sorted [expr {$index * $per_chain}] [expr {($index + 1) * $per_chain - 1}]]
+    if {$::env(JPE_LEVEL) eq "jpe_channel"} {
+      set group [lrange $sorted [expr {$index * $per_chain}] [expr {($index + 1) * $per_chain - 1}]]
+    } else {
+      set group {}
+      for {set position $index} {$position < [llength $sorted]} {incr position $count} {
+        lappend group [lindex $sorted $position]
+      }
+    }
     if {$::env(JPE_LEVEL) eq "jpe_channel"} {
       set half [expr {[llength $group] / 2}]
       set lower [lsort -real -decreasing -index 1 [lrange $group 0 [expr {$half - 1}]]]
