@@ -482,7 +482,7 @@ channel's register nearest its mean register clock arrival.
      - ``shift``, outside max
    * - ``pat_in``, ``deskew``, ``ld_req``, ``ld_we``, ``ld_sel``,
        ``ld_addr``, ``ld_wdata``, ``arm``, ``start``, every ``bist_*``
-       input, ``scan_in[3:0]``
+       input, ``mbist_mode`` (from release 1.5), ``scan_in[3:0]``
      - ``clk_core``
      - input, 4.78 ns and 0
      - 3.91 ns
@@ -608,6 +608,15 @@ domain, are defined in the Thyone-JPE interface note, sections Ring protocol
 and Registers, together with the rules where requests meet. The top is node
 0 and channel c is node c+1. A frame takes 13 ring cycles, which is 520 ns
 at 25 MHz.
+
+Release 1.5 is base 2. Every node's ``ID`` reads version 0x02 in bits 15:8
+and metal revision 0 in bits 7:4 (0x4A50_0200 at the top, 0x4A50_0201 at a
+channel). Software tells the releases apart by that pair: version 0x01 with
+revision 0 is release 1.3, version 0x01 with revision 1 is release 1.4, and
+version 0x02 is base 2 and any later metal revision of it. ``CH_FLAGS`` bit 3
+is in the RTL from base 2 and is set only for vectors that the top drives on
+``edge_out``, so MBIST mode's first vectors no longer set it (interface,
+section Every node, and plan, section Edge processing).
 
 Memory BIST
 -----------

@@ -375,8 +375,9 @@ The units follow the data flow.
   registered straight from the carry and the step, in one copy for the
   prefetch and the queue's clock gate and one copy for each pair of queue
   entries, so that no gate drives the whole queue. The copies have the same
-  inputs and reset, so they are equal in every cycle, and the testbench
-  asserts that they are.
+  inputs and reset, so they are equal in every cycle. An assertion in the
+  RTL, which every RTL run of the testbench evaluates and synthesis leaves
+  out, stops the simulation in any cycle in which they differ.
 * ``jpe_interp`` holds the 32-bit phase accumulator, addresses each table
   with its edge's phase, and forms for each edge the sum of TAPS products of
   a record and a coefficient, rounded and saturated to a 16-bit offset. It has
