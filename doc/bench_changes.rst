@@ -8,7 +8,7 @@ reference model in ``model/`` and the run lists in ``design.json`` and
 sets ``ID`` to version 0x02 with metal revision 0. The bench follows both
 changes.
 
-We compared the working tree with the bench of release 1.4. That bench is
+We compared the bench of base 2 with that of release 1.4. That bench is
 release 1.3's ``tb/``, ``model/`` and JSON files at commit 545119e with
 ``eco/rev1/bench.patch`` of the same commit applied. The run lists in both
 JSON files, ``tb/jpe_pattern_driver.sv``, ``tb/jpe_ring_host.sv`` and
@@ -155,9 +155,11 @@ specification changed:
   to 5, and must then find exactly 3, where release 1.4 accepted any lead in
   its range.
 
-Note that the bench does not yet compare the reorder buffer's advance copies
+The bench does not compare the reorder buffer's advance copies
 (``consume_port`` against each ``consume_group`` entry), although the plan,
-section Channel partition, says it does. The comparison must read inside
-``dut``, which signoff's design check refuses (``bench/inside``), and the
-same bench runs on flat netlists in gatesim, where the hierarchy is gone. No
-define or plusarg tells an RTL run from a netlist run.
+section Channel partition, says that the testbench does. The comparison must
+read inside ``dut``, which signoff's design check refuses (``bench/inside``),
+and the same bench runs on flat netlists in gatesim, where the hierarchy is
+gone. No define or plusarg tells an RTL run from a netlist run. The check is
+an assertion in ``rtl/jpe_reorder.sv`` instead, which holds in every channel
+and every RTL run of the bench and is left out of synthesis.
