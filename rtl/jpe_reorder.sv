@@ -71,10 +71,22 @@ module jpe_reorder #(
 
   assign consume = consume_port;
 
-  // Simulation stops on the first cycle in which a copy differs.
+  // Simulation stops on the first cycle in which a copy differs. It checks
+  // only once a reset has been seen, because netlist runs start the
+  // registers at random values.
 `ifndef SYNTHESIS
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n === 1'b1) begin
       for (int g = 0; g < GROUPS; g++) begin
         assert (consume_group[g] == consume_port)
           else $fatal(1, "reorder advance copy %0d is %b, the port copy %b", g, consume_group[g], consume_port);
