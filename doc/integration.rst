@@ -10,14 +10,16 @@ east edge, nine core cycles later on every channel (bench run ``workload``).
 Registers are reached over a 10-bit ring on the north edge, and the test and
 BIST pins are on the south edge.
 
-The current hand-off is release 1.2 (README). Every figure below names the
-run or file that gave it. Figures of release 1.2 come from its clean build
-(runs record "Release 1.2 clean run"), whose layout equals that of the clean
-build of 4a59834 (runs record "Release 1.2 outline") apart from the gap
-fill. Figures marked release 1.1 come from the clean build of release 1.1
-(runs record "Release 1.1 clean run"), and the remaining ones from the clean
+The current hand-off is release 1.5, base 2 (README). Its pin tables, spare
+lists and the figures of this section's first paragraph and of the sections
+Registers, Memory BIST, Metal revision on base 2 and Partition abstract (the
+new ``mbist_mode`` port) come from its release build (runs record "Release
+1.5"). Other figures name their run: figures of release 1.2 come from its
+clean build (runs record "Release 1.2 clean run"), those marked release 1.1
+from the clean build of release 1.1, and the remaining ones from the clean
 build of release 1.0 (runs record "One clean run"), whose grid and clock
-trees later builds keep.
+trees later builds keep. The outline, the grid and the pin sides have not
+changed since release 1.2.
 
 Outline and placements
 ----------------------
@@ -934,10 +936,25 @@ flat timing with the changed channel under the base's top. The bench is not
 run, because the bench of release 1.3 expects revision 0. Its figures are in the
 runs record "Metal change rehearsal".
 
+Metal revision on base 2
+------------------------
+
+Base 2 starts again at metal revision 0: every revision bit's net is on its
+tie-low cell and every spare cluster is unused (``doc/spares_*.csv``). A
+metal-only change on base 2 follows the steps of the section above with
+``make metal-eco`` on the release build, and its first revision moves bit 0
+to its tie-high, so that software reads version 0x02 with revision 1. The
+channel has 35 clusters and the top 23. The clamp flag of release 1.4 no
+longer needs spares, since it is in the RTL. On the release build, ``make rehearsal`` changed 3 nets
+and rerouted no other (Metal3 +39.78 um, -15.36 um), and its sign-off subset
+passed 20 of 20 checks with ``frozen`` at 0 changes in ports, placement,
+clock tree, base layers, pins, pin order and outline (runs record "Release
+1.5").
+
 Metal revision 1
 ----------------
 
-Release 1.4 is metal revision 1 of both levels, built on the base layers of
+Release 1.4 (commit 545119e) is metal revision 1 of both levels, built on the base layers of
 release 1.3 (plan, section Metal revision 1). Every node's ``ID`` reads
 revision 1, and each channel's ``CH_FLAGS`` bit 3 reports a clamped edge
 time (interface note, section Registers). No cell is added, removed, moved

@@ -1135,6 +1135,16 @@ and 9 cells under 91,300. The top's antenna diodes move with its routing
 spread, so a change that adds cells at the top must be read against that
 bar.
 
+Base 2 (release 1.5) adds registers (the advance copies, the clamp delay
+line, the registered bus writes and the ``mbist_mode`` input register) and
+builds every net over the fanout limit as a tree at placement, with
+``buf_2`` leaves where release 1.4 had chains of ``buf_1``. The review
+(row R65) estimated the whole about 60 cells over 91,300 before repair, and
+a trial routed 91,969. The plan for base 2 is therefore **92,000 cells**,
+and the targets check holds the routed count within 2% of it and within 11%
+of the estimate (92,130). The release build of base 2 routes 21,465 cells a
+channel and 5,435 at the top, 91,295 in all (runs record "Release 1.5").
+
 Spare cells and metal changes
 -----------------------------
 
@@ -1223,16 +1233,18 @@ land along stretches of the strips that held no cell before. Clusters keep
 20 um from every macro and partition edge beyond the halos, where the SRAM
 pins' wires leave and the ECO buffers SRAM pins.
 
-The radius, not the density, sets the count: the clusters are spread
-about evenly over the area, and where the cells are denser each cluster
-serves more of them (in the first trial of the channel, from about 200
-cells a cluster in the west band to about 1,000 around the reorder buffer
-and interpolator). The requirement that clusters sit denser where the logic
-is denser is therefore met only in that the denser blocks (the east block
-of the channel, the west and east strips of the top) hold most of the
-clusters, not per cell; a change there may draw on two or three clusters,
-which every cell has within about twice the radius. More clusters would
-take the whole past the cell-count window (section Planned size).
+The radius, not the density, sets the count. The cover alone spreads the
+clusters about evenly over the area, so that where the cells are denser each
+cluster serves more of them (review row R48). From base 2 each cluster then
+moves toward the cell-weighted middle of the bins that it serves, the whole
+way, half or a quarter of it, and a move stands only while no bin ends up
+further from its cluster than the farthest bin was before. Clusters so
+gather where the logic is dense, as far as the radius leaves room. In the
+release build of base 2 (runs record "Release 1.5") the channel's 35
+clusters served 200 to 1,044 cells each (median 496) after the cover and
+209 to 819 (median 515) after gathering, with every bin within 131.6 um of
+a centre. A first trial gathered up to the full reach and left a later hold
+buffer 155 um from its cluster, which is why the farthest distance is kept.
 
 .. list-table::
    :header-rows: 1
@@ -1243,23 +1255,22 @@ take the whole past the cell-count window (section Planned size).
      - ties
      - revision cells
    * - channel
-     - 33
-     - 330 (1.5% of 21,439)
-     - 99
+     - 35
+     - 350 (1.6% of 21,465)
+     - 105
      - 8
    * - top
      - 23
-     - 230 (4.3% of about 5,400)
+     - 230 (4.2% of 5,435)
      - 69
      - 8
 
-The counts come from the trial placements of release 1.3 (runs record
-"Release 1.3 spare cells"; the channel's routed count from the trial, the
-top's from release 1.2's 5,088 with the spares added). In the channel the
-150 um rule needs 33 clusters, 330 spare cells, under the 2% (about 420)
+The counts are those of base 2's release build (runs record "Release
+1.5"); release 1.3 had 33 clusters in the channel. In the channel the
+150 um rule needs 35 clusters, 350 spare cells, under the 2% (about 420)
 that a production block carries: more clusters would take the whole past
-91,300, 10% over the estimate of 83,000, which ``make check-targets``
-holds (section Planned size). At the top the 250 um rule sets the count,
+the planned size that ``make check-targets`` holds (section Planned
+size). At the top the 250 um rule sets the count,
 above 2%: its cells lie along 8.7 mm of strips around the partitions, 160
 and 120 um wide in the west and east and 60 um in the north and south, and
 the strips are covered as a ring (the points ordered by their angle about

@@ -389,3 +389,23 @@ router's and the kit deck's markers, and area the standard-cell area.
      - 0 at both levels, the top's density passes (Metal2 35.39%); the stricter antenna reading: 213.8 only (none over 220)
      - 0.326, 0.132 mm2
      - release_1_4
+   * - T1, trials of base 2 in a scratch clone, 8 threads (placer repair virtual, gain buffering, fanout trees, ECO reroute)
+     - channel, top
+     - final (channel and top, no fill)
+     - +0.647 ns (channel, flow report); +0.488 ns (top ``clk_core``, flow report)
+     - 0, 0
+     - +0.052 ns (channel, flow report); +0.034 ns (top, flow report)
+     - 3,037 with gain buffering (GRT-0116, dropped); 0 with the trees after 42 extra iterations
+     - 0 after the ECO's full reroute; the incremental ECO route stalled
+     - 0.566 mm2 placed (channel)
+     - release_1_5
+   * - K15, release build of base 2 (release 1.5): ``make signoff THREADS=8`` from an empty folder at e40a4f5 (5,161 s), sign-off runs again at 6fff524 on the same build, signoff 1.6d
+     - channel, top
+     - channel SIGNOFF PASS record and release; top @TOPROW@; own checks pass but the channel's spare reach (155.1 um); ``make checks-bad`` every case fails; hand-off
+     - +0.457 ns (channel, sign-off); +0.605 ns (top, sign-off); +0.457 ns slow, +3.045 ns fast (flat)
+     - 0, 0
+     - +0.037 ns (channel, sign-off); +0.043 ns (top, sign-off); +0.005 ns (flat)
+     - 0
+     - 0 at both levels, the top's density passes (Metal2 35.33%); the stricter antenna reading: worst 202.0, none over 220
+     - 0.334, 0.134 mm2
+     - release_1_5

@@ -11,170 +11,128 @@ times under the top, `jpe_top`, which holds the register ring, the loader,
 the playback sequencer, deskew, the output formatter and the shared memory
 BIST controller for the 16 SRAMs.
 
-![The routed top, 2,461 x 1,905 um, with the four channel partitions stacked in one column](runs/jpe_top_routed.png)
+![The routed top of release 1.5, 2,461 x 1,905 um, with the four channel partitions stacked in one column](runs/jpe_top_routed.png)
 
-The routed channel partition alone, 2,181 x 431 um, is in `runs/jpe_channel_routed.png`; both pictures come from the clean build of release 1.2, whose outline releases 1.3 and 1.4 keep. The spare clusters of release 1.3 are marked in `runs/jpe_top_spares.png` and `runs/jpe_channel_spares.png`, and the nets that release 1.4 changed are drawn in `runs/rev1/jpe_channel_nets.png` and `runs/rev1/jpe_top_nets.png`.
+The routed channel partition alone, 2,181 x 431 um, is in `runs/jpe_channel_routed.png`, and the spare clusters are marked in `runs/jpe_channel_spares.png` and `runs/jpe_top_spares.png`. All four pictures come from the release build of release 1.5.
 
-![The channel of release 1.4 with the nets of metal revision 1 by layer (Metal2 yellow, Metal3 green, Metal4 cyan, Metal5 magenta) and their cells in red](runs/rev1/jpe_channel_nets.png)
+**Release 1.5** is base 2, commit 6fff524. It is an all-layer release with
+these changes against release 1.4 (plan, section RTL freeze; review rows
+R63 to R68):
 
-**Release 1.4** is commit 545119e, metal revision 1 of release 1.3. It
-changes the metal layers alone, on the base layers of release 1.3, which
-the repository's RTL, constraints and stage scripts still build unchanged:
-each channel's `CH_FLAGS` bit 3 now reports an edge time that `sat20`
-clamped (plan, section Edge processing, clamp flag; review rows R55 and R57
-to R62), every node's `ID` reads metal revision 1, and the net into
-`u_table_a`'s `A_ADDR[5]` reaches its pin through a Metal4 jumper, for the
-stricter antenna reading (review row R56). The changed RTL and bench are
-patches in `eco/rev1/` that `make` applies to a copy, and the change
-scripts there run on the routed bases (plan, section Metal revision 1;
-integration notes, section Metal revision 1). Its release build (runs
-record "Release 1.4", runs table row K14) is one clone: release 1.3's base
-built there with `THREADS=8` at be631eb, whose base inputs are those of
-aa86060, then `make signoff THREADS=8` at 064d57b, which reused that base
-through its stage stamps, and the checks at 790da13 and 545119e; the
-commits after 064d57b change no build input but the Makefile's check
-invocations. On that build:
+* `CH_FLAGS` bit 3 (a clamped edge time) is in the RTL, set only for the
+  vectors that the top drives on `edge_out`. A new channel port,
+  `mbist_mode`, carries the top's MBIST mode, so the vectors that MBIST
+  mode replaces with zeros no longer set it (plan, section Edge
+  processing). Bit 3 reads 1 from cycle n+10 for the vector on `pat_in` in
+  cycle n.
+* `ID` reads version 0x02 and metal revision 0 at every node (interface,
+  section Every node, says how software tells the releases apart).
+* The reorder buffer's advance is registered in copies, one per pair of
+  entries, and every net over the fanout limit of 8 gets a balanced tree
+  at placement (`flow/scripts/fanout_trees.tcl`). Release 1.4's worst path
+  ran through a 382-load nand2 and a twelve-deep `buf_1` chain; no path
+  among each level's 100 worst now passes more than four repeaters in a
+  row.
+* The loader and the sequencer register their decoded bus writes, which
+  took the ring node's address decode off the top's worst path, and the
+  top's scan pins and chains moved beside each other.
+* Spare clusters gather toward the dense logic within their reach, and the
+  channel chooses its port reference on wires.
 
-* `signoff run signoff/jpe_channel_rev1.toml --record` and `--release`
-  give **SIGNOFF PASS** for the channel, with the lock compared, `frozen`
-  showing no change to ports, placement, clock tree, base layers, pins, pin
-  order or outline, and `equiv` and `rtl` passing against the changed RTL;
-* `signoff run signoff/jpe_top_rev1.toml --record` and `--release` give
-  **SIGNOFF PASS** for the top, the same way, with the kit's density rules
-  on the filled GDS;
-* the bench, with the clamp flag's new runs, passes on the changed RTL and
-  on both final netlists (sign-off `bench` and `gatesim`);
-* the project's own checks pass on the changed layout (`make
-  rev1-checks`): scan shift through all 23 chains, the four-state reset
-  run, flat timing across both levels, the targets (revision 1 and the used
-  spares included), both levels' views at every corner and the stricter
-  antenna reading;
-* every bad case of `make rev1-checks-bad` fails as it must, the stricter
-  antenna reading of release 1.3's top among them (226.9);
-* the hand-off was written (`make rev1-handoff`), with the spare lists
-  marking the used spares.
+**How the release was built.** One clone at e40a4f5, whose RTL differs from
+the release commit only in a simulation assertion that synthesis leaves
+out, ran `make signoff THREADS=8` from an empty build folder (5,161 s):
 
-**Release 1.3** is commit aa86060, and stays buildable: `git checkout
-aa86060` and `make signoff`. It put the spare clusters and the revision
-cells into the base layers (runs record "Release 1.3"). Release 1.2 stays
-buildable the same way from d7a598e and release 1.1 from 084765c (tag
-`release-1.1`); its sign-off compares with the limits of its day, so the
-locked die-area goal of release 1.2 is not one of its bars. The builds
-between the releases are in the runs table (`runs/README.rst`).
+* the channel's `signoff run --record` gave **SIGNOFF PASS** (29 checks,
+  lock compared), and `make release` then gave the channel's release run
+  **SIGNOFF PASS** (30);
+* the top's record run failed `gatesim` only: the reorder copy assertion
+  fired before reset in every netlist run, because those runs start the
+  registers at random values. 6fff524 makes the assertion wait for a reset;
+  no netlist changes. The top's record and release runs were then made
+  again on the same build at 6fff524: @TOPREC@;
+* the project's checks passed except the channel's spare reach (below),
+  and every bad case of `make checks-bad` failed as it must;
+* the hand-off was written, and the stricter antenna reading found no gate
+  over 220.
 
-The table gives each target of the specification against the figure
-measured on the release build, with release 1.3's beside it, and the run
-that gave it; `runs/signoff.csv` holds the figures of the record runs. RTL
-freeze: the RTL is frozen at commit 9feac46 (TAPS = 3) for function;
-release 1.3 added only the revision cells (`rtl/jpe_metal_rev.sv`), and
-release 1.4's change is `eco/rev1/rtl.patch`.
+Not done as asked: the top's sign-off runs are not from the same commit
+as the `make signoff` that built the layout (runs record "Release 1.5").
 
-| target (specification) | release 1.4 | release 1.3 | run |
+**Release 1.4** is commit 545119e, metal revision 1 of release 1.3, and
+stays buildable there: `git checkout 545119e` and `make signoff` build
+release 1.3's base, both metal changes and their sign-off with the metal
+revision's own targets (`signoff/*_rev1.toml` with their `[frozen]` tables,
+`make rev1-checks`). **Release 1.3** is commit aa86060 and stays buildable
+the same way, as do release 1.2 from d7a598e and release 1.1 from 084765c
+(tag `release-1.1`); release 1.1's sign-off compares with the limits of its
+day. The builds between releases are in the runs table (`runs/README.rst`).
+
+The table gives each target against the figure of the release build, with
+release 1.4's beside it; `runs/signoff.csv` holds the figures of the record
+runs. Release 1.5's own targets (channel setup at least +0.50 ns, top and
+flat at least +0.25 ns, hold at least +0.050 ns, power within 2%) are the
+project's, not locked.
+
+| target | release 1.5 | release 1.4 | run |
 |---|---|---|---|
-| 115 MHz at the slow corner, setup and hold in every mode at the slow and fast corners, extracted, 5% OCV | channel: setup +0.066 ns, hold +0.061 ns; top (the channels by their views): setup +0.144 ns, hold +0.053 ns | channel +0.069 / +0.062 ns; top +0.144 / +0.053 ns | sign-off, both levels |
-| flat timing across both levels, every mode | setup +0.066 ns slow and +2.562 ns fast (func, mbist), +7.467 ns slow and +15.059 ns fast (shift); hold +0.223 ns (slow), +0.050 ns (fast) | setup +0.069 / +2.559 ns, shift +7.467 / +15.059 ns; hold +0.223 / +0.050 ns | `make check-flat-timing` |
-| hand-off views within 10 ps of the level, every arc and corner (integration notes, section Hand-off views) | 0 failed at both levels, every corner | 0 failed; the top within 2.1 ps | `make check-views` |
+| 115 MHz at the slow corner, setup and hold in every mode at the slow and fast corners, extracted, 5% OCV | channel: setup +0.457 ns, hold +0.037 ns; top (the channels by their views): setup +0.605 ns, hold +0.043 ns | channel +0.066 / +0.061 ns; top +0.144 / +0.053 ns | sign-off, both levels |
+| project targets: channel setup +0.50, top +0.25, hold +0.050 ns | channel setup **missed** (+0.457), top setup met; hold **missed** at both levels (+0.037, +0.043) | | sign-off |
+| flat timing across both levels, every mode | func and mbist setup +0.457 ns slow, +3.045 ns fast; shift +8.492 / +15.310 ns; hold +0.153 ns slow, +0.005 ns fast | +0.066 / +2.562; +7.467 / +15.059; hold +0.223 / +0.050 ns | `make check-flat-timing` |
+| repeaters in series on the 100 worst setup paths, at most 4 | channel 2, top 4 | channel 12, top 9 (seen by the new check) | `make check-repeaters` |
+| hand-off views within 10 ps of the level | 0 failed at both levels, every corner | 0 failed | `make check-views` |
 | edges: two per channel per cycle, sustained | 2.0, on RTL and on the final netlists | 2.0 | bench `workload`, sign-off `gatesim` |
 | latency at most 14 cycles, equal on all channels | 9 on all four | 9 | bench `workload` |
-| MBIST of all 16 SRAMs within 12,000 cycles, at most 8 active | 8,668 cycles, 8 at once; RTL, synthesized and final netlists | 8,668 | bench `mbist`, sign-off `gatesim` |
-| `CH_FLAGS` bit 3, a clamped edge time (plan, section Edge processing) | every clamp run passes on RTL and on the final netlists: clamps above and below on both edges, the bounds, masked and unplayed edges, W1C, the set in the clearing cycle, reset, MBIST and its stop window, the lead of three cycles on the guard's flags | none | bench `clamp_*`, sign-off `gatesim` |
-| `ID` revision 1 at every node | read at all five nodes | 0 | bench, `make check-targets` |
-| about 83,000 cells and 16 SRAMs as placed | 91,291 (4 x 21,447 + 5,503), 16 SRAMs; plan 91,000 (plan, section Planned size); no cell added or removed | same | `make check-targets`, sign-off `frozen` |
-| partition: one rectangle, 56% utilization at start, at most 942,500 um2 | 2,180.64 x 430.92 um, 939,681 um2; 55.7% at floorplan, 63.5% routed | same | `make check-targets`, sign-off |
-| top: at most 4,800,000 um2 at 1.25 to 1.35:1, partitions in one column, channels between them at most 30 um | 2,460.96 x 1,905.12 um, 4,688,424 um2, 1.292:1; 20.16, 19.74 and 20.16 um | same | sign-off `goals`, `make check-targets` |
-| strips: utilization (cells without fill) and empty area | west 20.2%, east 17.2%, north 14.6%, south 10.5%; 0.80 mm2 empty | same | `make check-targets` |
-| static IR drop 3% (2.0% partition, 1.0% top) | channel 0.124%, top 0.179% | 0.124%, 0.180% | sign-off |
-| SRAM functional pin paths at least +0.2 ns setup | inputs +6.019 ns, read capture +0.704 ns | same | `make check-targets` |
-| SRAM clock about 0.9 ns ahead of the registers | 0.962 ns | 0.962 ns | `make check-targets` |
-| scan chains at most 1,000 flops, none crossing a partition | longest 477; 23 chains shift through; the flag's flop on chain 2 (436 flops) | longest 477; 23 chains | `make check-scan`, `make check-targets` |
+| MBIST of all 16 SRAMs within 12,000 cycles, at most 8 active | 8,668 cycles, 8 at once | 8,668 | bench `mbist`, sign-off `gatesim` |
+| `CH_FLAGS` bit 3 and `ID` (plan, section Edge processing; interface) | every clamp run passes on RTL and the final netlists; bit 3 from n+10; no vector of cycles k-8 to k+7 sets it, one of k-9 does; `ID` 0x4A50_0200 and 0x4A50_0201 | bit 3 from n+4, MBIST window open to k+11; revision 1 | bench `clamp_*`, sign-off `gatesim` |
+| about 83,000 cells and 16 SRAMs as placed | 91,295 (4 x 21,465 + 5,435), 16 SRAMs; plan 92,000 (plan, section Planned size) | 91,291 | `make check-targets` |
+| partition: one rectangle, 56% at start, at most 942,500 um2 | 2,180.64 x 430.92 um, 939,681 um2; 55.7% at floorplan, 64.4% placed | same outline, 63.5% | `make check-targets`, sign-off |
+| top: at most 4,800,000 um2 at 1.25 to 1.35:1, channels between partitions at most 30 um | 2,460.96 x 1,905.12 um, 1.292:1; 20.16, 19.74 and 20.16 um | same | sign-off `goals`, `make check-targets` |
+| static IR drop 3% (2.0% partition, 1.0% top) | channel 0.108%, top 0.153% | 0.124%, 0.179% | sign-off |
+| SRAM functional pin paths at least +0.2 ns setup | inputs +6.409 ns, read capture +0.981 ns | +6.019, +0.704 ns | `make check-targets` |
+| scan chains at most 1,000 flops, none crossing a partition | longest 488; all 23 chains shift through | 477; 23 | `make check-scan`, `make check-targets` |
 | no control output unknown after reset | RTL, synthesized and layout netlists pass | pass | `make check-xreset` |
-| coverage 90% of lines and branches | channel 100% and 100%, top 99.8% and 99.7% | same | sign-off |
-| mutants 26 of 30, 14 of 20 in control | channel 28 of 30 and 19 of 20, top 28 of 30 and 19 of 20 | same | sign-off |
-| DRC, LVS, antennas | both levels: 0 DRC markers on the kit's main and extra rules, LVS clean, no antenna violation; top 86 antenna diodes, channel 39 | same | sign-off |
-| antennas, the kit's deck with only the diffusion joined at each layer (outside sign-off; a ratio up to 220 may stand) | 2 gates over 200, none over 220: the first gate behind channel 0's `ld_wdata[18]` at 213.8 | 4: `u_table_a`'s `A_ADDR[5]` gate at 226.9 in every channel, 213.8 | `make antenna-strict` |
-| metal density, the kit's rules on the filled top (integration notes, section Fill and density) | all pass, global and every window: Activ 38.5%, GatPoly 24.7%, Metal1 41.6%, Metal2 35.4%, Metal3 37.7%, Metal4 49.7%, Metal5 44.1%, TopMetal1 32.0%, TopMetal2 30.6% | all pass: Metal4 49.8%, the rest the same | sign-off `drc`, top |
-| power (workload, typical) | channel 21.30 mW (clock 8.35 mW), top 96.31 mW (its own tree 6.78 mW) | 21.29 mW (8.35), 96.30 mW (6.78) | sign-off |
-| spare cells within 150 um (channel) and 250 um (top) of every cell, surviving every stage | 144.3 um, 237.3 um; 14 used in each channel (clusters `spare_09`, `spare_22`, `spare_31`), every other one as listed at placement, inputs tied, outputs open | 144.3 um, 237.3 um; none used | `make check-targets` |
-| metal-only change: base layers, cells, clock tree, ports, pins and outline kept | `frozen` 0 changes in every kept item at both levels; 46 nets rerouted in the channel, 2 at the top; the Activ and GatPoly fill copied from the base | 20 of 20 checks on the rehearsal (not released) | sign-off `frozen`, `make rev1` |
-| sign-off verdict | channel and top **SIGNOFF PASS**, record and release | same | sign-off, `make release` |
-
-The cell count stands beside its estimate: the requirements estimate about
-83,000 cells (18,000 a channel and 11,000 at the top); the plan holds
-91,000 for release 1.3, release 1.2's routed count with the spare, tie and
-revision cells (plan, section Planned size), and the targets check fails
-when the count leaves it by more than 2% or the estimate by more than 10%.
+| coverage 90% of lines and branches; mutants | channel 100/100%, top 99.79/99.75%; mutants 28 of 30 and 19 of 20 at each level | same | sign-off |
+| DRC, LVS, antennas | both levels clean, no waiver | same | sign-off |
+| stricter antenna reading (a ratio up to 220 may stand) | 4 gates over 200, none over 220 (worst 202.0) | 2, worst 213.8 | `make antenna-strict` |
+| metal density of the filled top | every rule and window passes: Activ 38.59%, GatPoly 24.64%, Metal1 41.65%, Metal2 35.33%, Metal3 37.43%, Metal4 47.60%, Metal5 43.98%, TopMetal1 32.01%, TopMetal2 30.56% | all pass, Metal2 35.39% | sign-off `drc`, top |
+| workload power at typical, at most 2% over release 1.4 | channel 21.72 mW (+2.0%; clock 8.55 mW), top 98.16 mW (+1.9%; its own tree 6.85 mW) | 21.30 mW, 96.31 mW | sign-off |
+| spare cells within 150 um (channel) and 250 um (top) of every cell | channel **155.1 um** (3 hold buffers beyond), top 237.3 um; 35 and 23 clusters, none used | 144.3, 237.3 um | `make check-targets` |
+| metal change path on base 2 | `make rehearsal` on the release build: sign-off subset 20 of 20, `frozen` 0 changes in every kept item, 3 nets changed and no other rerouted, flat timing passes | 20 of 20 on release 1.3's | `make rehearsal` |
+| sign-off verdict | channel **SIGNOFF PASS** record and release; top @TOPVERDICT@ | both PASS | sign-off, `make release` |
 
 Open items
 ----------
 
-Each is written down where it belongs.
-
-* The whole is 91,291 cells against the 91,300 (10% over the estimate of
-  83,000) that the targets check holds: 9 cells of margin, as in release
-  1.3, whose base release 1.4 keeps (plan, section Planned size).
-* The channel's setup slack is +0.066 ns (release 1.3: +0.069 ns, release
-  1.2: +1.053 ns). The worst path runs through a chain of twelve
-  ``sg13g2_buf_1`` that the timing-driven global placement built on a
-  382-load net in the reorder buffer, split by the Liberty's fanout limit of
-  8 and passed by every later repair on its own parasitics. No base change
-  is made for it in release 1.4; the next base release should let the
-  placer's repair run virtually and raise the placement repair's setup
-  margin (runs record "Release 1.3: the channel's buffer chain").
-* The top's setup slack is +0.144 ns and its fast hold +0.053 ns, as in
-  release 1.3 (runs record "Release 1.3: the top's spare flop clocks, port
-  reference and hold").
-* MBIST mode stops the channels as a stop does, so the vectors on ``pat_in``
-  up to cycle k+7 (k the first cycle of MBIST mode) are still played, and
-  their clamps can set ``CH_FLAGS`` bit 3 up to cycle k+11 although their
-  ``edge_out`` bits are zero. From cycle k+12 on nothing in MBIST mode sets
-  it. The channel has no MBIST mode input that a metal change could use to
-  mask those cycles, so "MBIST mode never sets it" holds only from k+12
-  (plan, section Edge processing; review row R57). The bench checks the
-  window (``clamp_mbist_entry``).
-* The bench times bit 3 against the guard's flags of nearby vectors within
-  one ring read, not to the absolute cycle: a bit 3 late by one cycle
-  together with guard flags late by one cycle would pass. The MBIST window
-  test takes its expected bit 3 from its own construction, since the
-  reference model does not see the vectors hidden from ``edge_out``.
-* In the stricter antenna reading, the first gate behind channel 0's
-  ``ld_wdata[18]`` reads 213.8 against the ratio of 200 (the 220 that may
-  stand is met). It lies in the top's routing and was not changed.
-* Spare clusters are spread about evenly, not denser per cell where the
-  logic is denser (review row R48): 33 a channel (1.5% of its cells, 14
-  cells now used) and 23 at the top (4.2%, none used).
-* The top's spare flops are tree sinks but not balanced closely: they
-  arrive from 0.30 ns before to 0.35 ns after the mean of the top's other
-  registers at the slow corner (a trial top of release 1.3).
-* The channel's layout stages choose the port reference before any wire;
-  the top's choose it again on the wires (release 1.3, unchanged).
-* ``frozen`` reports cells_added 1 and cells_removed 1 at each level,
-  although its placement and base layers items find no change: the
-  netlists that it writes list revision bit 0's tie-high with no connection
-  in the base and its tie-low with none in the revision (runs record
-  "Release 1.4").
-* The filled top's global Metal2 density is 35.39% against the kit's 35%,
-  with the gap fill, in both releases. A change that costs fill must be
-  read against it.
-* The release build's base was built in the same clone at be631eb, whose
-  base inputs are those of aa86060, before ``make signoff`` ran at 064d57b;
-  the stage stamps kept it. ``make signoff`` failed its own targets check
-  once, on a bench log sought in the base's sign-off folder, and the checks
-  passed at 790da13, which changes only the Makefile (runs record "Release
-  1.4").
-
-* The view check compares arcs and output transitions at one table load per
-  output, and the LEFs' partial metal areas for presence only (integration
-  notes, section Known limitations).
-* The filled top's global Metal2 density is 35.59% against the kit's 35%,
-  with the gap fill. A change that costs fill must be read against it.
-* One write-data register drives the data pins of all four macros, up to
-  1,791 um away, and the ECO buffers SRAM pins for it. The SRAM input paths
-  keep +5.9 ns, so the RTL stays frozen without a register per macro.
-* Six mutants survive with written reasons (runs record "Mutant survivors and
-  the channel netlist simulation").
-* The locked limits plan 36,000 cells for the channel and 22,000 for the top,
-  twice the requirements' estimates of about 18,000 and 11,000. The size
-  check passes either way.
+* Channel setup is +0.457 ns, under the target of +0.50 ns. The worst
+  path runs from table B's capture register `q[26]` (a `dfrbpq_1` on
+  168 fF) through a `buf_2` leaf of its fanout tree on 248 fF into the
+  multipliers. The trial of the same flow reached +0.647 ns in the flow's
+  report with another placement. The ECO repairs only to +0.05 ns, so a
+  leaf sized by its load, or a larger ECO margin, is the next step.
+* Hold at the fast corner is +0.037 ns in the channel (`ld_sel[0]` into its
+  input register) and +0.043 ns at the top, under the target of
+  +0.050 ns; flat hold is +0.005 ns. All pass sign-off.
+* One channel cell class misses the spare reach: three hold buffers lie up
+  to 155.1 um from their nearest cluster (limit 150 um). Gathering now
+  keeps the farthest bin where it was before gathering, and the cover
+  keeps 15 um for later cells, but the ECO's hold buffers landed beyond.
+* The Metal2 density of the filled top is 35.33% against the kit's 35%.
+* The top's sign-off runs are from 6fff524's RTL on the layout built at
+  e40a4f5 (above).
+* The bench times bit 3 against the guard's flags of the same vector, one
+  cycle either side, because a ring read samples within about 37 core
+  cycles; the qualifying cycle n+8 is timed absolutely.
+* In the bench's multi-test runner the error count before each test is
+  taken once, so after one test fails every later test's line reads FAIL;
+  the bench's final verdict is unaffected.
+* The view check compares arcs and output transitions at one table load
+  per output, and the LEFs' partial metal areas for presence only
+  (integration notes, section Known limitations).
+* Six mutants survive with written reasons (runs record "Mutant survivors
+  and the channel netlist simulation").
+* The locked limits plan 36,000 cells for the channel and 22,000 for the
+  top, twice the estimates; nothing is pending.
 
 Documents
 ---------
@@ -189,10 +147,9 @@ Documents
 * `doc/integration.rst`: notes for chip integration and the hand-off views,
   and how to make a metal-only change on a released base.
 * `doc/spares_jpe_channel.csv`, `doc/spares_jpe_top.csv`: every spare and
-  metal revision cell of release 1.4's routed layouts with its use,
-  generated by `scripts/spare_list.tcl` (`make rev1-spare-lists`).
-* `eco/rev1/`: metal revision 1, the RTL and bench patches and the change
-  scripts of both levels.
+  metal revision cell of release 1.5's routed layouts with its use,
+  generated by `scripts/spare_list.tcl` (`make spare-lists`).
+* `doc/bench_changes.rst`: the bench's changes for base 2, hunk by hunk.
 * `runs/`: the table of runs and a record of each run that decided something.
 
 Tools
@@ -215,13 +172,11 @@ redone when the content of its inputs changes.
 | `make jpe_channel-gds jpe_channel-abstract` | the channel to GDS and its hand-off views |
 | `make jpe_top-fill jpe_top-abstract` | the top to its filled GDS and its own LEF and Liberty views |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` |
-| `make checks` | the project's own checks (scan shift, reset, flat timing, targets, both levels' views); `LAYOUT_LEVEL`, `SYNTH_LEVEL`, `RTL_DIR`, `REVISION`, `CHECKS` point them at another layout (integration notes, section Spare cells and the metal revision) |
-| `make signoff` | release 1.3's base of both levels to GDS (each stage redone when its inputs change), the top filled, metal revision 1 of both levels on it, then `signoff run --record` on each revision, `make rev1-checks` and `make rev1-handoff` |
-| `make release` | `signoff run --release` on each level of metal revision 1 of that build |
-| `make rev1` | metal revision 1 alone: the changed RTL and bench (`make rev1-src`), their synthesis, and both levels' metal changes in `build/eco/rev1/` |
-| `make rev1-checks`, `make rev1-checks-bad` | the own checks and their bad cases on metal revision 1, the stricter antenna reading among them |
-| `make rev1-handoff`, `make rev1-spare-lists`, `make rev1-records` | metal revision 1's hand-off in `build/eco/rev1/handoff/`, its spare lists (`doc/spares_*.csv`), and its pictures and path excerpts in `runs/rev1/` |
-| `make antenna-strict` | the kit's antenna deck read with only the diffusion joined at each layer, on the revision's top GDS |
+| `make checks`, `make checks-bad` | the project's own checks (scan shift, reset, flat timing, targets, both levels' views, repeaters in series) and their bad cases, the stricter antenna reading's among them; `LAYOUT_LEVEL`, `SYNTH_LEVEL`, `RTL_DIR`, `REVISION`, `CHECKS` point them at another layout |
+| `make signoff` | every level from an empty build folder to GDS, the top filled, `signoff run --record` on both levels, then `make checks`, `make handoff` and `make antenna-strict` |
+| `make release` | `signoff run --release` on both levels of that build, the channel first |
+| `make antenna-strict` | the kit's antenna deck read with only the diffusion joined at each layer, on the top's unfilled GDS |
+| `make records` | the layout and spare pictures and the worst-path excerpts of the record runs, in `runs/` |
 | `make pin-tables` | the pin tables of the integration notes, from the routed layouts |
 | `make spare-lists` | the spare-cell lists of both levels (`doc/spares_*.csv`), from the routed layouts |
 | `make metal-eco ECO=NAME ECO_LEVEL=LEVEL ECO_CHANGE=SCRIPT` | a metal-only change on the level's routed base, in `build/eco/NAME/LEVEL/` (integration notes, section Spare cells and the metal revision) |
@@ -232,7 +187,6 @@ Testing
 -------
 
 The test command, which continuous integration runs, is `bash .ci/run`. It
-runs `make ci`: the bench with its coverage and mutants at both levels,
-on release 1.3's RTL and on metal revision 1's (`make rev1-src`), the channel
+runs `make ci`: the bench with its coverage and mutants at both levels, the channel
 through placement held to the floorplan and scan targets (and the check's
 bad case), and `signoff run --early` on each level.
