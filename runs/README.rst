@@ -401,7 +401,7 @@ router's and the kit deck's markers, and area the standard-cell area.
      - release_1_5
    * - K15, release build of base 2 (release 1.5): ``make signoff THREADS=8`` from an empty folder at e40a4f5 (5,161 s), sign-off runs again at 6fff524 on the same build, signoff 1.6d
      - channel, top
-     - channel SIGNOFF PASS record and release; top @TOPROW@; own checks pass but the channel's spare reach (155.1 um); ``make checks-bad`` every case fails; hand-off
+     - channel SIGNOFF PASS record and release; top SIGNOFF PASS record and release; own checks pass but the channel's spare reach (155.1 um); ``make checks-bad`` every case fails; hand-off
      - +0.457 ns (channel, sign-off); +0.605 ns (top, sign-off); +0.457 ns slow, +3.045 ns fast (flat)
      - 0, 0
      - +0.037 ns (channel, sign-off); +0.043 ns (top, sign-off); +0.005 ns (flat)

@@ -99,8 +99,13 @@ before the first reset, and the assertion checked whenever the synchronized
 reset read high. 6fff524 makes it check only after a reset has been seen.
 Synthesis leaves the assertion out, so no netlist, database or view
 changes. The top's ``gatesim`` then passed 24 of 24 in a scratch run on the
-release build's netlists, and the top's record and release runs were made
-again on the same build with the clone at 6fff524.
+release build's netlists. The clone moved to 6fff524, and the top's first
+record run there failed ``levels`` alone, because the channel's verdict was
+older than the changed ``rtl/jpe_reorder.sv``. The channel's record run was
+then made again (SIGNOFF PASS, 29, the same figures), the top's record run
+gave SIGNOFF PASS (30), and the release runs of both levels gave SIGNOFF PASS (channel 30, top 31).
+This is not one ``make signoff`` at the release commit: the layout, the
+checks and the channel's first record and release runs are from e40a4f5.
 
 The own checks ran with the build: scan shift through all 23 chains, the
 four-state reset run (RTL, synthesis, layout), flat timing in every mode,

@@ -44,13 +44,14 @@ the release commit only in a simulation assertion that synthesis leaves
 out, ran `make signoff THREADS=8` from an empty build folder (5,161 s):
 
 * the channel's `signoff run --record` gave **SIGNOFF PASS** (29 checks,
-  lock compared), and `make release` then gave the channel's release run
-  **SIGNOFF PASS** (30);
+  lock compared), and `make release` then gave its release run **SIGNOFF
+  PASS** (30);
 * the top's record run failed `gatesim` only: the reorder copy assertion
   fired before reset in every netlist run, because those runs start the
   registers at random values. 6fff524 makes the assertion wait for a reset;
-  no netlist changes. The top's record and release runs were then made
-  again on the same build at 6fff524: @TOPREC@;
+  no netlist changes. The clone then moved to 6fff524, and on the same
+  build the channel's record run gave **SIGNOFF PASS** (29) again, the
+  top's record run **SIGNOFF PASS** (30), and the release runs gave **SIGNOFF PASS**, 30 checks for the channel and 31 for the top;
 * the project's checks passed except the channel's spare reach (below),
   and every bad case of `make checks-bad` failed as it must;
 * the hand-off was written, and the stricter antenna reading found no gate
@@ -99,7 +100,7 @@ project's, not locked.
 | workload power at typical, at most 2% over release 1.4 | channel 21.72 mW (+2.0%; clock 8.55 mW), top 98.16 mW (+1.9%; its own tree 6.85 mW) | 21.30 mW, 96.31 mW | sign-off |
 | spare cells within 150 um (channel) and 250 um (top) of every cell | channel **155.1 um** (3 hold buffers beyond), top 237.3 um; 35 and 23 clusters, none used | 144.3, 237.3 um | `make check-targets` |
 | metal change path on base 2 | `make rehearsal` on the release build: sign-off subset 20 of 20, `frozen` 0 changes in every kept item, 3 nets changed and no other rerouted, flat timing passes | 20 of 20 on release 1.3's | `make rehearsal` |
-| sign-off verdict | channel **SIGNOFF PASS** record and release; top @TOPVERDICT@ | both PASS | sign-off, `make release` |
+| sign-off verdict | channel **SIGNOFF PASS** record and release; top **SIGNOFF PASS** record and release (at 6fff524) | both PASS | sign-off, `make release` |
 
 Open items
 ----------
