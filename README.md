@@ -114,7 +114,7 @@ Open items
 * Hold at the fast corner is +0.037 ns in the channel (`ld_sel[0]` into its
   input register) and +0.043 ns at the top, under the target of
   +0.050 ns; flat hold is +0.005 ns. All pass sign-off.
-* One channel cell class misses the spare reach: three hold buffers lie up
+* The channel misses the spare reach (listed in `signoff/pending`): three hold buffers lie up
   to 155.1 um from their nearest cluster (limit 150 um). Gathering now
   keeps the farthest bin where it was before gathering, and the cover
   keeps 15 um for later cells, but the ECO's hold buffers landed beyond.
