@@ -28,9 +28,8 @@ module jpe_ring_node #(
   localparam logic [3:0]  POSITION_STATUS = 4'd12;
   localparam logic [3:0]  POSITION_NONE = 4'd13;
   localparam logic [15:0] ID_IDENTIFIER = 16'h4A50;
-  localparam logic [7:0]  ID_VERSION = 8'h02;
-  localparam logic [2:0]  READY_DELAY = 3'd7;
-  localparam logic [7:0]  STATUS_ACK = 8'h01;
+  localparam logic [7:0]  ID_VERSION = 8'h03;
+    localparam logic [7:0]  STATUS_ACK = 8'h01;
   localparam logic [7:0]  STATUS_NOT_READY = 8'h02;
   localparam logic [7:0]  STATUS_LATE = 8'h04;
   localparam logic [7:0]  STATUS_NO_REG = 8'h08;
@@ -51,18 +50,40 @@ module jpe_ring_node #(
   endfunction
 
   // CROSSINGS
-  logic core_ready;          // core domain out of reset, stretched
+  // Each domain raises its side of the link after its own reset in three steps,
+  // each taken only after the other domain has answered the step before:
+  //   1. wait until the other side reports that it has seen this side down and
+  //      holds nothing of the handshake (the "down" echo),
+  //   2. raise "ready" and wait until that echo falls, which the other side does
+  //      only once it has seen "ready",
+  //   3. raise "armed". Only an armed side takes part in the handshake.
+  // An echo can be stale from before the reset in step 1, but nothing can be in
+  // flight then, because launching a request (ring) or starting an access (core)
+  // needs the other side's "armed", which is raised only after step 2 has seen a
+  // fresh answer. So a request launched before the ring side saw a core reset is
+  // never taken after it, and an acknowledge given before the core side saw a
+  // ring reset never completes a later request, for any ratio of the clocks.
+  logic core_ready;          // core steps 2 and 3
+  logic core_armed;
+  logic core_down;           // echo to the ring: ring seen down, core idle
+  logic ring_ready;          // ring steps 2 and 3
+  logic ring_armed;
+  logic ring_down;           // echo to the core: core seen down, no request
   logic core_ready_synced;
-  logic core_ready_ring;
+  logic core_armed_synced;
+  logic core_down_synced;
   logic ring_ready_synced;
-  logic ring_ready_core;
+  logic ring_armed_synced;
+  logic ring_down_synced;
+  logic core_ready_ring;     // the core side is armed, as the ring sees it
+  logic ring_ready_core;     // the ring side is armed, as the core sees it
+  logic ring_link;           // the ring side itself is armed
+  logic core_link;           // the core side itself is armed
   logic request;
   logic request_synced;
   logic acknowledge;
   logic acknowledge_ring;
 
-  // The core's reset is stretched by eight cycles before it crosses, so that a
-  // reset shorter than a ring cycle is still seen and a pending request is withdrawn.
   jpe_sync u_core_ready_sync (
     .clk   (ring_clk),
     .rst_n (ring_rst_sync_n),
@@ -70,11 +91,39 @@ module jpe_ring_node #(
     .q     (core_ready_synced)
   );
 
+  jpe_sync u_core_armed_sync (
+    .clk   (ring_clk),
+    .rst_n (ring_rst_sync_n),
+    .d     (core_armed),
+    .q     (core_armed_synced)
+  );
+
+  jpe_sync u_core_down_sync (
+    .clk   (ring_clk),
+    .rst_n (ring_rst_sync_n),
+    .d     (core_down),
+    .q     (core_down_synced)
+  );
+
   jpe_sync u_ring_ready_sync (
     .clk   (clk_core),
     .rst_n (core_rst_n),
-    .d     (ring_rst_sync_n),
+    .d     (ring_ready),
     .q     (ring_ready_synced)
+  );
+
+  jpe_sync u_ring_armed_sync (
+    .clk   (clk_core),
+    .rst_n (core_rst_n),
+    .d     (ring_armed),
+    .q     (ring_armed_synced)
+  );
+
+  jpe_sync u_ring_down_sync (
+    .clk   (clk_core),
+    .rst_n (core_rst_n),
+    .d     (ring_down),
+    .q     (ring_down_synced)
   );
 
   jpe_sync u_request_sync (
@@ -92,8 +141,10 @@ module jpe_ring_node #(
   );
 
   // scan drives the other domain's reset straight from its pin
-  assign core_ready_ring = test_mode ? core_rst_n : core_ready_synced;
-  assign ring_ready_core = test_mode ? ring_rst_sync_n : ring_ready_synced;
+  assign core_ready_ring = test_mode ? core_rst_n : core_armed_synced;
+  assign ring_ready_core = test_mode ? ring_rst_sync_n : ring_armed_synced;
+  assign ring_link = test_mode || ring_armed;
+  assign core_link = test_mode || core_armed;
 
   // RING WORD PATH
   logic [9:0]  in_word;
@@ -149,13 +200,13 @@ module jpe_ring_node #(
   logic        complete;
   logic        frame_launched;
   logic        read_done;
-  logic        read_refused;      // core seen in reset during the read window
+  logic        read_refused;      // core side seen down during the read window
   logic        write_data_lost;
   logic [7:0]  request_address;
   logic        request_write;
   logic [31:0] request_wdata;
 
-  assign idle = !request && !acknowledge_ring;
+  assign idle = ring_link && !request && !acknowledge_ring;   // LATE until the ring side is armed
   assign read_window = own && !frame_write && position <= POSITION_SAMPLE && !ring_register;
   assign write_data_window = own && frame_write && position >= POSITION_DATA && position <= POSITION_LAST_DATA;
   assign status_word = own && position == POSITION_STATUS;
@@ -199,6 +250,22 @@ module jpe_ring_node #(
         if (write_data_window && !idle) begin
           write_data_lost <= 1'b1;
         end
+      end
+    end
+  end
+
+  // ring side of the link
+  always_ff @(posedge ring_clk or negedge ring_rst_sync_n) begin
+    if (!ring_rst_sync_n) begin
+      ring_down <= 1'b0;
+      ring_ready <= 1'b0;
+      ring_armed <= 1'b0;
+    end else begin
+      ring_down <= !core_ready_synced && !core_armed_synced && !request;
+      if (!ring_ready) begin
+        ring_ready <= core_down_synced;
+      end else if (!ring_armed) begin
+        ring_armed <= !core_down_synced;
       end
     end
   end
@@ -311,27 +378,30 @@ module jpe_ring_node #(
     end
   end
 
-  // CORE READY STRETCH
-  logic [2:0] ready_count;
-
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      ready_count <= 3'd0;
-      core_ready <= 1'b0;
-    end else if (!core_ready) begin
-      ready_count <= ready_count + 3'd1;
-      core_ready <= ready_count == READY_DELAY;
-    end
-  end
-
-  // CORE HANDSHAKE
+  // CORE SIDE OF THE LINK AND HANDSHAKE
   logic request_seen_low;
   logic access_start;
   logic response_due;
 
-  // A request is taken only after it has been seen low, so a request still high
-  // from before a reset is never performed again.
-  assign access_start = ring_ready_core && request_synced && request_seen_low;
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_ready <= 1'b0;
+      core_armed <= 1'b0;
+      core_down <= 1'b0;
+    end else begin
+      if (!core_ready) begin
+        core_ready <= ring_down_synced;
+      end else if (!core_armed) begin
+        core_armed <= !ring_down_synced;
+      end
+      core_down <= !ring_ready_synced && !ring_armed_synced
+                && !acknowledge && !bus_valid && !response_due;
+    end
+  end
+
+  // A request is taken only after it has been seen low while both sides are
+  // armed, so one request is never performed twice.
+  assign access_start = ring_ready_core && core_link && request_synced && request_seen_low;
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -343,7 +413,7 @@ module jpe_ring_node #(
       bus_valid <= access_start;
       response_due <= bus_valid;
 
-      if (!ring_ready_core || access_start) begin
+      if (!ring_ready_core || !core_link || access_start) begin
         request_seen_low <= 1'b0;
       end else if (!request_synced) begin
         request_seen_low <= 1'b1;

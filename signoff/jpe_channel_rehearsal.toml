@@ -70,8 +70,8 @@ reason = "test_mode bypasses the reset synchronizers, so the raw resets reach ev
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.request", "u_ring_node.acknowledge", "u_ring_node.core_ready", "u_ring_reset.stage2"]
-reason = "the four-phase handshake's request and acknowledge, and each domain's reset state in the other domain, each through a two-flop jpe_sync"
+from = ["u_ring_node.request", "u_ring_node.acknowledge", "u_ring_node.core_ready", "u_ring_node.core_armed", "u_ring_node.core_down", "u_ring_node.ring_ready", "u_ring_node.ring_armed", "u_ring_node.ring_down"]
+reason = "the four-phase handshake's request and acknowledge, and the link steps that each domain raises after its reset (ready, armed and the down echo), each through a two-flop jpe_sync"
 
 [[crossing]]
 scheme = "qualified"
