@@ -211,13 +211,16 @@ Thyone-JPE integration notes, section Partition abstract.
      - 32
      - west
      - ``clk_core``
-     - read-back data
+     - read-back data. It holds the word of a read-back requested in cycle q
+       from cycle q+5 until the next read-back.
    * - ``arm``
      - in
      - 1
      - west
      - ``clk_core``
-     - level, high while the channel is armed or playing
+     - level, high while the channel is armed or playing. When it falls in
+       cycle a, the vector on ``pat_in`` in cycle a+8 is the first that is
+       not played.
    * - ``start``
      - in
      - 1
@@ -229,13 +232,15 @@ Thyone-JPE integration notes, section Partition abstract.
      - 1
      - west
      - ``clk_core``
-     - armed and the first offsets are ready
+     - armed and the first offsets are ready. It rises at most 48 cycles
+       after ``arm`` rises, and falls two cycles after ``arm`` falls.
    * - ``playing``
      - out
      - 1
      - west
      - ``clk_core``
-     - playback running
+     - playback running, high from cycle s+2 for a ``start`` pulse in cycle
+       s, until two cycles after ``arm`` falls
    * - ``ring_in``, ``ring_out``
      - in, out
      - 10, 10
@@ -289,7 +294,9 @@ Thyone-JPE integration notes, section Partition abstract.
      - 4
      - east
      - ``clk_core``
-     - sticky fail flag per macro
+     - sticky fail flag per macro, set from cycle r+6 by a failing compared
+       read in cycle r, and cleared from cycle c+4 by ``bist_clr`` in cycle
+       c. A failing read in cycle c-2 wins over that clear.
    * - ``mbist_mode``
      - in
      - 1
@@ -392,8 +399,8 @@ status 0.
      - the frame reached its node (set in every status that a node writes)
    * - 1
      - ``NOT_READY``
-     - a core register while the core domain is in reset, and no access was
-       made
+     - an access to any address other than ``ID`` and ``RING_STATUS`` while
+       the core domain is in reset, and no access was made
    * - 2
      - ``LATE``
      - read data was not ready in time, or the last write was still in its
@@ -403,17 +410,19 @@ status 0.
      - no register at that address. A read returns 0 and a write is ignored.
 
 A write is performed in the core domain after its status word has passed
-the node, and a status of ``ACK`` alone means that it will be. Accesses to
-one node take effect in the order of their frames. A read that follows a
-write to the same node with fewer than eight idle words between the frames
-may be answered ``LATE``, because the write's handshake must first return to
-idle (about nine ring cycles after its status word at the worst clock phase).
-Eight idle words between them are always enough. These counts hold with the
-core clock at 115 MHz. The outcomes of the protocol (which accesses are
-made, each whole or not at all, and in the order of their frames) hold for
-any core clock period up to that of the ring clock, and the bench checks
-them once with the core clock at a quarter of its rate, where a write can
-still be in its handshake when the next frame's data arrive.
+the node, and a status of ``ACK`` alone means that it will be, unless a core
+reset begins before the write is made, which drops it. Accesses take effect
+in the order of their frames, at one node or at different nodes. A read or a
+write that follows a write to the same node with fewer than eight idle words
+between the frames may be answered ``LATE``, because the write's handshake
+must first return to idle (about nine ring cycles after its status word at
+the worst clock phase). Eight idle words between them are always enough.
+These counts hold with the core clock at 115 MHz. A read of a core register can be answered only with
+a core clock period of at most 30 ns, and with a slower core clock it may be
+``LATE`` every time. The other outcomes hold for any core clock period up to
+that of the ring clock. The bench checks writes once with the core clock at
+a quarter of its rate, where a write can still be in its handshake when the
+next frame's data arrive.
 The value of a read is sampled between the header and the first data byte.
 Registers ``ID`` and ``RING_STATUS`` live in the ring domain and answer
 while the core domain is in reset.
@@ -550,7 +559,7 @@ Top, node 0
    * - 0x14
      - ``SEQ_STATUS``
      - 3:0
-     - armed, one bit per channel
+     - armed (stays set while playing), one bit per channel
      - RO
      - 0
    * -
@@ -624,7 +633,7 @@ Top, node 0
      - ``LD_CMD``
      - none
      - any write starts a read-back access at ``LD_ADDR`` of the channel in
-       bits 17:16
+       bits 17:16, and leaves ``LD_ADDR`` unchanged
      - WO
      -
    * - 0x33
@@ -648,7 +657,8 @@ Top, node 0
    * - 0x40
      - ``MBIST_STATUS``
      - 0
-     - running
+     - running: set in the first cycle of MBIST mode, cleared when done rises
+       or the run is aborted
      - RO
      - 0
    * -
@@ -727,7 +737,7 @@ next arming. A read returns the value written, not the one in use.
    * - 0x18
      - ``CH_STATUS``
      - 0
-     - armed
+     - armed (stays set while playing)
      - RO
      - 0
    * -
@@ -776,11 +786,12 @@ Playback
 Records and coefficients are loaded through the top's loader while the
 channel is stopped. ``LD_ADDR`` selects the channel, the target (select 0
 for records, 1 for table A, 2 for table B) and the address. A record word
-address is 10 bits. A coefficient address is {row[5:0], half}, where half 0
-is bits 31:0 of the 64-bit row and half 1 is bits 63:32. A coefficient write
-with select 1 or 2 writes that half of the row in both tables. A read-back
-reads the selected table. Select 3 makes no access and reads back 0.
-A write with bit 20 of ``LD_ADDR`` set goes to all four channels, and is
+address is 10 bits. A coefficient address is {row[5:0], half} (bits 9:7 are
+ignored), where half 0 is bits 31:0 of the 64-bit row and half 1 is bits
+63:32. A coefficient write with select 1 or 2 writes that half of the row in
+both tables. A read-back reads the selected table. Select 3 makes no access
+and reads back 0. A ``LD_WDATA`` write with select 3 still adds 1 to the
+address. A write with bit 20 of ``LD_ADDR`` set goes to all four channels, and is
 refused if any of them is armed or playing. ``LD_STATUS.busy`` is high from
 the register write until the access has finished, at most 16 cycles later,
 and after a read-back ``LD_RDATA`` then holds the word.
@@ -816,9 +827,10 @@ Memory BIST
 -----------
 
 While ``mbist_en`` is high the engine is in MBIST mode. ``mbist_en`` passes a
-two-flop synchronizer in the top, and the run starts when the synchronized
-level rises. In the first cycle of MBIST mode every channel is stopped on one
-vector and disarmed, the loader refuses every request, ``mbist_done``,
+two-flop synchronizer in the top. MBIST mode's first cycle, k, starts at
+the third rising edge of ``clk_core`` at which ``mbist_en`` is sampled high.
+In the first cycle of MBIST mode every channel is stopped on one vector and
+disarmed, the loader refuses every request, ``mbist_done``,
 ``mbist_fail``, ``MBIST_FAIL`` and the channels' fail flags are cleared, and
 ``MBIST_STATUS.running`` is set. From the next cycle ``edge_out`` is all
 zero. A load that is already in flight completes before any macro is enabled
@@ -977,6 +989,8 @@ Where requests meet
        so it misses its start.
    * - access to a core register while the core domain is in reset
      - ``NOT_READY``, no access
+   * - core reset after a write's ``ACK``
+     - the write is made before the reset or dropped, never after it
    * - first frame after the ring domain leaves reset
      - handled normally
    * - first frame after the core domain leaves reset
