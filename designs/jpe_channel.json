@@ -69,12 +69,12 @@
       "+test=loops,rates",
       "+test=guard",
       "+test=loads",
-      "+test=core_reset",
-      "+test=ring_reset",
+      "+test=core_reset,core_reset_pulse",
+      "+test=ring_reset,ring_reset_pulse",
       "+test=mbist_play",
       "+test=start,ring_order",
-      "+test=clamp_edges,clamp_bounds,clamp_masked,clamp_flags,clamp_reset,clamp_mbist",
-      "+test=clamp_timing,clamp_mbist_entry"
+      "+test=clamp_edges,clamp_bounds,clamp_masked,clamp_flags,clamp_reset,clamp_mbist,clamp_timing,clamp_mbist_entry",
+      "+test=ring_reset_pulse +period_ns=30"
     ],
     "instance": "dut.u_ch0"
   },

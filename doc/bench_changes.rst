@@ -1,19 +1,19 @@
-Bench changes of release 1.5
+Bench changes of release 1.6
 ============================
 
 The bench of ``jpe_top`` and ``jpe_channel`` consists of ``tb/``, the
 reference model in ``model/`` and the run lists in ``design.json`` and
-``designs/jpe_channel.json``. Release 1.5 is base 2. It moves ``CH_FLAGS`` bit
-3 from metal into the RTL, where it is qualified by the top's MBIST mode, and
-sets ``ID`` to version 0x02 with metal revision 0. The bench follows both
-changes.
+``designs/jpe_channel.json``. Release 1.6 is base 3. It changes only the ring
+stops' return from a reset of either domain, so that a write caught by a
+short core reset is made before the reset or not at all, and it sets ``ID``
+to version 0x03 with metal revision 0. The bench adds a test for each
+direction of that hazard and follows the version.
 
-We compared the bench of base 2 with that of release 1.4. That bench is
-release 1.3's ``tb/``, ``model/`` and JSON files at commit 545119e with
-``eco/rev1/bench.patch`` of the same commit applied. The run lists in both
-JSON files, ``tb/jpe_pattern_driver.sv``, ``tb/jpe_ring_host.sv`` and
-``tb/models/`` are unchanged. The other five files differ in 22 hunks,
-listed below with the line numbers of release 1.4's files.
+We compared the bench of base 3 with that of release 1.5, which is ``tb/``,
+``model/`` and both JSON files at commit 6fff524. ``model/``,
+``tb/jpe_pattern_driver.sv``, ``tb/jpe_edge_checker.sv`` and ``tb/models/``
+are unchanged. The other five files differ in six hunks, listed below with
+the line numbers of release 1.5's files.
 
 Changes
 -------
@@ -27,139 +27,199 @@ Changes
      - change
      - reason
    * - ``tb/jpe_tb_pkg.sv``
-     - -51, ``ID_VALUE``
-     - Version field 0x01 becomes ``BASE_VERSION`` 0x02, and
-       ``METAL_REVISION`` goes from 1 to 0.
-     - Base 2 reads version 0x02 and metal revision 0 (interface, section
+     - -51, ``BASE_VERSION``
+     - 0x02 becomes 0x03.
+     - Base 3 reads version 0x03 with metal revision 0 (interface, section
        Every node).
-   * - ``tb/jpe_tb_pkg.sv``
-     - -114, ``jpe_playback``
-     - New field ``driven_end``, the first vector whose edges the top
-       replaces by zeros.
-     - Bit 3 is set only for vectors that the top drives on ``edge_out``
-       (plan, section Edge processing, clamp flag).
-   * - ``tb/jpe_tb_pkg.sv``
-     - -137, ``jpe_playback.new``
-     - ``driven_end`` starts beyond every playback.
-     - Outside MBIST entry every played vector is driven (same section).
-   * - ``tb/jpe_edge_checker.sv``
-     - -66, ``first_mismatch``
-     - Passes to the model whether each vector lies before ``driven_end``.
-     - The model needs the driven state to decide bit 3 (same section).
-   * - ``model/jpe_model_pkg.sv``
-     - -204, ``play``
-     - New argument ``driven``, 1 by default.
-     - Clamp flag rule of plan, section Edge processing.
-   * - ``model/jpe_model_pkg.sv``
-     - -216, ``play``
-     - A clamp sets bit 3 only when ``driven`` is 1. Delays and drops are
-       flagged as before.
-     - An undriven vector never sets bit 3, and the guard's action has no
-       effect on it (same section, and interface, section ``CH_FLAGS``).
-   * - ``model/jpe_model_test.sv``
-     - -172, undriven vectors
-     - Four new model checks: undriven clamps set nothing, an undriven delay
-       still sets bit 0, and the next driven clamp sets bit 3.
-     - Covers the new rule in the model's own test.
+   * - ``tb/jpe_ring_host.sv``
+     - -136, ``serve``
+     - While a ring reset may cut frames, a returned word is taken for the
+       frame and word whose cycle it arrives in, and words at other cycles
+       are dropped. Before, the words were taken in order.
+     - A one-cycle ring reset cuts a frame in the ring, and the next frame
+       of the same exchange, sent after the reset, comes back whole and is
+       judged. Taken in order, the cut frame's words would have been read
+       as the next frame's.
    * - ``tb/jpe_tb.sv``
-     - -1667, clamp flag constants
-     - New ``GUARD_FLAGS_SEEN`` (7), ``CLAMP_FLAG_SEEN`` (10),
-       ``DRIVEN_DECISION`` (8) and ``LAST_PLAYED`` (7).
-     - Cycle numbers of the clamp flag and of MBIST entry as the plan states
-       them (plan, section Edge processing).
+     - -1541, ``core_reset_pulse``
+     - New test. Channel 0 word 0 and channel 2 word 500 are loaded, and a
+       write is caught by a core reset of 1 to 7 cycles whose first low
+       sample lies 16 to 4 cycles before the write's status word leaves its
+       node. The write is an ``LD_WDATA`` to channel 2 word 500, a
+       ``SEQ_ARM`` of channel 2 or a ``RATE`` of channel 2, each over all
+       91 pairs, plus 11 one-cycle resets up to 40 cycles after the
+       ``LD_WDATA`` status word. After each reset ``LD_ADDR`` must read 0,
+       channel 0 word 0 must keep its word and channel 2 word 500 must hold
+       the old word or the written one (the written one only after
+       ``ACK``), every channel must be stopped with ``SEQ_STATUS``,
+       ``CH_STATUS`` and ``SEQ_FLAGS`` at 0, and ``RATE`` must read its
+       reset value. A changed word or register is written back.
+     - A reset sampled low by one edge is a full reset of its domain, and a
+       write is made before a core reset or not at all (interface, sections
+       Clocks and resets and Where requests meet).
    * - ``tb/jpe_tb.sv``
-     - -1785, ``place_flag_vectors``
-     - The clamp vector now comes first, followed by the delay and the drop,
-       so bits 0, 3 and 1 are first seen in cycles n+9, n+10 and n+11.
-     - Bit 3 now follows the guard's flags of its vector by three cycles
-       (n+10 against n+7) instead of leading them as the metal flag did.
+     - -1541, ``ring_reset_pulse``
+     - New test. Every core register of the top and the channels holds a
+       value of its own. A one-cycle ring reset cuts a read or a write of
+       ``SEQ_START`` at node 0 or of ``RATE`` at node 4, from the first
+       ring cycle after the cut frame has entered the ring to 12 cycles
+       after the node took it, each from three ring cycle alignments. A read
+       of another register of that node has its header taken in the first
+       ring cycle after the reset, and a read of the cut register follows
+       directly. A second sweep places the first read from 2 ring cycles
+       after the reset to 2 cycles beyond the relink time, after resets
+       with and without an access in flight. Both reads are then sent again
+       as a later pair, more than eight idle words behind. An answered read
+       must return its own register, and a cut write must leave its register
+       whole, old or new. A read may be ``LATE``, with its data bytes
+       unchanged, when its header is taken at most 5 ring cycles after the
+       reset (10 with a core clock slower than 115 MHz), or when the frame
+       directly ahead of it at the same node, fewer than eight idle words
+       ahead, is a write or a read answered ``LATE``. Any other ``LATE`` is
+       an error, and the later pair must be answered ``ACK``. The test
+       prints the status of the first reads, the latest ``LATE`` read that
+       only the relink time allows, and the number of second reads that were
+       ``LATE`` behind a ``LATE`` first read. Every register is read at the
+       end.
+     - A ring reset neither replays nor invents a transfer, the first frame
+       after it is normal after the relink time, and a frame close behind a
+       write or a ``LATE`` read at its node may be ``LATE`` (interface,
+       sections Clocks and resets, Ring protocol and Where requests meet).
    * - ``tb/jpe_tb.sv``
-     - -1893, ``clamp_flags``
-     - Flag vectors start at start+10 instead of ending at start+14.
-     - Follows the new order of the flag vectors.
-   * - ``tb/jpe_tb.sv``
-     - -1925, ``clamp_flags``
-     - The same for the clear while clamping.
+     - -2424, ``run_test``
+     - Names ``core_reset_pulse`` and ``ring_reset_pulse``.
      - As above.
-   * - ``tb/jpe_tb.sv``
-     - -1948, ``place_paired_vectors``
-     - The lead becomes a lag, ``CLAMP_LAG`` = 10 - 7 = 3, with the clamp
-       placed ahead of the delay.
-     - Bit 3 is seen after the guard's flags of its vector (plan, section
-       Edge processing).
-   * - ``tb/jpe_tb.sv``
-     - -1963, ``same_cycle_clear``
-     - The search starts from ``CLAMP_LAG`` instead of a lead of 3.
-     - As above.
-   * - ``tb/jpe_tb.sv``
-     - -1987, ``same_cycle_clear``
-     - Call with the lag.
-     - As above.
-   * - ``tb/jpe_tb.sv``
-     - -2000, ``same_cycle_clear``
-     - The search steps the other way, and the accepted range is 2 to 5
-       cycles instead of 1 to 5.
-     - A lag of 1 would place the delay's first vector on the clamp vector.
-   * - ``tb/jpe_tb.sv``
-     - -2023, ``same_cycle_clear``
-     - New failure when the lag found is not ``CLAMP_LAG``.
-     - The plan fixes bit 3 at three cycles after the guard's flags.
-   * - ``tb/jpe_tb.sv``
-     - -2034, ``same_cycle_clear``
-     - Call with the lag in the W1C part.
-     - As above.
-   * - ``tb/jpe_tb.sv``
-     - -2186, ``clamp_mbist_entry``
-     - Set-up and the search for cycle k move into
-       ``prepare_entry_playback`` and ``find_mbist_entry``. MIN_PULSE is 0
-       and the plain vector sits at position 255.
-     - The test now enters MBIST mode five times and needs both steps each
-       time. With MIN_PULSE 0 the guard never moves an edge, so k is still
-       read at the pins.
-   * - ``tb/jpe_tb.sv``
-     - -2221, ``clamp_mbist_entry``
-     - A first entry measures k. Four more entries must start in the same
-       cycle against the rise of ``mbist_en``, and in each a clamp of cycle
-       k-9 must set bit 3 while clamps of cycle k-8, of cycle k+7 and of every
-       cycle from k-8 into the march must not. Each channel takes each role
-       once. The march, abort and stopped checks run in every round. Release
-       1.4 expected a clamp of cycle k+7 to set bit 3.
-     - The top drives zeros from cycle k+1, so the vectors of cycles k-8 to
-       k+7 are played but not driven and set nothing (plan, section Edge
-       processing, and interface, section ``CH_FLAGS``).
-   * - ``tb/jpe_tb.sv``
-     - -2286, ``clamp_timing``
-     - Flag vectors are placed by their first cycle.
-     - Follows the new order of the flag vectors.
-   * - ``tb/jpe_tb.sv``
-     - -2305, ``clamp_timing``
-     - The sampled cycle of a read must hold cycle first+10 instead of
-       last+4.
-     - Bit 3 reads 1 from cycle n+10 (plan, section Edge processing).
-   * - ``tb/jpe_tb.sv``
-     - -2320, ``clamp_timing``
-     - Failure messages give the cycle of bit 3 against n+10.
-     - As above.
+   * - ``design.json``
+     - -69, ``plusargs``
+     - ``core_reset_pulse`` runs behind ``core_reset`` and
+       ``ring_reset_pulse`` behind ``ring_reset``. ``ring_reset_pulse`` runs
+       again alone with ``+period_ns=30``. The two clamp runs become one
+       run.
+     - The bench allows twelve runs. The new tests and the clamp tests draw
+       no random numbers, so every test keeps its data. 30 ns is the
+       longest core period at which reads are sure to be answered, and
+       there the core clock meets the ring clock in only three phases.
+   * - ``designs/jpe_channel.json``
+     - -69, ``plusargs``
+     - The same.
+     - The two lists are kept equal.
 
 Checks kept
 -----------
 
-No test and no run was dropped, and every check of release 1.4's bench is
-still made. Two expectations are reversed or narrowed because the
-specification changed:
+No test and no check was dropped. The runs ``test=core_reset`` and
+``test=ring_reset`` carry the new tests and are named after both, and the
+clamp tests now run as
+``test=clamp_edges,clamp_bounds,clamp_masked,clamp_flags,clamp_reset,clamp_mbist,clamp_timing,clamp_mbist_entry``.
+The host's word matching changes only while a ring reset may cut frames, and
+it is stricter there, because a word must now arrive in its own cycle.
 
-* A clamp of cycle k+7 at MBIST entry was expected to set bit 3 and must now
-  leave it clear. Bit 3 is now also required of a clamp of cycle k-9, and
-  left clear for one of cycle k-8.
-* The lag search in ``same_cycle_clear`` accepts 2 to 5 cycles instead of 1
-  to 5, and must then find exactly 3, where release 1.4 accepted any lead in
-  its range.
+No existing expectation had to change for the base 3 ring stop. The existing
+``ring_reset`` test reads right after each ring reset through the access
+task, which sends a frame again after ``LATE``, so the new ``LATE`` answers
+after a ring reset pass as before. ``core_reset`` sends its traffic with the
+core clock at 115 MHz, where the first frames after a core reset are still
+normal after 8 ring cycles.
 
-The bench does not compare the reorder buffer's advance copies
-(``consume_port`` against each ``consume_group`` entry), although the plan,
-section Channel partition, says that the testbench does. The comparison must
-read inside ``dut``, which signoff's design check refuses (``bench/inside``),
-and the same bench runs on flat netlists in gatesim, where the hierarchy is
-gone. No define or plusarg tells an RTL run from a netlist run. The check is
-an assertion in ``rtl/jpe_reorder.sv`` instead, which holds in every channel
-and every RTL run of the bench and is left out of synthesis.
+Runs on both ring stops
+-----------------------
+
+The runs were made with the ring stop of base 3 and with release 1.5's ring
+stop (``rtl/jpe_ring_node.sv`` of commit 48a9da4, with its ``ID`` version set
+to 0x03 so that only its behaviour differs). Every other run of the list
+passes with both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 28 38
+
+   * - run
+     - release 1.5 ring stop
+     - base 3 ring stop
+   * - ``test=core_reset,core_reset_pulse``
+     - fails, 84 of 284 cases (139 errors)
+     - passes
+   * - ``test=ring_reset,ring_reset_pulse``
+     - passes, no ``LATE`` read
+     - passes, latest ``LATE`` first read 2 ring cycles after a reset, no
+       second read ``LATE``
+   * - ``test=ring_reset_pulse,period_ns=30``
+     - passes, latest ``LATE`` first read 1 ring cycle after a reset, no
+       second read ``LATE``
+     - passes, latest ``LATE`` first read 7 ring cycles after a reset, 47
+       second reads ``LATE`` behind a ``LATE`` first read
+
+With release 1.5's stop, the one-cycle core resets fail from 10 to 4 cycles
+ahead of the status word for every kind of write (21 cases), and resets of 2
+to 7 cycles fail in 63 more cases, all between 10 and 4 cycles ahead. A
+failing ``LD_WDATA`` leaves ``LD_ADDR`` at 0x0000_0001 and writes 0xCAFE0000
+into channel 0 word 0, a failing ``SEQ_ARM`` leaves channel 2 armed and ready
+(``SEQ_STATUS`` 0x44), and a failing ``RATE`` write keeps 0x12345678.
+
+``ring_reset_pulse`` does not fail on release 1.5's stop at either period.
+In that stop the acknowledge of the cut access can end the next read's
+handshake one ring cycle after its launch, but the core then makes that
+read itself, and its value reaches the stop before the first data byte
+leaves, so every answered read returned its own register.
+
+LATE behind a LATE read
+-----------------------
+
+The first version of the ``ring_reset_pulse`` check allowed ``LATE`` only
+while the header lay in the relink time. With the base 3 stop it failed
+``test=ring_reset_pulse,period_ns=30`` with 47 errors, one for each read of
+``SEQ_START`` at node 0 that was sent directly behind a first read answered
+``LATE``:
+
+.. code-block:: text
+
+   ERROR node 0, read of 12 cut by a ring reset 12 ring cycles after its header: the read of 12 taken 14 ring cycles after the reset is LATE, expected ACK after 10 cycles (cycle 940)
+
+These second reads were taken 14 to 18 ring cycles after the reset (38 of
+them at 14), and they were ``LATE`` because the first read's handshake had
+not yet returned to idle. The interface note now states the rule for a frame
+behind a ``LATE`` read (section Ring protocol), and the check follows it. A
+read fewer than eight idle words behind a write or a ``LATE`` read at its
+node may be ``LATE``, and every other ``LATE`` outside the relink time is
+still an error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``test=ring_reset_pulse,period_ns=30``, base 3 stop
+     - errors
+     - second reads ``LATE``
+   * - check of the relink time only
+     - 47
+     - 47, all of them errors
+   * - check of the rule in the note
+     - 0
+     - 47, all behind a ``LATE`` first read
+
+To show that the new check still catches such a read, we built the bench
+once with a check that takes every read ahead as answered normally. It
+failed the 30 ns run with the same 47 errors:
+
+.. code-block:: text
+
+   ERROR node 0, read of 12 cut by a ring reset 12 ring cycles after its header: the read of 12 taken 14 ring cycles after the reset is LATE, 0 idle words behind a read with status 05 (cycle 940)
+   BENCH FAIL 47 errors in ring_reset_pulse
+
+That build was not kept.
+
+Open
+----
+
+No run of the list fails on the base 3 ring stop.
+
+* The sweeps place the first read fewer than eight idle words behind a cut
+  write only inside the relink time, so the rule for a frame behind a write
+  is not exercised after a ring reset. The ``ring_order`` test covers it
+  without a reset.
+* The later pair leaves only after the host has given up on the cut frame,
+  well over eight idle words behind the second read. That eight idle words
+  after a ``LATE`` read are enough is therefore not checked at exactly eight.
+* Not run: core periods between 30 and 40 ns, where reads are not sure to be
+  answered, and ``core_reset_pulse`` at any core period other than
+  8.695 ns.

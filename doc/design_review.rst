@@ -26,7 +26,10 @@ RTL; it ran no flow step. Rows R63 to R68 come from a review of base 2
 (release 1.5): its specification change, its RTL and the plan of its two
 timing fixes, read against the requirements before the first trial layout
 was kept. That review ran the project's synthesis set-up and small
-simulations, and no layout step.
+simulations, and no layout step. Rows R69 and R70 are the reason for
+release 1.6 (base 3). R69 was found by a simulation of short core resets in
+mid-traffic, and R70 by reading the ring stop for the same pattern after a
+ring reset.
 
 .. list-table::
    :header-rows: 1
@@ -612,6 +615,35 @@ simulations, and no layout step.
      - low
      - Tables taken again from the release build.
      - ``make pin-tables`` and ``make port-budgets`` on the release build
+   * - R69
+     - A core reset of one to seven cycles, a few cycles before a write's
+       status word left its node, let the ring stop launch the write on
+       its stale view of the core's ready, and the core took it after the
+       reset because its request synchronizer read low in the first cycle
+       out of reset. A ``LD_WDATA`` of 0xCAFE0000 for channel 2 word 500
+       landed in channel 0 word 0, and a caught ``SEQ_ARM`` left channel 2
+       armed.
+     - high
+     - After its own reset each side of the stop waits for the other to
+       report it down with nothing held, raises ready, waits for the other
+       to have seen ready, and raises armed. Requests are launched only to
+       an armed core side and taken only from an armed ring side (plan,
+       section Clocks, resets and modes).
+     - bench ``core_reset_pulse``
+   * - R70
+     - The same pattern after a ring reset: the ring side's acknowledge
+       synchronizer reads low in its first cycles out of reset, so a read
+       launched then could be completed by the acknowledge of an access
+       that the core began before the reset. In the bench runs the core
+       performed the new read too, and its value arrived in time, so no
+       wrong value was seen at the ports.
+     - medium
+     - The same link steps on the ring side. The first frame after a ring
+       reset may now be ``LATE`` for a few ring cycles (interface, section
+       Where requests meet), and with a slow core clock the frame directly
+       behind a ``LATE`` read may be ``LATE`` too (interface, section Ring
+       protocol).
+     - bench ``ring_reset_pulse`` at 8.695 and 30 ns
 
 The first review also recomputed these budgets and found them sound: the
 partition outline with its macro row of 2,467 um and 56% utilization, the top

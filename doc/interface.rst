@@ -318,8 +318,9 @@ Each reset pin passes a two-flop synchronizer in each level, on both of its
 edges, so that a domain enters and leaves reset on its own clock edge. The
 core domain is in reset from the second rising edge of ``clk_core`` at which
 ``rst_core_n`` is sampled low until the second rising edge at which it is
-sampled high. The ring domain follows ``ring_rst_n`` in the same way. With
-``test_mode`` high the pins act directly.
+sampled high. The ring domain follows ``ring_rst_n`` in the same way. A
+reset pulse sampled low by one rising edge of its clock is a full reset of
+its domain, however short. With ``test_mode`` high the pins act directly.
 
 A reset of the core domain alone:
 
@@ -340,9 +341,12 @@ A reset of the ring domain alone:
 * never tears a register write. A write whose handshake has begun is
   performed whole or not at all.
 
-Each domain learns of the other's reset through a synchronizer, and the
-handshake flops on both sides are cleared synchronously while either domain
-is in reset, so a reset neither replays nor invents a transfer.
+Each domain learns of the other's reset through synchronizers. After its
+own reset, a domain takes part in register accesses again only once the
+other domain has answered that it has seen the reset and holds no request or
+acknowledge from before it. So a reset neither replays nor invents a
+transfer, and a write is made before a core reset or not at all, at any core
+clock period up to that of the ring clock.
 
 Ring protocol
 -------------
@@ -413,10 +417,11 @@ A write is performed in the core domain after its status word has passed
 the node, and a status of ``ACK`` alone means that it will be, unless a core
 reset begins before the write is made, which drops it. Accesses take effect
 in the order of their frames, at one node or at different nodes. A read or a
-write that follows a write to the same node with fewer than eight idle words
-between the frames may be answered ``LATE``, because the write's handshake
-must first return to idle (about nine ring cycles after its status word at
-the worst clock phase). Eight idle words between them are always enough.
+write that follows a write, or a read answered ``LATE``, at the same node
+with fewer than eight idle words between the frames may be answered
+``LATE``, because the earlier access's handshake must first return to idle
+(for a write, about nine ring cycles after its status word at the worst
+clock phase). Eight idle words between them are always enough.
 These counts hold with the core clock at 115 MHz. A read of a core register can be answered only with
 a core clock period of at most 30 ns, and with a slower core clock it may be
 ``LATE`` every time. The other outcomes hold for any core clock period up to
@@ -461,9 +466,9 @@ Every node
    * -
      -
      - 15:8
-     - version of the base layers (0x02 from release 1.5)
+     - version of the base layers (0x03 from release 1.6)
      - RO
-     - 0x02
+     - 0x03
      - ring
    * -
      -
@@ -483,7 +488,8 @@ Every node
    * - 0x01
      - ``RING_STATUS``
      - 0
-     - the core domain is out of reset (as seen by the ring)
+     - the core domain is out of reset and accepts accesses (as seen by the
+       ring)
      - RO
      - 0
      - ring
@@ -516,9 +522,15 @@ channel in every revision so far:
      - 0
      - set only by a clamped edge of a vector that the top drives on
        ``edge_out``, not by one that MBIST mode replaces with zeros
+   * - 1.6
+     - 0x03
+     - 0
+     - as release 1.5
 
-A later metal revision of base 2 reads version 0x02 with a revision of 1 or
-more. Version 0x01 with revision 1 is release 1.4 alone.
+A later metal revision of a base reads that base's version with a revision
+of 1 or more. Version 0x01 with revision 1 is release 1.4 alone. Release 1.6
+differs from release 1.5 only in the ring stops' return from a reset
+(section Clocks and resets).
 
 Top, node 0
 ~~~~~~~~~~~
@@ -992,10 +1004,11 @@ Where requests meet
    * - core reset after a write's ``ACK``
      - the write is made before the reset or dropped, never after it
    * - first frame after the ring domain leaves reset
-     - handled normally
+     - ``LATE`` or a normal access (free) for up to 5 ring cycles (10 with a
+       core clock slower than 115 MHz), normal after that
    * - first frame after the core domain leaves reset
-     - ``NOT_READY`` or a normal access (free) for up to 8 ring cycles,
-       normal after that
+     - ``NOT_READY`` or a normal access (free) for up to 8 ring cycles (11
+       with a core clock slower than 115 MHz), normal after that
    * - ring reset during a write handshake
      - the write is performed whole or not at all
    * - core reset during playback

@@ -50,6 +50,12 @@ reasons only:
   because the top's worst path in release 1.4 ran from the ring node's
   address register through 15 gate levels into ``ld_req``.
 
+Release 1.6 is base 3 and changes the RTL for one reason: a core reset of a
+few cycles let a ring stop launch a request on its stale view of the core
+and let the core take it after the reset (review row R69). The ring stops
+rejoin the handshake in answered steps after a reset of either domain
+(section Clocks, resets and modes), and ``ID`` reads version 0x03.
+
 Number formats
 --------------
 
@@ -254,8 +260,12 @@ What a reset of one domain alone does at the ports is defined in the
 Thyone-JPE interface note, section Clocks and resets. It is built as
 follows:
 
-* each reset is brought into the other domain through a synchronizer and is
-  used there as a synchronous clear of the handshake flops,
+* after its own reset, each side of a ring stop rejoins the handshake in
+  three steps. It waits until the other domain reports it down with nothing
+  of the handshake held, raises ready, waits until the other domain has seen
+  ready, and then raises armed. A request is launched only towards an armed
+  core side and taken only from an armed ring side, so nothing begun before
+  a reset is acted on after it, whatever the ratio of the clocks,
 * the held data of a handshake has no reset,
 * the core side acts only on a complete request, so a ring reset during a
   handshake either lets the write finish whole or leaves it out,
@@ -389,7 +399,8 @@ The units follow the data flow.
   reference update closes one loop within a cycle.
 * ``jpe_ring_node`` is the channel's ring stop. It holds ``ID`` and
   ``RING_STATUS`` in the ring domain and the four-phase handshake that turns
-  a ring access into a transfer on the core register bus.
+  a ring access into a transfer on the core register bus, with the link
+  steps of section Clocks, resets and modes.
 * ``jpe_channel_regs`` holds the channel's core registers (``RATE`` to
   ``CH_FLAGS``) on that bus, and copies the settings into their active copies
   when the channel is armed.

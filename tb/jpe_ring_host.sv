@@ -136,6 +136,15 @@ module jpe_ring_host (
     foreach (frames[f]) begin
       for (int w = 0; w < FRAME_WORDS; w++) begin
         arrival_t arrival;
+
+        // A ring reset cuts a frame anywhere and a later frame of the same exchange still comes
+        // back whole, so words are then matched by the cycle in which they are due.
+        if (loss_allowed) begin
+          while (arrivals.size() != 0 && arrivals[0].cycle < sent[f] + w + RING_LATENCY)
+            void'(arrivals.pop_front());
+          if (arrivals.size() == 0 || arrivals[0].cycle != sent[f] + w + RING_LATENCY)
+            continue;
+        end
         if (arrivals.size() == 0) begin
           if (!loss_allowed) begin
             report($sformatf("frame to node %0d address %h lost after %0d words", frames[f].node, frames[f].address, w));

@@ -1541,6 +1541,395 @@ module jpe_tb;
     expect_stopped("ring reset");
   endtask
 
+  // SHORT CORE RESETS
+  // A frame's status word leaves node n 13 + 2n ring cycles after node 0 took its header, because
+  // every stop takes two ring cycles.
+  localparam int PULSE_LONGEST = 7;       // core cycles low
+  localparam int LEAD_FIRST    = 16;      // core cycles from the reset to the status word leaving its node
+  localparam int LEAD_LAST     = 4;
+  localparam int PULSE_LOAD    = 0;
+  localparam int PULSE_ARM     = 1;
+  localparam int PULSE_SETTING = 2;
+
+  localparam bit [31:0] PULSE_WORD_0   = 32'h1111_1111;   // channel 0 word 0
+  localparam bit [31:0] PULSE_WORD_500 = 32'h2222_2222;   // channel 2 word 500
+  localparam bit [31:0] PULSE_DATA     = 32'hCAFE_0000;
+  localparam bit [31:0] PULSE_RATE     = 32'h1234_5678;
+
+  int pulse_cycles;
+  int pulse_lead;
+  int pulse_node;
+  int pulse_performed;
+  int pulse_cases;
+
+  // The pin falls on a falling clock edge and stays low for whole cycles, so that exactly
+  // pulse_cycles rising edges sample it low, the first pulse_lead cycles (within half a cycle)
+  // before the status word leaves its node.
+  task automatic pulse_core_reset();
+    realtime leaves;
+    do
+      @(posedge ring_clk);
+    while (ring_in[9:8] != 2'd1);
+    leaves = $realtime + (13 + 2 * pulse_node) * RING_PERIOD;
+    #(leaves - (pulse_lead + 1) * core_period - $realtime);
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    repeat (pulse_cycles) @(negedge clk_core);
+    rst_core_n = 1'b1;
+    count_zero = cycle + 2;
+  endtask
+
+  task automatic core_pulse_case(int kind);
+    ring_frame_t frames [$];
+    string       name;
+    bit [31:0]   value;
+    bit          refused;
+
+    case (kind)
+      PULSE_LOAD: name = "LD_WDATA";
+      PULSE_ARM:  name = "SEQ_ARM";
+      default:    name = "RATE of channel 2";
+    endcase
+    if (pulse_lead >= 0)
+      name = $sformatf("%s caught by a core reset of %0d cycles %0d cycles ahead of its status word", name, pulse_cycles, pulse_lead);
+    else
+      name = $sformatf("%s caught by a core reset of %0d cycles %0d cycles after its status word", name, pulse_cycles, -pulse_lead);
+    pulse_node = (kind == PULSE_SETTING) ? 3 : NODE_TOP;
+    if (kind == PULSE_LOAD) begin
+      write_register(NODE_TOP, REG_LD_ADDR, ld_address(2, SELECT_RECORDS, 500));
+      wait_ring(8);
+    end
+    case (kind)
+      PULSE_LOAD: frames.push_back(write_frame(NODE_TOP, REG_LD_WDATA, PULSE_DATA));
+      PULSE_ARM:  frames.push_back(write_frame(NODE_TOP, REG_SEQ_ARM, 32'h4));
+      default:    frames.push_back(write_frame(3, REG_RATE, PULSE_RATE));
+    endcase
+    fork
+      exchange(frames);
+      pulse_core_reset();
+    join
+    forget_settings();
+    wait_until(count_zero);
+    wait_ring(8);
+    pulse_cases++;
+    if (!(frames[0].status inside {STATUS_ACK, STATUS_ACK | STATUS_NOT_READY, STATUS_ACK | STATUS_LATE}))
+      fail($sformatf("%s: status %h", name, frames[0].status));
+
+    // made before the reset or not at all
+    case (kind)
+      PULSE_LOAD: begin
+        expect_register(NODE_TOP, REG_LD_ADDR, 32'h0, $sformatf("%s: LD_ADDR", name));
+        read_back(0, SELECT_RECORDS, 0, value, refused);
+        if (refused)
+          fail($sformatf("%s: the read-back of channel 0 word 0 was refused", name));
+        else if (value != channel_model[0].read_word(0)) begin
+          fail($sformatf("%s: channel 0 word 0 reads back %h, expected %h", name, value, channel_model[0].read_word(0)));
+          load(0, 0, SELECT_RECORDS, 0, '{channel_model[0].read_word(0)});
+        end
+        read_back(2, SELECT_RECORDS, 500, value, refused);
+        if (refused)
+          fail($sformatf("%s: the read-back of channel 2 word 500 was refused", name));
+        else if (value == PULSE_DATA) begin
+          pulse_performed++;
+          if (frames[0].status != STATUS_ACK)
+            fail($sformatf("%s: the load was made although its status was %h", name, frames[0].status));
+          load(2, 0, SELECT_RECORDS, 500, '{PULSE_WORD_500});
+        end else if (value != channel_model[2].read_word(500)) begin
+          fail($sformatf("%s: channel 2 word 500 reads back %h, expected %h or %h", name, value, channel_model[2].read_word(500),
+                         PULSE_DATA));
+          load(2, 0, SELECT_RECORDS, 500, '{PULSE_WORD_500});
+        end
+      end
+      PULSE_ARM: begin
+        read_register(NODE_TOP, REG_SEQ_STATUS, value);
+        if (value != 32'h0)
+          fail($sformatf("%s: SEQ_STATUS reads %h after the reset, expected 0", name, value));
+        for (int c = 0; c < CHANNELS; c++)
+          expect_register(c + 1, REG_CH_STATUS, 32'h0, $sformatf("%s: CH_STATUS of channel %0d", name, c));
+        expect_register(NODE_TOP, REG_SEQ_FLAGS, 32'h0, $sformatf("%s: SEQ_FLAGS", name));
+        if (value != 32'h0)
+          write_register(NODE_TOP, REG_SEQ_STOP, 32'hF);
+      end
+      default: begin
+        read_register(3, REG_RATE, value);
+        if (value != channel_model[2].rate) begin
+          fail($sformatf("%s: RATE of channel 2 reads %h after the reset, expected %h", name, value, channel_model[2].rate));
+          write_register(3, REG_RATE, channel_model[2].rate);
+        end
+      end
+    endcase
+  endtask
+
+  task automatic test_core_reset_pulse();
+    load(0, 0, SELECT_RECORDS, 0, '{PULSE_WORD_0});
+    load(2, 0, SELECT_RECORDS, 500, '{PULSE_WORD_500});
+    pulse_performed = 0;
+    pulse_cases = 0;
+    for (int kind = PULSE_LOAD; kind <= PULSE_SETTING; kind++)
+      for (pulse_cycles = 1; pulse_cycles <= PULSE_LONGEST; pulse_cycles++)
+        for (pulse_lead = LEAD_FIRST; pulse_lead >= LEAD_LAST; pulse_lead--)
+          core_pulse_case(kind);
+
+    // resets in the write's handshake, after its status word
+    pulse_cycles = 1;
+    for (pulse_lead = 0; pulse_lead >= -40; pulse_lead -= 4)
+      core_pulse_case(PULSE_LOAD);
+    $display("core_reset_pulse: %0d cases, the load was made before the reset in %0d", pulse_cases, pulse_performed);
+    expect_read_back(0, SELECT_RECORDS, 0, "channel 0 word 0 after short core resets");
+    expect_read_back(2, SELECT_RECORDS, 500, "channel 2 word 500 after short core resets");
+    expect_register(NODE_TOP, REG_LD_ADDR, ld_address(2, SELECT_RECORDS, 500), "LD_ADDR after the last read-back");
+    expect_stopped("core_reset_pulse");
+    expect_seq_flags("core_reset_pulse");
+  endtask
+
+  // SHORT RING RESETS
+  // The pin is low for one ring cycle, so the ring domain is in reset for the one cycle that
+  // ends at the third rising edge after the fall, and the first frame after it has its header
+  // taken at the fourth. Frames are sent from falling edges, so that header leaves the host
+  // three ring cycles after the pin fell.
+  localparam int RELINK_CYCLES      = 5;    // ring cycles after the reset in which a frame may be LATE
+  localparam int RELINK_SLOW_CYCLES = 10;   // the same with a core clock slower than 115 MHz
+
+  int        relink_cycles;
+  int        ring_pulse_offset;   // ring cycles from the header of the cut frame to the fall of the pin
+  int        ring_pulse_delay;    // ring cycles from the end of the reset to the next header, at least 1
+  bit [31:0] start_register;      // SEQ_START as written
+  bit [31:0] cut_data;
+  int        relink_seen;         // latest header of a LATE read, except those allowed only by the frame ahead
+  int        late_behind_late;    // second reads LATE behind a LATE first read
+  int        late_behind_seen;    // latest header of such a second read
+  realtime   ring_pulse_fall;
+  int        next_status [int];
+
+  task automatic pulse_ring_reset();
+    do
+      @(posedge ring_clk);
+    while (ring_in[9:8] != 2'd1);
+    repeat (ring_pulse_offset) @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    ring_pulse_fall = $realtime;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+  endtask
+
+  function automatic bit [31:0] register_value(int node, bit [7:0] address);
+    if (address == REG_ID)
+      return id_of(node);
+    if (node == NODE_TOP)
+      return (address == REG_SEQ_START) ? start_register : 32'(16'(deskew[int'(address - REG_DESKEW)]));
+    case (address)
+      REG_RATE:   return channel_model[node - 1].rate;
+      REG_LOOP:   return channel_model[node - 1].loop_register();
+      REG_BASE_A: return 32'(channel_model[node - 1].base_a);
+      REG_BASE_B: return 32'(channel_model[node - 1].base_b);
+      default:    return 32'(channel_model[node - 1].min_pulse);
+    endcase
+  endfunction
+
+  // The header is counted in ring cycles from the end of the reset to the edge at which node 0
+  // takes it.
+  function automatic int header_after_reset(ring_frame_t frame);
+    return int'((frame.sent_time - ring_pulse_fall) / RING_PERIOD) - 2;
+  endfunction
+
+  function automatic int idle_words(ring_frame_t earlier, ring_frame_t later);
+    return int'((later.sent_time - earlier.sent_time) / RING_PERIOD) - 13;
+  endfunction
+
+  // A frame fewer than eight idle words behind a write or a LATE read at its node may be LATE,
+  // because that access's handshake must first return to idle. The cut frame counts as well, but it
+  // is that close to the first read only when the read lies in the relink time anyway.
+  function automatic bit handshake_ahead(ring_frame_t previous, ring_frame_t frame);
+    if (previous.node != frame.node || idle_words(previous, frame) >= 8)
+      return 0;
+    return previous.write || (previous.returned && (previous.status & STATUS_LATE) != 0);
+  endfunction
+
+  // A read may be LATE, with its data bytes unchanged, in the relink time or close behind a write
+  // or a LATE read. An answered read returns its own register.
+  function automatic void check_pulse_read(ring_frame_t frame, ring_frame_t previous, bit [31:0] expected, bit [31:0] other,
+                                           string name);
+    int    header = header_after_reset(frame);
+    string ahead = previous.write ? "write" : "read";
+    if (!frame.returned) begin
+      fail($sformatf("%s: the read of %h taken %0d ring cycles after the reset did not come back", name, frame.address, header));
+      return;
+    end
+    if (frame.status != STATUS_ACK) begin
+      if (frame.status != (STATUS_ACK | STATUS_LATE))
+        fail($sformatf("%s: the read of %h taken %0d ring cycles after the reset has status %h", name, frame.address, header,
+                       frame.status));
+      else if (header > relink_cycles && !handshake_ahead(previous, frame))
+        fail($sformatf("%s: the read of %h taken %0d ring cycles after the reset is LATE, %0d idle words behind a %s with status %h",
+                       name, frame.address, header, idle_words(previous, frame), ahead, previous.status));
+      else if (frame.read_data != 32'h0)
+        fail($sformatf("%s: the read of %h is LATE with data %h", name, frame.address, frame.read_data));
+      if (header > relink_seen && (header <= relink_cycles || !handshake_ahead(previous, frame)))
+        relink_seen = header;
+    end else if (frame.read_data != expected && frame.read_data != other) begin
+      fail($sformatf("%s: the read of %h taken %0d ring cycles after the reset returns %h, expected %h", name, frame.address,
+                     header, frame.read_data, expected));
+    end
+  endfunction
+
+  function automatic bit later_answered(ring_frame_t frame, string name);
+    if (!frame.returned || frame.status == STATUS_ACK)
+      return 1;
+    fail($sformatf("%s: the later read of %h has status %h, expected ACK", name, frame.address, frame.status));
+    return 0;
+  endfunction
+
+  // The cut access, a read of another register in the first ring cycle after the reset (or
+  // ring_pulse_delay cycles later), the cut register right behind it, and both again well after.
+  task automatic ring_pulse_case(int node, bit write, bit [7:0] cut_address, bit [7:0] next_address);
+    ring_frame_t frames [$];
+    ring_frame_t last;
+    bit [31:0]   old_value;
+    bit [31:0]   outcome;
+    bit          outcome_seen = 0;
+    string       name;
+
+    name = write ? "write" : "read";
+    name = $sformatf("node %0d, %s of %h cut by a ring reset %0d ring cycles after its header", node, name, cut_address,
+                     ring_pulse_offset);
+    old_value = register_value(node, cut_address);
+    cut_data++;
+    frames.push_back(write ? write_frame(node, cut_address, cut_data) : read_frame(node, cut_address));
+    frames.push_back(read_frame(node, next_address));
+    frames.push_back(read_frame(node, cut_address));
+    frames[1].gap = ring_pulse_offset - 11 + ring_pulse_delay;
+    host.loss_allowed = 1;
+    fork
+      exchange(frames);
+      pulse_ring_reset();
+    join
+    host.loss_allowed = 0;
+    host.forget();
+
+    // first pair
+    if (ring_pulse_delay == 1) begin
+      if (!next_status.exists(frames[1].status))
+        next_status[frames[1].status] = 0;
+      next_status[frames[1].status]++;
+    end
+    if (header_after_reset(frames[1]) != ring_pulse_delay)
+      fail($sformatf("%s: the next frame was sent %0.1f ring cycles after the pin fell", name,
+                     (frames[1].sent_time - ring_pulse_fall) / RING_PERIOD));
+    check_pulse_read(frames[1], frames[0], register_value(node, next_address), register_value(node, next_address), name);
+    check_pulse_read(frames[2], frames[1], old_value, write ? cut_data : old_value, name);
+    if (frames[1].status == (STATUS_ACK | STATUS_LATE) && frames[2].status == (STATUS_ACK | STATUS_LATE)) begin
+      late_behind_late++;
+      if (header_after_reset(frames[2]) > late_behind_seen)
+        late_behind_seen = header_after_reset(frames[2]);
+    end
+    if (frames[2].status == STATUS_ACK) begin
+      outcome = frames[2].read_data;
+      outcome_seen = 1;
+    end
+
+    // later pair, which must be answered
+    last = frames[2];
+    frames.delete();
+    frames.push_back(read_frame(node, next_address));
+    frames.push_back(read_frame(node, cut_address));
+    exchange(frames);
+    if (idle_words(last, frames[0]) <= 8)
+      fail($sformatf("%s: the later pair was sent only %0d idle words behind the first", name, idle_words(last, frames[0])));
+    if (later_answered(frames[0], name))
+      check_pulse_read(frames[0], last, register_value(node, next_address), register_value(node, next_address), name);
+    if (later_answered(frames[1], name))
+      check_pulse_read(frames[1], frames[0], old_value, write ? cut_data : old_value, name);
+    if (frames[1].status == STATUS_ACK) begin
+      outcome = frames[1].read_data;
+      outcome_seen = 1;
+    end
+
+    // A cut write whose outcome no read has shown is written again, so that the model knows the register.
+    if (write && !outcome_seen) begin
+      write_register(node, cut_address, old_value);
+      outcome = old_value;
+    end
+    if (write && node == NODE_TOP)
+      start_register = outcome;
+    else if (write)
+      channel_model[node - 1].rate = outcome;
+  endtask
+
+  task automatic test_ring_reset_pulse();
+    int launch;
+    int nodes [2] = '{NODE_TOP, 4};
+
+    // a value of its own in every register
+    for (int c = 0; c < CHANNELS; c++) begin
+      configure(c, 32'h5A00_0000 + 32'h0101_0101 * c, 16 + c, 200 + c, 20'h1_2300 + 20'h11 * c, 20'h4_5600 + 20'h11 * c,
+                12'h780 + c);
+      set_deskew(c, 16'h0C00 + 16'h0011 * c);
+    end
+    start_register = 32'h3BAD_0000;
+    write_register(NODE_TOP, REG_SEQ_START, start_register);
+    cut_data = 32'hC0DE_0000;
+    relink_seen = 0;
+    late_behind_late = 0;
+    late_behind_seen = 0;
+    relink_cycles = (core_period > 8.695) ? RELINK_SLOW_CYCLES : RELINK_CYCLES;
+    next_status.delete();
+
+    // A read is taken at the node with the address word, a write with the status word. The reset
+    // comes after the cut frame has entered the ring and sweeps the handshake. With a core period
+    // of 30 ns every third ring edge meets the core clock in the same phase, so each case is run
+    // from three ring cycle alignments.
+    ring_pulse_delay = 1;
+    for (int phase = 0; phase < 3; phase++)
+      foreach (nodes[n])
+        for (int write = 0; write < 2; write++) begin
+          launch = 2 * nodes[n] + (write ? 12 : 1);
+          for (ring_pulse_offset = (launch > 12 ? launch - 1 : 12); ring_pulse_offset <= launch + 12; ring_pulse_offset++) begin
+            do
+              wait_ring(1);
+            while (host.cycle % 3 != phase);
+            ring_pulse_case(nodes[n], write, nodes[n] == NODE_TOP ? REG_SEQ_START : REG_RATE,
+                            nodes[n] == NODE_TOP ? REG_DESKEW + 1 : REG_BASE_B);
+          end
+        end
+
+    // The relink time, from a reset with no access in flight and from one in a write's handshake.
+    ring_pulse_offset = 14;
+    for (int phase = 0; phase < 3; phase++)
+      for (ring_pulse_delay = 2; ring_pulse_delay <= relink_cycles + 2; ring_pulse_delay++) begin
+        do
+          wait_ring(1);
+        while (host.cycle % 3 != phase);
+        ring_pulse_case(NODE_TOP, 0, REG_ID, REG_DESKEW + 2);
+        do
+          wait_ring(1);
+        while (host.cycle % 3 != phase);
+        ring_pulse_case(NODE_TOP, 1, REG_SEQ_START, REG_DESKEW + 2);
+      end
+    foreach (next_status[status])
+      $display("ring_reset_pulse: %0d reads taken in the first ring cycle after the reset have status %h", next_status[status],
+               8'(status));
+    $display("ring_reset_pulse: the latest LATE read was taken %0d ring cycles after the reset (limit %0d)", relink_seen,
+             relink_cycles);
+    $display("ring_reset_pulse: %0d second reads were LATE behind a LATE first read, the latest taken %0d ring cycles after the reset",
+             late_behind_late, late_behind_seen);
+
+    // every register at every node
+    expect_register(NODE_TOP, REG_SEQ_START, start_register, "SEQ_START after short ring resets");
+    for (int c = 0; c < CHANNELS; c++) begin
+      expect_register(NODE_TOP, REG_DESKEW + 8'(c), register_value(NODE_TOP, REG_DESKEW + 8'(c)),
+                      $sformatf("DESKEW%0d after short ring resets", c));
+      expect_register(c + 1, REG_RATE, register_value(c + 1, REG_RATE), $sformatf("RATE of channel %0d after short ring resets", c));
+      expect_register(c + 1, REG_LOOP, register_value(c + 1, REG_LOOP), $sformatf("LOOP of channel %0d after short ring resets", c));
+      expect_register(c + 1, REG_BASE_A, register_value(c + 1, REG_BASE_A), $sformatf("BASE_A of channel %0d after short ring resets", c));
+      expect_register(c + 1, REG_BASE_B, register_value(c + 1, REG_BASE_B), $sformatf("BASE_B of channel %0d after short ring resets", c));
+      expect_register(c + 1, REG_MIN_PULSE, register_value(c + 1, REG_MIN_PULSE),
+                      $sformatf("MIN_PULSE of channel %0d after short ring resets", c));
+    end
+    for (int node = 0; node <= CHANNELS; node++)
+      expect_register(node, REG_RING_STATUS, 32'h1, $sformatf("RING_STATUS of node %0d after short ring resets", node));
+    expect_stopped("ring_reset_pulse");
+  endtask
+
   // MBIST DURING PLAYBACK
   task automatic test_mbist_play();
     bit [63:0] rows [$];
@@ -2424,6 +2813,8 @@ module jpe_tb;
       "loads":             test_loads();
       "core_reset":        test_core_reset();
       "ring_reset":        test_ring_reset();
+      "core_reset_pulse":  test_core_reset_pulse();
+      "ring_reset_pulse":  test_ring_reset_pulse();
       "mbist_play":        test_mbist_play();
       "start":             test_start();
       "ring_order":        test_ring_order();

@@ -51,7 +51,7 @@ package jpe_tb_pkg;
   localparam bit [31:0] LD_REFUSED      = 32'h0000_0100;
   localparam bit [31:0] LD_BUSY         = 32'h0000_0001;
 
-  localparam bit [7:0]  BASE_VERSION   = 8'h02;
+  localparam bit [7:0]  BASE_VERSION   = 8'h03;
   localparam bit [3:0]  METAL_REVISION = 4'd0;
   localparam bit [31:0] ID_VALUE = {16'h4A50, BASE_VERSION, METAL_REVISION, 4'h0};
   localparam bit [31:0] KIND_TOP     = 32'd0;
