@@ -38,13 +38,15 @@ def shapes(layer, datatype, box):
     return pya.Region(top.begin_shapes_rec_touching(index, box.enlarged(um(2.0), um(2.0))))
 
 # FILLERS
-# Each filler is 1 um wide, the kit's minimum, and sits centred in a
-# footprint 0.42 um larger in each direction. Footprints never overlap, so
-# fillers stay 0.42 um apart, and a footprint keeps 0.21 um from the keep-out
-# below, so fillers stay 0.42 um from other metal and 1 um from TRANS. Bars
-# along the layer's routing direction go first, since the gaps between wires
-# are slots, then bars across it, and each later size fills what the ones
-# before left, on origins of its own.
+# Each filler sits centred in a footprint 0.42 um larger in each direction.
+# Footprints never overlap, so fillers stay 0.42 um apart, and a footprint
+# keeps 0.21 um from the keep-out below, so fillers stay 0.42 um from other
+# metal and 1 um from TRANS. Bars 2.5, 2 and 1.5 um wide go first, because a
+# gap too narrow for two 1 um bars still takes one wider bar; with 1 um bars
+# alone Metal2 read 34.95% against the kit's 35%. Bars along the layer's
+# routing direction go before bars across it, since the gaps between wires
+# are slots, and each later size fills what the ones before left, on origins
+# of its own. A size that finds no room is removed again.
 width = 1.0
 inset = 0.21
 trans = (26, 0)
@@ -52,8 +54,11 @@ no_metal_fill = (160, 0)
 status = 0
 for name, layer, vertical in (("Metal2", 10, True), ("Metal3", 30, False)):
     fillers = []
-    for length, along in ((4.58, True), (4.58, False), (2.42, True), (2.42, False), (1.0, True)):
-        x, y = (width, length) if along == vertical else (length, width)
+    sizes = [(across, length, along) for across in (2.5, 2.0, 1.5)
+             for length, along in ((4.58, True), (4.58, False), (2.42, True), (2.42, False))]
+    sizes += [(width, length, along) for length, along in ((4.58, True), (4.58, False), (2.42, True), (2.42, False), (1.0, True))]
+    for across, length, along in sizes:
+        x, y = (across, length) if along == vertical else (length, across)
         cell = layout.create_cell(f"{name}_gap_filler_{int(round(x * 100))}x{int(round(y * 100))}")
         cell.shapes(layout.layer(layer, 22)).insert(pya.Box(um(inset), um(inset), um(inset + x), um(inset + y)))
         fillers.append((cell, pya.Box(0, 0, um(x + 2 * inset), um(y + 2 * inset))))
@@ -75,6 +80,8 @@ for name, layer, vertical in (("Metal2", 10, True), ("Metal3", 30, False)):
         placed = sum(instance.size() for instance in top.each_inst() if instance.cell_index == cell.cell_index())
         area += placed * cell.bbox().width() * cell.bbox().height() * dbu * dbu
         print(f"[INFO] {cell.name}: {placed} placed")
+        if placed == 0:
+            layout.delete_cell(cell.cell_index())
     print(f"[INFO] {name}: {area / 1e6:.4f} mm2 of gap fill")
     if area == 0:
         status = 1
