@@ -58,6 +58,26 @@ Changes
        write is made before a core reset or not at all (interface, sections
        Clocks and resets and Where requests meet).
    * - ``tb/jpe_tb.sv``
+     - -1541, ``core_reset_pulse``, last two phases
+     - The core domain is held in reset for about 220 ring cycles. From 10
+       ring cycles after it entered reset, a read of a core register
+       (``DESKEW0`` at node 0, ``RATE`` at nodes 1 to 4), a read of ``ID``
+       and a write of the same core register are sent to every node, and
+       every frame must return before the reset pin rises. The core reads
+       and writes must be answered ``ACK`` with ``NOT_READY`` and the reads
+       must return 0, and ``ID`` must be answered ``ACK`` with its value. 8
+       ring cycles after the domain left reset, the five core registers are
+       read back to back and each must be answered ``ACK`` with its reset
+       value. Then a ``RATE`` write at node 4 is caught by a one-cycle core
+       reset at 16, 14 and down to 4 cycles ahead of its status word, checked
+       as the ``RATE`` case above.
+     - Mutant testing of the top left a ring stop alive whose
+       ``core_armed`` register is never reset, in ``u_ch3.u_ring_node``. The
+       traffic of ``core_reset`` reaches one or two nodes inside its reset
+       window, and the short resets used nodes 0 and 3 only, so node 4 was
+       never asked for ``NOT_READY`` (interface, sections Status byte and
+       Where requests meet).
+   * - ``tb/jpe_tb.sv``
      - -1541, ``ring_reset_pulse``
      - New test. Every core register of the top and the channels holds a
        value of its own. A one-cycle ring reset cuts a read or a write of
@@ -137,7 +157,7 @@ passes with both.
      - release 1.5 ring stop
      - base 3 ring stop
    * - ``test=core_reset,core_reset_pulse``
-     - fails, 84 of 284 cases (139 errors)
+     - fails, 87 of 291 cases (142 errors)
      - passes
    * - ``test=ring_reset,ring_reset_pulse``
      - passes, no ``LATE`` read
@@ -151,7 +171,9 @@ passes with both.
 
 With release 1.5's stop, the one-cycle core resets fail from 10 to 4 cycles
 ahead of the status word for every kind of write (21 cases), and resets of 2
-to 7 cycles fail in 63 more cases, all between 10 and 4 cycles ahead. A
+to 7 cycles fail in 63 more cases, all between 10 and 4 cycles ahead. The
+``RATE`` writes at node 4 fail at 8, 6 and 4 cycles ahead (3 cases), and the
+long reset at every node passes. A
 failing ``LD_WDATA`` leaves ``LD_ADDR`` at 0x0000_0001 and writes 0xCAFE0000
 into channel 0 word 0, a failing ``SEQ_ARM`` leaves channel 2 armed and ready
 (``SEQ_STATUS`` 0x44), and a failing ``RATE`` write keeps 0x12345678.
@@ -161,6 +183,50 @@ In that stop the acknowledge of the cut access can end the next read's
 handshake one ring cycle after its launch, but the core then makes that
 read itself, and its value reaches the stop before the first data byte
 leaves, so every answered read returned its own register.
+
+Ring stop without the reset of core_armed
+-----------------------------------------
+
+The surviving mutant removes ``core_armed`` from the reset branch of
+``u_ch3.u_ring_node``. During a core reset, node 4 then still reports the
+core side as armed, so the ring launches accesses that the core never
+answers. We built the bench with a copy of ``rtl/jpe_ring_node.sv`` in which
+only the instance below ``u_ch3`` keeps ``core_armed`` through a reset, and
+with a second copy in which every stop does. Neither copy was kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``test=core_reset,core_reset_pulse``
+     - without the last two phases
+     - with them
+   * - base 3 ring stop
+     - passes
+     - passes
+   * - ``core_armed`` not reset at node 4
+     - passes
+     - fails, 26 errors
+   * - ``core_armed`` not reset at any node
+     - fails in ``core_reset``
+     - fails, run stopped by the watchdog
+
+On the node 4 mutant the reads and writes in the long reset come back
+``ACK`` with ``LATE`` where ``NOT_READY`` is expected, node 4 never answers
+a core register again afterwards, and every later ``RATE`` check at node 4
+fails:
+
+.. code-block:: text
+
+   ERROR read of node 4 address 10 in core reset has status 05, expected NOT_READY (cycle 247325)
+   ERROR write of node 4 address 10 in core reset has status 05, expected NOT_READY (cycle 247325)
+   ERROR read of node 4 address 10 60.5 ring cycles after the core reset has status 05, expected ACK (cycle 247715)
+   ERROR RATE of channel 3 caught by a core reset of 1 cycles 16 cycles ahead of its status word: RATE of channel 3 reads 00000000 after the reset, expected ffffffff (cycle 248327)
+   BENCH FAIL 26 errors in core_reset,core_reset_pulse
+
+When every stop keeps ``core_armed``, the traffic of ``core_reset`` already
+meets node 1 inside the reset window and fails there, which is why only the
+mutant at node 4 survived.
 
 LATE behind a LATE read
 -----------------------
@@ -220,6 +286,9 @@ No run of the list fails on the base 3 ring stop.
 * The later pair leaves only after the host has given up on the cut frame,
   well over eight idle words behind the second read. That eight idle words
   after a ``LATE`` read are enough is therefore not checked at exactly eight.
+* After the long core reset the five reads leave back to back, so only the
+  read of node 0 is sent at the 8 ring cycle limit, and that of node 4 about
+  60 ring cycles after the domain left reset.
 * Not run: core periods between 30 and 40 ns, where reads are not sure to be
   answered, and ``core_reset_pulse`` at any core period other than
   8.695 ns.

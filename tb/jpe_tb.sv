@@ -1559,6 +1559,7 @@ module jpe_tb;
   int pulse_cycles;
   int pulse_lead;
   int pulse_node;
+  int pulse_channel = 2;   // channel of the RATE write
   int pulse_performed;
   int pulse_cases;
 
@@ -1588,13 +1589,13 @@ module jpe_tb;
     case (kind)
       PULSE_LOAD: name = "LD_WDATA";
       PULSE_ARM:  name = "SEQ_ARM";
-      default:    name = "RATE of channel 2";
+      default:    name = $sformatf("RATE of channel %0d", pulse_channel);
     endcase
     if (pulse_lead >= 0)
       name = $sformatf("%s caught by a core reset of %0d cycles %0d cycles ahead of its status word", name, pulse_cycles, pulse_lead);
     else
       name = $sformatf("%s caught by a core reset of %0d cycles %0d cycles after its status word", name, pulse_cycles, -pulse_lead);
-    pulse_node = (kind == PULSE_SETTING) ? 3 : NODE_TOP;
+    pulse_node = (kind == PULSE_SETTING) ? pulse_channel + 1 : NODE_TOP;
     if (kind == PULSE_LOAD) begin
       write_register(NODE_TOP, REG_LD_ADDR, ld_address(2, SELECT_RECORDS, 500));
       wait_ring(8);
@@ -1602,7 +1603,7 @@ module jpe_tb;
     case (kind)
       PULSE_LOAD: frames.push_back(write_frame(NODE_TOP, REG_LD_WDATA, PULSE_DATA));
       PULSE_ARM:  frames.push_back(write_frame(NODE_TOP, REG_SEQ_ARM, 32'h4));
-      default:    frames.push_back(write_frame(3, REG_RATE, PULSE_RATE));
+      default:    frames.push_back(write_frame(pulse_channel + 1, REG_RATE, PULSE_RATE));
     endcase
     fork
       exchange(frames);
@@ -1651,10 +1652,11 @@ module jpe_tb;
           write_register(NODE_TOP, REG_SEQ_STOP, 32'hF);
       end
       default: begin
-        read_register(3, REG_RATE, value);
-        if (value != channel_model[2].rate) begin
-          fail($sformatf("%s: RATE of channel 2 reads %h after the reset, expected %h", name, value, channel_model[2].rate));
-          write_register(3, REG_RATE, channel_model[2].rate);
+        read_register(pulse_channel + 1, REG_RATE, value);
+        if (value != channel_model[pulse_channel].rate) begin
+          fail($sformatf("%s: RATE of channel %0d reads %h after the reset, expected %h", name, pulse_channel, value,
+                         channel_model[pulse_channel].rate));
+          write_register(pulse_channel + 1, REG_RATE, channel_model[pulse_channel].rate);
         end
       end
     endcase
@@ -1680,6 +1682,94 @@ module jpe_tb;
     expect_register(NODE_TOP, REG_LD_ADDR, ld_address(2, SELECT_RECORDS, 500), "LD_ADDR after the last read-back");
     expect_stopped("core_reset_pulse");
     expect_seq_flags("core_reset_pulse");
+
+    every_node_in_reset();
+
+    // short resets at the last node
+    pulse_channel = CHANNELS - 1;
+    pulse_cycles = 1;
+    for (pulse_lead = LEAD_FIRST; pulse_lead >= LEAD_LAST; pulse_lead -= 2)
+      core_pulse_case(PULSE_SETTING);
+    pulse_channel = 2;
+    expect_register(CHANNELS, REG_RATE, 32'hFFFF_FFFF, "RATE of channel 3 after short core resets");
+    expect_stopped("core_reset_pulse at node 4");
+  endtask
+
+  // LONG CORE RESET AT EVERY NODE
+  // Every frame is sent and answered inside the reset, and frames to one node are five frames
+  // apart, so that no frame follows a write at its own node.
+  localparam bit [31:0] RESET_DESKEW = 32'h0000_0123;
+
+  function automatic bit [7:0] reset_probe(int node);
+    return (node == NODE_TOP) ? REG_DESKEW : REG_RATE;
+  endfunction
+
+  function automatic bit [31:0] probe_reset_value(int node);
+    return (node == NODE_TOP) ? 32'h0 : 32'hFFFF_FFFF;
+  endfunction
+
+  task automatic every_node_in_reset();
+    ring_frame_t frames [$];
+    longint      entered;
+    realtime     settle = 10 * RING_PERIOD;   // the ring learns of a core reset through a synchronizer
+    realtime     reset_begin;
+    realtime     released;
+    realtime     reset_end;
+    string       kind;
+
+    for (int node = 0; node <= CHANNELS; node++)
+      frames.push_back(read_frame(node, reset_probe(node)));
+    for (int node = 0; node <= CHANNELS; node++)
+      frames.push_back(read_frame(node, REG_ID));
+    for (int node = 0; node <= CHANNELS; node++)
+      frames.push_back(write_frame(node, reset_probe(node), (node == NODE_TOP) ? RESET_DESKEW : PULSE_RATE));
+
+    assert_core_reset(entered);
+    wait_until(entered);
+    reset_begin = $realtime;
+    wait_ring(10);
+    exchange(frames);
+    wait_ring(4);
+    released = $realtime;
+    release_core_reset();
+    forget_settings();
+
+    // answers in reset
+    foreach (frames[f]) begin
+      kind = (frames[f].address == REG_ID) ? "read of ID" : (frames[f].write ? "write" : "read");
+      if (frames[f].sent_time < reset_begin + settle || frames[f].return_time > released)
+        fail($sformatf("%s of node %0d was not wholly inside the core reset", kind, frames[f].node));
+      if (frames[f].address == REG_ID) begin
+        expect_value($sformatf("status of the ID read of node %0d in core reset", frames[f].node), frames[f].status, STATUS_ACK);
+        expect_value($sformatf("ID of node %0d in core reset", frames[f].node), frames[f].read_data, id_of(frames[f].node));
+      end else begin
+        if (frames[f].status != (STATUS_ACK | STATUS_NOT_READY))
+          fail($sformatf("%s of node %0d address %h in core reset has status %h, expected NOT_READY", kind, frames[f].node,
+                         frames[f].address, frames[f].status));
+        if (!frames[f].write && frames[f].read_data != 32'h0)
+          fail($sformatf("read of node %0d address %h in core reset returns %h, expected 0", frames[f].node,
+                         frames[f].address, frames[f].read_data));
+      end
+    end
+    $display("core_reset_pulse: %0d frames answered in a core reset of %0.1f ring cycles", frames.size(),
+             (released - reset_begin) / RING_PERIOD);
+
+    // first reads after the window
+    wait_until(count_zero);
+    reset_end = $realtime - core_period / 2.0;
+    wait_ring(8);
+    frames.delete();
+    for (int node = 0; node <= CHANNELS; node++)
+      frames.push_back(read_frame(node, reset_probe(node)));
+    exchange(frames);
+    foreach (frames[f]) begin
+      if (frames[f].status != STATUS_ACK)
+        fail($sformatf("read of node %0d address %h %0.1f ring cycles after the core reset has status %h, expected ACK",
+                       frames[f].node, frames[f].address, (frames[f].sent_time - reset_end) / RING_PERIOD, frames[f].status));
+      else if (frames[f].read_data != probe_reset_value(frames[f].node))
+        fail($sformatf("node %0d address %h reads %h after the core reset, expected its reset value %h", frames[f].node,
+                       frames[f].address, frames[f].read_data, probe_reset_value(frames[f].node)));
+    end
   endtask
 
   // SHORT RING RESETS
