@@ -10,11 +10,10 @@ east edge, nine core cycles later on every channel (bench run ``workload``).
 Registers are reached over a 10-bit ring on the north edge, and the test and
 BIST pins are on the south edge.
 
-The current hand-off is release 1.5, base 2 (README). Its pin tables, spare
+The current hand-off is release 1.6, base 3 (README). Its pin tables, spare
 lists and the figures of this section's first paragraph and of the sections
-Registers, Memory BIST, Metal revision on base 2 and Partition abstract (the
-new ``mbist_mode`` port) come from its release build (runs record "Release
-1.5"). Other figures name their run: figures of release 1.2 come from its
+Registers, Memory BIST, Metal revision on base 3 and Partition abstract come
+from its release build (runs record "Release 1.6"). Other figures name their run: figures of release 1.2 come from its
 clean build (runs record "Release 1.2 clean run"), those marked release 1.1
 from the clean build of release 1.1, and the remaining ones from the clean
 build of release 1.0 (runs record "One clean run"), whose grid and clock
@@ -611,11 +610,13 @@ and Registers, together with the rules where requests meet. The top is node
 0 and channel c is node c+1. A frame takes 13 ring cycles, which is 520 ns
 at 25 MHz.
 
-Release 1.5 is base 2. Every node's ``ID`` reads version 0x02 in bits 15:8
-and metal revision 0 in bits 7:4 (0x4A50_0200 at the top, 0x4A50_0201 at a
+Release 1.6 is base 3. Every node's ``ID`` reads version 0x03 in bits 15:8
+and metal revision 0 in bits 7:4 (0x4A50_0300 at the top, 0x4A50_0301 at a
 channel). Software tells the releases apart by that pair: version 0x01 with
-revision 0 is release 1.3, version 0x01 with revision 1 is release 1.4, and
-version 0x02 is base 2 and any later metal revision of it. ``CH_FLAGS`` bit 3
+revision 0 is release 1.3, version 0x01 with revision 1 is release 1.4,
+version 0x02 is release 1.5, and version 0x03 is base 3 and any later metal
+revision of it. Base 3 differs from base 2 only in how the ring stops
+return from a reset (interface, section Clocks and resets). ``CH_FLAGS`` bit 3
 is in the RTL from base 2 and is set only for vectors that the top drives on
 ``edge_out``, so MBIST mode's first vectors no longer set it (interface,
 section Every node, and plan, section Edge processing).
@@ -936,20 +937,20 @@ flat timing with the changed channel under the base's top. The bench is not
 run, because the bench of release 1.3 expects revision 0. Its figures are in the
 runs record "Metal change rehearsal".
 
-Metal revision on base 2
+Metal revision on base 3
 ------------------------
 
-Base 2 starts again at metal revision 0: every revision bit's net is on its
+Base 3 starts again at metal revision 0: every revision bit's net is on its
 tie-low cell and every spare cluster is unused (``doc/spares_*.csv``). A
-metal-only change on base 2 follows the steps of the section above with
+metal-only change on base 3 follows the steps of the section above with
 ``make metal-eco`` on the release build, and its first revision moves bit 0
-to its tie-high, so that software reads version 0x02 with revision 1. The
+to its tie-high, so that software reads version 0x03 with revision 1. The
 channel has 35 clusters and the top 23. The clamp flag of release 1.4 no
-longer needs spares, since it is in the RTL. On the release build, ``make rehearsal`` changed 3 nets
-and rerouted no other (Metal3 +39.78 um, -15.36 um), and its sign-off subset
-passed 20 of 20 checks with ``frozen`` at 0 changes in ports, placement,
-clock tree, base layers, pins, pin order and outline (runs record "Release
-1.5").
+longer needs spares, since it is in the RTL. On the release build,
+``make rehearsal`` changed 3 nets and rerouted no other (Metal3 +66.24 um,
+-42.24 um), and its sign-off subset passed 20 of 20 checks with ``frozen``
+at 0 changes in ports, placement, clock tree, base layers, pins, pin order
+and outline (runs record "Release 1.6").
 
 Metal revision 1
 ----------------

@@ -1155,6 +1155,9 @@ a trial routed 91,969. The plan for base 2 is therefore **92,000 cells**,
 and the targets check holds the routed count within 2% of it and within 11%
 of the estimate (92,130). The release build of base 2 routes 21,465 cells a
 channel and 5,435 at the top, 91,295 in all (runs record "Release 1.5").
+The release build of base 3 routes 21,644 cells a channel and 5,601 at the
+top, 92,177 in all (runs record "Release 1.6"): within 2% of the plan, and
+47 cells over the bar of 11%, which stands as a miss.
 
 Spare cells and metal changes
 -----------------------------

@@ -409,3 +409,23 @@ router's and the kit deck's markers, and area the standard-cell area.
      - 0 at both levels, the top's density passes (Metal2 35.33%); the stricter antenna reading: worst 202.0, none over 220
      - 0.334, 0.134 mm2
      - release_1_5
+   * - T2, trials of base 3 in a scratch clone at 0fb46bb, 8 threads; sign-off by groups there, at 57a127d (function) and 8aa2980 (channel whole)
+     - channel, top
+     - GDS, filled top; channel every check passes but ``record`` (against release 1.5); top ``drc`` fails on M2.j, Metal2 34.946%, then passes with the wider gap fill (35.70%)
+     - +0.404 ns (channel, sign-off); +0.103 ns (top, sign-off)
+     - 0, 0
+     - +0.043 ns (channel, sign-off); +0.015 ns (top, sign-off)
+     - 0
+     - 0 at both levels after the fill change
+     - 0.336, 0.137 mm2
+     - release_1_6
+   * - K16, release build of base 3 (release 1.6): ``make signoff THREADS=8`` from an empty folder at 8aa2980 (6,859 s), release runs on the same build, signoff 1.6d
+     - channel, top
+     - channel SIGNOFF PASS record and release; top SIGNOFF PASS record, release; own checks pass but three (cell count 92,177, top repeater series 7, channel spare reach 156.2 um); hand-off; ``make rehearsal`` passes
+     - +0.404 ns (channel, sign-off); +0.103 ns (top, sign-off); +0.103 ns slow, +3.119 ns fast (flat)
+     - 0, 0
+     - +0.043 ns (channel, sign-off); +0.015 ns (top, sign-off); +0.015 ns (flat)
+     - 0
+     - 0 at both levels, the top's density passes (Metal2 35.70%); the stricter antenna reading: worst 206.9, none over 220
+     - 0.336, 0.137 mm2
+     - release_1_6
