@@ -51,9 +51,8 @@ THREADS=8` from an empty build folder (6,859 s; runs record "Release 1.6"):
 
 The commits after 8aa2980 change records and documents only.
 
-Release 1.5 is commit 6fff524 (base 2) and stays buildable there with
-`make signoff`.
-**Release 1.4** is commit 545119e, metal revision 1 of release 1.3, and
+**Release 1.5** is commit 6fff524 (base 2) and stays buildable there with
+`make signoff`. **Release 1.4** is commit 545119e, metal revision 1 of release 1.3, and
 stays buildable there: `git checkout 545119e` and `make signoff` build
 release 1.3's base, both metal changes and their sign-off with the metal
 revision's own targets (`signoff/*_rev1.toml` with their `[frozen]` tables,
