@@ -170,7 +170,7 @@ $(eval $(call STAGE,jpe_channel,11_route,flow/scripts/route.tcl,$(BUILD)/jpe_cha
 $(eval $(call FINAL,jpe_channel,12_eco2))
 $(eval $(call STAGE,jpe_top,10_tree,flow/jpe_top/clock_tree.tcl,$(BUILD)/jpe_top/9_place.odb,tree))
 $(eval $(call STAGE,jpe_top,10_cts,flow/scripts/clock_repair.tcl,$(BUILD)/jpe_top/10_tree.odb,cts))
-$(eval $(call STAGE,jpe_top,11_route,flow/jpe_top/route.tcl,$(BUILD)/jpe_top/10_cts.odb,route,flow/scripts/partition_antennas.tcl))
+$(eval $(call STAGE,jpe_top,11_route,flow/jpe_top/route.tcl,$(BUILD)/jpe_top/10_cts.odb,route,flow/scripts/partition_antennas.tcl flow/scripts/long_chains.tcl))
 $(eval $(call FINAL,jpe_top,12_eco2))
 
 # TOP FILL
@@ -224,7 +224,7 @@ $(BUILD)/jpe_channel/$(2).odb: $(BUILD)/jpe_channel/stamps/$(2)
 	@! grep -E "STA-0366|STA-0471|unconstrained endpoint" $(BUILD)/jpe_channel/logs/$(2).log || { rm -f $$@; exit 1; }
 	@tail -n 1 $(BUILD)/jpe_channel/logs/$(2).log
 $(BUILD)/jpe_channel/stamps/$(2): $(BUILD)/jpe_channel/$(1).odb FORCE | $(BUILD)
-	@scripts/stamp.sh $$@ $$< flow/scripts/extract.tcl flow/scripts/eco.tcl $(COMMON_jpe_channel)
+	@scripts/stamp.sh $$@ $$< flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/setup_extracted.tcl flow/scripts/series_limit.tcl $(COMMON_jpe_channel)
 endef
 $(eval $(call CHANNEL_ECO,11_route,12_eco))
 $(eval $(call CHANNEL_ECO,12_eco,12_eco2))
@@ -256,7 +256,7 @@ $(BUILD)/jpe_top/$(2).odb: $(BUILD)/jpe_top/stamps/$(2)
 	@! grep -E "STA-0366|STA-0471|unconstrained endpoint" $(BUILD)/jpe_top/logs/$(2).log || { rm -f $$@; exit 1; }
 	@tail -n 1 $(BUILD)/jpe_top/logs/$(2).log
 $(BUILD)/jpe_top/stamps/$(2): $(BUILD)/jpe_top/$(1).odb FORCE | $(BUILD)
-	@scripts/stamp.sh $$@ $$< flow/scripts/extract.tcl flow/jpe_top/eco.tcl flow/scripts/partition_antennas.tcl $(COMMON_jpe_top)
+	@scripts/stamp.sh $$@ $$< flow/scripts/extract.tcl flow/jpe_top/eco.tcl flow/scripts/setup_extracted.tcl flow/scripts/series_limit.tcl flow/scripts/partition_antennas.tcl $(COMMON_jpe_top)
 endef
 $(eval $(call TOP_ECO,11_route,12_eco))
 $(eval $(call TOP_ECO,12_eco,12_eco2))

@@ -465,7 +465,7 @@ if {$level eq "jpe_channel"} {
 # Both levels are held to the list that the placement wrote, and the channel
 # also to its planned count.
 set label [expr {$level eq "jpe_channel" ? "channel" : "top"}]
-set channel_clusters 35   ;# plan, section Spare cells and metal changes
+set channel_clusters 32   ;# plan, section Spare cells and metal changes
 set spare_recipe {
   ff0 sg13g2_sdfrbp_1 ff1 sg13g2_sdfrbp_1 inv0 sg13g2_inv_1 inv1 sg13g2_inv_1 nand0 sg13g2_nand2_1
   nor0 sg13g2_nor2_1 aoi0 sg13g2_a21oi_1 mux0 sg13g2_mux2_1 xor0 sg13g2_xor2_1 buf0 sg13g2_buf_2

@@ -80,8 +80,14 @@ unsuppress_message STA 1651
 if {$jpe_input eq "11_route"} {
   repair_design -verbose
 }
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.03 -verbose
+# The margins are the project's targets at sign-off: setup at least +0.25 ns
+# and hold at least +0.050 ns, with a little over each. repair_timing judges
+# setup on its own estimate of the wires, so the paths under the margin are
+# then read again on the extracted wires (setup_extracted.tcl).
+repair_timing -setup -setup_margin 0.30 -repair_tns 100 -verbose
+set setup_extracted_margin 0.30
+source $::env(JPE_ROOT)/flow/scripts/setup_extracted.tcl
+repair_timing -hold -hold_margin 0.07 -verbose
 
 # HOLD ON EXTRACTED WIRES
 # repair_timing estimates wires again as it works. On the trial top of
@@ -98,7 +104,7 @@ unsuppress_message STA 1651
 set dbu [$block getDbUnitsPerMicron]
 # The endpoints are listed first, since an insertion ends the paths found.
 set hold_pins {}
-foreach path [find_timing_paths -path_delay min -slack_max 0.03 -group_path_count 100 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay min -slack_max 0.07 -group_path_count 100 -endpoint_path_count 1] {
   set pin [get_property $path endpoint]
   if {[llength [get_ports -quiet [get_full_name $pin]]]} continue
   lappend hold_pins [list [get_full_name $pin] [get_property $path slack]]
@@ -120,6 +126,7 @@ foreach entry $hold_pins {
   incr hold_fixes
 }
 puts "Hold buffers on extracted wires: $hold_fixes"
+source $::env(JPE_ROOT)/flow/scripts/series_limit.tcl
 report_tns -digits 3
 report_wns -digits 3
 report_worst_slack -min -digits 3

@@ -66,6 +66,9 @@ report_worst_slack -min -digits 3
 # The ring's hop from the top's stop to channel 0 runs 1.6 mm and was left
 # unbuffered at 0.42 pF against the 0.3 pF limit, so long wires are split too.
 repair_design -slew_margin 40 -cap_margin 50 -max_wire_length 800
+# Chains of buffers that the steps so far left on the longest nets are laid
+# again as the fewest that the wire needs (long_chains.tcl).
+source $::env(JPE_ROOT)/flow/scripts/long_chains.tcl
 global_route -start_incremental
 free_resized_outputs
 detailed_placement

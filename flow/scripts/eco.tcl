@@ -170,8 +170,15 @@ unsuppress_message STA 1651
 if {$jpe_input eq "11_route"} {
   repair_design -slew_margin 20 -cap_margin 20 -verbose
 }
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.03 -verbose
+# The margins are the project's targets at sign-off: setup at least +0.50 ns
+# and hold at least +0.050 ns, with a little over each. repair_timing judges
+# setup on its own estimate of the wires, so the paths under the margin are
+# then read again on the extracted wires (setup_extracted.tcl).
+repair_timing -setup -setup_margin 0.55 -repair_tns 100 -verbose
+set setup_extracted_margin 0.55
+source $::env(JPE_ROOT)/flow/scripts/setup_extracted.tcl
+repair_timing -hold -hold_margin 0.07 -verbose
+source $::env(JPE_ROOT)/flow/scripts/series_limit.tcl
 report_tns -digits 3
 report_wns -digits 3
 report_worst_slack -min -digits 3

@@ -9,6 +9,13 @@
 # buffer drives each group from the group's centre, and the buffers are
 # grouped again until the driver is within the limit. A tree of N loads is
 # ceil(log8 N) - 1 buffers deep, three for the core reset's 772 loads.
+#
+# The net's own driver takes loads directly as long as it stays within the
+# limit: the groups under it are opened, the smallest first, while the
+# driver's pins stay at most tree_fanout. A net of 9 to 15 loads so gets one
+# buffer instead of two. Release 1.6's channel had 1,584 tree buffers on 379
+# nets, of which 347 drove a group that the net's driver could have taken
+# (runs record "Release 1.7").
 set tree_fanout 8        ;# the slow Liberty's default_max_fanout
 # A leaf buffer drives at most eight loads within a few tens of um, and a
 # buf_2 does that well; the levels above drive buffers spread further apart.
@@ -56,7 +63,82 @@ foreach net [$block getNets] {
   lappend tree_nets [list $net $loads]
 }
 
+# PLAN
+# An item is {payload x y}: payload {L pin} for a load, {B items} for a buffer
+# over its items at their group's centre.
+proc tree_centre {items} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+               [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+proc tree_plan {loads} {
+  set items [lmap load $loads {list [list L [lindex $load 0]] [lindex $load 1] [lindex $load 2]}]
+  while {[llength $items] > $::tree_fanout} {
+    set next {}
+    foreach group [tree_split $items] {
+      lassign [tree_centre $group] x y
+      lappend next [list [list B $group] $x $y]
+    }
+    set items $next
+  }
+  # The driver opens its smallest buffer while its pins stay within the limit.
+  while {1} {
+    set smallest {}
+    set index 0
+    foreach item $items {
+      lassign [lindex $item 0] kind children
+      if {$kind eq "B" && ($smallest eq {} || [llength $children] < [lindex $smallest 0])} {
+        set smallest [list [llength $children] $index]
+      }
+      incr index
+    }
+    if {$smallest eq {} || [llength $items] - 1 + [lindex $smallest 0] > $::tree_fanout} break
+    set index [lindex $smallest 1]
+    set items [concat [lrange $items 0 [expr {$index - 1}]] [lindex $items $index 0 1] \
+                      [lrange $items [expr {$index + 1}] end]]
+  }
+  return $items
+}
+
 # BUFFERS
+# Each buffer is inserted after the buffers under it, on the net's own name:
+# every pin of the tree is on the original net until its buffer is inserted.
+proc tree_insert {net_name item} {
+  lassign $item payload x y
+  lassign $payload kind children
+  set pins {}
+  set leaf 1
+  foreach child $children {
+    lassign [lindex $child 0] child_kind child_payload
+    if {$child_kind eq "L"} {
+      lappend pins $child_payload
+    } else {
+      set leaf 0
+      lappend pins "[tree_insert $net_name $child]/A"
+    }
+  }
+  set found [lmap pin $pins {sta::find_pin $pin}]
+  if {"NULL" in $found || "" in $found} { error "fanout tree of $net_name: a load pin is not found" }
+  insert_buffer -buffer_cell [expr {$leaf ? $::leaf_cell : $::branch_cell}] -load_pins $found \
+    -location [list [expr {$x / double($::tree_dbu)}] [expr {$y / double($::tree_dbu)}]] \
+    -buffer_name fanout_tree_ -net_name fanout_tree_net_
+  incr ::tree_buffers
+  # insert_buffer numbers the names itself, so the buffer is found as the new
+  # driver of the group's first load
+  set buffer [[[[sta::sta_to_db_pin [lindex $found 0]] getNet] getFirstOutput] getInst]
+  if {![string match fanout_tree_* [$buffer getName]]} { error "fanout tree of $net_name: no new buffer found" }
+  return [$buffer getName]
+}
+proc tree_depth {items} {
+  set depth 0
+  foreach item $items {
+    lassign [lindex $item 0] kind children
+    if {$kind eq "B"} { set depth [expr {max($depth, 1 + [tree_depth $children])}] }
+  }
+  return $depth
+}
+
 set tree_buffers 0
 set tree_depths {}
 foreach entry $tree_nets {
@@ -72,30 +154,17 @@ foreach entry $tree_nets {
     }
     lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y]
   }
-  set depth 0
-  while {[llength $loads] > $tree_fanout} {
-    set next {}
-    foreach group [tree_split $loads] {
-      set pins [lmap load $group {sta::find_pin [lindex $load 0]}]
-      set x [expr {([tcl::mathfunc::min {*}[lmap load $group {lindex $load 1}]] + \
-                    [tcl::mathfunc::max {*}[lmap load $group {lindex $load 1}]]) / 2.0}]
-      set y [expr {([tcl::mathfunc::min {*}[lmap load $group {lindex $load 2}]] + \
-                    [tcl::mathfunc::max {*}[lmap load $group {lindex $load 2}]]) / 2.0}]
-      if {"NULL" in $pins || "" in $pins} { error "fanout tree of $name: a load pin is not found" }
-      insert_buffer -buffer_cell [expr {$depth == 0 ? $leaf_cell : $branch_cell}] -load_pins $pins \
-        -location [list [expr {$x / $tree_dbu}] [expr {$y / $tree_dbu}]] \
-        -buffer_name fanout_tree_ -net_name fanout_tree_net_
-      incr tree_buffers
-      # insert_buffer numbers the names itself, so the buffer is found as the
-      # new driver of the group's first load
-      set buffer [[[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput] getInst]
-      if {![string match fanout_tree_* [$buffer getName]]} { error "fanout tree of $name: no new buffer found" }
-      lappend next [list "[$buffer getName]/A" [expr {round($x)}] [expr {round($y)}]]
+  set before $tree_buffers
+  set items [tree_plan $loads]
+  set direct 0
+  foreach item $items {
+    if {[lindex $item 0 0] eq "B"} {
+      tree_insert $name $item
+    } else {
+      incr direct
     }
-    set loads $next
-    incr depth
   }
-  lappend tree_depths "$name [llength $iterms] loads, depth $depth"
+  lappend tree_depths "$name [llength $iterms] loads, depth [tree_depth $items], [expr {$tree_buffers - $before}] buffers, $direct loads on the driver"
 }
 puts "Fanout trees: [llength $tree_nets] nets over $tree_fanout loads, $tree_buffers buffers"
 foreach line $tree_depths { puts "  $line" }

@@ -170,6 +170,22 @@ if {$spare_level eq "jpe_top"} {
     }
   }
 }
+# The port buffers come after global placement too, and go to the free sites
+# nearest their pins (detail_place.tcl), so the bin at each pin is covered as
+# well. In release 1.6 five port and hold buffers in the channel's corners,
+# beside their pins, came to 151 to 156 um from the nearest cluster.
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    # A pin on the core's edge falls in the last bin, whose centre can lie
+    # outside the rows; the whole bin inside the edge is taken instead.
+    set x [expr {max([$spare_core xMin], min([$spare_core xMax] - $spare_bin_db, ([$box xMin] + [$box xMax]) / 2))}]
+    set y [expr {max([$spare_core yMin], min([$spare_core yMax] - $spare_bin_db, ([$box yMin] + [$box yMax]) / 2))}]
+    set i [expr {($x - [$spare_core xMin]) / $spare_bin_db}]
+    set j [expr {($y - [$spare_core yMin]) / $spare_bin_db}]
+    if {![dict exists $spare_weight "$i,$j"]} { dict set spare_weight "$i,$j" 0 }
+  }
+}
 set spare_points {}
 set spare_point_index [dict create]
 # Bins whose centre lies off the rows (over a macro, a partition or a halo)
@@ -361,8 +377,8 @@ set greedy [spare_cover {}]
 lappend starts [list greedy [llength $greedy] $greedy]
 set pitch [expr {2 * $spare_reach_db}]
 set best_lattice {}
-foreach offset_u {0 0.25 0.5 0.75} {
-  foreach offset_v {0 0.25 0.5 0.75} {
+foreach offset_u {0 0.125 0.25 0.375 0.5 0.625 0.75 0.875} {
+  foreach offset_v {0 0.125 0.25 0.375 0.5 0.625 0.75 0.875} {
     set cells [dict create]
     foreach point $spare_points {
       lassign $point px py pu pv
