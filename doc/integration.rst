@@ -10,10 +10,11 @@ east edge, nine core cycles later on every channel (bench run ``workload``).
 Registers are reached over a 10-bit ring on the north edge, and the test and
 BIST pins are on the south edge.
 
-The current hand-off is release 1.6, base 3 (README). Its pin tables, spare
-lists and the figures of this section's first paragraph and of the sections
-Registers, Memory BIST, Metal revision on base 3 and Partition abstract come
-from its release build (runs record "Release 1.6"). Other figures name their run: figures of release 1.2 come from its
+The current hand-off is release 1.7, base 3's RTL laid out again (README).
+Its pin tables, spare lists and the figures of this section's first
+paragraph and of the sections Registers, Memory BIST, Metal revision on
+base 3 and Partition abstract come from its release build (runs record
+"Release 1.7"). Other figures name their run: figures of release 1.2 come from its
 clean build (runs record "Release 1.2 clean run"), those marked release 1.1
 from the clean build of release 1.1, and the remaining ones from the clean
 build of release 1.0 (runs record "One clean run"), whose grid and clock
@@ -615,7 +616,9 @@ and metal revision 0 in bits 7:4 (0x4A50_0300 at the top, 0x4A50_0301 at a
 channel). Software tells the releases apart by that pair: version 0x01 with
 revision 0 is release 1.3, version 0x01 with revision 1 is release 1.4,
 version 0x02 is release 1.5, and version 0x03 is base 3 and any later metal
-revision of it. Base 3 differs from base 2 only in how the ring stops
+revision of it. Release 1.7 lays base 3's RTL out again and reads the same
+pair as release 1.6: the two differ in their layout only, and a metal
+revision of base 3 is built on release 1.7's. Base 3 differs from base 2 only in how the ring stops
 return from a reset (interface, section Clocks and resets). ``CH_FLAGS`` bit 3
 is in the RTL from base 2 and is set only for vectors that the top drives on
 ``edge_out``, so MBIST mode's first vectors no longer set it (interface,
@@ -943,14 +946,14 @@ Metal revision on base 3
 Base 3 starts again at metal revision 0: every revision bit's net is on its
 tie-low cell and every spare cluster is unused (``doc/spares_*.csv``). A
 metal-only change on base 3 follows the steps of the section above with
-``make metal-eco`` on the release build, and its first revision moves bit 0
-to its tie-high, so that software reads version 0x03 with revision 1. The
-channel has 35 clusters and the top 23. The clamp flag of release 1.4 no
-longer needs spares, since it is in the RTL. On the release build,
-``make rehearsal`` changed 3 nets and rerouted no other (Metal3 +66.24 um,
--42.24 um), and its sign-off subset passed 20 of 20 checks with ``frozen``
-at 0 changes in ports, placement, clock tree, base layers, pins, pin order
-and outline (runs record "Release 1.6").
+``make metal-eco`` on release 1.7's release build, and its first revision
+moves bit 0 to its tie-high, so that software reads version 0x03 with
+revision 1. The channel has 32 clusters and the top 23. The clamp flag of release 1.4 no
+longer needs spares, since it is in the RTL. On release 1.7's release
+build, ``make rehearsal`` changed 3 nets and rerouted no other (Metal3
++57.96 um, -30.18 um), and its sign-off subset passed 20 of 20 checks with
+``frozen`` at 0 changes in ports, placement, clock tree, base layers, pins,
+pin order and outline (runs record "Release 1.7").
 
 Metal revision 1
 ----------------

@@ -1157,7 +1157,15 @@ of the estimate (92,130). The release build of base 2 routes 21,465 cells a
 channel and 5,435 at the top, 91,295 in all (runs record "Release 1.5").
 The release build of base 3 routes 21,644 cells a channel and 5,601 at the
 top, 92,177 in all (runs record "Release 1.6"): within 2% of the plan, and
-47 cells over the bar of 11%, which stands as a miss.
+47 cells over the bar of 11%.
+
+Release 1.7 lays base 3's RTL out again. A net's own driver now takes the
+smallest groups of its fanout tree directly while it stays within the
+fanout limit, which saves 344 tree buffers a channel and 48 at the top,
+and the channel needs 32 spare clusters instead of 35. The release build
+routes 21,277 cells a channel and 5,423 at the
+top, **90,531** in all (runs record "Release 1.7"): 1.6% under the plan of
+92,000 and 1,599 cells under the bar of 11% (92,130).
 
 Spare cells and metal changes
 -----------------------------
@@ -1234,13 +1242,16 @@ Every standard cell of the level lies within 150 um (channel) or 250 um
 the globally placed level (``flow/scripts/spares.tcl``): it bins the cells
 in 10 um squares, and covers every bin that holds a cell within the radius
 less 15 um (10 um for a cell's place in its bin, 5 um for legalization and
-the cells that repair adds later). In ``u = x + y``, ``v = x - y`` the
-Manhattan ball is a square, so a lattice of squares of twice that reach
-covers the plane; the lattice offset that needs the fewest clusters is
-taken, each cluster goes to the middle of its cells' extent and then to the
-nearest place where it fits, the rest is covered greedily, and clusters are
-then taken away one at a time, the one serving the fewest cells first,
-while a refinement keeps every bin within reach. At the top every bin of
+the cells that repair adds later). The bin at each of the level's pins is
+covered as well, because the port buffers are added after global placement
+and go to the free sites beside their pins. In ``u = x + y``, ``v = x - y``
+the Manhattan ball is a square, so a lattice of squares of twice that reach
+covers the plane; of the lattice offsets in eighths of its pitch, the one
+that needs the fewest clusters is taken, each cluster goes to the middle of
+its cells' extent and then to the nearest place where it fits, the rest is
+covered greedily, and clusters are then taken away one at a time, the one
+serving the fewest cells first, while a refinement keeps every bin within
+reach. At the top every bin of
 free rows is covered, with or without cells, because the clock trunk's
 buffers and the port and repair buffers come after global placement and
 land along stretches of the strips that held no cell before. Clusters keep
@@ -1254,9 +1265,9 @@ moves toward the cell-weighted middle of the bins that it serves, the whole
 way, half or a quarter of it, and a move stands only while no bin ends up
 further from its cluster than the farthest bin was before. Clusters so
 gather where the logic is dense, as far as the radius leaves room. In the
-release build of base 2 (runs record "Release 1.5") the channel's 35
-clusters served 200 to 1,044 cells each (median 496) after the cover and
-209 to 819 (median 515) after gathering, with every bin within 131.6 um of
+release build of release 1.7 (runs record "Release 1.7") the channel's 32
+clusters served 199 to 1,029 cells each (median 568) after the cover and
+250 to 999 (median 574) after gathering, with every bin within 132.2 um of
 a centre. A first trial gathered up to the full reach and left a later hold
 buffer 155 um from its cluster, which is why the farthest distance is kept.
 
@@ -1269,22 +1280,23 @@ buffer 155 um from its cluster, which is why the farthest distance is kept.
      - ties
      - revision cells
    * - channel
-     - 35
-     - 350 (1.6% of 21,465)
-     - 105
+     - 32
+     - 320 (1.5% of 21,277)
+     - 96
      - 8
    * - top
      - 23
-     - 230 (4.2% of 5,435)
+     - 230 (4.2% of 5,423)
      - 69
      - 8
 
-The counts are those of base 2's release build (runs record "Release
-1.5"); release 1.3 had 33 clusters in the channel. In the channel the
-150 um rule needs 35 clusters, 350 spare cells, under the 2% (about 420)
-that a production block carries: more clusters would take the whole past
-the planned size that ``make check-targets`` holds (section Planned
-size). At the top the 250 um rule sets the count,
+The counts are those of release 1.7's release build (runs record "Release
+1.7"); release 1.3 had 33 clusters in the channel and releases 1.5 and 1.6
+had 35, from a lattice tried at offsets in quarters of its pitch and
+without the pins' bins, which left five port and hold buffers in the
+channel's corners 151 to 156 um from their cluster. In the channel the
+150 um rule needs 32 clusters, 320 spare cells, under the 2% (about 420)
+that a production block carries. At the top the 250 um rule sets the count,
 above 2%: its cells lie along 8.7 mm of strips around the partitions, 160
 and 120 um wide in the west and east and 60 um in the north and south, and
 the strips are covered as a ring (the points ordered by their angle about

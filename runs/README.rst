@@ -429,3 +429,23 @@ router's and the kit deck's markers, and area the standard-cell area.
      - 0 at both levels, the top's density passes (Metal2 35.70%); the stricter antenna reading: worst 206.9, none over 220
      - 0.336, 0.137 mm2
      - release_1_6
+   * - T3, trials for release 1.7 in scratch worktrees with copies of release 1.6's release build, 6 or 7 threads; sign-off's timing group there
+     - channel, top
+     - ECO alone on release 1.6's routed levels; channel from placement; top from placement on release 1.6's channel views (final.odb, no fill)
+     - +0.678 ns (channel ECO alone, flow report); +0.312 ns (top ECO alone, sign-off timing); +0.706 ns (channel from placement, sign-off timing); +0.376 ns (top from placement, sign-off timing)
+     - 0, 0
+     - +0.074 ns (channel ECO alone, flow report); +0.055 ns (top ECO alone, sign-off timing); +0.069 ns (channel from placement, sign-off timing); +0.057 ns (top from placement, sign-off timing)
+     - 0
+     - not run
+     - 0.332 mm2 (channel from placement)
+     - release_1_7
+   * - K17, release build of release 1.7: ``make signoff THREADS=8`` from an empty folder at 5986e11 (6,730 s), release runs on the same build, signoff 1.6d
+     - channel, top
+     - channel SIGNOFF PASS record and release; top SIGNOFF PASS record and release; every own check passes; hand-off; ``make rehearsal`` passes
+     - +0.706 ns (channel, sign-off); +0.415 ns (top, sign-off); +0.415 ns slow, +3.088 ns fast (flat)
+     - 0, 0
+     - +0.069 ns (channel, sign-off); +0.076 ns (top, sign-off); +0.069 ns (flat)
+     - 0
+     - 0 at both levels, the top's density passes (Metal2 35.90%); the stricter antenna reading: worst 218.9, none over 220
+     - 0.332, 0.135 mm2
+     - release_1_7
